@@ -104,7 +104,7 @@ signal               dir    meaning
 ``rst_n``            in     core reset, asserted low asynchronously
 ``mclk``             in     management clock, 50 MHz (20 ns), asynchronous to ``clk``
 ``mrst_n``           in     management reset, asserted low asynchronously
-``test_mode``        in     static; 1 in scan shift and capture
+``test_mode``        in     static; 1 in scan test
 ``scan_en``          in     scan enable
 ``scan_in[4:0]``     in     scan chain inputs
 ``scan_out[4:0]``    out    scan chain outputs
@@ -203,7 +203,7 @@ beat   ``cfg_data``
 6      write data 7:0
 =====  ====================================
 
-A read sends zero data beats. The reply is four consecutive beats with
+A read also sends all seven beats, with zero in beats 3 to 6. The reply is four consecutive beats with
 ``cfg_rvalid`` high, read data 31:24 first. A write's reply carries zero.
 The top has at most one request outstanding in all four partitions, and
 sends the next request only after the whole reply of the last one has
@@ -271,20 +271,20 @@ release records are not counted.
 Partition registers (local address)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  =================  ======  ========  ================================================
-local address      name               access  reset     contents
-=================  =================  ======  ========  ================================================
-0x0000 + i         ``LEAF_PROF_LO``   RW      0         leaf profile bits 31:0
-0x0100 + i         ``LEAF_PROF_HI``   RW      0         leaf profile bits 63:32
-0x0200 + i         ``LEAF_WORD_A``    RW      0         leaf state word A
-0x0300 + i         ``LEAF_WORD_B``    RW      0         leaf state word B
-0x0400 + 8*s + f   subscriber ``s``   RW      0         node fields, below (``s`` < ``SUBSCRIBERS``)
-0x0500 + 8*k + f   class ``k``        RW      0         node fields, below (``k`` < 4)
-0x0540 + f         port node          RW      0         node fields, below
-0x0600 + w         ``HELD``           R       0         bit ``j``: leaf ``32*w + j`` is held (``w`` < 8)
-0x0608 + w         ``AWAIT``          R       0         bit ``j``: leaf ``32*w + j`` waits for its retry
-0x0700             ``CHECK_INTERVAL`` RW      256       bits 15:0, least cycles between scanner sweeps
-=================  =================  ======  ========  ================================================
+=================  ===================  ======  ========  ================================================
+local address      name                 access  reset     contents
+=================  ===================  ======  ========  ================================================
+0x0000 + i         ``LEAF_PROF_LO``     RW      0         leaf profile bits 31:0
+0x0100 + i         ``LEAF_PROF_HI``     RW      0         leaf profile bits 63:32
+0x0200 + i         ``LEAF_WORD_A``      RW      0         leaf state word A
+0x0300 + i         ``LEAF_WORD_B``      RW      0         leaf state word B
+0x0400 + 8*s + f   subscriber ``s``     RW      0         node fields, below (``s`` < ``SUBSCRIBERS``)
+0x0500 + 8*k + f   class ``k``          RW      0         node fields, below (``k`` < 4)
+0x0540 + f         port node            RW      0         node fields, below
+0x0600 + w         ``HELD``             R       0         bit ``j``: leaf ``32*w + j`` is held (``w`` < 8)
+0x0608 + w         ``AWAIT``            R       0         bit ``j``: leaf ``32*w + j`` waits for its retry
+0x0700             ``CHECK_INTERVAL``   RW      256       bits 15:0, least cycles between scanner sweeps
+=================  ===================  ======  ========  ================================================
 
 Node fields ``f`` of an upper node:
 

@@ -15,7 +15,8 @@ Shaping tree
 Each port has 256 leaf queues, ``SUBSCRIBERS`` subscriber nodes, 4 class
 nodes and one port node. A leaf's profile names its subscriber, and a
 subscriber's profile names its class. ``SUBSCRIBERS`` is a parameter of
-``shaper_port`` between 8 and 32. It is 16 in this design (see "Size").
+``shaper_port`` between 8 and 32. The plan takes 16, and the value kept after
+the first synthesis is given under "Size".
 
 Every node has two token buckets, committed (C) and excess (E). Each bucket
 has a rate code, a burst and a credit, and the node has one timestamp for
@@ -164,9 +165,15 @@ for one cycle to make a slot. With 277 nodes at 1,800 cycles, a round takes
 498,600 cycles. With at most 14,400 more cycles of delay, every timestamp is
 less than 2^19 + 2^14 cycles old, which is inside the 2^20 range with room
 to spare. A larger ``AGE_INTERVAL`` than 1,800 gives less margin. The register
-allows up to 65,535 for tests, and 0 stops aging (also for tests). Values
-above 3,700 let a timestamp go out of range during long idle periods, after
-which refills are wrong.
+allows up to 65,535 for tests, and 0 stops aging (also for tests). In
+service it must stay at or below 3,400. With 32 subscribers a round has 293
+nodes, and with eight more ticks pending a larger interval lets a timestamp go
+out of range, after which refills are wrong.
+
+A write of ``TIME`` moves the time of every later operation, while stored
+timestamps stay. Refills after it count from those timestamps modulo 2^20, so
+a preset adds or removes refill by the distance moved. ``TIME`` is written at
+start-up or in tests, with traffic stopped.
 
 Ordering
 ~~~~~~~~
@@ -202,8 +209,8 @@ P2     partition    adjusted length, bypass selects, subscriber and class index 
                     profiles, word A read address
 P3     partition    refill products, word A data registered
 P4     partition    refill shifts and sums, precomputed bound - refill, node selects
-P5     partition    path decision and bucket update at every level
-P6     partition    word A and word B write-back, hold state, result fields
+P5     partition    hold state, path decision and bucket update at every level
+P6     partition    word A and word B write-back, result fields
 P7     partition    result register
 T2     top, east    output register, OAM counter tap
 =====  ===========  =================================================================
@@ -227,8 +234,9 @@ back, so the queue manager needs no spacing rule.
 
 Upper-node profiles are read at P2 and written by register accesses at P2.
 Upper-node credits and timestamps are read and written at P5. Leaf profiles
-are read and written at P0. Hold states are read and written at P6. So each
-kind of state is read and written at one stage only, which gives slot order.
+are read and written at P0. Hold states are read and written at P5, where the
+path decision needs them. So each kind of state is read and written at one
+stage only, which gives slot order.
 
 Size
 ----

@@ -1,0 +1,276 @@
+Skikda-SHP integration notes
+============================
+
+``shaper_top`` is delivered as a hard block. Descriptors from the queue
+manager enter on the west edge, results for the scheduler leave on the east
+edge, and the register port, clocks, resets and test pins are on the north
+edge. Inside, four copies of the port partition ``shaper_port`` sit between a
+west input stage and an east output stage, so every descriptor takes exactly
+10 cycles from pin to pin. The pins and registers are defined in the
+Skikda-SHP interface note and the function in the Skikda-SHP specification.
+
+Clocks
+------
+
+========  ===========================  =====================================
+pin       functional and mbist modes   shift mode
+========  ===========================  =====================================
+``clk``   133.33 MHz (7.5 ns)          tester clock, 20 MHz (50 ns)
+``mclk``  50 MHz (20 ns)               the same tester clock
+========  ===========================  =====================================
+
+``clk`` must be the clock of the queue manager's and the scheduler's port
+registers, because the descriptor and result budgets below are timed against
+it. ``mclk`` is asynchronous to ``clk``, and the block has its own
+synchronizers for every signal that crosses, so no phase or frequency
+relation is needed between them. ``mclk`` must keep running whenever the
+register port is used.
+
+In shift mode both pins must carry the same tester clock, since chain 4
+holds the ``mclk`` flops and is shifted together with the ``clk`` chains.
+The chip therefore needs a clock multiplexer on each of the two pins.
+
+The clock insertion delay of each pin is given in the Liberty views.
+
+Resets
+------
+
+Both resets are active low and can be asserted at any time, without a clock.
+Each is released through a two-flop synchronizer inside the block, so the
+chip may release them on any edge, but the matching clock must run for the
+release to take effect.
+
+- ``rst_n`` resets the core. Descriptors in flight are dropped without
+  results, and ``desc_ready`` is low from the assertion. After the release
+  the block clears its memories over 256 cycles of ``clk`` and then raises
+  ``desc_ready``. ``STATUS`` bit 0 reads 1 once this is done.
+- ``mrst_n`` resets only the register port front end on ``mclk``. Traffic and
+  all core state are untouched, and the access in progress is abandoned.
+
+The two resets are independent, and either can be used alone. At power-up we
+expect both to be asserted until the clocks are stable. While ``test_mode``
+is high both internal resets are held inactive.
+
+After a core reset every profile, credit and node field is 0, which is a
+rate of zero for every node. The profiles must be written through the
+register port before traffic is offered. Otherwise the port node is in
+deficit after the first two frames of a port, and every later frame is
+refused.
+
+Test pins
+---------
+
+``test_mode``, ``scan_en`` and ``bist_mode`` are static. They are set before
+a mode is entered and held for the whole of it.
+
+=========  =============  ===========  =============
+mode       ``test_mode``  ``scan_en``  ``bist_mode``
+=========  =============  ===========  =============
+func       0              0            0
+mbist      0              0            1
+shift      1              1            0
+=========  =============  ===========  =============
+
+Supply
+------
+
+Supply enters the block on TopMetal2 at six taps per rail: three on the
+north edge and three on the south edge. The block's TopMetal2 straps run
+north to south across it and are collected by an east-west bus along each of
+those edges. The chip must connect every tap and must not route over the
+block on TopMetal2, which belongs to the block's grid.
+
+The block's static IR drop budget is 1.6% at full-load power, measured from
+its taps (0.8% in the top and 0.8% in a partition). The drop in the chip's
+own grid up to the taps comes on top of this.
+
+Port budgets
+------------
+
+These are the specification's limits, and the block is signed off against
+them at the slow corner with 5% OCV. The input delay is the share of the
+cycle that the chip may use before a block input, and the output delay is
+the share that the chip needs after a block output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 19 19
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``desc_valid``, ``desc_leaf``, ``desc_len``, ``desc_retry``
+     - ``clk``
+     - 3.6 ns
+     -
+   * - ``desc_ready``
+     - ``clk``
+     -
+     - 4.0 ns
+   * - ``res_*``
+     - ``clk``
+     -
+     - 4.0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``mclk``
+     - 10 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``mclk``
+     -
+     - 10 ns
+
+Every input is assumed to be driven by ``sg13g2_buf_4``, and every output is
+loaded with 20 fF. A stronger load or a weaker driver needs a buffer on the
+chip side. The descriptor inputs and the result outputs go straight to and
+from registers in the west and east strips.
+
+Queue manager
+-------------
+
+The queue manager offers at most one descriptor per port in each cycle.
+A descriptor is taken in a cycle in which ``desc_valid`` and ``desc_ready``
+are both high at the rising edge. There is no spacing rule, so descriptors
+for one leaf may follow each other in consecutive cycles. The queue manager
+must meet these rules:
+
+- A descriptor offered while ``desc_ready`` is low is not taken. It must be
+  offered again, and it may be changed or withdrawn in the meantime.
+- ``desc_ready`` is low during a core reset and its initialisation, and
+  otherwise only for single cycles in which the partition serves a register
+  access or an aging operation (Skikda-SHP interface note, "Slots and
+  desc_ready").
+- Every descriptor taken in cycle ``a`` has its result at the east pins in
+  cycle ``a + 10``, and results of one port come in the order in which the
+  descriptors were taken. The queue manager therefore needs ``res_valid``,
+  ``res_kind``, ``res_index`` and ``res_held`` of its ports. The chip must
+  route these back to it, directly or through the scheduler.
+- A frame whose result has ``res_held`` = 1 was not sent. It must be offered
+  again, and the frames of one leaf must be offered again in their original
+  order.
+- A held leaf refuses every frame until a release record for it arrives.
+  Every frame of that leaf that is still in flight when the release record
+  arrives will also be refused, so on the release the queue manager goes
+  back to the oldest frame of the leaf that has not been sent.
+- That frame must carry ``desc_retry`` = 1, and ``desc_retry`` must stay set
+  until the frame is taken. No other frame of the leaf may carry
+  ``desc_retry`` before the next release. Until the marked frame arrives the
+  leaf refuses frames, which keeps the leaf's frames in order.
+- A core reset drops the descriptors in flight without results. The queue
+  manager must treat them as not sent, and after ``desc_ready`` rises it
+  offers them again. Every leaf is open after the reset, so no release is
+  awaited.
+
+Scheduler
+---------
+
+The east pins have no back-pressure. Each port can deliver a record in every
+cycle, and the scheduler must accept it in that cycle. Every field is 0 while
+``res_valid`` is low.
+
+=================  ==========  ==========  ==============================================
+record             res_kind    res_held    scheduler action
+=================  ==========  ==========  ==============================================
+eligible frame     0           0           send the frame, with its color from ``res_color``
+refused frame      0           1           none (the queue manager offers the frame again)
+release            1           0           none (the queue manager resumes the leaf)
+=================  ==========  ==========  ==============================================
+
+``res_level`` of a refused frame gives the highest level in deficit and can
+be used for statistics. The block already counts the frames and bytes of
+eligible results per leaf in its OAM counters.
+
+Register port master
+--------------------
+
+The register port is a four-phase handshake on ``mclk``. The master must
+meet these rules:
+
+- It raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+  already stable, and holds them stable while ``reg_req`` is high.
+- It takes ``reg_rdata`` while ``reg_ack`` is high, then lowers ``reg_req``.
+- It raises the next ``reg_req`` only after it has seen ``reg_ack`` low.
+  There is one access at a time.
+
+The time to ``reg_ack`` is not fixed. It includes the clock crossing both
+ways and, for a partition register, a wait of up to 40 ``clk`` cycles for a
+free slot. An access made during a core reset or its initialisation waits
+until the initialisation is done. A master with a timeout must allow for
+this.
+
+An access to a partition register takes one descriptor slot of that port,
+and a long wait for a slot lowers ``desc_ready`` for one cycle. The order of
+a register access against traffic on the same leaf or node is free
+(Skikda-SHP interface note, "Where requests meet"), so profiles of a leaf
+should be changed while it has no traffic when the exact point of the change
+matters.
+
+A management reset abandons the access in progress. A write that was
+abandoned may or may not have taken effect, so the master must repeat it.
+The next access after the reset is always answered with its own data.
+
+Memory BIST
+-----------
+
+Each level has a March C- engine that tests all of its SRAMs in parallel.
+All 20 SRAMs are tested in about 2,560 ``clk`` cycles (10 accesses on each of
+256 addresses). The test sequence is:
+
+#. Stop the traffic (``desc_valid`` low on every port) and the register
+   port, and keep ``clk`` running at 7.5 ns with ``test_mode`` and
+   ``scan_en`` low.
+#. Raise ``bist_mode``, and wait at least 10 ``clk`` cycles. The block
+   synchronizes ``bist_mode`` and keeps the memories idle around the change,
+   so an earlier ``bist_start`` can be missed.
+#. Raise ``bist_start`` on ``clk`` and hold it high.
+#. Wait for ``bist_done``. ``bist_fail`` is valid while ``bist_done`` is
+   high, and 0 means that every SRAM passed.
+#. Lower ``bist_start`` and ``bist_mode``. ``bist_done`` falls with
+   ``bist_mode``.
+#. Apply a core reset (``rst_n``) and wait for ``STATUS`` bit 0. The test
+   overwrites every SRAM, so this reset is required before traffic, and the
+   profiles must be written again.
+
+Scan
+----
+
+The block has mux-D scan with five chains. The clock gates take ``scan_en``
+on their test enable, so every gated branch is clocked during shift.
+
+=====  ========  ======================================================
+chain  clock     path
+=====  ========  ======================================================
+0-3    ``clk``   ``scan_in[k]``, a top segment, chain ``k`` of
+                 ``u_port0`` to ``u_port3`` in turn, ``scan_out[k]``
+4      ``mclk``  ``scan_in[4]``, the register port front end,
+                 ``scan_out[4]``
+=====  ========  ======================================================
+
+The chains are stitched by location after global placement, so their order
+and length are known only from the hand-off netlist. Pattern generation must
+read them from there. Shift runs at 20 MHz with the pins set as in the shift
+row above.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed databases of both levels.
+
+==========  ===================================================================
+view        contents
+==========  ===================================================================
+GDS         layout of ``shaper_top`` with the four partitions and the 20 SRAM
+            macros merged in
+LEF         abstract of ``shaper_top``: outline, pins, routing obstructions
+            and the TopMetal2 supply taps
+Liberty     timing views of ``shaper_top`` at slow (1.08 V, 125 C), typical
+            (1.20 V, 25 C) and fast (1.32 V, -40 C)
+netlist     gate-level Verilog of both levels, with the scan chains stitched
+SPEF        extracted parasitics of the top and of the partition
+SDC         constraints of ``shaper_top`` for the modes func, mbist and shift
+==========  ===================================================================
+
+Timing is signed off at the slow corner, and hold also at the fast corner.
+The typical view is given for the chip's power estimate. The README states
+whether the views come from a signed-off database.
