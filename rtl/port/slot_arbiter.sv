@@ -1,0 +1,177 @@
+// P0 slot choice, desc_ready, aging ticks and memory initialisation.
+module slot_arbiter #(
+  parameter int SUBSCRIBERS = 16
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_enable,
+  input  logic       memory_hold,
+
+  // REQUESTS
+  input  logic       descriptor,      // P0 input register holds a descriptor
+  input  logic       access_waiting,
+  input  logic       age_tick,
+  input  logic       check_waiting,
+
+  // SLOT
+  output logic       take_descriptor,
+  output logic       take_access,
+  output logic       take_aging,
+  output logic       take_check,
+  output logic [1:0] age_level,       // 0 leaf, 1 subscriber, 2 class, 3 port
+  output logic [7:0] age_index,
+
+  // STATUS
+  output logic       desc_ready,
+  output logic       init_active,
+  output logic [7:0] init_address,
+  output logic       work_pending
+);
+
+  // INITIALISATION
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_active),
+    .test_enable (test_enable),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active  <= 1'b1;
+      init_address <= '0;
+    end else begin
+      init_address <= init_address + 8'd1;
+      if (init_address == 8'd255)
+        init_active <= 1'b0;
+    end
+  end
+
+  // AGING TICKS
+  logic [3:0] pending;
+  logic       pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (age_tick | take_aging),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n)
+      pending <= '0;
+    else if (age_tick && !take_aging && pending != 4'd15)
+      pending <= pending + 4'd1;
+    else if (take_aging && !age_tick)
+      pending <= pending - 4'd1;
+  end
+
+  // SLOT CHOICE
+  logic open_slot;
+
+  assign open_slot       = ~descriptor & ~init_active & ~memory_hold;
+  assign take_descriptor = descriptor;
+  assign take_access     = open_slot & access_waiting;
+  assign take_aging      = open_slot & ~access_waiting & (pending != 4'd0);
+  assign take_check      = open_slot & ~access_waiting & (pending == 4'd0) & check_waiting;
+
+  // AGING WALK
+  logic walk_clk;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (take_aging),
+    .test_enable (test_enable),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_level <= 2'd0;
+      age_index <= '0;
+    end else begin
+      age_index <= age_index + 8'd1;
+      case (age_level)
+        2'd0: if (age_index == 8'd255) begin
+          age_level <= 2'd1;
+          age_index <= '0;
+        end
+        2'd1: if (age_index == 8'(SUBSCRIBERS - 1)) begin
+          age_level <= 2'd2;
+          age_index <= '0;
+        end
+        2'd2: if (age_index == 8'd3) begin
+          age_level <= 2'd3;
+          age_index <= '0;
+        end
+        default: begin
+          age_level <= 2'd0;
+          age_index <= '0;
+        end
+      endcase
+    end
+  end
+
+  // FORCED SLOTS
+  // A low desc_ready in cycle c leaves P0 free in cycle c + 3. No new
+  // request is made until that slot has been used, so one low cycle is
+  // given per need.
+  logic [5:0] access_wait;
+  logic       wait_clk;
+  logic [3:0] forced;
+  logic       force_slot;
+
+  clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (access_waiting | (access_wait != 6'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
+    if (!rst_n)
+      access_wait <= '0;
+    else if (!access_waiting || take_access)
+      access_wait <= '0;
+    else if (!init_active && access_wait != 6'd32)
+      access_wait <= access_wait + 6'd1;
+  end
+
+  assign force_slot = (forced == 4'd0) & ~init_active &
+                      ((access_waiting & (access_wait == 6'd32)) | (pending >= 4'd8));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forced     <= '0;
+      desc_ready <= 1'b0;
+    end else begin
+      forced     <= {forced[2:0], force_slot};
+      desc_ready <= ~force_slot & ~(init_active & init_address != 8'd255);
+    end
+  end
+
+  assign work_pending = init_active | (pending != 4'd0) | (forced != 4'd0);
+
+  // CHECKS
+  logic live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      live <= 1'b0;
+    else
+      live <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (live) begin
+      assert (!(forced[3] && descriptor));
+      assert (!(init_active && descriptor));
+      assert (!(take_descriptor && (take_access || take_aging || take_check)));
+      assert (!(take_access && (take_aging || take_check)) && !(take_aging && take_check));
+    end
+  end
+
+endmodule
