@@ -1,0 +1,67 @@
+export DESIGN_NAME = shaper_port
+export PLATFORM    = ihp-sg13g2
+
+flow_dir   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+common_dir := $(abspath $(flow_dir)/../common)
+sram_dir   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+srams      := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# MACROS
+export ADDITIONAL_LEFS      = $(foreach m,$(srams),$(sram_dir)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(srams),$(sram_dir)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Outline and margins are derived in the floorplan note.
+export DIE_AREA  = 0 0 1595.52 1186.92
+export CORE_AREA = 4.80 3.78 1590.72 1183.14
+export MAKE_TRACKS   = $(common_dir)/tracks.tcl
+export FASTROUTE_TCL = $(common_dir)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(common_dir)/scan_swap.tcl
+
+# MACRO PLACEMENT
+# Halo is x then y. The y halo is the keep-out in front of the SRAM pin edges.
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
+export MACRO_PLACE_HALO    = 10 20
+export SRAM_SIDE_MARGIN    = 80
+export TAPCELL_TCL         = $(common_dir)/cut_rows.tcl
+
+# PINS
+export IO_CONSTRAINTS = $(flow_dir)/pins.tcl
+export IO_PLACER_H    = Metal3
+export IO_PLACER_V    = Metal4
+
+# POWER GRID
+export PDN_TCL = $(flow_dir)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
+export DONT_BUFFER_PORTS      = 1
+
+# REPAIR
+# The Liberty limit of 2.5 ns lets long nets through at slews that cost a
+# nanosecond downstream, so repair works to half of it.
+export SLEW_MARGIN = 50
+
+# SCAN
+export SCAN_CHAINS = {0 clk scan_in[0] scan_out[0]} {1 clk scan_in[1] scan_out[1]} \
+                     {2 clk scan_in[2] scan_out[2]} {3 clk scan_in[3] scan_out[3]}
+export SCAN_ORDER  = columns
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,74 @@
+export DESIGN_NAME = shaper_top
+export PLATFORM    = ihp-sg13g2
+
+flow_dir     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+common_dir   := $(abspath $(flow_dir)/../common)
+sram_dir     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram         := RM_IHPSG13_2P_256x32_c2_bm_bist
+PORT_VIEWS   ?= $(abspath $(flow_dir)/../../build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base)
+
+# MACROS
+# The partition enters as its placed abstract, one timing view a corner.
+export ADDITIONAL_LEFS      = $(sram_dir)/lef/$(sram).lef $(PORT_VIEWS)/shaper_port.lef
+export ADDITIONAL_GDS       = $(sram_dir)/gds/$(sram).gds
+export ADDITIONAL_SLOW_LIBS = $(sram_dir)/lib/$(sram)_slow_1p08V_125C.lib $(PORT_VIEWS)/shaper_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(sram_dir)/lib/$(sram)_fast_1p32V_m55C.lib $(PORT_VIEWS)/shaper_port_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(sram_dir)/lib/$(sram)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Outline, strips and channels are derived in the floorplan note. The 50 um
+# margins at the north and south edges hold the supply buses.
+export DIE_AREA  = 0 0 3348.96 2914.64
+export CORE_AREA = 10.08 50.40 3338.88 2864.24
+export MAKE_TRACKS   = $(common_dir)/tracks.tcl
+export FASTROUTE_TCL = $(common_dir)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(common_dir)/scan_swap.tcl
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export SRAM_HALO           = 10 20
+export STRIP_WEST          = 50
+export STRIP_SOUTH         = 200
+export CHANNEL_HORIZONTAL  = 40
+export CHANNEL_VERTICAL    = 37.44
+export SRAM_SIDE_MARGIN    = 80
+export TAPCELL_TCL         = $(flow_dir)/cut_rows.tcl
+
+# PINS
+export IO_CONSTRAINTS = $(flow_dir)/pins.tcl
+export IO_PLACER_H    = Metal3
+export IO_PLACER_V    = Metal4
+
+# POWER GRID
+export PDN_TCL      = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/supply_buses.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
+export SLEW_MARGIN            = 50
+
+# SCAN
+# Chains 0 to 3 run through a top segment into the partitions' own chains,
+# which the netlist already links from u_port0 to u_port3. Chain 4 holds the
+# mclk flops.
+export SCAN_CHAINS = {0 clk scan_in[0] u_port0/scan_in[0]} {1 clk scan_in[1] u_port0/scan_in[1]} \
+                     {2 clk scan_in[2] u_port0/scan_in[2]} {3 clk scan_in[3] u_port0/scan_in[3]} \
+                     {4 mclk scan_in[4] scan_out[4]}
+export SCAN_ORDER  = ring
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
