@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+
+# SOURCES
+# File lists follow the design descriptions, with every RTL file of a level as the fallback.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+PORT_RTL ?= $(or $(call design_files,designs/shaper_port.json),$(wildcard rtl/lib/*.sv rtl/port/*.sv))
+TOP_RTL ?= $(or $(call design_files,design.json),$(wildcard rtl/lib/*.sv rtl/port/*.sv rtl/top/*.sv))
+
+# Every job runs on these cores, with this many threads.
+CPUS ?= 4-7
+THREADS ?= 4
+
+PORT_NETLIST := build/synth/shaper_port/shaper_port.v
+TOP_NETLIST := build/synth/shaper_top/shaper_top.v
+
+# The placed partition, once the layout flow has written it; until then the netlist stands in.
+PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_place.def
+
+.PHONY: synth-port synth-top synth-port-sweep eqcheck-port early early-port early-top bench
+
+include tools/synth.mk
+-include tools/flow.mk
+
+# SIGN-OFF
+SIGNOFF := taskset -c $(CPUS) signoff
+
+early: early-port early-top
+
+early-port: $(PORT_NETLIST)
+	$(SIGNOFF) run signoff/shaper_port.toml --early $(or $(wildcard $(PORT_PLACED_DEF)),$(PORT_NETLIST)) -j $(THREADS)
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/shaper_top.toml --early $(TOP_NETLIST) -j $(THREADS)
+
+bench:
+	$(SIGNOFF) run signoff/shaper_top.toml --only lock,design,bench --out build/signoff/shaper_top.bench -j $(THREADS)

@@ -1,0 +1,70 @@
+include = "signoff/shaper_port.limits.toml"
+design = "designs/shaper_port.json"
+
+[files]
+synth = "build/synth/shaper_port/shaper_port.v"
+def = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/6_final.def"
+gds = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/shaper_port.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/shaper_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shaper_port.sdc"]
+
+# PARTITION PINS
+# The reset and the static test pins fan out to the whole partition and leave the top 40% of the cycle.
+# Every other pin meets a flop right at the edge, and the top takes 60% of the cycle for the crossing.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "desc_*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "time_*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "bist_start"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 60.0]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL declares the chain ports and ties scan_out low"
+
+# POWER
+# No feed points are given: the partition is fed over its own supply pins on TopMetal1, where the top's
+# TopMetal2 straps join it.
+[power]
+mode = "func"

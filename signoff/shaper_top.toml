@@ -1,0 +1,89 @@
+include = "signoff/shaper_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/shaper_top/shaper_top.v"
+def = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/base/6_final.def"
+gds = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/shaper_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/shaper_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shaper_top.sdc"]
+
+# OTHER PINS
+# The test and BIST pins have no budget of their own. They get half of their clock's period, as does
+# every pin in shift, but the static test pins get 10% of it.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# MEMORIES AND PARTITIONS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "shaper_port"
+lef = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port.lef"
+gds = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/6_final.gds"
+lib = { slow = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port_slow.lib", typical = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port_typ.lib", fast = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL declares the chain ports and joins the partitions' chains"
+
+# RESETS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mrst_n"]
+modes = ["shift"]
+reason = "in shift test_mode holds both internal resets inactive, so the synchronizers are bypassed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mrst_n"]
+reason = "asserted asynchronously, released through the two-flop synchronizers of the core and management domains"
+
+# REGISTER PORT
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front_end.core_request"]
+reason = "level request of the four-phase handshake, taken into clk by u_reg_core.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_done"]
+reason = "level done of the four-phase handshake, taken into mclk by u_reg_front_end.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front_end.hold_write", "u_reg_front_end.hold_address", "u_reg_front_end.hold_write_data"]
+reason = "loaded only while the request is low and the core has seen it low, and read by the core only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.hold_read_data"]
+reason = "stable while done is high, and loaded into reg_rdata only when the synchronized done is seen"
+
+# STATIC TEST PINS
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en", "bist_mode"]
+reason = "held by the tester for the whole of a mode; bist_mode is also synchronized to clk before the SRAMs' BIST_EN follows it"
