@@ -1,0 +1,794 @@
+  // POWER RUNS
+  task power_window(input int cycles);
+    $display("FIGURE power_window_start_ns %0d", longint'($realtime));
+    wait_cycles(cycles);
+    $display("FIGURE power_window_end_ns %0d", longint'($realtime));
+  endtask
+
+  task check_some_counters(input int p);
+    for (int i = 0; i < 4; i++)
+      check_counters(p, random_range(0, 255));
+  endtask
+
+  task run_workload();
+    start_run();
+    for (int p = 0; p < 4; p++)
+      configure_workload_port(p);
+    register_write(2, 1800);
+    for (int p = 0; p < 4; p++) begin
+      for (int leaf = 0; leaf < 256; leaf++)
+        traffic_leaves[p].push_back(leaf);
+      traffic_mode[p] = TRAFFIC_WORKLOAD;
+    end
+    wait_cycles(400);
+    power_window(6000);
+    stop_traffic();
+    for (int p = 0; p < 4; p++)
+      check_some_counters(p);
+  endtask
+
+  task run_one_port();
+    start_run();
+    configure_workload_port(0);
+    register_write(2, 1800);
+    for (int leaf = 0; leaf < 256; leaf++)
+      traffic_leaves[0].push_back(leaf);
+    traffic_mode[0] = TRAFFIC_WORKLOAD;
+    wait_cycles(400);
+    power_window(6000);
+    stop_traffic();
+    check_some_counters(0);
+  endtask
+
+  task run_idle();
+    start_run();
+    for (int p = 0; p < 4; p++) begin
+      configure_upper_nodes(p, 6000.0, 3000.0, 2);
+      for (int leaf = 0; leaf < 4; leaf++)
+        configure_leaf(p, leaf, leaf_low(rate_code(40.0), rate_code(20.0), 4), leaf_high(4, 20, leaf % 2));
+    end
+    register_write(2, 1800);
+    wait_cycles(200);
+    power_window(6000);
+
+    // single descriptors after idle gaps
+    for (int gap = 1; gap <= 40; gap++)
+      send(gap % 4, gap % 4, 64, 0, gap);
+    for (int p = 0; p < 4; p++)
+      wait_port_idle(p);
+  endtask
+
+  // SATURATION
+  task run_saturate();
+    longint window_start;
+    longint counts[4];
+    longint fewest = 1 << 30;
+    start_run();
+    for (int p = 0; p < 4; p++) begin
+      configure_node(p, PORT_NODE, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+      for (int k = 0; k < 4; k++)
+        configure_node(p, SUBSCRIBERS + k, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+      for (int s = 0; s < 4; s++)
+        configure_node(p, s, node_rates(12'hFFF, rate_code(4000.0)), node_bursts(255, 64, s));
+      traffic_leaves[p].delete();
+      for (int i = 0; i < 16; i++) begin
+        int leaf = (p * 37 + i * 13) % 255;
+        traffic_leaves[p].push_back(leaf);
+        configure_leaf(p, leaf, leaf_low(rate_code(real'(random_range(300, 700))), rate_code(real'(random_range(100, 300))),
+                                         random_range(2, 6)),
+                       leaf_high(random_range(1, 4), random_range(-2, 4), i % 4));
+      end
+      length_low[p] = 1;
+      length_high[p] = 40;
+    end
+
+    foreach (traffic_mode[p])
+      traffic_mode[p] = TRAFFIC_SATURATE;
+    wait_cycles(60);
+    window_start = cycle;
+    for (int window = 0; window < 3; window++) begin
+      for (int p = 0; p < 4; p++)
+        counts[p] = descriptors_taken[p];
+      wait_cycles(1000);
+      for (int p = 0; p < 4; p++) begin
+        counts[p] = descriptors_taken[p] - counts[p];
+        if (counts[p] < fewest)
+          fewest = counts[p];
+        if (vif.desc_valid[p] !== 1'b1)
+          fail($sformatf("port %0d not offering in the saturated phase", p));
+      end
+    end
+    $display("FIGURE port_desc_per_kcycle %0d", fewest);
+    stop_traffic();
+
+    // state after the saturated phase, and the scanner's releases once slots are free
+    for (int p = 0; p < 4; p++)
+      wait_for_releases(p, 2000);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 16; i += 3) begin
+        check_leaf_state(p, traffic_leaves[p][i]);
+        check_counters(p, traffic_leaves[p][i]);
+      end
+      check_node_state(p, PORT_NODE);
+      check_node_state(p, p % 4);
+    end
+  endtask
+
+  // RANDOM TRAFFIC WITH REGISTER ACCESSES
+  task random_access();
+    int p = random_range(0, 3);
+    int leaf;
+    int unsigned spare = 255 - p;   // no port sends traffic to leaves 252 to 255
+    case (random_range(0, 9))
+      0: register_check(random_range(0, 3));
+      1: begin
+        leaf = traffic_leaves[p][random_range(0, traffic_leaves[p].size() - 1)];
+        register_check(partition_address(p, (random_range(0, 1) << 8) + leaf));
+      end
+      2: register_check(partition_address(p, 32'h0700));
+      3, 4: begin
+        leaf = traffic_leaves[p][random_range(0, traffic_leaves[p].size() - 1)];
+        register_check(counter_address(p, random_range(0, 1), leaf));
+      end
+      5: register_check(partition_address(p, 32'h0600 + random_range(0, 15)));
+      6: begin
+        register_write(partition_address(p, (random_range(0, 1) << 8) + spare), random32());
+        register_check(partition_address(p, spare));
+        register_check(partition_address(p, 32'h0100 + spare));
+      end
+      7: begin
+        register_write(counter_address(p, 0, spare), random32());
+        register_check(counter_address(p, 0, spare));
+      end
+      8: register_check(partition_address(p, node_address(random_range(0, 20), random_range(0, 1))));
+      default: register_check(32'h4800 + random_range(0, 32'h37FF));
+    endcase
+  endtask
+
+  task run_random();
+    longint stop_cycle;
+    start_run();
+    for (int p = 0; p < 4; p++) begin
+      configure_random_port(p, 12);
+      register_write(partition_address(p, 32'h0700), random_range(16, 300));
+      gap_low[p] = p == 0 ? 0 : 4 * p;
+      gap_high[p] = p == 0 ? 2 : 12 * p;
+      length_low[p] = 40;
+      length_high[p] = p == 0 ? 1600 : 400;
+      retry_percent[p] = 5;
+      skip_blocked[p] = p != 2;
+    end
+    register_write(2, 1800);
+    foreach (traffic_mode[p])
+      traffic_mode[p] = TRAFFIC_RANDOM;
+    stop_cycle = cycle + 6000;
+    while (cycle < stop_cycle)
+      random_access();
+    stop_traffic();
+    register_write(2, 0);
+    for (int p = 0; p < 4; p++)
+      wait_for_releases(p, 1500);
+    for (int i = 0; i < traffic_leaves[1].size(); i++)
+      check_counters(1, traffic_leaves[1][i]);
+  endtask
+
+  // CORE RESET
+  task core_reset_pulse();
+    #2.3;
+    core_reset_assert();
+    wait_cycles(12);
+    #1.1;
+    core_reset_release();
+    foreach (traffic_mode[p]) begin
+      traffic_mode[p] = TRAFFIC_OFF;
+      offers[p].delete();
+    end
+  endtask
+
+  task reset_traffic(input int leaves);
+    for (int p = 0; p < 4; p++) begin
+      configure_random_port(p, leaves);
+      gap_low[p] = 0;
+      gap_high[p] = 4;
+      length_low[p] = 64;
+      length_high[p] = 1500;
+    end
+    foreach (traffic_mode[p])
+      traffic_mode[p] = TRAFFIC_RANDOM;
+  endtask
+
+  task run_core_reset();
+    int unsigned value;
+    start_run();
+    reset_traffic(8);
+    register_write(partition_address(1, 32'h0700), 100);
+    wait_cycles(600);
+
+    // a read that waits across the reset is carried out after initialisation
+    fork
+      begin
+        register_read(partition_address(1, 32'h0700), value);
+        if (value != 256)
+          fail($sformatf("CHECK_INTERVAL read across a core reset returned 0x%08h, expected 0x00000100", value));
+      end
+      begin
+        wait (vif.reg_req === 1'b1);
+        wait_cycles(2);
+        core_reset_pulse();
+      end
+    join
+    register_write(2, 0);
+    wait_init();
+    calibrate(1, reset_release_cycle - 2, reset_release_cycle + 8, 0);
+    reset_traffic(8);
+    register_write(partition_address(1, 32'h0700), 100);
+    wait_cycles(600);
+
+    // reset alone in mid-traffic, first access in the first mclk cycle after release
+    core_reset_pulse();
+    register_check(3);
+    register_check(2);
+    register_write(2, 0);
+    wait_init();
+    $display("INFO core reset released in cycle %0d, desc_ready high in cycle %0d", reset_release_cycle, init_cycle);
+    calibrate(1, reset_release_cycle - 2, reset_release_cycle + 8, 0);
+
+    // reset values
+    register_check(1);
+    for (int p = 0; p < 4; p++) begin
+      register_check(partition_address(p, 32'h0700));
+      register_check(partition_address(p, 32'h0600 + p));
+      register_check(partition_address(p, traffic_leaves[p][0]));
+      register_check(partition_address(p, 32'h0100 + traffic_leaves[p][0]));
+      check_leaf_state(p, traffic_leaves[p][1]);
+      check_counters(p, traffic_leaves[p][2]);
+      check_node_state(p, PORT_NODE);
+      register_check(partition_address(p, node_address(p, 0)));
+      register_check(partition_address(p, node_address(SUBSCRIBERS + p, 1)));
+    end
+
+    // traffic again
+    reset_traffic(6);
+    wait_cycles(800);
+    stop_traffic();
+    for (int p = 0; p < 4; p++)
+      check_counters(p, traffic_leaves[p][0]);
+  endtask
+
+  // MANAGEMENT RESET
+  task management_reset_pulse();
+    @(negedge vif.mclk);
+    #3.7;
+    vif.mrst_n = 0;
+    repeat (3) @(posedge vif.mclk);
+    #6.1;
+    vif.mrst_n = 1;
+  endtask
+
+  task run_mgmt_reset();
+    int unsigned previous;
+    int unsigned value;
+    int unsigned abandoned_address;
+    start_run();
+    for (int p = 0; p < 4; p++) begin
+      configure_random_port(p, 8);
+      gap_low[p] = 0;
+      gap_high[p] = 5;
+      length_low[p] = 64;
+      length_high[p] = 1500;
+    end
+    register_write(2, 1800);
+    foreach (traffic_mode[p])
+      traffic_mode[p] = p == 1 ? TRAFFIC_SATURATE : TRAFFIC_RANDOM;
+    wait_cycles(300);
+
+    // reset alone with the register port idle
+    management_reset_pulse();
+    wait_cycles(100);
+    register_check(0);
+
+    // reset while a read waits for a slot on the saturated port
+    abandoned_address = partition_address(1, 32'h0100 + traffic_leaves[1][0]);
+    fork
+      begin
+        int unsigned ignored;
+        register_access(0, abandoned_address, 0, ignored);
+      end
+      begin
+        wait (vif.reg_req === 1'b1);
+        wait_cycles(22);
+        register_abandon = 1;
+        management_reset_pulse();
+      end
+    join
+    register_abandon = 0;
+    if (!register_abandoned)
+      fail("read on the saturated port was acknowledged before the management reset");
+
+    // write in the first mclk cycle after release, to another address, then read back
+    register_write(partition_address(2, 32'h0700), 32'h0000_0ABC);
+    register_check(partition_address(2, 32'h0700));
+    register_check(abandoned_address);
+
+    // an abandoned write may or may not have taken effect
+    previous = model[1].check_interval;
+    fork
+      begin
+        int unsigned ignored;
+        register_access(1, partition_address(1, 32'h0700), 32'h0000_0155, ignored);
+      end
+      begin
+        wait (vif.reg_req === 1'b1);
+        wait_cycles(22);
+        register_abandon = 1;
+        management_reset_pulse();
+      end
+    join
+    register_abandon = 0;
+    register_read(partition_address(1, 32'h0700), value);
+    if (value != previous && value != 32'h0155)
+      fail($sformatf("CHECK_INTERVAL of port 1 reads 0x%08h after an abandoned write, expected 0x%08h or 0x00000155",
+                     value, previous));
+    model[1].check_interval = value;
+    register_check(counter_address(3, 0, traffic_leaves[3][0]));
+    wait_cycles(400);
+    stop_traffic();
+    for (int p = 0; p < 4; p++)
+      check_counters(p, traffic_leaves[p][1]);
+  endtask
+
+  // REGISTERS
+  task check_written(input int unsigned address, input int unsigned data, input string label = "");
+    register_write(address, data);
+    register_check(address, label);
+  endtask
+
+  task run_registers();
+    int leaf = 7;
+    int unsigned top_unmapped[6] = '{32'h0004, 32'h0100, 32'h3FFF, 32'h4800, 32'h5000, 32'h7FFF};
+    int unsigned partition_unmapped[11] = '{32'h0405, 32'h0407, 32'h0480, 32'h04FF, 32'h0520, 32'h0545,
+                                            32'h0548, 32'h0610, 32'h0701, 32'h0800, 32'h1FFF};
+    start_run();
+
+    // top registers
+    register_check(0);
+    register_check(3);
+    register_check(1);
+    check_written(2, 32'hFFFF_FFFF);
+    check_written(2, 32'h0000_1234);
+    register_write(2, 0);
+    register_write(0, 32'h1111_1111);
+    register_write(3, 32'h1111_1111);
+    register_check(0);
+    register_check(3);
+    write_time(32'h1234_5678);
+    register_check(1);
+
+    // unmapped addresses
+    foreach (top_unmapped[i]) begin
+      register_write(top_unmapped[i], 32'hFFFF_FFFF);
+      register_check(top_unmapped[i]);
+    end
+    for (int p = 0; p < 4; p += 3)
+      foreach (partition_unmapped[i]) begin
+        register_write(partition_address(p, partition_unmapped[i]), 32'hFFFF_FFFF);
+        register_check(partition_address(p, partition_unmapped[i]));
+      end
+    register_check(counter_address(0, 0, 0));
+
+    // partition registers on every port
+    for (int p = 0; p < 4; p++) begin
+      leaf = 7 + 60 * p;
+      register_check(partition_address(p, 32'h0700));
+      check_written(partition_address(p, 32'h0700), 32'hFFFF_FFFF);
+      check_written(partition_address(p, 32'h0700), 32'h0000_0040);
+      check_written(partition_address(p, leaf), 32'hA5A5_5A5A);
+      check_written(partition_address(p, 32'h0100 + leaf), 32'hFFFF_FFFF);
+      check_written(partition_address(p, 32'h0100 + leaf), 32'h000B_E7C3);
+      check_written(partition_address(p, leaf), 32'h0102_0304);
+      register_check(partition_address(p, 32'h0100 + leaf));
+      check_written(partition_address(p, 32'h0200 + leaf), 32'h8001_7FFE);
+      check_written(partition_address(p, 32'h0300 + leaf), 32'hFEDC_BA98);
+      register_check(partition_address(p, 32'h0200 + leaf));
+      for (int field = 0; field < 8; field++) begin
+        check_written(partition_address(p, node_address(15 - p, field)), 32'hFFFF_FFFF);
+        check_written(partition_address(p, node_address(SUBSCRIBERS + (3 - p), field)), 32'hFFFF_FFFF);
+        check_written(partition_address(p, node_address(PORT_NODE, field)), 32'hFFFF_FFFF);
+      end
+      check_written(partition_address(p, node_address(p, 2)), 32'h0008_0000);
+      check_written(partition_address(p, node_address(p, 3)), 32'h0007_FFFF);
+      check_written(partition_address(p, node_address(p, 1)), 32'h0002_1234);
+      check_written(partition_address(p, node_address(p, 0)), 32'h0ABC_0DEF);
+      check_written(partition_address(p, node_address(p, 4)), 32'h1234_5678);
+      check_written(partition_address(p, 32'h0600 + p), 32'hFFFF_FFFF);
+      check_written(partition_address(p, 32'h0608 + p), 32'hFFFF_FFFF);
+    end
+
+    // hold state bits: a leaf whose whole path has no rate is held for good
+    for (int p = 0; p < 4; p++)
+      for (int node = 0; node < NODES; node++)
+        if (model[p].node_rates[node] != 0 || model[p].node_bursts[node] != 0 ||
+            model[p].node_committed[node] != 0 || model[p].node_excess[node] != 0) begin
+          register_write(partition_address(p, node_address(node, 0)), 0);
+          register_write(partition_address(p, node_address(node, 1)), 0);
+          register_write(partition_address(p, node_address(node, 2)), 0);
+          register_write(partition_address(p, node_address(node, 3)), 0);
+        end
+    leaf = 70;
+    for (int i = 0; i < 3; i++)
+      send(2, leaf, 100, 0, 2);
+    wait_port_idle(2);
+    register_check(partition_address(2, 32'h0600 + leaf / 32));
+    register_check(partition_address(2, 32'h0608 + leaf / 32));
+    register_check(partition_address(2, node_address(PORT_NODE, 2)));
+
+    // restoring the leaf's credit lets the scanner release it
+    set_leaf_credit(2, leaf, 0, 0, operation_time(cycle));
+    register_write(partition_address(2, node_address(PORT_NODE, 2)), 0);
+    register_write(partition_address(2, node_address(PORT_NODE, 3)), 0);
+    register_write(partition_address(2, node_address(0, 2)), 0);
+    register_write(partition_address(2, node_address(0, 3)), 0);
+    register_write(partition_address(2, node_address(SUBSCRIBERS, 2)), 0);
+    register_write(partition_address(2, node_address(SUBSCRIBERS, 3)), 0);
+    wait_for_releases(2, 1000);
+    register_check(partition_address(2, 32'h0600 + leaf / 32));
+    register_check(partition_address(2, 32'h0608 + leaf / 32));
+    send(2, leaf, 0, 1, 0);
+    wait_port_idle(2);
+    register_check(partition_address(2, 32'h0608 + leaf / 32));
+
+    // counters: write, read, then a read at every cycle offset around an update
+    leaf = 5;
+    configure_leaf(0, leaf, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 0));
+    configure_node(0, 0, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(0, SUBSCRIBERS, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(0, PORT_NODE, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    check_written(counter_address(0, 0, leaf), 32'hFFFF_FFFE);
+    check_written(counter_address(0, 1, leaf), 32'hFFFF_FF00);
+    check_written(counter_address(3, 1, 200), 32'h1234_5678);
+    for (int offset = -14; offset <= 26; offset++) begin
+      fork
+        begin
+          if (offset > 0)
+            wait_cycles(offset);
+          send(0, leaf, 100 + offset + 14, 0, 0);
+          send(0, leaf, 7, 0, 0);
+        end
+        begin
+          if (offset < 0)
+            wait_cycles(-offset);
+          register_check(counter_address(0, offset & 1, leaf), $sformatf(" (counter read at offset %0d)", offset));
+        end
+      join
+      wait_port_idle(0);
+    end
+    check_counters(0, leaf);
+  endtask
+
+  // MEMORY BIST
+  task run_mbist();
+    int waited = 0;
+    start_run();
+    wait_cycles(300);
+    expect_bist_idle = 0;
+    vif.bist_mode = 1;
+    wait_cycles(12);
+    if (vif.bist_done !== 1'b0)
+      fail("bist_done high before bist_start");
+    vif.bist_start = 1;
+    while (vif.bist_done !== 1'b1 && waited < 40000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("INFO memory BIST done after %0d cycles, bist_fail %b", waited, vif.bist_fail);
+    if (vif.bist_done !== 1'b1)
+      fail("bist_done did not rise within 40000 cycles");
+    if (vif.bist_fail !== 1'b0)
+      fail("bist_fail set by memory BIST of fault-free memories");
+    wait_cycles(20);
+    if (vif.bist_done !== 1'b1)
+      fail("bist_done fell while bist_mode is high");
+    vif.bist_start = 0;
+    vif.bist_mode = 0;
+    wait_cycles(12);
+    if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)
+      fail("bist_done or bist_fail still high after bist_mode fell");
+    expect_bist_idle = 1;
+
+    // the test overwrote the memories, so a core reset comes before traffic
+    #2.3;
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    register_check(2);
+    register_write(2, 0);
+    wait_init();
+    calibrate(1, reset_release_cycle - 2, reset_release_cycle + 8, 0);
+    for (int p = 0; p < 4; p++) begin
+      configure_random_port(p, 4);
+      gap_low[p] = 1;
+      gap_high[p] = 6;
+      length_low[p] = 64;
+      length_high[p] = 1500;
+      check_leaf_state(p, traffic_leaves[p][0]);
+      traffic_mode[p] = TRAFFIC_RANDOM;
+    end
+    wait_cycles(500);
+    stop_traffic();
+    for (int p = 0; p < 4; p++)
+      check_leaf_state(p, traffic_leaves[p][1]);
+  endtask
+
+  // TIMESTAMP WRAP
+  task wrap_traffic(input int cycles);
+    for (int p = 0; p < 2; p++)
+      traffic_mode[p] = TRAFFIC_RANDOM;
+    wait_cycles(cycles);
+    stop_traffic();
+  endtask
+
+  task run_wrap();
+    start_run();
+    for (int p = 0; p < 2; p++) begin
+      configure_upper_nodes(p, 3000.0, 2000.0, 4);
+      traffic_leaves[p].delete();
+      for (int i = 0; i < 6; i++) begin
+        int leaf = 3 + 17 * i + p;
+        traffic_leaves[p].push_back(leaf);
+        configure_leaf(p, leaf, leaf_low(rate_code(real'(100 * (i + 1))), rate_code(real'(50 * (i + 1))), 2),
+                       leaf_high(2, 8, i % 4));
+      end
+      gap_low[p] = 0;
+      gap_high[p] = 6;
+      length_low[p] = 60;
+      length_high[p] = 1500;
+    end
+    wrap_traffic(600);
+    write_time(32'h000F_FD00);
+    wrap_traffic(1400);
+    write_time(32'hFFFF_FA00);
+    wrap_traffic(2000);
+    register_check(1);
+    for (int p = 0; p < 2; p++) begin
+      check_leaf_state(p, traffic_leaves[p][0]);
+      check_leaf_state(p, traffic_leaves[p][5]);
+      check_node_state(p, PORT_NODE);
+    end
+  endtask
+
+  // HOLD AND RELEASE
+  task hold_levels_port0();
+    configure_node(0, PORT_NODE, node_rates(rate_code(8000.0), rate_code(2000.0)), node_bursts(32, 16, 0));
+    configure_node(0, SUBSCRIBERS, node_rates(rate_code(6000.0), rate_code(2000.0)), node_bursts(32, 16, 0));
+    configure_node(0, SUBSCRIBERS + 1, node_rates(rate_code(20.0), rate_code(10.0)), node_bursts(1, 1, 0));
+    for (int s = 0; s < 3; s++)
+      configure_node(0, s, node_rates(rate_code(3000.0), rate_code(1000.0)), node_bursts(16, 16, 0));
+    configure_node(0, 3, node_rates(rate_code(5.0), rate_code(2.0)), node_bursts(1, 1, 0));
+    configure_node(0, 4, node_rates(rate_code(3000.0), rate_code(1000.0)), node_bursts(16, 16, 1));
+    traffic_leaves[0].delete();
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      int unsigned committed = (leaf << 8) | random_range(32, 255);
+      int unsigned excess = ((leaf > 2 ? leaf - 2 : 0) << 8) | random_range(32, 255);
+      int subscriber = leaf < 12 ? leaf % 3 : (leaf < 14 ? 3 : 4);
+      traffic_leaves[0].push_back(leaf);
+      configure_leaf(0, leaf, leaf_low(committed, excess, 1), leaf_high(1, random_range(-30, 30), subscriber));
+    end
+    gap_low[0] = 1;
+    gap_high[0] = 4;
+    length_low[0] = 64;
+    length_high[0] = 1518;
+    traffic_mode[0] = TRAFFIC_RANDOM;
+    wait_cycles(5000);
+    traffic_mode[0] = TRAFFIC_OFF;
+    wait_port_idle(0);
+  endtask
+
+  // A leaf held by its port and by its subscriber waits for both; one held by the port alone goes first.
+  task hold_order_port1();
+    int unsigned now;
+    register_write(partition_address(1, 32'h0700), 64);
+    configure_node(1, PORT_NODE, node_rates(rate_code(1000.0), 0), node_bursts(0, 0, 0));
+    configure_node(1, SUBSCRIBERS + 2, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(1, SUBSCRIBERS + 3, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(1, 5, node_rates(rate_code(300.0), 0), node_bursts(0, 0, 2));
+    configure_node(1, 6, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 2));
+    configure_node(1, 7, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 3));
+    configure_leaf(1, 10, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 5));
+    configure_leaf(1, 20, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 6));
+    now = operation_time(cycle);
+    set_node_credit(1, PORT_NODE, -8000, -8000, now);
+    set_node_credit(1, 5, -16000, -16000, now);
+    send(1, 10, 64);
+    send(1, 20, 64, 0, 3);
+    send(1, 10, 64, 1, 3);
+    wait_port_idle(1);
+    wait_for_releases(1, 6000);
+    if (model[1].hold[10] == HELD || model[1].hold[20] == HELD)
+      fail("port 1 leaves 10 and 20 not both released");
+    else if (qm_release_cycle[1][20] >= qm_release_cycle[1][10])
+      fail($sformatf("port 1 leaf 10 (port and subscriber) released in cycle %0d, before leaf 20 (port) in cycle %0d",
+                     qm_release_cycle[1][10], qm_release_cycle[1][20]));
+    send(1, 20, 64, 1);
+    send(1, 10, 64, 1, 2);
+
+    // release overtaken by frames already sent: they are refused until the retry frame
+    configure_node(1, PORT_NODE, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_leaf(1, 30, leaf_low(rate_code(400.0), 0, 0), leaf_high(0, 0, 7));
+    set_leaf_credit(1, 30, -3000, -16, operation_time(cycle));
+    send(1, 30, 64, 1);
+    wait_port_idle(1);
+    while (model[1].hold[30] == HELD) begin
+      send(1, 30, 64, 0, 2);
+      wait_cycles(3);
+    end
+    send(1, 30, 64, 0, 1);
+    send(1, 30, 64, 1, 1);
+    send(1, 30, 64, 0, 1);
+    wait_port_idle(1);
+  endtask
+
+  // One low-rate leaf held on an idle port, then the most negative credit at every level.
+  task hold_low_rate_port2();
+    longint released;
+    register_write(partition_address(2, 32'h0700), 256);
+    configure_leaf(2, 40, leaf_low(12'h020, 0, 0), leaf_high(0, 0, 0));
+    set_leaf_credit(2, 40, -2, -1, operation_time(cycle));
+    send(2, 40, 1);
+    wait_port_idle(2);
+    if (model[2].hold[40] != HELD)
+      fail("port 2 leaf 40 not held by its own bucket");
+    wait_for_releases(2, 5000);
+    released = qm_release_cycle[2][40];
+    if (model[2].hold[40] == HELD)
+      fail("port 2 leaf 40 at 64 kb/s never released");
+    else
+      $display("INFO port 2 leaf 40 at 64 kb/s released at time %0d, path out of deficit by time %0d",
+               operation_time(released - 10), operation_time(recovery_seen[2][40] - 10));
+    configure_leaf(2, 41, 0, leaf_high(0, 127, 9));
+    send(2, 41, 16383);
+    send(2, 41, 16383, 0, 3);
+    send(2, 41, 16383, 0, 3);
+    wait_port_idle(2);
+    check_leaf_state(2, 41);
+    check_node_state(2, 9);
+    check_node_state(2, SUBSCRIBERS);
+    check_node_state(2, PORT_NODE);
+    configure_leaf(2, 41, leaf_low(rate_code(10000.0), 0, 0), leaf_high(0, 127, 9));
+    configure_node(2, 9, node_rates(rate_code(10000.0), 0), 0);
+    configure_node(2, SUBSCRIBERS, node_rates(rate_code(10000.0), 0), 0);
+    configure_node(2, PORT_NODE, node_rates(rate_code(10000.0), 0), 0);
+    wait_for_releases(2, 5000);
+    if (model[2].hold[41] == HELD)
+      fail("port 2 leaf 41 not released after recovering from the most negative credit");
+    send(2, 41, 64, 1);
+    wait_port_idle(2);
+    check_leaf_state(2, 41);
+  endtask
+
+  // A 5 Mb/s committed leaf updated every 9 cycles keeps its committed share.
+  task committed_share_port3();
+    int leaf = 50;
+    int unsigned rate = rate_code(5.0);
+    int unsigned start;
+    int unsigned last;
+    longint share;
+    configure_node(3, PORT_NODE, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(3, SUBSCRIBERS + 3, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(3, 10, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 3));
+    configure_leaf(3, leaf, leaf_low(rate, rate_code(1000.0), 1), leaf_high(255, 0, 10));
+    start = operation_time(cycle);
+    set_leaf_credit(3, leaf, 0, 0, start);
+    for (int i = 0; i < 700; i++)
+      send(3, leaf, 1, 0, 8);
+    wait_port_idle(3);
+    last = operation_time(last_taken[3]);
+
+    // credit starts at 0 and every green frame takes 16 units, so green frames = floor(refill / 16) + 1
+    share = (cumulative(rate, last) - cumulative(rate, start)) / 16 + 1;
+    $display("INFO port 3 leaf %0d at 5 Mb/s: %0d green frames of 1 byte, committed refill covers %0d",
+             leaf, green_count[3][leaf], share);
+    if (green_count[3][leaf] != share)
+      fail($sformatf("port 3 leaf %0d sent %0d green frames, its committed rate covers %0d", leaf,
+                     green_count[3][leaf], share));
+  endtask
+
+  // Aging with every leaf held and the scanner checking without pause.
+  task check_aged_leaf(input int p, input int leaf, input int unsigned oldest);
+    int unsigned first;
+    int unsigned word_a;
+    int unsigned second;
+    int unsigned stamp;
+    int unsigned now;
+    register_read(partition_address(p, 32'h0300 + leaf), first);
+    register_read(partition_address(p, 32'h0200 + leaf), word_a);
+    register_read(partition_address(p, 32'h0300 + leaf), second);
+    if (first != second) begin
+      first = second;
+      register_read(partition_address(p, 32'h0200 + leaf), word_a);
+      register_read(partition_address(p, 32'h0300 + leaf), second);
+    end
+    stamp = first >> 12;
+    now = operation_time(cycle);
+    if (((now - stamp) & 32'h000F_FFFF) > oldest)
+      fail($sformatf("port %0d leaf %0d timestamp %0d is %0d cycles old: aging starved", p, leaf, stamp,
+                     (now - stamp) & 32'h000F_FFFF));
+    model[p].age_leaf(leaf, stamp);
+    if (word_a != model[p].word_a[leaf] || first != model[p].word_b[leaf])
+      fail($sformatf("port %0d leaf %0d aged to time %0d: words 0x%08h 0x%08h, model 0x%08h 0x%08h", p, leaf, stamp,
+                     word_a, first, model[p].word_a[leaf], model[p].word_b[leaf]));
+  endtask
+
+  task aging_under_checks_port3();
+    int unsigned oldest;
+    configure_node(3, PORT_NODE, 0, 0);
+    set_node_credit(3, PORT_NODE, -16, -16, operation_time(cycle));
+    register_write(partition_address(3, 32'h0700), 0);
+    for (int leaf = 0; leaf < 256; leaf++)
+      send(3, leaf, 64, 0, 0);
+    wait_port_idle(3);
+    for (int w = 0; w < 8; w++)
+      register_check(partition_address(3, 32'h0600 + w));
+    register_write(2, 4);
+    wait_cycles(2 * 277 * 4 + 200);
+    oldest = 277 * 4 + 400;
+    check_aged_leaf(3, 0, oldest);
+    check_aged_leaf(3, 50, oldest);
+    check_aged_leaf(3, 255, oldest);
+    register_write(2, 0);
+  endtask
+
+  task run_hold();
+    start_run();
+    fork
+      hold_levels_port0();
+      hold_order_port1();
+      hold_low_rate_port2();
+      committed_share_port3();
+    join
+    for (int p = 0; p < 3; p++)
+      wait_for_releases(p, 3000);
+    for (int i = 0; i < 16; i += 5)
+      check_leaf_state(0, i);
+    check_node_state(0, 3);
+    check_node_state(0, SUBSCRIBERS + 1);
+    for (int level = 0; level < 4; level++)
+      if (refused_by_level[level] == 0)
+        fail($sformatf("hold run refused no frame at level %0d", level));
+    if (await_refused == 0 || retry_taken == 0)
+      fail($sformatf("hold run saw %0d frames refused while waiting for their retry and %0d retries taken",
+                     await_refused, retry_taken));
+    aging_under_checks_port3();
+  endtask
+
+  // WAKE FROM IDLE
+  task run_wake();
+    start_run();
+    for (int p = 0; p < 4; p++) begin
+      configure_node(p, PORT_NODE, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+      configure_node(p, SUBSCRIBERS, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+      configure_node(p, 0, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+      configure_leaf(p, p, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 0));
+    end
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++) begin
+      send(p, p, 64, 0, 60 + 5 * p);
+      for (int gap = 1; gap <= 40; gap++)
+        send(p, p, 64 + gap, 0, gap);
+    end
+    for (int p = 0; p < 4; p++)
+      wait_port_idle(p);
+
+    // a descriptor while a register access to the same port is in flight
+    wait_cycles(100);
+    fork
+      register_check(partition_address(1, 32'h0700));
+      begin
+        wait (vif.reg_req === 1'b1);
+        wait_cycles(6);
+        send(1, 1, 100);
+      end
+    join
+    wait_port_idle(1);
+    for (int p = 0; p < 4; p++)
+      check_counters(p, p);
+  endtask
