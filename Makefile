@@ -35,3 +35,13 @@ early-top: $(TOP_NETLIST)
 
 bench:
 	$(SIGNOFF) run signoff/shaper_top.toml --only lock,design,bench --out build/signoff/shaper_top.bench -j $(THREADS)
+
+# TESTS
+.PHONY: ci test-python
+
+test-python:
+	python3 -m pytest -q tests
+
+# What CI runs on every landing: model and script tests, the bench, the partition through global
+# placement with its floorplan check and equivalence, and the early sign-off of both levels.
+ci: test-python bench place-port floorplan-check eqcheck-port early
