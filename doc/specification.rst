@@ -203,14 +203,16 @@ stage  level        work
 =====  ===========  =================================================================
 T1     top, west    input register
 P0     partition    input register, slot choice, index compares, word B and profile
-                    read address
-P1     partition    profile and word B read, data registered at the SRAM pins
-P2     partition    adjusted length, bypass selects, subscriber and class index and
-                    profiles, word A read address
+                    read address, first half of the time decode
+P1     partition    profile and word B read, data registered at the SRAM pins, rest
+                    of the time decode, leaf bypass selects
+P2     partition    adjusted length, subscriber and class index and profiles,
+                    elapsed time per level, word A read address
 P3     partition    refill products, word A data registered
-P4     partition    refill shifts and sums, precomputed bound - refill, node selects
-P5     partition    hold state, path decision and bucket update at every level
-P6     partition    word A and word B write-back, result fields
+P4     partition    refill shifts and sums, node credits into operand registers,
+                    precomputed bound - refill, node selects
+P5     partition    hold state, path decision and bucket arithmetic at every level
+P6     partition    node credit write, word A and word B write-back, result fields
 P7     partition    result register
 T2     top, east    output register, OAM counter tap
 =====  ===========  =================================================================
@@ -225,18 +227,24 @@ protection, so a read of the address being written in the same cycle is
 discarded and the bypass used.
 
 Every compare that selects a bypass or a node is made and registered at least
-one stage before the update. At P5 each level holds only its operand mux with
-a registered one-hot select, the refilled credit against the bound, the sign
-tests for the path decision and the final selects. Upper nodes live in flops,
-which hold every earlier update, so their loop is the mux, that arithmetic and
-the write enable. A descriptor is taken every cycle, also for one leaf back to
-back, so the queue manager needs no spacing rule.
+one stage before its use. At P5 each level holds only its operand mux with a
+registered one-hot select, the refilled credit against the bound, the sign
+tests for the path decision and the final selects. The decision is registered
+at the end of P5, and the node credits are chosen from that register and
+written at the end of P6, so the combined eligibility drives a few flops and
+not every node. An operation reads its node credits into operand registers at
+P4. The two writes still in flight at that point (one and two slots ahead) are
+forwarded from the P6 register and from a last-write register. A descriptor is
+taken every cycle, also for one leaf back to back, so the queue manager needs
+no spacing rule.
 
 Upper-node profiles are read at P2 and written by register accesses at P2.
-Upper-node credits and timestamps are read and written at P5. Leaf profiles
-are read and written at P0. Hold states are read and written at P5, where the
-path decision needs them. So each kind of state is read and written at one
-stage only, which gives slot order.
+Upper-node credits and timestamps are read at P4 with the forwarding above and
+written at P6. Leaf profiles are read and written at P0. Hold states are read
+and written at P5, where the path decision needs them. With the forwarding,
+each kind of state behaves as if it were read and written at one stage, which
+gives slot order. Assertions in the RTL compare every forwarded operand with
+the value that a stage-by-stage machine would read.
 
 Size
 ----

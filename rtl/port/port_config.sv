@@ -91,8 +91,32 @@ module port_config #(
   assign profile_write_mask    = request_address[8] ? {11'd0, {21{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // CAPTURED ACCESS
+  // The address is decoded as it is captured, so the access flags leave
+  // registers.
   logic        capture_clk;
-  logic [12:0] address;
+  logic [8:0]  address;
+  logic [4:0]  region;
+  logic        decode_profile;
+  logic        decode_word_a;
+  logic        decode_word_b;
+  logic        decode_sub;
+  logic        decode_class;
+  logic        decode_port;
+  logic        decode_held;
+  logic        decode_await;
+  logic        decode_interval;
+
+  assign region          = request_address[12:8];
+  assign decode_profile  = region[4:1] == 4'd0;
+  assign decode_word_a   = region == 5'h02;
+  assign decode_word_b   = region == 5'h03;
+  assign decode_sub      = region == 5'h04 && {1'b0, request_address[7:3]} < 6'(SUBSCRIBERS) &&
+                           request_address[2:0] <= 3'd4;
+  assign decode_class    = region == 5'h05 && request_address[7:5] == 3'd0 && request_address[2:0] <= 3'd4;
+  assign decode_port     = region == 5'h05 && request_address[7:3] == 5'h08 && request_address[2:0] <= 3'd4;
+  assign decode_held     = region == 5'h06 && request_address[7:3] == 5'h00;
+  assign decode_await    = region == 5'h06 && request_address[7:3] == 5'h01;
+  assign decode_interval = request_address == 13'h0700;
 
   clock_gate u_capture_gate (
     .clk         (clk),
@@ -102,28 +126,24 @@ module port_config #(
   );
 
   always_ff @(posedge capture_clk) begin
-    address      <= request_address;
-    access_write <= request_write;
-    access_data  <= request_write_data;
+    address         <= request_address[8:0];
+    access_write    <= request_write;
+    access_data     <= request_write_data;
+    access_profile  <= decode_profile;
+    access_word_a   <= decode_word_a;
+    access_word_b   <= decode_word_b;
+    access_sub      <= decode_sub;
+    access_class    <= decode_class;
+    access_port     <= decode_port;
+    access_held     <= decode_held;
+    access_await    <= decode_await;
+    access_interval <= decode_interval;
   end
 
-  // DECODE
-  logic [4:0] region;
-
-  assign region              = address[12:8];
-  assign access_profile      = region[4:1] == 4'd0;
   assign access_profile_high = address[8];
-  assign access_word_a       = region == 5'h02;
-  assign access_word_b       = region == 5'h03;
   assign access_node         = address[7:3];
   assign access_field        = address[2:0];
-  assign access_sub          = region == 5'h04 && {1'b0, address[7:3]} < 6'(SUBSCRIBERS) && address[2:0] <= 3'd4;
-  assign access_class        = region == 5'h05 && address[7:5] == 3'd0 && address[2:0] <= 3'd4;
-  assign access_port         = region == 5'h05 && address[7:3] == 5'h08 && address[2:0] <= 3'd4;
-  assign access_held         = region == 5'h06 && address[7:3] == 5'h00;
-  assign access_await        = region == 5'h06 && address[7:3] == 5'h01;
   assign access_word         = address[2:0];
-  assign access_interval     = address == 13'h0700;
 
   // REPLY
   // A write replies 0, and so does a read of an address that is not listed.

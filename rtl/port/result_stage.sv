@@ -71,80 +71,91 @@ module result_stage (
   logic held_now;
   logic await_now;
   logic may_send;
-  logic clear;
-  logic release_leaf;
-  logic refused;
-  logic [1:0] level;
-  logic next_held;
-  logic next_await;
 
-  assign held_now     = state_latest ? hold_held : state_held;
-  assign await_now    = state_latest ? hold_await : state_await;
-  assign may_send     = ~held_now & (~await_now | stage5_retry);
-  assign clear        = ~|deficit;
-  assign eligible     = stage5_descriptor & may_send & clear;
-  assign refused      = stage5_descriptor & ~eligible;
-  assign release_leaf = stage5_check & held_now & clear;
-
-  always_comb begin
-    if (deficit[3])
-      level = 2'd3;
-    else if (deficit[2])
-      level = 2'd2;
-    else if (deficit[1])
-      level = 2'd1;
-    else
-      level = 2'd0;
-  end
-
-  always_comb begin
-    if (stage5_descriptor) begin
-      next_held  = ~eligible & ~(await_now & ~stage5_retry);
-      next_await = ~eligible & await_now & ~stage5_retry;
-    end else if (release_leaf) begin
-      next_held  = 1'b0;
-      next_await = 1'b1;
-    end else begin
-      next_held  = held_now;
-      next_await = await_now;
-    end
-  end
+  assign held_now = state_latest ? hold_held : state_held;
+  assign await_now = state_latest ? hold_await : state_await;
+  assign may_send = ~held_now & (~await_now | stage5_retry);
+  assign eligible = stage5_descriptor & may_send & ~|deficit;
 
   // P6 REGISTER
-  logic        record_valid;
-  logic        record_kind;
-  logic [1:0]  record_level;
-  logic        record_color;
-  logic        record_held;
+  // The deficits are registered as they are, and the record and the next
+  // hold state are formed after the register, off the P5 update loop.
+  logic        record_slot;      // a descriptor or a check, which may leave a record
+  logic        decided_descriptor;
+  logic        decided_check;
+  logic        decided_retry;
+  logic        decided_held;
+  logic        decided_await;
+  logic [3:0]  decided_deficit;
+  logic        decided_green;
   logic [13:0] record_len;
   logic        record_clk;
 
   clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (stage5_valid | hold_write | record_valid),
+    .enable      (stage5_valid | hold_write | record_slot),
     .test_enable (test_enable),
     .gated_clk   (record_clk)
   );
 
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_write   <= 1'b0;
-      record_valid <= 1'b0;
+      hold_write  <= 1'b0;
+      record_slot <= 1'b0;
     end else begin
-      hold_write   <= stage5_writes;
-      record_valid <= stage5_descriptor | release_leaf;
+      hold_write  <= stage5_writes;
+      record_slot <= stage5_descriptor | stage5_check;
     end
   end
 
   always_ff @(posedge record_clk) begin
-    hold_leaf    <= stage5_leaf;
-    hold_held    <= next_held;
-    hold_await   <= next_await;
-    record_kind  <= release_leaf;
-    record_level <= refused ? level : 2'd0;
-    record_color <= eligible & ~&committed;
-    record_held  <= refused;
-    record_len   <= eligible ? stage5_length : 14'd0;
+    hold_leaf          <= stage5_leaf;
+    decided_descriptor <= stage5_descriptor;
+    decided_check      <= stage5_check;
+    decided_retry      <= stage5_retry;
+    decided_held       <= held_now;
+    decided_await      <= await_now;
+    decided_deficit    <= deficit;
+    decided_green      <= &committed;
+    record_len         <= stage5_length;
+  end
+
+  // DECISION AT P6
+  logic       clear;
+  logic       record_eligible;
+  logic       refused;
+  logic       release_leaf;
+  logic       record_valid;
+  logic [1:0] level;
+
+  assign clear           = ~|decided_deficit;
+  assign record_eligible = decided_descriptor & ~decided_held & (~decided_await | decided_retry) & clear;
+  assign refused         = decided_descriptor & ~record_eligible;
+  assign release_leaf    = decided_check & decided_held & clear;
+  assign record_valid    = record_slot & (decided_descriptor | release_leaf);
+
+  always_comb begin
+    if (decided_deficit[3])
+      level = 2'd3;
+    else if (decided_deficit[2])
+      level = 2'd2;
+    else if (decided_deficit[1])
+      level = 2'd1;
+    else
+      level = 2'd0;
+  end
+
+  always_comb begin
+    if (decided_descriptor) begin
+      hold_held  = ~record_eligible & ~(decided_await & ~decided_retry);
+      hold_await = ~record_eligible & decided_await & ~decided_retry;
+    end else if (release_leaf) begin
+      hold_held  = 1'b0;
+      hold_await = 1'b1;
+    end else begin
+      hold_held  = decided_held;
+      hold_await = decided_await;
+    end
   end
 
   // P7 RESULT REGISTER
@@ -152,7 +163,7 @@ module result_stage (
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (record_valid | res_valid),
+    .enable      (record_slot | res_valid),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
@@ -168,12 +179,12 @@ module result_stage (
       res_len   <= '0;
     end else if (record_valid) begin
       res_valid <= 1'b1;
-      res_kind  <= record_kind;
+      res_kind  <= release_leaf;
       res_index <= hold_leaf;
-      res_level <= record_level;
-      res_color <= record_color;
-      res_held  <= record_held;
-      res_len   <= record_len;
+      res_level <= refused ? level : 2'd0;
+      res_color <= record_eligible & ~decided_green;
+      res_held  <= refused;
+      res_len   <= record_eligible ? record_len : 14'd0;
     end else begin
       res_valid <= 1'b0;
       res_kind  <= 1'b0;

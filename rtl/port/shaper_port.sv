@@ -71,13 +71,18 @@ module shaper_port #(
   end
 
   // An operation in P0 in cycle s has the time base of cycle s - 2, which
-  // is exactly the value of the time register now.
-  logic [19:0] now;
+  // is exactly the value of the time register now. The Gray code is decoded
+  // across the P1 register to keep it out of a 19-gate ripple. P0 forms the
+  // running XOR inside each group of four bits, and P1 adds the parities of
+  // the groups above.
+  logic [19:0] gray_part;
 
-  assign now[19] = time_pin[19];
-
-  for (genvar i = 0; i < 19; i++) begin : g_now
-    assign now[i] = now[i + 1] ^ time_pin[i];
+  for (genvar i = 0; i < 20; i++) begin : g_gray_part
+    if (i % 4 == 3) begin : g_top
+      assign gray_part[i] = time_pin[i];
+    end else begin : g_rest
+      assign gray_part[i] = gray_part[i + 1] ^ time_pin[i];
+    end
   end
 
   // BIST
@@ -254,6 +259,8 @@ module shaper_port #(
   logic [7:0]  p1_leaf;
   logic [13:0] p1_length;
   logic        p1_retry;
+  logic [1:0][19:0] p1_gray_part;  // the second copy is decoded for the node timestamps only
+  logic [1:0][19:0] p1_time;
   logic [19:0] p1_stamp;
   logic        p1_clk;
   logic        p1_control_clk;
@@ -295,12 +302,28 @@ module shaper_port #(
   end
 
   always_ff @(posedge p1_clk) begin
-    p1_level  <= age_level;
-    p1_leaf   <= p0_leaf;
-    p1_length <= length_pin;
-    p1_retry  <= retry_pin;
-    p1_stamp  <= now;
+    p1_level     <= age_level;
+    p1_leaf      <= p0_leaf;
+    p1_length    <= length_pin;
+    p1_retry     <= retry_pin;
+    p1_gray_part <= {2{gray_part}};
   end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_decode
+    logic [4:0] group_parity_above;
+
+    assign group_parity_above[4] = 1'b0;
+
+    for (genvar group = 0; group < 4; group++) begin : g_group_parity
+      assign group_parity_above[group] = group_parity_above[group + 1] ^ p1_gray_part[copy][4 * group + 4];
+    end
+
+    for (genvar i = 0; i < 20; i++) begin : g_bit
+      assign p1_time[copy][i] = p1_gray_part[copy][i] ^ group_parity_above[i / 4];
+    end
+  end
+
+  assign p1_stamp = p1_time[0];
 
   // P2
   logic        p2_valid;
@@ -310,6 +333,10 @@ module shaper_port #(
   logic        p2_access;
   logic        p2_state_read;
   logic        p2_writes_leaf;
+  logic        p2_path;           // descriptor or check, so the indices come from the profile
+  logic        p2_time_path;      // copy of p2_path for the subscriber timestamp select
+  logic [4:0]  p2_other_sub;      // node index of an aging operation or register access
+  logic [SUBSCRIBERS-1:0] p2_other_select;  // the same, one-hot
   logic [1:0]  p2_level;
   logic [7:0]  p2_leaf;
   logic [13:0] p2_length;
@@ -341,6 +368,8 @@ module shaper_port #(
       p2_access      <= 1'b0;
       p2_state_read  <= 1'b0;
       p2_writes_leaf <= 1'b0;
+      p2_path        <= 1'b0;
+      p2_time_path   <= 1'b0;
     end else begin
       p2_valid       <= p1_valid;
       p2_descriptor  <= p1_descriptor;
@@ -349,15 +378,24 @@ module shaper_port #(
       p2_access      <= p1_access;
       p2_state_read  <= p1_state_read;
       p2_writes_leaf <= p1_writes_leaf;
+      p2_path        <= p1_descriptor | p1_check;
+      p2_time_path   <= p1_descriptor | p1_check;
     end
   end
 
+  logic [4:0] p1_other_sub;
+
+  assign p1_other_sub = p1_aging ? p1_leaf[4:0] : access_node;
+
   always_ff @(posedge p2_clk) begin
-    p2_level  <= p1_level;
-    p2_leaf   <= p1_leaf;
-    p2_length <= p1_length;
-    p2_retry  <= p1_retry;
-    p2_stamp  <= p1_stamp;
+    p2_level     <= p1_level;
+    p2_other_sub <= p1_other_sub;
+    for (int i = 0; i < SUBSCRIBERS; i++)
+      p2_other_select[i] <= p1_other_sub == 5'(i);
+    p2_leaf      <= p1_leaf;
+    p2_length    <= p1_length;
+    p2_retry     <= p1_retry;
+    p2_stamp     <= p1_stamp;
   end
 
   // LEAF STATE
@@ -370,6 +408,12 @@ module shaper_port #(
   logic [11:0]      word_b_low;
   logic [31:0]      p5_word_a;
   logic [31:0]      p5_word_b;
+  logic [1:0][4:0]  profile_sub_copy;
+  logic [3:0][19:0] base_c;       // credits if the frame is not debited
+  logic [3:0][19:0] base_e;
+  logic [3:0][19:0] spent;        // the debited bucket if it is
+  logic [3:0]       committed;
+  logic             eligible;
 
   // Stages ahead of P2, for forwarding
   logic        p3_valid;
@@ -421,9 +465,12 @@ module shaper_port #(
     .profile_write_mask  (profile_write_mask),
     .stage1_profile_read (p1_profile_read),
     .stage1_state_read   (p1_state_read),
+    .stage1_leaf         (p1_leaf),
+    .stage2_write        (p2_writes_leaf),
     .stage2_state_read   (p2_state_read),
     .stage2_leaf         (p2_leaf),
     .profile             (profile),
+    .profile_sub_copy    (profile_sub_copy),
     .leaf_start          (leaf_start),
     .ahead_write         (ahead_write_leaf),
     .ahead_leaf          (ahead_leaf),
@@ -437,6 +484,9 @@ module shaper_port #(
     .stage5_leaf         (p5_leaf),
     .stage5_word_a       (p5_word_a),
     .stage5_word_b       (p5_word_b),
+    .stage5_spent        (spent[0]),
+    .stage5_committed    (committed[0]),
+    .stage5_taken        (eligible),
     .bist_enable         (bist_enable),
     .bist_write          (bist_write),
     .bist_read           (bist_read),
@@ -447,22 +497,28 @@ module shaper_port #(
   );
 
   // PATH AT P2
-  logic       p2_path;
-  logic [5:0] leaf_sub;
+  logic [4:0] leaf_sub;
   logic [4:0] p2_sub;
+  logic [4:0] p2_time_sub;
+  logic [SUBSCRIBERS-1:0] p2_time_select;
+  logic [4:0] p2_path_sub;
   logic [1:0] p2_class;
+  logic [1:0] path_class;
   logic       access_upper;
 
-  assign p2_path      = p2_descriptor | p2_check;
   assign access_upper = access_sub | access_class | access_port;
 
   // Three subtractions reduce any 5-bit index, because SUBSCRIBERS is at least 8.
-  always_comb begin
-    leaf_sub = {1'b0, profile[52:48]};
+  function automatic logic [4:0] subscriber_of(input logic [4:0] field);
+    logic [5:0] index;
+    index = {1'b0, field};
     for (int i = 0; i < 3; i++)
-      if (leaf_sub >= 6'(SUBSCRIBERS))
-        leaf_sub = leaf_sub - 6'(SUBSCRIBERS);
-  end
+      if (index >= 6'(SUBSCRIBERS))
+        index = index - 6'(SUBSCRIBERS);
+    return index[4:0];
+  endfunction
+
+  assign leaf_sub = subscriber_of(profile[52:48]);
 
   // UPPER NODES
   logic [11:0] sub_rate_c;
@@ -487,31 +543,25 @@ module shaper_port #(
   logic [19:0] class_credit_e;
   logic [19:0] port_credit_c;
   logic [19:0] port_credit_e;
-  logic [19:0] sub_new_c;
-  logic [19:0] sub_new_e;
-  logic [19:0] class_new_c;
-  logic [19:0] class_new_e;
-  logic [19:0] port_new_c;
-  logic [19:0] port_new_e;
   logic        node_profile_write;
+  logic [2:0][19:0] ahead_elapsed;
+  logic [19:0] sub_elapsed;
+  logic [19:0] class_elapsed;
+  logic [19:0] port_elapsed;
 
-  always_comb begin
-    if (p2_path)
-      p2_sub = leaf_sub[4:0];
-    else if (p2_aging)
-      p2_sub = p2_leaf[4:0];
-    else
-      p2_sub = access_node;
+  for (genvar s = 0; s < 3; s++) begin : g_ahead_elapsed
+    assign ahead_elapsed[s] = p2_stamp - ahead_stamp[s];
   end
 
-  always_comb begin
-    if (p2_path)
-      p2_class = sub_class;
-    else if (p2_aging)
-      p2_class = p2_leaf[1:0];
-    else
-      p2_class = access_node[1:0];
-  end
+  assign p2_sub      = p2_path ? leaf_sub : p2_other_sub;
+  assign p2_time_sub = p2_time_path ? subscriber_of(profile_sub_copy[0]) : p2_other_sub;
+
+  always_comb
+    for (int i = 0; i < SUBSCRIBERS; i++)
+      p2_time_select[i] = p2_time_path ? subscriber_of(profile_sub_copy[0]) == 5'(i) : p2_other_select[i];
+
+  assign p2_path_sub = subscriber_of(profile_sub_copy[1]);
+  assign p2_class    = p2_path ? path_class : p2_other_sub[1:0];
 
   assign node_profile_write = p2_access & access_write & access_upper & (access_field <= 3'd1);
 
@@ -522,6 +572,10 @@ module shaper_port #(
     .rst_n             (rst_n),
     .test_enable       (scan_en),
     .sub_index         (p2_sub),
+    .path_sub_index    (p2_path_sub),
+    .path_class        (path_class),
+    .time_sub_index    (p2_time_sub),
+    .time_sub_select   (p2_time_select),
     .sub_rate_c        (sub_rate_c),
     .sub_rate_e        (sub_rate_e),
     .sub_burst_c       (sub_burst_c),
@@ -552,6 +606,13 @@ module shaper_port #(
     .sub_start         (sub_start),
     .class_start       (class_start),
     .port_start        (port_start),
+    .stage1_valid      (p1_valid),
+    .stage1_stamp      (p1_time[1]),
+    .stamp_now         (p2_stamp),
+    .ahead_elapsed     (ahead_elapsed),
+    .sub_elapsed       (sub_elapsed),
+    .class_elapsed     (class_elapsed),
+    .port_elapsed      (port_elapsed),
     .stage4_valid      (p4_valid),
     .stage4_sub        (p4_sub),
     .stage4_class      (p4_class),
@@ -564,12 +625,11 @@ module shaper_port #(
     .write_sub         (p5_writes_sub),
     .write_class       (p5_writes_class),
     .write_port        (p5_writes_port),
-    .sub_new_c         (sub_new_c),
-    .sub_new_e         (sub_new_e),
-    .class_new_c       (class_new_c),
-    .class_new_e       (class_new_e),
-    .port_new_c        (port_new_c),
-    .port_new_e        (port_new_e),
+    .base_c            (base_c[3:1]),
+    .base_e            (base_e[3:1]),
+    .spent             (spent[3:1]),
+    .committed         (committed[3:1]),
+    .debit_taken       (eligible),
     .stamp             (p5_stamp)
   );
 
@@ -628,6 +688,7 @@ module shaper_port #(
   logic [18:0] p3_debit;
   logic [7:0][11:0] p3_rate;     // committed rates from leaf to port, then excess rates
   logic [7:0][7:0]  p3_burst;
+  logic [1:0]       p3_sub_class;  // for register reads only
   logic [3:0][19:0] p3_elapsed;
   logic [3:0][14:0] p3_start_low;
   logic        p3_clk;
@@ -697,10 +758,11 @@ module shaper_port #(
     p3_burst[5]     <= sub_burst_e;
     p3_burst[6]     <= class_burst_e;
     p3_burst[7]     <= port_burst_e;
+    p3_sub_class    <= sub_class;
     p3_elapsed[0]   <= p2_stamp - leaf_start;
-    p3_elapsed[1]   <= p2_stamp - sub_start;
-    p3_elapsed[2]   <= p2_stamp - class_start;
-    p3_elapsed[3]   <= p2_stamp - port_start;
+    p3_elapsed[1]   <= sub_elapsed;
+    p3_elapsed[2]   <= class_elapsed;
+    p3_elapsed[3]   <= port_elapsed;
     p3_start_low[0] <= leaf_start[14:0];
     p3_start_low[1] <= sub_start[14:0];
     p3_start_low[2] <= class_start[14:0];
@@ -864,11 +926,7 @@ module shaper_port #(
   logic [3:0][19:0] fill_e;
   logic [3:0][19:0] spent_c;
   logic [3:0][19:0] spent_e;
-  logic [3:0][19:0] new_c;
-  logic [3:0][19:0] new_e;
-  logic [3:0]       committed;
   logic [3:0]       deficit;
-  logic             eligible;
 
   assign credit_c[0] = {word_a[31:16], word_b_low[11:8]};
   assign credit_e[0] = {word_a[15:0], word_b_low[7:4]};
@@ -902,28 +960,25 @@ module shaper_port #(
       .deficit        (deficit[l])
     );
 
+    // The final choice between base and spent credits is made after the
+    // P6 register, where the node and leaf writes are.
     always_comb begin
       if (p5_access) begin
-        new_c[l] = (access_write && access_field == 3'd2) ? access_data[19:0] : credit_c[l];
-        new_e[l] = (access_write && access_field == 3'd3) ? access_data[19:0] : credit_e[l];
+        base_c[l] = (access_write && access_field == 3'd2) ? access_data[19:0] : credit_c[l];
+        base_e[l] = (access_write && access_field == 3'd3) ? access_data[19:0] : credit_e[l];
       end else begin
-        new_c[l] = (eligible && committed[l]) ? spent_c[l] : fill_c[l];
-        new_e[l] = (eligible && !committed[l]) ? spent_e[l] : fill_e[l];
+        base_c[l] = fill_c[l];
+        base_e[l] = fill_e[l];
       end
     end
-  end
 
-  assign sub_new_c   = new_c[1];
-  assign sub_new_e   = new_e[1];
-  assign class_new_c = new_c[2];
-  assign class_new_e = new_e[2];
-  assign port_new_c  = new_c[3];
-  assign port_new_e  = new_e[3];
+    assign spent[l] = committed[l] ? spent_c[l] : spent_e[l];
+  end
 
   // LEAF WRITE-BACK
   always_comb begin
-    p5_word_a = {new_c[0][19:4], new_e[0][19:4]};
-    p5_word_b = {p5_stamp, new_c[0][3:0], new_e[0][3:0], 4'd0};
+    p5_word_a = {base_c[0][19:4], base_e[0][19:4]};
+    p5_word_b = {p5_stamp, base_c[0][3:0], base_e[0][3:0], 4'd0};
     if (p5_access) begin
       p5_word_a = word_a;
       p5_word_b = {p5_stamp, word_b_low};
@@ -1036,20 +1091,22 @@ module shaper_port #(
   logic [31:0] value_p5;
   logic [31:0] value_p6;
 
+  // Node profiles are read back from the P3 operand registers, one cycle
+  // after P2, where the node index would otherwise lengthen the reply path.
   always_comb begin
     if (access_sub) begin
-      node_profile  = access_field[0] ? {14'd0, sub_class, sub_burst_e, sub_burst_c}
-                                      : {4'd0, sub_rate_e, 4'd0, sub_rate_c};
+      node_profile  = access_field[0] ? {14'd0, p3_sub_class, p3_burst[5], p3_burst[1]}
+                                      : {4'd0, p3_rate[5], 4'd0, p3_rate[1]};
       node_credit_c = sub_credit_c;
       node_credit_e = sub_credit_e;
     end else if (access_class) begin
-      node_profile  = access_field[0] ? {16'd0, class_burst_e, class_burst_c}
-                                      : {4'd0, class_rate_e, 4'd0, class_rate_c};
+      node_profile  = access_field[0] ? {16'd0, p3_burst[6], p3_burst[2]}
+                                      : {4'd0, p3_rate[6], 4'd0, p3_rate[2]};
       node_credit_c = class_credit_c;
       node_credit_e = class_credit_e;
     end else begin
-      node_profile  = access_field[0] ? {16'd0, port_burst_e, port_burst_c}
-                                      : {4'd0, port_rate_e, 4'd0, port_rate_c};
+      node_profile  = access_field[0] ? {16'd0, p3_burst[7], p3_burst[3]}
+                                      : {4'd0, p3_rate[7], 4'd0, p3_rate[3]};
       node_credit_c = port_credit_c;
       node_credit_e = port_credit_e;
     end
@@ -1059,7 +1116,7 @@ module shaper_port #(
   assign read_p5 = p5_access & ~access_write & (access_word_a | access_word_b | (access_upper & access_field >= 3'd2));
   assign read_p6 = p6_access & ~access_write & (access_held | access_await | access_interval);
 
-  assign value_p2 = access_profile ? (access_profile_high ? profile[63:32] : profile[31:0]) : node_profile;
+  assign value_p2 = access_profile_high ? profile[63:32] : profile[31:0];
 
   always_comb begin
     if (access_word_a)
@@ -1083,8 +1140,63 @@ module shaper_port #(
       value_p6 = {16'd0, check_interval};
   end
 
-  assign reply_load  = read_p2 | read_p5 | read_p6;
-  assign reply_value = read_p2 ? value_p2 : (read_p5 ? value_p5 : value_p6);
+  // Reads at P2 and P5 are registered beside their sources and reach the
+  // reply register one cycle later, which is still before the reply is sent.
+  // A node profile read made at P2 is taken from the P3 registers instead.
+  logic        reply_from_p2;
+  logic        reply_from_p5;
+  logic [31:0] value_from_p2;
+  logic [31:0] value_from_p5;
+  logic        read_flag_clk;
+  logic        read_p2_clk;
+  logic        read_p5_clk;
+
+  clock_gate u_read_flag_gate (
+    .clk         (clk),
+    .enable      (read_p2 | read_p5 | reply_from_p2 | reply_from_p5),
+    .test_enable (scan_en),
+    .gated_clk   (read_flag_clk)
+  );
+
+  clock_gate u_read_p2_gate (
+    .clk         (clk),
+    .enable      (read_p2),
+    .test_enable (scan_en),
+    .gated_clk   (read_p2_clk)
+  );
+
+  clock_gate u_read_p5_gate (
+    .clk         (clk),
+    .enable      (read_p5),
+    .test_enable (scan_en),
+    .gated_clk   (read_p5_clk)
+  );
+
+  always_ff @(posedge read_flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_from_p2 <= 1'b0;
+      reply_from_p5 <= 1'b0;
+    end else begin
+      reply_from_p2 <= read_p2;
+      reply_from_p5 <= read_p5;
+    end
+  end
+
+  always_ff @(posedge read_p2_clk)
+    value_from_p2 <= value_p2;
+
+  always_ff @(posedge read_p5_clk)
+    value_from_p5 <= value_p5;
+
+  assign reply_load  = reply_from_p2 | reply_from_p5 | read_p6;
+  always_comb begin
+    if (reply_from_p2)
+      reply_value = access_profile ? value_from_p2 : node_profile;
+    else if (reply_from_p5)
+      reply_value = value_from_p5;
+    else
+      reply_value = value_p6;
+  end
   assign reply_send  = p6_access;
 
   // BUSY
