@@ -332,13 +332,15 @@ test of every SRAM when ``bist_start`` rises. ``shift`` (``test_mode`` = 1,
 Memory BIST
 ~~~~~~~~~~~
 
-Each level has a March C- engine on the BIST ports of its SRAMs:
+Each partition has a March C- engine on the BIST ports of its three SRAMs,
+and the top has one beside the two counter SRAMs of each port, so that only
+start, done and fail cross the channels. The engines run
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0), with
 all-zero and all-one data. The SRAMs' ``BIST_EN`` follows ``bist_mode``
 through a synchronizer, and every memory enable is held low in the cycle
 before and the cycle after it changes, as the macro's datasheet requires.
-``bist_done`` rises when all five engines are done, and ``bist_fail`` with it
-if any read differed. The test overwrites the memories, so a core reset must
+``bist_done`` rises when all eight engines are done, and ``bist_fail`` with it
+if any read differed. Both are registered at the pins. The test overwrites the memories, so a core reset must
 follow it before traffic.
 
 Scan

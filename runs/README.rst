@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.24 ns setup uncertainty, ideal clocks
+before the clock tree. Areas are standard-cell area without the SRAMs. A
+record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - router DRC
+     - cell area (um2)
+     - commit
+     - record
+   * - synth-1
+     - shaper_port
+     - synthesis, SUBSCRIBERS 8, 16, 32
+     - -1.18 (16)
+     - -616 (16)
+     - 
+     - 
+     - 
+     - 486,339 (16)
+     - b253411
+     - ``first_synthesis.rst``
+   * - place-1
+     - shaper_port
+     - placement, trial global route
+     - -3.33
+     - -585
+     - -0.41
+     - 8 edges
+     - 
+     - 624,313
+     - b253411
+     - ``port_placement_timing.rst``
+   * - place-1
+     - shaper_top
+     - placement, trial global route
+     - -5.6
+     - about -3,000
+     - -0.32
+     - 14% of the die
+     - 
+     - 214,654
+     - b253411
+     - ``top_channels.rst``
+   * - place-13
+     - shaper_port
+     - placement
+     - -0.18
+     - -0.32
+     - -0.38
+     - 
+     - 
+     - 689,084
+     - 4bdafef
+     - ``port_placement_timing.rst``
+   * - place-8
+     - shaper_top
+     - placement, trial global route
+     - -2.11
+     - -204
+     - 
+     - 0.5% of the die
+     - 
+     - 
+     - 4bdafef
+     - ``top_channels.rst``
