@@ -75,3 +75,14 @@ record of each run is beside this table.
      - 
      - 4bdafef
      - ``top_channels.rst``
+   * - place-s32
+     - shaper_port, SUBSCRIBERS 32
+     - placement
+     - -0.95
+     - -25.3
+     - -0.43
+     - 
+     - 
+     - 
+     - 4bdafef
+     - ``subscribers_32.rst``
