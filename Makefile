@@ -21,6 +21,7 @@ PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_
 
 include tools/synth.mk
 -include tools/flow.mk
+include scripts/power.mk
 
 # SIGN-OFF
 SIGNOFF := taskset -c $(CPUS) signoff

@@ -1,0 +1,12 @@
+// Behaviour of the kit's integrated clock gate for the activity run.
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+
+  reg enable_latched;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
