@@ -86,3 +86,14 @@ record of each run is beside this table.
      - 
      - 4bdafef
      - ``subscribers_32.rst``
+   * - power-1
+     - both, placed
+     - power estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 873bcf9
+     - ``power_estimate.rst``
