@@ -53,6 +53,13 @@ module shaper_tb;
     .bist_fail  (bench_if.bist_fail)
   );
 
+  // The RTL assertions hold from the first core reset on, not for the start values before it.
+  initial begin
+    $assertoff;
+    @(negedge bench_if.rst_n);
+    $asserton;
+  end
+
   // BENCH
   shaper_bench bench;
 

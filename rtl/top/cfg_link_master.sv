@@ -29,6 +29,8 @@ module cfg_link_master (
   logic [7:0]  reply_byte;
 
   // REQUEST
+  // Lanes are written by constant index: Yosys reads a variable part-select
+  // on the left as a shift that can go negative.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port       <= 2'd0;
@@ -38,21 +40,27 @@ module cfg_link_master (
       cfg_valid  <= 4'd0;
       cfg_data   <= 32'd0;
     end else if (start) begin
-      port                     <= start_port;
-      sending                  <= 1'b1;
-      beats_left               <= 3'd6;
-      payload                  <= {3'd0, start_address, start_write_data};
-      cfg_valid[start_port]    <= 1'b1;
-      cfg_data[8*start_port+:8] <= {7'd0, start_write};
+      port                  <= start_port;
+      sending               <= 1'b1;
+      beats_left            <= 3'd6;
+      payload               <= {3'd0, start_address, start_write_data};
+      cfg_valid[start_port] <= 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (start_port == 2'(p))
+          cfg_data[8*p+:8] <= {7'd0, start_write};
     end else if (sending) begin
       if (beats_left != 3'd0) begin
-        beats_left          <= beats_left - 3'd1;
-        payload             <= {payload[39:0], 8'd0};
-        cfg_data[8*port+:8] <= payload[47:40];
+        beats_left <= beats_left - 3'd1;
+        payload    <= {payload[39:0], 8'd0};
+        for (int p = 0; p < 4; p++)
+          if (port == 2'(p))
+            cfg_data[8*p+:8] <= payload[47:40];
       end else begin
-        sending             <= 1'b0;
-        cfg_valid[port]     <= 1'b0;
-        cfg_data[8*port+:8] <= 8'd0;
+        sending         <= 1'b0;
+        cfg_valid[port] <= 1'b0;
+        for (int p = 0; p < 4; p++)
+          if (port == 2'(p))
+            cfg_data[8*p+:8] <= 8'd0;
       end
     end
   end
