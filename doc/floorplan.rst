@@ -28,30 +28,55 @@ macro                                size (um)           place            orient
 Word B is read in P0, next to the descriptor inputs, so its SRAM takes the
 west place and word A the east one.
 
-The width is set by the south row. The two state SRAMs need 1,405.66 um, and
-a gap of at least two x halos (20 um) keeps their keep-outs apart. Beside them
-we leave an 80 um column on each side for the descriptor input registers and
-the result registers, whose pins sit at the south end of the west and east
-edges. That gives a core of 1,585.92 um (3,304 sites) and, with a 4.80 um
-margin on each side, a die 1,595.52 um wide.
+The south row sets the least width. The two state SRAMs need 1,405.66 um, a
+gap of at least two x halos (20 um) keeps their keep-outs apart, and an 80 um
+column on each side holds the descriptor input registers and the result
+registers, whose pins sit at the south end of the west and east edges. That
+asks for a core of at least 1,585.92 um.
 
-The height is set by area. We size the core so that cells and macros fill 54%
-of it once the clock tree and the timing and hold repair are in:
+The core area is set by utilization. We size the core so that cells and
+macros fill 54% of it once the clock tree and the timing and hold repair are
+in:
 
 .. code-block:: text
 
-   H_core = (A_macros + 1.12 * A_placed) / (0.54 * W_core)
+   A_core = (A_macros + 1.12 * A_placed) / 0.54
 
 ``A_macros`` is 285,714 um2 and ``A_placed`` is the cell area of the placed
 netlist, which already holds the scan flops and the repair buffers of
 placement. The tree and the later repairs add 15 to 20% to the synthesized
 area on IHP, and about 3% of it is already in place after placement, so we
-allow 12% more. With the placed partition at 646,650 um2 (35,400 cells) this
-gives 1,179.36 um, or 312 rows, and a die of 1,595.52 x 1,186.92 um.
+allowed 12% more. With the placed partition at 646,650 um2 (35,400 cells) the
+core comes to 1,870,300 um2, and we keep that area.
 
-The partition is therefore about 40% taller than the plan's 850 um, because
-its netlist has about twice the 17,000 cells that were estimated. The top
-grows with it (see "Top").
+Within that area the width is chosen for the top, which should be about 1.5
+times as wide as it is high. The top is two partitions wide and two high, so
+for a partition die of W x H um (see "Top" for the strips):
+
+.. code-block:: text
+
+   W_top = 2 W + 157.92
+   H_top = 2 H + 540.80
+
+Setting ``W_top = 1.5 H_top`` with the core area above gives a core of about
+1,850 x 1,010 um. We then round the width so that the die and the top's
+vertical channel span a whole number of TopMetal1 strap pitches (see "Power
+grid"), with a pitch of whole sites close to the earlier one:
+1,858.56 + 37.44 = 1,896.00 um, or 25 pitches of 75.84 um. The core is
+1,848.96 um wide (3,852 sites) and 268 rows (1,013.04 um) high, 0.15% more
+area than asked for. With margins of 4.80 um at the sides and 3.78 um at the
+top and bottom, the die is 1,858.56 x 1,020.60 um and the top 3,875.04 x
+2,582.00 um (1.50:1).
+
+The state SRAMs keep their 80 um from the side edges, so the extra width opens
+a gap of 283 um between them, which fills with cells. The partition is about
+20% taller and 16% wider than the plan's 1,600 x 850 um, because its netlist
+has about twice the 17,000 cells that were estimated.
+
+The routed partition shows that the allowance was too large. From placement to
+the final database the cell area grew by 4.3% (683,080 to 712,691 um2), and a
+netlist 6% larger than the one above ended at 53.3%. The floorplan check
+therefore projects with 5%.
 
 Keep-outs and rows
 ~~~~~~~~~~~~~~~~~~
@@ -79,6 +104,10 @@ and close to the configuration decode and the upper-node bank. The placer puts
 the upper-node flops in the east half of the band without help (their centre
 of mass lies 275 um east of the band's middle).
 
+Every port gets a buffer of its own ahead of global placement, because
+sign-off wants one between each switching port and the logic. Repair alone
+left two outputs (``bist_fail`` and ``cfg_rvalid``) without one.
+
 Power grid
 ~~~~~~~~~~
 
@@ -87,12 +116,12 @@ layer             use                 width (um)    pitch      joins
 ================  ==================  ============  =========  ===========================
 Metal1            rails               0.44          row pair   TopMetal1 by via stacks
 Metal5            straps over SRAMs   2.0           16 um      SRAM Metal4 pins, TopMetal1
-TopMetal1         straps, block pins  4.0           77.76 um   Metal1, Metal5
+TopMetal1         straps, block pins  4.0           75.84 um   Metal1, Metal5
 ================  ==================  ============  =========  ===========================
 
 The TopMetal1 straps run the full height of the block and are its supply pins.
 Their pitch is chosen so that the die width plus the top's vertical channel
-(1,595.52 + 37.44 um) is exactly 21 pitches. Both partition columns then fall
+(1,858.56 + 37.44 um) is exactly 25 pitches. Both partition columns then fall
 on one strap pattern, and the top can cover every block pin with its own
 TopMetal2 strap.
 
@@ -114,6 +143,41 @@ first stage always shifts straight into its second stage, so no chain ends on
 it. The scan enable reaches every scan flop and clock gate through the buffer
 tree that placement repair builds (fanout 8 at most).
 
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built from ``clk`` through the RTL's clock gates down to the
+registers and SRAMs. Its leaves drive at most 8 sinks, which is the Liberty
+fanout limit, and the skew it may build up is bounded at 250 ps. Without that
+bound the tree builder trades skew for slack, and the port budgets then move
+with every run.
+
+Timing repair waits until the tree exists. The SDC is then read again with
+``clock_tree_built`` set, so that the port delays count from the registers'
+mean clock arrival, and setup and hold are repaired with a hold margin of
+0.1 ns. The margin is for the SRAM inputs, whose hold time at the slow corner
+is 0.9 to 1.0 ns.
+
+Routing
+~~~~~~~
+
+Global routing takes 65% of the tracks off Metal2, 50% off Metal3 and 15% off
+the layers above. Metal2 and Metal3 carry the pin access, and crowding them
+makes detailed routing slow. Placement keeps a flat 30%, since it inflates
+cells by these figures.
+
+After detailed routing the block is extracted and repaired once more, because
+the earlier repairs work on estimated wires and leave a few hold ends just
+short. The repair adds its buffers and routes them in the same step. Fill uses
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, since decap cells break the
+kit's rule M1.b.
+
+The abstract and the three timing views (slow, typical and fast) are written
+from the routed database with its extracted parasitics, each view in a session
+of its own. With several corners loaded, every view would get the slow
+clock-to-output. The SDC is read without its driving cell, which the view
+writer would count into every arc and so hide hold misses at the top.
+
 Top
 ---
 
@@ -128,17 +192,17 @@ channel and its configuration, time and test pins facing a strip.
 =============  ===========================  ===========
 instance       lower left corner (um)       orientation
 =============  ===========================  ===========
-``u_port0``    60.48, 1,480.08              R0
+``u_port0``    60.48, 1,313.76              R0
 ``u_port1``    60.48, 253.26                MX
-``u_port2``    1,693.44, 1,480.08           R0
-``u_port3``    1,693.44, 253.26             MX
+``u_port2``    1,956.48, 1,313.76           R0
+``u_port3``    1,956.48, 253.26             MX
 =============  ===========================  ===========
 
 =========================  ===========  =====================================================
 part                       size (um)    contents
 =========================  ===========  =====================================================
 west strip                 50           input stage (T1), descriptor pins
-east strip                 50           output stage (T2), result pins
+east strip                 50.32        output stage (T2), result pins
 north strip                about 200    OAM SRAMs of ports 0 and 2, register port, time base,
                                         test control, north pins
 south strip                200          OAM SRAMs of ports 1 and 3
@@ -150,9 +214,13 @@ west and east margins      10.08
 
 A strip of 200 um takes an OAM SRAM (136.97 um), its 20 um halo and a band of
 rows in front of its pins. The vertical channel is 37.44 um rather than 40 um
-so that the two columns share the strap pattern. The die comes to
-3,348.96 x 2,914.64 um, against the plan's 3,350 x 2,250 um, because the
-partitions are taller.
+so that the two columns share the strap pattern, and the east strip is 0.32 um
+wider than the west one to make the core a whole number of sites. Across the
+die that adds up to 157.92 um beside the two partition columns and 540.80 um
+above and below the two rows. The die comes to 3,875.04 x 2,582.00 um
+(1.50:1), against the plan's 3,350 x 2,250 um, because the partitions are
+larger. The row placement snaps the north row 0.1 um down, so the horizontal
+channel is 39.9 um wide.
 
 Each port's two OAM SRAMs sit in the strip that its partition faces, 80 um in
 from the partition's west edge and 20 um apart, flush with the core edge (R0
@@ -189,18 +257,18 @@ supply pins, and their centres are the feed points for the IR drop analysis.
 =====  =====  =========  ===========  ===========
 net    edge   layer      x (um)       y (um)
 =====  =====  =========  ===========  ===========
-VDD    north  TopMetal2  558.16       2,897.46
-VDD    north  TopMetal2  1,674.48     2,897.46
-VDD    north  TopMetal2  2,790.80     2,897.46
-VDD    south  TopMetal2  558.16       16.92
-VDD    south  TopMetal2  1,674.48     16.92
-VDD    south  TopMetal2  2,790.80     16.92
-VSS    north  TopMetal2  543.44       2,873.46
-VSS    north  TopMetal2  1,709.84     2,873.46
-VSS    north  TopMetal2  2,798.48     2,873.46
-VSS    south  TopMetal2  543.44       40.92
-VSS    south  TopMetal2  1,709.84     40.92
-VSS    south  TopMetal2  2,798.48     40.92
+VDD    north  TopMetal2  645.84       2,564.82
+VDD    north  TopMetal2  1,937.52     2,564.82
+VDD    north  TopMetal2  3,229.20     2,564.82
+VDD    south  TopMetal2  645.84       16.92
+VDD    south  TopMetal2  1,937.52     16.92
+VDD    south  TopMetal2  3,229.20     16.92
+VSS    north  TopMetal2  683.60       2,540.82
+VSS    north  TopMetal2  1,972.88     2,540.82
+VSS    north  TopMetal2  3,262.16     2,540.82
+VSS    south  TopMetal2  683.60       40.92
+VSS    south  TopMetal2  1,972.88     40.92
+VSS    south  TopMetal2  3,262.16     40.92
 =====  =====  =========  ===========  ===========
 
 The VSS taps lie on the ends of the VSS straps nearest to those points.
@@ -215,53 +283,96 @@ flops alone. The top flops lie in strips around the block, so each clock's
 flops are ordered by their angle around the die centre and cut into arcs of
 equal count.
 
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions enter as their routed abstract and timing views, and their GDS
+is merged into the top's. The tree settings, the repair after the tree, the
+layer adjustments and the repair after detailed routing are the partition's.
+
+The views give each partition's own clock insertion delay (2.2 to 2.6 ns at
+the slow corner), and the tree balances the top's registers against it. The
+partitions' clock pins are therefore reached about 3 ns before the top's own
+registers, which the tree builder reports as skew.
+
+Before global routing one ``sg13g2_antennanp`` goes beside each partition
+input and beside each gate that a partition output drives (448 on the current
+netlist). A long top net at a hardened block can break the antenna rule in the
+merged GDS where the router's own check, which sees only the abstract, passes.
+
 Channel nets
 ------------
 
 We count a net in a channel arm when its pins span more than half of the arm's
-length inside the arm's width. The counts below are taken from the placed top.
+length inside the arm's width. The counts below are taken from the placed top,
+after the repair buffers of placement, and from its global placement before
+them. A net that repair cuts into pieces can count once for each piece, so the
+placed count is the higher one in the vertical channel.
 
-==================================  ======================================  =======
-arm                                 planned signals                          nets
-==================================  ======================================  =======
-horizontal channel, west of centre  descriptors of ports 2 and 3             77
-horizontal channel, east of centre  results of ports 0 and 1                 43
-vertical channel, south of centre   south row configuration, time and test  274
-vertical channel, north of centre   south row configuration, time and test  287
-==================================  ======================================  =======
+==================================  ======================================  ======  =============
+arm                                 planned signals                         placed  before repair
+==================================  ======================================  ======  =============
+horizontal channel, west of centre  descriptors of ports 2 and 3            34      75
+horizontal channel, east of centre  results of ports 0 and 1                28      39
+vertical channel, south of centre   south row configuration, time and test  91      84
+vertical channel, north of centre   south row configuration, time and test  83      70
+==================================  ======================================  ======  =============
 
-The horizontal channel keeps within the limit of 100 nets. The vertical
-channel does not. The south row's configuration, time and test signals come to
-about 80 nets, as planned, but the vertical channel also carries the register
-access bus of the south OAM counters (about 115 nets between the register
-port in the north strip and ``g_oam[1]`` and ``g_oam[3]``), their memory BIST
-lines, and the result taps of ports 0 and 1 for the OAM counters. These were
-not in the plan's count.
+Every arm keeps within the limit of 100 nets. The first placement of the top
+had 274 and 287 nets in the two vertical arms, because the register access bus
+of the south OAM counters, their memory BIST lines and the OAM result taps of
+ports 0 and 1 crossed the block as well. The top now keeps them off the
+vertical channel:
 
-A trial global route of the placed top confirms it. With the layer
-adjustments we use for routing (0.65 on Metal2, 0.5 on Metal3, 0.15 above),
-14% of the die asks for more tracks than detailed routing can fill, and
-TopMetal1 is at 111% of its capacity. Most of the overflow lies in the
-vertical channel and in the partitions' outlines next to it, where the router
-has nowhere else to go. Letting the top route north to south on TopMetal2
-between its supply straps cut the short gcell edges from about 68,000 to
-12,000, which is still far from routable. The same trial on the partition
-alone leaves 8 overflowing gcell edges, and its fullest spot uses 98% of its
-tracks.
+* The south strip is reached over one byte-wide relay. It carries the
+  configuration beats of ports 1 and 3 and the request beats of the south
+  counters (11 nets), and brings back the reply bytes of both with a valid
+  each, and the counters' taken flag (11 nets).
+* Each port's two OAM SRAMs have their own March engine beside them, so only
+  the start level, the mode and the combined done and fail of each row leave a
+  strip.
+* The result taps are taken in the output stage on the east side and
+  registered again where they enter the strips.
+* The south strip counts its own initialisation addresses.
+* The partition scan chains are linked 0, 2, 3, 1, so that only the link into
+  ``u_port1`` and the return to ``scan_out`` cross the rows.
 
-The top therefore needs fewer nets across the block before it is routed. The
-largest items are the register access bus to the south OAM counters, which
-could use the narrow beat format of the configuration bus, and the OAM result
-taps of ports 0 and 1.
+What remains is the south row's time bus (20 nets), the relay (22), the
+single test, reset and wake lines, and the clock. The time bus is the largest
+item left. A copy of the time base in the south strip would remove it, but it
+would have to take ``TIME`` presets in the same cycle as the north one.
+
+A trial global route of the placed top, with the layer adjustments we use for
+routing (0.65 on Metal2, 0.5 on Metal3, 0.15 above), compares as follows with
+the first top at the same outline.
+
+===================================  ===========  ==========
+figure                               first top    now
+===================================  ===========  ==========
+die area above 100% of capacity      12.5%        0.5%
+fullest gcell                        320%         143%
+gcell edges short of tracks          60,565       801
+TopMetal1 usage                      80%          23%
+total wire length                    3.51 m       2.80 m
+===================================  ===========  ==========
+
+The fullest spots are now next to the crossing of the two channels, on Metal2
+in front of the result pins of ports 0 and 1, where their escapes turn from
+the vertical channel into the horizontal one.
 
 Checks
 ------
 
 ``scripts/check_floorplan.py`` holds the placed partition to this note. It
-reads the placed DEF and the partition's flow settings and fails when any of
-these does not hold.
+reads the placed DEF and the flow settings of both levels and fails when any
+of these does not hold.
 
-* The utilization, with the 12% still to come, is 54% within 2 points. Two
+* The die is the partition's ``DIE_AREA``. The top's core holds two columns
+  and two rows of it with the strips and channels above, and the top's die is
+  1.5 times as wide as it is high, within 0.03.
+* The TopMetal1 straps of each supply net have one pitch, and the die width
+  plus the vertical channel is a whole number of pitches.
+* The utilization, with the 5% still to come, is 54% within 2 points. Two
   points are about 6% of the cell area, which covers the spread of the repair
   allowance and ordinary netlist changes. A larger change calls for a new
   outline, which moves the top as well.
@@ -276,6 +387,7 @@ these does not hold.
   synchronizer's first stage. The scan enable reaches every scan flop and
   clock gate.
 
-``tests/test_check_floorplan.py`` builds a small partition that meets all of
-these, then twelve copies with one fault each, and expects the check to pass
-the first and fail each of the others.
+``tests/test_check_floorplan.py`` builds a partition of the planned outline
+that meets all of these, with a block of plain cells for the area, then
+sixteen copies with one fault each, and expects the check to pass the first
+and fail each of the others.

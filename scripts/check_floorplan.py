@@ -6,10 +6,16 @@ import sys
 
 # The outline is sized for 54% once the clock tree and timing and hold repair
 # have added their cells. Those are not in a placed design yet, so the check
-# adds them as a share of the placed cell area.
+# adds them as a share of the placed cell area, as measured on the routed block.
 TARGET_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 2.0
-LATER_CELL_ALLOWANCE = 0.12
+LATER_CELL_ALLOWANCE = 0.05
+
+# The top places four copies in a 2 x 2 block between its strips and should
+# come out about 1.5 times as wide as it is high.
+TARGET_TOP_ASPECT = 1.5
+TOP_ASPECT_TOLERANCE = 0.03
+SITE_WIDTH = 0.48
 
 PROFILE_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 STATE_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -67,6 +73,7 @@ class Design:
         self.pins = {}
         self.nets = {}
         self.special_layers = set()
+        self.straps = {}
         for name, statements in sections(text):
             for statement in statements:
                 getattr(self, "_" + name.lower())(statement)
@@ -99,6 +106,11 @@ class Design:
 
     def _specialnets(self, statement):
         self.special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
+        net = statement.split()[1]
+        for x0, x1 in re.findall(r"(?:ROUTED|NEW)\s+TopMetal1\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+"
+                                 r"\(\s*(-?\d+)\s+-?\d+\s*\)\s+\(\s*(\S+)\s+\S+\s*\)", statement):
+            if x1 in ("*", x0):
+                self.straps.setdefault(net, set()).add(int(x0) / self.units)
 
 
 def placed_box(component, sizes):
@@ -113,9 +125,59 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check(design, settings, sizes):
+def check_outline(design, settings, top_settings, figures):
+    """The partition's die against its settings, the top's outline and aspect, and the strap pitch."""
+    problems = []
+    die = [float(v) for v in settings["DIE_AREA"].split()]
+    if any(abs(a - b) > 0.005 for a, b in zip(die, design.die)):
+        problems.append(f"the DEF's die {design.die} is not the settings' DIE_AREA {die}")
+    width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+
+    # The top's core holds both columns and rows with its strips and channels,
+    # the east strip rounded up to whole sites. The margins come on top.
+    top_die = [float(v) for v in top_settings["DIE_AREA"].split()]
+    top_core = [float(v) for v in top_settings["CORE_AREA"].split()]
+    channel_x = float(top_settings["CHANNEL_VERTICAL"])
+    core_width = 2 * width + channel_x + 2 * float(top_settings["STRIP_WEST"])
+    core_width = math.ceil(round(core_width / SITE_WIDTH, 6)) * SITE_WIDTH
+    core_height = 2 * height + float(top_settings["CHANNEL_HORIZONTAL"]) + 2 * float(top_settings["STRIP_SOUTH"])
+    if abs(core_width - (top_core[2] - top_core[0])) > 0.005 or abs(core_height - (top_core[3] - top_core[1])) > 0.005:
+        problems.append(f"the top's CORE_AREA {top_core} does not fit four partitions and the strips "
+                        f"({core_width:.2f} x {core_height:.2f})")
+    if not (top_die[0] <= top_core[0] < top_core[2] <= top_die[2] and top_die[1] <= top_core[1] < top_core[3] <= top_die[3]):
+        problems.append(f"the top's DIE_AREA {top_die} does not hold its CORE_AREA")
+    top_width, top_height = top_die[2] - top_die[0], top_die[3] - top_die[1]
+    aspect = top_width / top_height
+    figures.update(die_um=f"{width:.2f} x {height:.2f}", top_um=f"{top_width:.2f} x {top_height:.2f}",
+                   top_aspect=round(aspect, 3))
+    if abs(aspect - TARGET_TOP_ASPECT) > TOP_ASPECT_TOLERANCE:
+        problems.append(f"the top's aspect {aspect:.3f} is outside {TARGET_TOP_ASPECT} +- {TOP_ASPECT_TOLERANCE}")
+
+    # One TopMetal2 pattern covers the straps of both columns only if the
+    # partition and the channel span a whole number of strap pitches.
+    pitches = set()
+    for net in ("VDD", "VSS"):
+        columns = sorted(design.straps.get(net, ()))
+        if len(columns) < 2:
+            problems.append(f"{net} has fewer than two TopMetal1 straps")
+            continue
+        pitches.update(round(b - a, 3) for a, b in zip(columns, columns[1:]))
+    if len(pitches) > 1:
+        problems.append(f"the TopMetal1 straps have several pitches {sorted(pitches)}")
+    elif pitches:
+        pitch = pitches.pop()
+        count = (width + channel_x) / pitch
+        figures["strap_pitch_um"] = pitch
+        if abs(count - round(count)) * pitch > 0.005:
+            problems.append(f"partition and channel ({width + channel_x:.2f} um) are {count:.3f} strap pitches "
+                            f"of {pitch} um, not a whole number")
+    return problems
+
+
+def check(design, settings, sizes, top_settings):
     problems = []
     figures = {}
+    problems += check_outline(design, settings, top_settings, figures)
 
     # OUTLINE AND UTILIZATION
     core = tuple(float(v) for v in settings["CORE_AREA"].split())
@@ -314,13 +376,15 @@ def main():
         description="Holds a placed shaper_port DEF and its flow settings to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF of shaper_port")
     parser.add_argument("--settings", required=True, help="the partition's flow config.mk")
+    parser.add_argument("--top-settings", required=True, help="the top's flow config.mk")
     parser.add_argument("--lef", action="append", default=[], help="LEF with cell and macro sizes")
     args = parser.parse_args()
     try:
         design = Design(args.def_file)
         settings = read_settings(args.settings)
+        top_settings = read_settings(args.top_settings)
         sizes = read_lef_sizes(args.lef)
-        problems, figures = check(design, settings, sizes)
+        problems, figures = check(design, settings, sizes, top_settings)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL: the inputs could not be read: {error!r}")
         return 1

@@ -1,10 +1,13 @@
 include = "signoff/shaper_port.limits.toml"
 design = "designs/shaper_port.json"
 
+[vars]
+variant = "base"                   # the layout flow's variant to judge
+
 [files]
-synth = "build/synth/shaper_port/shaper_port.v"
-def = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/6_final.def"
-gds = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/6_final.gds"
+synth = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$variant/1_2_yosys.v"   # the netlist that the layout was made from
+def = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$variant/6_final.def"
+gds = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -68,3 +71,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # TopMetal2 straps join it.
 [power]
 mode = "func"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the plan gives every partition the test_mode pin, but nothing inside needs it, because the top already holds the partition's reset inactive in test mode"

@@ -1,13 +1,15 @@
 # LAYOUT PICTURES
-# Drawn by OpenROAD from the placed DEF, since it can't read the flow's database.
+# Drawn by OpenROAD from a DEF, since it can't read the flow's database.
 # The view with the supply grid goes first, as display options stay set.
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+set name [expr {$stage == "3_place" ? "3_placed" : $stage}]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+read_def $::env(RESULTS_DIR)/$stage.def
 
-save_image -resolution 1.0 $::env(REPORTS_DIR)/3_placed_grid.png
+save_image -resolution 1.0 $::env(REPORTS_DIR)/${name}_grid.png
 save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(REPORTS_DIR)/3_placed.png
+  $::env(REPORTS_DIR)/$name.png

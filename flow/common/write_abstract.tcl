@@ -2,13 +2,23 @@
 # One corner a session, since with several loaded every view takes the slow
 # clock-to-output. The constraints are read without their driving cells, which
 # would be counted into every arc of the model and hide hold at the top.
+# ABSTRACT_STAGE names the database: the placed one until the block is routed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { [string index $stage 0] >= 6 } {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 set ::env(SDC_NO_DRIVING_CELL) 1
 read_sdc $::env(DESIGN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib

@@ -16,8 +16,8 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Outline and margins are derived in the floorplan note.
-export DIE_AREA  = 0 0 1595.52 1186.92
-export CORE_AREA = 4.80 3.78 1590.72 1183.14
+export DIE_AREA  = 0 0 1858.56 1020.60
+export CORE_AREA = 4.80 3.78 1853.76 1016.82
 export MAKE_TRACKS   = $(common_dir)/tracks.tcl
 export FASTROUTE_TCL = $(common_dir)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -38,14 +38,19 @@ export IO_PLACER_H    = Metal3
 export IO_PLACER_V    = Metal4
 
 # POWER GRID
-export PDN_TCL = $(flow_dir)/pdn.tcl
+export PDN_TCL            = $(flow_dir)/pdn.tcl
+export SUPPLY_STRAP_PITCH = 75.84
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
-export DONT_BUFFER_PORTS      = 1
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic. Repair
+# leaves one at most ports, not at all, so every port gets its own here.
+export DONT_BUFFER_PORTS = 0
 
 # REPAIR
 # The Liberty limit of 2.5 ns lets long nets through at slews that cost a
@@ -59,9 +64,15 @@ export SCAN_ORDER  = columns
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.1
+# Repair waits for the hook, which reads the SDC again once the tree exists.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(common_dir)/pre_global_route.tcl
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -10,10 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal1 straps are the block's supply pins. The top covers each of them
 # with a TopMetal2 strap, so the pitch is chosen to put both partition columns
-# on one strap pattern: block width plus channel is 21 pitches.
+# on one strap pattern: block width plus channel is a whole number of pitches.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 77.76 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $::env(SUPPLY_STRAP_PITCH) -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

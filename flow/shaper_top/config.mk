@@ -8,19 +8,21 @@ sram         := RM_IHPSG13_2P_256x32_c2_bm_bist
 PORT_VIEWS   ?= $(abspath $(flow_dir)/../../build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base)
 
 # MACROS
-# The partition enters as its placed abstract, one timing view a corner.
+# The partition enters as its abstract, one timing view a corner, from its
+# placed or its routed database, whichever was written last. Its GDS and
+# typical view exist once it is routed.
 export ADDITIONAL_LEFS      = $(sram_dir)/lef/$(sram).lef $(PORT_VIEWS)/shaper_port.lef
-export ADDITIONAL_GDS       = $(sram_dir)/gds/$(sram).gds
+export ADDITIONAL_GDS       = $(sram_dir)/gds/$(sram).gds $(PORT_VIEWS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(sram_dir)/lib/$(sram)_slow_1p08V_125C.lib $(PORT_VIEWS)/shaper_port_slow.lib
 export ADDITIONAL_FAST_LIBS = $(sram_dir)/lib/$(sram)_fast_1p32V_m55C.lib $(PORT_VIEWS)/shaper_port_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(sram_dir)/lib/$(sram)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(sram_dir)/lib/$(sram)_typ_1p20V_25C.lib $(wildcard $(PORT_VIEWS)/shaper_port_typ.lib)
 export CORNERS = slow fast
 
 # FLOORPLAN
 # Outline, strips and channels are derived in the floorplan note. The 50 um
 # margins at the north and south edges hold the supply buses.
-export DIE_AREA  = 0 0 3348.96 2914.64
-export CORE_AREA = 10.08 50.40 3338.88 2864.24
+export DIE_AREA  = 0 0 3875.04 2582.00
+export CORE_AREA = 10.08 50.40 3864.96 2531.60
 export MAKE_TRACKS   = $(common_dir)/tracks.tcl
 export FASTROUTE_TCL = $(common_dir)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -66,9 +68,15 @@ export SCAN_ORDER  = ring
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# GLOBAL ROUTE
+# Antenna diodes at the partitions' pins, then the layer adjustments
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,12 @@
+# PORT BUDGETS
+# The SDC times the ports from the registers' mean clock arrival, which exists
+# only once the tree is built, so it is read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
