@@ -6,22 +6,26 @@ PYTHON     ?= python3
 NUM_CORES  ?= $(or $(THREADS),4)
 PIN        := $(if $(CPUS),taskset -c $(CPUS))
 FLOW_BUILD := $(ROOT)/build/flow
+# Trials run in a variant of their own, beside the base runs that others use.
+VARIANT    ?= base
 
 PORT_NETLIST ?= $(ROOT)/build/synth/shaper_port/shaper_port.v
 PORT_SDC     ?= $(ROOT)/constraints/shaper_port.sdc
 TOP_NETLIST  ?= $(ROOT)/build/synth/shaper_top/shaper_top.v
 TOP_SDC      ?= $(ROOT)/constraints/shaper_top.sdc
 
-stage_dir = $(FLOW_BUILD)/$(1)/$(2)/ihp-sg13g2/$(1)/base
-PORT_RESULTS := $(call stage_dir,shaper_port,results)
-PORT_REPORTS := $(call stage_dir,shaper_port,reports)
+stage_dir = $(FLOW_BUILD)/$(1)/$(2)/ihp-sg13g2/$(1)/$(VARIANT)
+# The top may take its partition views from another variant.
+PORT_VARIANT ?= $(VARIANT)
+PORT_RESULTS := $(FLOW_BUILD)/shaper_port/results/ihp-sg13g2/shaper_port/$(PORT_VARIANT)
+PORT_REPORTS := $(FLOW_BUILD)/shaper_port/reports/ihp-sg13g2/shaper_port/$(PORT_VARIANT)
 TOP_RESULTS  := $(call stage_dir,shaper_top,results)
 TOP_REPORTS  := $(call stage_dir,shaper_top,reports)
 
 # The flow is told that its netlist is already built (-o), so it never
 # rebuilds on that account. The restart rules below take over that part.
 orfs = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=$(VARIANT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) PORT_VIEWS=$(PORT_RESULTS) \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) DESIGN_SDC=$(abspath $(3)) \
   -o $(call stage_dir,$(1),results)/1_2_yosys.v -o $(call stage_dir,$(1),results)/1_2_yosys.sdc
@@ -35,11 +39,13 @@ endef
 
 # Hooks that the flow's own make rules don't list as inputs
 define restarts
-	$(call restart,$(2)/1_synth.odb,$(abspath $(3) $(4)))
+	$(call restart,$(2)/1_synth.odb,$(2)/1_2_yosys.v $(2)/1_2_yosys.sdc)
 	$(call restart,$(2)/2_1_floorplan.odb,$(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/tracks.tcl \
 	  $(ROOT)/flow/common/fastroute.tcl $(ROOT)/flow/common/scan_swap.tcl)
 	$(call restart,$(2)/3_1_place_gp_skip_io.odb,$(ROOT)/flow/common/scan_stitch.tcl)
 	$(call restart,$(2)/3_3_place_gp.odb,$(ROOT)/flow/common/check_placed.tcl)
+	$(call restart,$(2)/4_1_cts.odb,$(ROOT)/flow/common/post_cts.tcl)
+	$(call restart,$(2)/5_2_route.odb,$(ROOT)/tools/post_detail_route.tcl)
 endef
 
 # Placed DEF, summary at the slow corner and pictures
@@ -50,15 +56,42 @@ define placed_reports
 	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_9_image
 endef
 
-.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top
+.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top \
+  route-port views-port route-top FORCE
+
+# CTS_ARGS replaces the config's cluster size and buffer distance, so both are
+# repeated. Without -max_skew the tree builder spends skew on slack, and the
+# port budgets and the top's view of the block then move with every run.
+CTS_ARGS ?= -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.25
+ROUTE_HOOKS = CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/post_detail_route.tcl
+
+# Summaries at one corner a session, and pictures of a stage's DEF
+define stage_reports
+	$(call orfs,$(1),$(2),$(3)) run CORNERS=slow REPORT_STAGE=$(4) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=$(4)_report_slow
+	$(call orfs,$(1),$(2),$(3)) run CORNERS=fast REPORT_STAGE=$(4) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=$(4)_report_fast
+endef
+define stage_image
+	$(call orfs,$(1),$(2),$(3)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) QT_QPA_PLATFORM=offscreen \
+	  IMAGE_STAGE=$(4) RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=$(4)_image
+endef
+
+# The netlist and constraints are copied whenever their content differs. A
+# copy that is newer than its source but not the same (left by another run
+# into the same folder) would otherwise stand for good.
+define copy_input
+	@mkdir -p $(dir $(2))
+	@cmp -s $(1) $(2) || (echo "copying $(1)" && cp $(1) $(2))
+endef
+
+FORCE:
 
 # PARTITION
-$(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST)
-	mkdir -p $(dir $@)
-	cp $< $@
-$(PORT_RESULTS)/1_2_yosys.sdc: $(PORT_SDC)
-	mkdir -p $(dir $@)
-	cp $< $@
+$(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST) FORCE
+	$(call copy_input,$<,$@)
+$(PORT_RESULTS)/1_2_yosys.sdc: $(PORT_SDC) FORCE
+	$(call copy_input,$<,$@)
 
 port-inputs: $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc
 	$(call restarts,shaper_port,$(PORT_RESULTS),$(PORT_NETLIST),$(PORT_SDC))
@@ -75,31 +108,56 @@ place-port: port-inputs
 	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=fast \
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_fast
 
+# Clock tree, repair, global and detailed route, fill, final report, DEF and GDS
+route-port: port-inputs
+	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) finish $(ROUTE_HOOKS)
+	$(call placed_reports,shaper_port,$(PORT_NETLIST),$(PORT_SDC))
+	$(call stage_reports,shaper_port,$(PORT_NETLIST),$(PORT_SDC),4_cts)
+	$(call stage_reports,shaper_port,$(PORT_NETLIST),$(PORT_SDC),6_final)
+	$(call stage_image,shaper_port,$(PORT_NETLIST),$(PORT_SDC),6_final)
+
+# Abstract and timing views of the routed block, one corner a session
+views-port:
+	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=slow ABSTRACT_STAGE=6_final \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=7_views_slow
+	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=typ ABSTRACT_STAGE=6_final \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=7_views_typ
+	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=fast ABSTRACT_STAGE=6_final \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=7_views_fast
+
 PORT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 floorplan-check:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(PORT_RESULTS)/3_place.def \
-	  --settings $(ROOT)/flow/shaper_port/config.mk $(addprefix --lef ,$(PORT_LEFS))
+	  --settings $(ROOT)/flow/shaper_port/config.mk --top-settings $(ROOT)/flow/shaper_top/config.mk \
+	  $(addprefix --lef ,$(PORT_LEFS))
 
 # TOP
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
-	mkdir -p $(dir $@)
-	cp $< $@
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
-	mkdir -p $(dir $@)
-	cp $< $@
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) FORCE
+	$(call copy_input,$<,$@)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
+	$(call copy_input,$<,$@)
 
 top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call restarts,shaper_top,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
 	$(call restart,$(TOP_RESULTS)/1_synth.odb,$(PORT_RESULTS)/shaper_port.lef \
-	  $(PORT_RESULTS)/shaper_port_slow.lib $(PORT_RESULTS)/shaper_port_fast.lib)
+	  $(wildcard $(PORT_RESULTS)/shaper_port_*.lib))
 	$(call restart,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(ROOT)/flow/shaper_top/supply_buses.tcl)
+	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(ROOT)/flow/common/pre_global_route.tcl)
 
 place-top: top-inputs
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) place
 	$(call placed_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC))
+
+# The partitions enter as the views in PORT_RESULTS, and their GDS is merged in.
+route-top: top-inputs
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) finish $(ROUTE_HOOKS)
+	$(call placed_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC))
+	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),4_cts)
+	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),6_final)
+	$(call stage_image,shaper_top,$(TOP_NETLIST),$(TOP_SDC),6_final)
 
 floorplan-check-test:
 	$(PYTHON) $(ROOT)/tests/test_check_floorplan.py
