@@ -97,3 +97,25 @@ record of each run is beside this table.
      - 
      - 873bcf9
      - ``power_estimate.rst``
+   * - route-base
+     - shaper_port
+     - final (routed, extracted)
+     - +0.761
+     - 0
+     - +0.230 (fast +0.076)
+     - 10 edges (global route)
+     - 0
+     - 715,666
+     - 179a920
+     - ``routing_first.rst``
+   * - route-top2
+     - shaper_top
+     - final (routed, extracted)
+     - -0.319
+     - -0.867
+     - -0.256 (fast -0.143)
+     - 1.0% of the die
+     - 74 (supply)
+     - 308,339
+     - 27a7ada
+     - ``routing_first.rst``
