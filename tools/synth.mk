@@ -27,7 +27,7 @@ PORT_VIEW ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_p
 
 $(TOP_NETLIST): tools/synth.tcl constraints/shaper_top.sdc $(TOP_RTL) $(wildcard $(PORT_VIEW))
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl top=shaper_top out=$(@D) resets="rst_n mrst_n" threads=$(THREADS) \
+	$(GATESYN) tools/synth.tcl top=shaper_top out=$(@D) resets="rst_n mrst_n" threads=$(THREADS) late_derate=1.10 \
 	    blackbox=shaper_port $(if $(wildcard $(PORT_VIEW)),view=$(PORT_VIEW)) \
 	    sdc=constraints/shaper_top.sdc files="$(TOP_RTL)" > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true

@@ -1,4 +1,4 @@
-set options [dict create blackbox "" parameter "" view "" threads 4]
+set options [dict create blackbox "" parameter "" view "" threads 4 late_derate ""]
 foreach word $argv {
     set split [string first = $word]
     if {$split < 1} {
@@ -70,6 +70,12 @@ if {[dict get $options parameter] ne ""} {
 }
 read_rtl {*}$rtl_options {*}[dict get $options files]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
+
+# Extra late derate for synthesis only, where the estimate misses wire that layout adds. The top's
+# counter adders and long strip crossings lost 1 to 2 ns between this estimate and placement.
+if {[dict get $options late_derate] ne ""} {
+    set_timing_derate -late [dict get $options late_derate]
+}
 
 # SYNTHESIS
 synthesize -stages $out/stages
