@@ -22,6 +22,7 @@ PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_
 include tools/synth.mk
 -include tools/flow.mk
 include scripts/power.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 SIGNOFF := taskset -c $(CPUS) signoff

@@ -1,0 +1,52 @@
+# SIGN-OFF CHECKS
+.PHONY: checks gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist
+
+include tools/checks.mk
+
+CHECKS_BUILD ?= build/checks
+CHECK_FLOW   := build/flow
+CHECK_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+CHECK_PORT_VARIANT ?= $(or $(PORT_VARIANT),base)
+CHECK_PORT_NETLIST ?= $(CHECK_FLOW)/shaper_port/results/ihp-sg13g2/shaper_port/$(CHECK_PORT_VARIANT)/6_final.v
+CHECK_PORT_CHAINS  ?= $(CHECK_FLOW)/shaper_port/reports/ihp-sg13g2/shaper_port/$(CHECK_PORT_VARIANT)/scan_chains.txt
+
+# The top's trials run in variants of their own, so the newest routed one is taken unless one is named.
+CHECK_TOP_VARIANT ?= $(notdir $(patsubst %/,%,$(dir $(firstword \
+  $(shell ls -t $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/*/6_final.v 2>/dev/null)))))
+CHECK_TOP_NETLIST ?= $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/6_final.v
+CHECK_TOP_CHAINS  ?= $(CHECK_FLOW)/shaper_top/reports/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/scan_chains.txt
+
+CHECK_MODELS ?= $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+checks: gated-flops scan-shift reset-x reset-x-netlist
+
+# GATED FLOPS
+gated-flops:
+	python3 scripts/gated_flops.py --port $(CHECK_PORT_NETLIST) --top $(CHECK_TOP_NETLIST)
+
+# SCAN SHIFT
+scan-shift: scan-shift-port scan-shift-top
+
+scan-shift-port:
+	python3 scripts/scan_shift.py --top shaper_port --netlist $(CHECK_PORT_NETLIST) \
+	  --chains $(CHECK_PORT_CHAINS) --models $(CHECK_MODELS) \
+	  --out $(CHECKS_BUILD)/scan_shift/shaper_port --simulate "$(SIMULATE)"
+
+scan-shift-top:
+	python3 scripts/scan_shift.py --top shaper_top --netlist $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) \
+	  --chains $(CHECK_TOP_CHAINS) --port-chains $(CHECK_PORT_CHAINS) --models $(CHECK_MODELS) \
+	  --out $(CHECKS_BUILD)/scan_shift/shaper_top --simulate "$(SIMULATE)"
+
+# RESET FROM X
+reset-x:
+	python3 scripts/reset_x/reset_x.py --out $(CHECKS_BUILD)/reset_x/rtl $(if $(CHECK_RTL),--files $(CHECK_RTL)) \
+	  --models $(CHECK_MODELS) --simulate "$(SIMULATE)"
+
+reset-x-netlist:
+	python3 scripts/reset_x/reset_x.py --out $(CHECKS_BUILD)/reset_x/netlist --label "final netlist" \
+	  --files $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) --simulate "$(SIMULATE)"
