@@ -1,7 +1,7 @@
 // Frame and byte counters of one port, read-modify-written for each eligible result.
 module oam_port (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic [4:0]  rst_n,              // one per register group, see RESETS
   input  logic        test_enable,
 
   // RESULT TAP
@@ -35,6 +35,12 @@ module oam_port (
 
   output logic        active
 );
+
+  // RESETS
+  // Each register group has a release flop of its own at the top, so that
+  // every reset net stays beside its group: 0 skid, stage valids and stage
+  // 1, 1 stage 2 and stage 3 control, 2 the pin registers, 3 stage 4 and 4
+  // stage 5.
 
   // Ordering rule for register accesses. An access enters stage 1 only when
   // the skid register is empty, and a result that arrives in the same cycle
@@ -76,6 +82,8 @@ module oam_port (
   logic [31:0] bytes_data3;
   logic [31:0] frames_base;
   logic [31:0] bytes_base;
+  logic [31:0] frames_sum;
+  logic [31:0] bytes_sum;
   logic [31:0] frames_new;
   logic [31:0] bytes_new;
   logic        frames_write3;
@@ -96,10 +104,22 @@ module oam_port (
   logic [31:0] frames_value5;
   logic [31:0] bytes_value5;
 
-  logic        frames_select4;       // bypass selects, compared one stage early
-  logic        frames_select5;
-  logic        bytes_select4;
-  logic        bytes_select5;
+  logic [3:0]  frames_select4;       // bypass selects, compared one stage early,
+  logic [3:0]  frames_select5;       // one copy per byte lane
+  logic [3:0]  bytes_select4;
+  logic [3:0]  bytes_select5;
+  // The carry select below is kept as written, because synthesis would
+  // otherwise fold the lane selects back into one slow ripple.
+  logic [2:0]  frames_ones;          // byte lanes of the frames base that are all ones
+  (* keep *) logic [3:1]  frames_carry;   // carry into each byte lane of the increment
+  (* keep *) logic [31:0] frames_inc;     // each byte lane plus one
+  logic        bytes_ones;           // byte lane 2 of the bytes base is all ones
+  logic [15:0] bytes_addend;
+  (* keep *) logic [4:0]  bytes_low;      // bits 3:0 with their carry out
+  (* keep *) logic [14:0] bytes_group0;   // bits 15:4 in nibbles with their carries
+  (* keep *) logic [14:0] bytes_group1;   // out, for carry in 0 and 1
+  (* keep *) logic [5:1]  bytes_carry;    // into bits 4, 8, 12, 16 and 24
+  (* keep *) logic [31:16] bytes_inc;     // lanes 2 and 3 plus one
   logic        frames_write_enable;
   logic        bytes_write_enable;
   logic [7:0]  write_address;
@@ -118,8 +138,8 @@ module oam_port (
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge skid_clk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
       skid_leaf <= 8'd0;
       skid_len  <= 14'd0;
     end else begin
@@ -135,8 +155,8 @@ module oam_port (
     .gated_clk   (stage1_clk)
   );
 
-  always_ff @(posedge stage1_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage1_clk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
       is_access1 <= 1'b0;
       leaf1      <= 8'd0;
       len1       <= 14'd0;
@@ -156,8 +176,8 @@ module oam_port (
   end
 
   // STAGE VALIDS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
       skid_valid    <= 1'b0;
       valid1        <= 1'b0;
       valid2        <= 1'b0;
@@ -191,8 +211,8 @@ module oam_port (
     .gated_clk   (stage2_clk)
   );
 
-  always_ff @(posedge stage2_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage2_clk or negedge rst_n[1]) begin
+    if (!rst_n[1]) begin
       is_access2 <= 1'b0;
       leaf2      <= 8'd0;
       len2       <= 14'd0;
@@ -215,56 +235,98 @@ module oam_port (
     .gated_clk   (stage3_clk)
   );
 
-  always_ff @(posedge stage3_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage3_clk or negedge rst_n[2]) begin
+    if (!rst_n[2]) begin
+      frames_data3 <= 32'd0;
+      bytes_data3  <= 32'd0;
+    end else begin
+      frames_data3 <= frames_raw;
+      bytes_data3  <= bytes_raw;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_n[1]) begin
+    if (!rst_n[1]) begin
       is_access3     <= 1'b0;
       leaf3          <= 8'd0;
       len3           <= 14'd0;
-      frames_data3   <= 32'd0;
-      bytes_data3    <= 32'd0;
-      frames_select4 <= 1'b0;
-      frames_select5 <= 1'b0;
-      bytes_select4  <= 1'b0;
-      bytes_select5  <= 1'b0;
+      frames_select4 <= 4'd0;
+      frames_select5 <= 4'd0;
+      bytes_select4  <= 4'd0;
+      bytes_select5  <= 4'd0;
     end else begin
       is_access3     <= is_access2;
       leaf3          <= leaf2;
       len3           <= len2;
-      frames_data3   <= frames_raw;
-      bytes_data3    <= bytes_raw;
-      frames_select4 <= frames_write3 & (leaf3 == leaf2);
-      frames_select5 <= frames_valid4 & (leaf4 == leaf2);
-      bytes_select4  <= bytes_write3 & (leaf3 == leaf2);
-      bytes_select5  <= bytes_valid4 & (leaf4 == leaf2);
+      frames_select4 <= {4{frames_write3 & (leaf3 == leaf2)}};
+      frames_select5 <= {4{frames_valid4 & (leaf4 == leaf2)}};
+      bytes_select4  <= {4{bytes_write3 & (leaf3 == leaf2)}};
+      bytes_select5  <= {4{bytes_valid4 & (leaf4 == leaf2)}};
     end
   end
 
   // Bypass. A result one cycle ahead has not been written when this read was
   // issued, and one two cycles ahead was written on the same edge as the
   // read, which the two-port macro does not protect. Both come from the
-  // history, the youngest first.
-  always_comb begin
-    if (frames_select4) begin
-      frames_base = frames_value4;
-    end else if (frames_select5) begin
-      frames_base = frames_value5;
-    end else begin
-      frames_base = frames_data3;
-    end
+  // history, the youngest first. Each byte lane has its own select copies.
+  for (genvar g = 0; g < 4; g++) begin : g_lane
+    assign frames_base[8*g+:8] = frames_select4[g] ? frames_value4[8*g+:8]
+                               : frames_select5[g] ? frames_value5[8*g+:8]
+                               : frames_data3[8*g+:8];
+    assign bytes_base[8*g+:8]  = bytes_select4[g] ? bytes_value4[8*g+:8]
+                               : bytes_select5[g] ? bytes_value5[8*g+:8]
+                               : bytes_data3[8*g+:8];
   end
 
-  always_comb begin
-    if (bytes_select4) begin
-      bytes_base = bytes_value4;
-    end else if (bytes_select5) begin
-      bytes_base = bytes_value5;
-    end else begin
-      bytes_base = bytes_data3;
-    end
+  // All-ones flags taken from the registers, beside the bypass
+  for (genvar g = 0; g < 3; g++) begin : g_frames_ones
+    assign frames_ones[g] = frames_select4[g] ? &frames_value4[8*g+:8]
+                          : frames_select5[g] ? &frames_value5[8*g+:8]
+                          : &frames_data3[8*g+:8];
   end
 
-  assign frames_new = is_access3 ? access_write_data : frames_base + 32'd1;
-  assign bytes_new  = is_access3 ? access_write_data : bytes_base + {18'd0, len3};
+  assign bytes_ones = bytes_select4[2] ? &bytes_value4[23:16]
+                    : bytes_select5[2] ? &bytes_value5[23:16]
+                    : &bytes_data3[23:16];
+
+  // Frame count plus one, as a carry select over byte lanes
+  assign frames_carry[1] = frames_ones[0];
+  assign frames_carry[2] = &frames_ones[1:0];
+  assign frames_carry[3] = &frames_ones[2:0];
+
+  for (genvar g = 0; g < 4; g++) begin : g_frames_inc
+    assign frames_inc[8*g+:8] = frames_base[8*g+:8] + 8'd1;
+  end
+
+  assign frames_sum[7:0] = frames_inc[7:0];
+
+  for (genvar g = 1; g < 4; g++) begin : g_frames_sum
+    assign frames_sum[8*g+:8] = frames_carry[g] ? frames_inc[8*g+:8] : frames_base[8*g+:8];
+  end
+
+  // Byte count plus length: nibbles up to bit 15 are added for both
+  // carries in, and the two upper byte lanes only take a carry.
+  assign bytes_addend = {2'd0, len3};
+  assign bytes_low    = {1'b0, bytes_base[3:0]} + {1'b0, bytes_addend[3:0]};
+  assign bytes_sum[3:0] = bytes_low[3:0];
+  assign bytes_carry[1] = bytes_low[4];
+
+  for (genvar n = 1; n < 4; n++) begin : g_bytes_nibble
+    assign bytes_group0[5*(n-1)+:5] = {1'b0, bytes_base[4*n+:4]} + {1'b0, bytes_addend[4*n+:4]};
+    assign bytes_group1[5*(n-1)+:5] = {1'b0, bytes_base[4*n+:4]} + {1'b0, bytes_addend[4*n+:4]} + 5'd1;
+    assign bytes_sum[4*n+:4] = bytes_carry[n] ? bytes_group1[5*(n-1)+:4] : bytes_group0[5*(n-1)+:4];
+    assign bytes_carry[n+1]  = bytes_carry[n] ? bytes_group1[5*(n-1)+4] : bytes_group0[5*(n-1)+4];
+  end
+
+  assign bytes_carry[5] = bytes_carry[4] & bytes_ones;
+
+  assign bytes_inc[23:16] = bytes_base[23:16] + 8'd1;
+  assign bytes_inc[31:24] = bytes_base[31:24] + 8'd1;
+  assign bytes_sum[23:16] = bytes_carry[4] ? bytes_inc[23:16] : bytes_base[23:16];
+  assign bytes_sum[31:24] = bytes_carry[5] ? bytes_inc[31:24] : bytes_base[31:24];
+
+  assign frames_new = is_access3 ? access_write_data : frames_sum;
+  assign bytes_new  = is_access3 ? access_write_data : bytes_sum;
 
   assign frames_write3 = valid3 & (~is_access3 | (access_write & ~access_kind));
   assign bytes_write3  = valid3 & (~is_access3 | (access_write & access_kind));
@@ -282,8 +344,8 @@ module oam_port (
     .gated_clk   (stage4_clk)
   );
 
-  always_ff @(posedge stage4_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage4_clk or negedge rst_n[3]) begin
+    if (!rst_n[3]) begin
       leaf4         <= 8'd0;
       frames_value4 <= 32'd0;
       bytes_value4  <= 32'd0;
@@ -303,8 +365,8 @@ module oam_port (
     .gated_clk   (stage5_clk)
   );
 
-  always_ff @(posedge stage5_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage5_clk or negedge rst_n[4]) begin
+    if (!rst_n[4]) begin
       frames_value5 <= 32'd0;
       bytes_value5  <= 32'd0;
     end else begin

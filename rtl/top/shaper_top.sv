@@ -66,13 +66,13 @@ module shaper_top (
   // then only reaches these flops, and each partition's rst_n pin comes
   // straight from one of them. Assertion stays asynchronous through their
   // clear pins. test_mode is applied after the flops, because in shift they
-  // carry scan data.
-  localparam int AREAS = 11;   // partitions, OAM ports, west, east, centre
+  // carry scan data. The OAM strips, counters, engines and result taps have
+  // release flops of their own in their generate blocks below.
+  localparam int AREAS = 7;   // partitions, west, east, centre
 
   logic [AREAS-1:0] area_released;
   logic [AREAS-1:0] area_rst_n;
   logic [3:0]       port_rst_n;
-  logic [3:0]       oam_rst_n;
   logic [1:0]       strip_rst_n;     // north, south
   logic             west_rst_n;
   logic             east_rst_n;
@@ -88,11 +88,9 @@ module shaper_top (
 
   assign area_rst_n   = area_released | {AREAS{test_mode}};
   assign port_rst_n   = area_rst_n[3:0];
-  assign oam_rst_n    = area_rst_n[7:4];
-  assign strip_rst_n  = oam_rst_n[1:0];
-  assign west_rst_n   = area_rst_n[8];
-  assign east_rst_n   = area_rst_n[9];
-  assign centre_rst_n = area_rst_n[10];
+  assign west_rst_n   = area_rst_n[4];
+  assign east_rst_n   = area_rst_n[5];
+  assign centre_rst_n = area_rst_n[6];
 
   // BIST MODE
   logic       bist_mode_seen;
@@ -603,9 +601,21 @@ module shaper_top (
   logic [127:0] access_read_data;
 
   for (genvar s = 0; s < 2; s++) begin : g_strip
+    logic strip_released;
     logic strip_enable;
     logic enable_delayed;
     logic local_busy;
+
+    // Release flop of the strip's own logic and the relay
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        strip_released <= 1'b0;
+      end else begin
+        strip_released <= 1'b1;
+      end
+    end
+
+    assign strip_rst_n[s] = strip_released | test_mode;
 
     assign strip_hold[s]   = bist_mode_seen | strip_bist_enable[s] | enable_delayed;
     assign strip_enable    = oam_active[s] | oam_active[s+2] | tap_valid[s] | tap_valid[s+2]
@@ -781,6 +791,14 @@ module shaper_top (
   assign oam_read_data[127:96] = oam_read_data[63:32];
 
   for (genvar p = 0; p < 4; p++) begin : g_oam
+    logic [4:0]  counter_released;   // one per register group of the counters
+    logic        engine_released;
+    logic        entry_released;
+    logic        tap_released;
+    logic [4:0]  counter_rst_n;
+    logic        engine_rst_n;
+    logic        entry_rst_n;
+    logic        tap_rst_n;
     logic        tap_clk;
     logic        strip_valid;
     logic [7:0]  strip_leaf;
@@ -793,12 +811,35 @@ module shaper_top (
     logic [1:0]  mismatch;
     logic        unused_expect_valid;
 
+    // Release flops of the counters' register groups, the engine, the tap
+    // registers where the results enter the strip and the tap register in
+    // the output stage. Each drives less than a hundred flops, so that the
+    // placer keeps it beside them.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        counter_released <= '0;
+        engine_released  <= 1'b0;
+        entry_released   <= 1'b0;
+        tap_released     <= 1'b0;
+      end else begin
+        counter_released <= '1;
+        engine_released  <= 1'b1;
+        entry_released   <= 1'b1;
+        tap_released     <= 1'b1;
+      end
+    end
+
+    assign counter_rst_n = counter_released | {5{test_mode}};
+    assign engine_rst_n  = engine_released | test_mode;
+    assign entry_rst_n   = entry_released | test_mode;
+    assign tap_rst_n     = tap_released | test_mode;
+
     // March engine of this port's two memories, next to them
     mbist_march #(
       .MEMORIES (2)
     ) u_mbist (
       .clk           (strip_clk[p%2]),
-      .rst_n         (oam_rst_n[p]),
+      .rst_n         (engine_rst_n),
       .bist_mode     (bist_mode),
       .bist_start    (bist_start_seen),
       .test_enable   (scan_en),
@@ -816,9 +857,9 @@ module shaper_top (
 
     // Result tap, taken in the output stage on the east side and registered
     // again where it enters the strip. Its first register shares the output
-    // stage clock but resets with the counters, which it is placed toward.
-    always_ff @(posedge output_clk or negedge oam_rst_n[p]) begin
-      if (!oam_rst_n[p]) begin
+    // stage clock and has a release flop of its own.
+    always_ff @(posedge output_clk or negedge tap_rst_n) begin
+      if (!tap_rst_n) begin
         tap_valid[p]       <= 1'b0;
         tap_len[14*p+:14]  <= 14'd0;
       end else begin
@@ -827,8 +868,8 @@ module shaper_top (
       end
     end
 
-    always_ff @(posedge strip_clk[p%2] or negedge oam_rst_n[p]) begin
-      if (!oam_rst_n[p]) begin
+    always_ff @(posedge strip_clk[p%2] or negedge entry_rst_n) begin
+      if (!entry_rst_n) begin
         strip_valid <= 1'b0;
       end else begin
         strip_valid <= tap_valid[p];
@@ -842,8 +883,8 @@ module shaper_top (
       .gated_clk   (tap_clk)
     );
 
-    always_ff @(posedge tap_clk or negedge oam_rst_n[p]) begin
-      if (!oam_rst_n[p]) begin
+    always_ff @(posedge tap_clk or negedge entry_rst_n) begin
+      if (!entry_rst_n) begin
         strip_leaf <= 8'd0;
         strip_len  <= 14'd0;
       end else begin
@@ -854,7 +895,7 @@ module shaper_top (
 
     oam_port u_oam (
       .clk               (strip_clk[p%2]),
-      .rst_n             (oam_rst_n[p]),
+      .rst_n             (counter_rst_n),
       .test_enable       (scan_en),
       .result_valid      (strip_valid),
       .result_leaf       (strip_leaf),
