@@ -340,7 +340,9 @@ all-zero and all-one data. The SRAMs' ``BIST_EN`` follows ``bist_mode``
 through a synchronizer, and every memory enable is held low in the cycle
 before and the cycle after it changes, as the macro's datasheet requires.
 ``bist_done`` rises when all eight engines are done, and ``bist_fail`` with it
-if any read differed. Both are registered at the pins. The test overwrites the memories, so a core reset must
+if any read differed. Both are registered at the pins. A rise of ``bist_start``
+while a test runs, or after it is done while ``bist_mode`` stays high, is
+ignored. The test overwrites the memories, so a core reset must
 follow it before traffic.
 
 Scan

@@ -112,6 +112,38 @@
       check_node_state(p, PORT_NODE);
       check_node_state(p, p % 4);
     end
+
+    // Counter reads of port 0 against a stream of eligible results. The first read's slot at the counters takes
+    // the result of its cycle into a waiting register, and every later result of the stream passes through it, so
+    // the second read waits for a gap in the results. After 32 cycles the core sends a read of its own to the
+    // partition to make one, and drops its reply. The stream has one gap of its own, placed before, around and
+    // after that read's slot.
+    traffic_leaves[0].delete();
+    for (int i = 0; i < 4; i++) begin
+      int leaf = 240 + i;
+      traffic_leaves[0].push_back(leaf);
+      configure_node(0, 4 + i, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, i));
+      configure_leaf(0, leaf, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 4 + i));
+      register_write(counter_address(0, 0, leaf), 32'h2000_0000 + leaf);
+      register_write(counter_address(0, 1, leaf), 32'h4000_0000 + leaf);
+    end
+    for (int gap_at = 70; gap_at <= 94; gap_at += 4) begin
+      wait_port_idle(0);
+      fork
+        for (int i = 0; i < 180; i++)
+          send(0, 240 + i % 4, 8 + i % 16, 0, i == gap_at);
+        begin
+          wait_cycles(20);
+          register_check(counter_address(0, 0, 240 + gap_at % 4),
+                         $sformatf(" (counter read against a stream with a gap at frame %0d)", gap_at));
+          register_check(counter_address(0, 1, 240 + gap_at % 4),
+                         $sformatf(" (second counter read against a stream with a gap at frame %0d)", gap_at));
+        end
+      join
+    end
+    wait_port_idle(0);
+    for (int i = 0; i < 4; i++)
+      check_counters(0, traffic_leaves[0][i]);
   endtask
 
   // RANDOM TRAFFIC WITH REGISTER ACCESSES
@@ -463,11 +495,30 @@
       wait_port_idle(0);
     end
     check_counters(0, leaf);
+
+    // A frame of 8,192 bytes or more behind a train of short frames that meets a byte counter read: the result
+    // in the access's cycle waits beside it, and so does every result right behind it, up to the long one.
+    for (int offset = -20; offset <= -12; offset += 4) begin
+      fork
+        begin
+          for (int i = 0; i < 16; i++)
+            send(0, leaf, 7 + i);
+          send(0, leaf, 8192 + 1000 * (offset + 20) + 3);
+        end
+        begin
+          wait_cycles(-offset);
+          register_check(counter_address(0, 1, leaf), $sformatf(" (byte counter read at offset %0d)", offset));
+        end
+      join
+      wait_port_idle(0);
+    end
+    check_counters(0, leaf);
   endtask
 
   // MEMORY BIST
   task run_mbist();
     int waited = 0;
+    int again;
     start_run();
     wait_cycles(300);
     expect_bist_idle = 0;
@@ -488,6 +539,41 @@
     wait_cycles(20);
     if (vif.bist_done !== 1'b1)
       fail("bist_done fell while bist_mode is high");
+    vif.bist_start = 0;
+    vif.bist_mode = 0;
+    wait_cycles(12);
+    if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)
+      fail("bist_done or bist_fail still high after bist_mode fell");
+
+    // a rise of bist_start while the test runs, or after it is done, is ignored
+    vif.bist_mode = 1;
+    wait_cycles(12);
+    vif.bist_start = 1;
+    wait_cycles(waited / 3);
+    vif.bist_start = 0;
+    wait_cycles(4);
+    vif.bist_start = 1;
+    again = waited / 3 + 4;
+    while (vif.bist_done !== 1'b1 && again < 40000) begin
+      wait_cycles(1);
+      again++;
+    end
+    $display("INFO memory BIST with a second start done after %0d cycles", again);
+    if (again < waited - 2 || again > waited + 2)
+      fail($sformatf("bist_done rose %0d cycles after bist_start, with a second rise after %0d cycles; expected %0d",
+                     again, waited / 3 + 4, waited));
+    if (vif.bist_fail !== 1'b0)
+      fail("bist_fail set by memory BIST with a second start");
+    vif.bist_start = 0;
+    wait_cycles(4);
+    vif.bist_start = 1;
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles(1);
+      if (vif.bist_done !== 1'b1) begin
+        fail("bist_done fell at a rise of bist_start after the test was done");
+        break;
+      end
+    end
     vif.bist_start = 0;
     vif.bist_mode = 0;
     wait_cycles(12);
@@ -692,6 +778,88 @@
                      green_count[3][leaf], share));
   endtask
 
+  // A subscriber's elapsed time comes from its own timestamp, whatever the other subscribers' hold: subscriber 11
+  // stamped at a time with bit 9 set, then subscriber 10 refilled from a timestamp with bit 9 clear.
+  task subscriber_stamps_port0();
+    configure_node(0, 11, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(0, 10, node_rates(rate_code(1000.0), rate_code(500.0)), node_bursts(255, 255, 0));
+    configure_leaf(0, 100, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 11));
+    configure_leaf(0, 101, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 10));
+    do begin
+      send(0, 100, 64, 0, 150);
+      wait_port_idle(0);
+    end while (((model[0].node_time[11] >> 9) & 1) == 0);
+    check_node_state(0, 11);
+    set_node_credit(0, 10, 0, 0, operation_time(cycle) & 32'h000F_FDFF);
+    send(0, 101, 1000);
+    wait_port_idle(0);
+    check_node_state(0, 10);
+    send(0, 101, 500, 0, 40);
+    wait_port_idle(0);
+    check_node_state(0, 10);
+  endtask
+
+  // Every bit of a subscriber's timestamp is kept: subscriber 5 stamped by traffic at a time with bit 3 set.
+  task subscriber_stamps_port2();
+    configure_node(2, SUBSCRIBERS, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(2, PORT_NODE, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_node(2, 5, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_leaf(2, 61, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 5));
+    do begin
+      send(2, 61, 64, 0, 5);
+      wait_port_idle(2);
+    end while (((model[2].node_time[5] >> 3) & 1) == 0);
+    check_node_state(2, 5);
+    send(2, 61, 64, 0, 9);
+    wait_port_idle(2);
+    check_node_state(2, 5);
+  endtask
+
+  // The scanner counts the cycles since a sweep started up to 65,535 and then holds. A sweep started from there
+  // must count again, so that a held leaf is still checked at most once per CHECK_INTERVAL. Leaf 60 stays held
+  // with no rate while the count runs up with CHECK_INTERVAL at 65,535; the interval is then 2,000 cycles, longer
+  // than a sweep, and the leaf is released, held again and released again.
+  task sweep_interval_port2();
+    int leaf = 60;
+    int unsigned interval = 2000;
+    longint first;
+    longint second;
+    configure_node(2, 12, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
+    configure_leaf(2, leaf, 0, leaf_high(0, 0, 12));
+    register_write(partition_address(2, 32'h0700), 32'h0000_FFFF);
+    set_leaf_credit(2, leaf, -16, -16, operation_time(cycle));
+    send(2, leaf, 64);
+    wait_port_idle(2);
+    if (model[2].hold[leaf] != HELD)
+      fail($sformatf("port 2 leaf %0d with no rate and no credit not held", leaf));
+    wait_cycles(65536 + 400);
+    register_write(partition_address(2, 32'h0700), interval);
+    set_leaf_credit(2, leaf, -3600, -16, operation_time(cycle));
+    configure_leaf(2, leaf, leaf_low(rate_code(400.0), 0, 0), leaf_high(0, 0, 12));
+    wait_for_releases(2, 2 * interval + 2000);
+    first = qm_release_cycle[2][leaf];
+    if (model[2].hold[leaf] == HELD) begin
+      fail($sformatf("port 2 leaf %0d not released after its credit recovered", leaf));
+      return;
+    end
+
+    // the retry frame takes the committed bucket to -3,600 units, 600 cycles of refill, and the next frame is refused
+    send(2, leaf, 225, 1);
+    send(2, leaf, 64);
+    wait_port_idle(2);
+    if (model[2].hold[leaf] != HELD)
+      fail($sformatf("port 2 leaf %0d not held again after its retry frame", leaf));
+    wait_for_releases(2, 2 * interval + 2000);
+    second = qm_release_cycle[2][leaf];
+    if (model[2].hold[leaf] == HELD)
+      fail($sformatf("port 2 leaf %0d not released the second time", leaf));
+    else if (second - first < interval)
+      fail($sformatf("port 2 leaf %0d released in cycles %0d and %0d, checked twice within CHECK_INTERVAL %0d",
+                     leaf, first, second, interval));
+    send(2, leaf, 64, 1);
+    wait_port_idle(2);
+  endtask
+
   // Aging with every leaf held and the scanner checking without pause.
   task check_aged_leaf(input int p, input int leaf, input int unsigned oldest);
     int unsigned first;
@@ -740,9 +908,16 @@
   task run_hold();
     start_run();
     fork
-      hold_levels_port0();
+      begin
+        hold_levels_port0();
+        subscriber_stamps_port0();
+      end
       hold_order_port1();
-      hold_low_rate_port2();
+      begin
+        hold_low_rate_port2();
+        subscriber_stamps_port2();
+        sweep_interval_port2();
+      end
       committed_share_port3();
     join
     for (int p = 0; p < 3; p++)
