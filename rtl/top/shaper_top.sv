@@ -242,6 +242,17 @@ module shaper_top (
 
   assign desc_ready = desc_ready_pin;
 
+  // Halfway copy of the initialisation and BIST flags for the input stage
+  logic west_hold;
+
+  always_ff @(posedge clk or negedge west_rst_n) begin
+    if (!west_rst_n) begin
+      west_hold <= 1'b1;
+    end else begin
+      west_hold <= init_active | bist_mode_seen;
+    end
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_input
     logic take;
     logic input_clk;
@@ -269,13 +280,14 @@ module shaper_top (
       end
     end
 
-    // Initialisation and BIST reach the gate through a local copy, one cycle
-    // late. It is set by reset, so the gate is open from reset on.
+    // Initialisation and BIST reach the gate through two copies, two cycles
+    // late, because the flags start in the centre and the gates sit at the
+    // west edge. The copies are set by reset, so the gate is open from reset on.
     always_ff @(posedge clk or negedge west_rst_n) begin
       if (!west_rst_n) begin
         hold_open <= 1'b1;
       end else begin
-        hold_open <= init_active | bist_mode_seen;
+        hold_open <= west_hold;
       end
     end
 
@@ -551,7 +563,18 @@ module shaper_top (
   logic output_enable;
   logic output_clk;
 
-  assign output_enable = (|port_res_valid) | (|res_valid) | init_active | bist_mode_seen;
+  // The flags come from the centre, so the output stage takes a registered copy.
+  logic east_hold;
+
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
+      east_hold <= 1'b1;
+    end else begin
+      east_hold <= init_active | bist_mode_seen;
+    end
+  end
+
+  assign output_enable = (|port_res_valid) | (|res_valid) | east_hold;
 
   clock_gate u_output_gate (
     .clk         (clk),
