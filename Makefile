@@ -17,7 +17,7 @@ TOP_NETLIST := build/synth/shaper_top/shaper_top.v
 # The placed partition, once the layout flow has written it; until then the netlist stands in.
 PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_place.def
 
-.PHONY: synth-port synth-top synth-port-sweep eqcheck-port early early-port early-top bench
+.PHONY: synth-port synth-top synth-port-sweep eqcheck-port early early-port early-top bench mutants
 
 include tools/synth.mk
 -include tools/flow.mk
@@ -38,12 +38,15 @@ early-top: $(TOP_NETLIST)
 bench:
 	$(SIGNOFF) run signoff/shaper_top.toml --only lock,design,bench --out build/signoff/shaper_top.bench -j $(THREADS)
 
+mutants:
+	$(SIGNOFF) run signoff/shaper_top.toml --only mutants --out build/signoff/shaper_top.mutants -j $(THREADS)
+
 # TESTS
 .PHONY: ci test-python
 
 test-python:
 	python3 -m pytest -q tests
 
-# What CI runs on every landing: model and script tests, the bench, the partition through global
-# placement with its floorplan check and equivalence, and the early sign-off of both levels.
-ci: test-python bench place-port floorplan-check eqcheck-port early
+# What CI runs on every landing: model and script tests, the bench and its mutants, the partition
+# through placement with its floorplan check and equivalence, and the early sign-off of both levels.
+ci: test-python bench mutants place-port floorplan-check eqcheck-port early

@@ -227,51 +227,114 @@ from the partition's west edge and 20 um apart, flush with the core edge (R0
 in the north, MX in the south). The 207 um between the two north pairs hold
 the register port, the test control and the north pins.
 
-The SRAMs keep their 10 and 20 um halos as cut rows. Around the partitions only
-2 um of rows are cut, so that the channels keep rows for repeaters, and soft
-blockages keep the global placer out of the channels.
+The SRAMs keep their 10 and 20 um halos as cut rows. Around the partitions
+rows are cut 2 um to the sides and 4 um above and below, so that the channels
+keep rows for repeaters, and soft blockages keep the global placer out of the
+channels. The 4 um keep the TopMetal1 pad of every rail's via stack, which
+reaches 0.95 um past the rail, more than the 1.64 um spacing away from the
+partitions' TopMetal1. With 2 um, the pads of the row under the north
+partitions came 1.15 um from their edge (50 router markers).
 
 Power grid and supply taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 TopMetal2 belongs to the top. Its straps run north to south, against the
-layer's preferred direction, 4 um wide at the partitions' pitch of 77.76 um.
-Each one lies exactly over a TopMetal1 supply pin of the partitions and is
-joined to it by vias along its whole length. Between the blocks, the same
-straps feed the top's Metal1 rails through via stacks, and Metal5 straps over
-the OAM SRAMs join their Metal4 supply pins to the straps above.
+layer's preferred direction, 4 um wide in pairs at the partitions' pitch of
+75.84 um. Each strap lies exactly over a TopMetal1 supply pin of the
+partitions and is joined to it by vias along its whole length. Between the
+blocks, the same straps feed the top's Metal1 rails through via stacks, and
+Metal5 straps over the OAM SRAMs join their Metal4 supply pins to the straps
+above.
 
-Along the north and south edges the straps meet the supply buses in the 50.4 um
+The west strip, the vertical channel and the east strip fall between two pairs
+of the pattern, and each gets a pair of its own in its middle. Without them
+the grid generator left short straps there that ended at the channel rows, so
+the strips' cells were fed through Metal1 rails and dropped 3.6% (VDD) at the
+west strip.
+
+Along the north and south edges the straps meet the supply buses in the
 margins.
 
 * The VDD bus is TopMetal2, 20 um wide, along the die edge. The VDD straps run
   on to it.
-* The VSS bus is TopMetal1, 20 um wide, between the core and the VDD bus. The
-  VSS straps end over it and drop onto it with two columns of vias. It crosses
-  under the VDD straps, so the two nets never meet on one layer.
+* The VSS bus is TopMetal1, 20 um wide, 4 um outside the core and 4 um inside
+  the VDD bus. The VSS straps end over it and drop onto it with two columns of
+  vias. It crosses under the VDD straps, so the two nets never meet on one
+  layer. The 4 um keep it clear of the via stacks of the outer rows, whose
+  TopMetal1 pads reach 0.95 um past the core edge.
 
 Supply enters at six taps a rail, three on each of the north and south edges,
 at a sixth, a half and five sixths of the width. The taps are the block's
 supply pins, and their centres are the feed points for the IR drop analysis.
-
-=====  =====  =========  ===========  ===========
-net    edge   layer      x (um)       y (um)
-=====  =====  =========  ===========  ===========
-VDD    north  TopMetal2  645.84       2,564.82
-VDD    north  TopMetal2  1,937.52     2,564.82
-VDD    north  TopMetal2  3,229.20     2,564.82
-VDD    south  TopMetal2  645.84       16.92
-VDD    south  TopMetal2  1,937.52     16.92
-VDD    south  TopMetal2  3,229.20     16.92
-VSS    north  TopMetal2  683.60       2,540.82
-VSS    north  TopMetal2  1,972.88     2,540.82
-VSS    north  TopMetal2  3,262.16     2,540.82
-VSS    south  TopMetal2  683.60       40.92
-VSS    south  TopMetal2  1,972.88     40.92
-VSS    south  TopMetal2  3,262.16     40.92
-=====  =====  =========  ===========  ===========
-
 The VSS taps lie on the ends of the VSS straps nearest to those points.
+
+=====  =====  =========  ===========  ===========  ===========
+net    edge   layer      x (um)       y (um)       size (um)
+=====  =====  =========  ===========  ===========  ===========
+VDD    north  TopMetal2  645.84       2,566.82     20 x 20
+VDD    north  TopMetal2  1,937.52     2,566.82     20 x 20
+VDD    north  TopMetal2  3,229.20     2,566.82     20 x 20
+VDD    south  TopMetal2  645.84       14.92        20 x 20
+VDD    south  TopMetal2  1,937.52     14.92        20 x 20
+VDD    south  TopMetal2  3,229.20     14.92        20 x 20
+VSS    north  TopMetal2  683.60       2,542.82     4 x 20
+VSS    north  TopMetal2  1,931.76     2,542.82     4 x 20
+VSS    north  TopMetal2  3,262.16     2,542.82     4 x 20
+VSS    south  TopMetal2  683.60       38.92        4 x 20
+VSS    south  TopMetal2  1,931.76     38.92        4 x 20
+VSS    south  TopMetal2  3,262.16     38.92        4 x 20
+=====  =====  =========  ===========  ===========  ===========
+
+Sizing
+^^^^^^
+
+The budget is 0.8% of 1.2 V, or 9.6 mV, on each rail at full load
+(specification, "Power"). Full load is about 75 mW at the typical corner: 16.2
+to 16.5 mW for each routed partition and 9.3 mW for the top with its clock
+tree, by the workload estimate. That is 62.5 mA a rail.
+
+Current leaves the taps along the buses and runs north to south along the
+straps, 54 of them a net, so each carries about 1.2 mA, drawn evenly along its
+2,480 um and fed from both ends. The drops along the way are:
+
+.. code-block:: text
+
+   strap, 4 um TopMetal2      R = 0.0145 * 2480 / 4 = 9.0 ohm
+                              1.2 mA * 9.0 ohm / 8  = 1.4 mV
+   bus, one tap's half span   646 um, 0.47 ohm (TopMetal2) or 0.68 ohm (TopMetal1)
+                              5.2 mA * R / 2        = 1.2 mV (VDD), 1.8 mV (VSS)
+   VSS tap, 18 vias           10.4 mA * 2.2 ohm / 18 = 1.3 mV
+
+That is 2.6 mV for VDD and 4.5 mV for VSS from the taps to the partitions'
+pins, well inside the budget, so the straps keep the pins' width and the buses
+stay at 20 um. What is left goes to the via stacks and rails of the strips,
+where the top's own cells draw their current. A via stack under a 4 um strap
+has two TopVia2 and four TopVia1 cuts, and that is where the worst drops lie.
+Straps of 8 um would double those cuts, but their stacks closed the vertical
+channel in global routing (165% at its north arm), so they are not used.
+
+Checks
+^^^^^^
+
+``flow/shaper_top/ir_drop.tcl`` runs after routing at the typical corner and
+feeds each rail at its six taps alone. The partitions' timing views carry no
+power, so each copy is given its full-load power (``PORT_POWER_MW``, 16.5 mW),
+and the top's cells take theirs at the default activity. It writes
+``6_ir_drop.txt`` with the worst pin of each rail.
+
+================================  ==========  ==========
+figure                            VDD         VSS
+================================  ==========  ==========
+partitions' pins, worst           2.9 mV      3.8 mV
+any pin, worst                    10.6 mV     16.2 mV
+any pin, worst (% of 1.2 V)       0.88%       1.35%
+================================  ==========  ==========
+
+The top's cells come to 46.6 mW at the default activity, five times the
+workload's 9.3 mW, so these figures are well above full load. Scaling the
+top's share of each drop to the workload gives about 4.5 mV (0.37%) for VDD
+and 6.3 mV (0.52%) for VSS. Both worst pins lie in the south strip, at the
+relay beside port 3's OAM SRAMs (x 2,016 to 2,025 um).
 
 Scan
 ~~~~
@@ -294,6 +357,19 @@ The views give each partition's own clock insertion delay (2.2 to 2.6 ns at
 the slow corner), and the tree balances the top's registers against it. The
 partitions' clock pins are therefore reached about 3 ns before the top's own
 registers, which the tree builder reports as skew.
+
+The tree is balanced on estimated wires, to 0.21 ns across the top's registers
+at the slow corner. Routed and extracted, the registers of the north strip
+come about 0.4 ns later than those of the west and east strips, which hold the
+port registers, and the spread grows to 0.8 to 1.0 ns. The port delays count
+from the register nearest the mean clock arrival, which the constraints choose
+when they are read. After the tree that was ``area_released[6]``, at the
+mean then, but 0.36 ns before the routed mean. The final reports and sign-off
+read the constraints again on the routed layout and take a later register, so
+the results missed hold by 0.26 ns and the static test inputs missed setup by
+up to 0.32 ns, while the router's own session, still on the old register,
+passed. The top therefore reads its constraints again on extracted wires
+after detailed routing, ahead of the last repair.
 
 Before global routing one ``sg13g2_antennanp`` goes beside each partition
 input and beside each gate that a partition output drives (448 on the current

@@ -10,6 +10,13 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 
+# A width in pixels asks for one small picture without the grid, as for a README.
+if { [info exists ::env(IMAGE_WIDTH)] } {
+  save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE_FILE)
+  return
+}
+
 save_image -resolution 1.0 $::env(REPORTS_DIR)/${name}_grid.png
 save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(REPORTS_DIR)/$name.png

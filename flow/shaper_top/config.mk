@@ -32,7 +32,9 @@ export POST_FLOORPLAN_TCL = $(common_dir)/scan_swap.tcl
 
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
-export MACRO_PLACE_HALO    = 2 2
+# Rows are cut 4 um above and below the partitions, so that no rail's via
+# stack puts its TopMetal1 pad within 1.64 um of a partition's TopMetal1.
+export MACRO_PLACE_HALO    = 2 4
 export SRAM_HALO           = 10 20
 export STRIP_WEST          = 50
 export STRIP_SOUTH         = 200

@@ -73,6 +73,21 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal2 -width [expr {$strap_width / double($dbu)}] \
   -spacing [expr {$spacing / double($dbu)}] -pitch [expr {$pitch / double($dbu)}] \
   -offset [expr {$offset / double($dbu)}] -extend_to_boundary
+
+# The strips beside the partitions and the vertical channel fall between two
+# strap pairs of the pattern. Each gets a pair of its own in its middle that
+# runs from bus to bus, since the short straps the grid generator otherwise
+# leaves there are fed only through the Metal1 rails of the channel rows.
+set west_port [[$block findInst u_port0] getBBox]
+set east_port [[$block findInst u_port2] getBBox]
+set pair_width [expr {2 * $strap_width + $spacing}]
+foreach {left right} [list [$core xMin] [$west_port xMin] [$west_port xMax] [$east_port xMin] \
+    [$east_port xMax] [$core xMax]] {
+  set channel_offset [expr {($left + $right - $pair_width) / 20 * 10 - [$core xMin]}]
+  add_pdn_stripe -grid core -layer TopMetal2 -width [expr {$strap_width / double($dbu)}] \
+    -spacing [expr {$spacing / double($dbu)}] -pitch [expr {$pitch / double($dbu)}] \
+    -offset [expr {$channel_offset / double($dbu)}] -number_of_straps 1 -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal2}
 
 define_pdn_grid -name port -macro -cells {shaper_port} -voltage_domains CORE

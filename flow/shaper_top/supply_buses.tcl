@@ -14,6 +14,9 @@ $top_metal2 setDirection HORIZONTAL
 # which crosses under the VDD straps, so neither net crosses the other.
 set bus_width [expr {round(20.0 * $dbu)}]
 set bus_gap [expr {round(4.0 * $dbu)}]
+# The TopMetal1 pads of the outer rows' via stacks reach 0.95 um past the core
+# edge, so the VSS bus stays 4 um clear of it to keep its 1.64 um spacing.
+set core_gap [expr {round(4.0 * $dbu)}]
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set via [$tech findVia TopVia2EWNS]
@@ -32,8 +35,8 @@ proc strap_boxes { net layer } {
 }
 
 set edges [list \
-  north [expr {[$core yMax] + $bus_gap / 2}] 1 \
-  south [expr {[$core yMin] - $bus_gap / 2}] -1]
+  north [expr {[$core yMax] + $core_gap}] 1 \
+  south [expr {[$core yMin] - $core_gap}] -1]
 set vss_wire [odb::dbSWire_create $vss ROUTED]
 set vdd_wire [odb::dbSWire_create $vdd ROUTED]
 set vss_ends {}
@@ -132,9 +135,10 @@ foreach {name net sig_type} [list VDD $vdd POWER VSS $vss GROUND] {
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $top_metal2 {*}$box
       $bpin setPlacementStatus FIRM
-      puts $taps [format "%s %s TopMetal2 %.2f %.2f" $name $edge \
+      puts $taps [format "%s %s TopMetal2 %.2f %.2f %.2f" $name $edge \
         [expr {([lindex $box 0] + [lindex $box 2]) / 2.0 / $dbu}] \
-        [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 / $dbu}]]
+        [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 / $dbu}] \
+        [expr {min([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1]) / double($dbu)}]]
     }
   }
 }
