@@ -64,6 +64,8 @@ endef
 # port budgets and the top's view of the block then move with every run.
 CTS_ARGS ?= -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.25
 ROUTE_HOOKS = CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/post_detail_route.tcl
+# The top reads its constraints again on the routed wires before the last repair.
+TOP_ROUTE_HOOKS = CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/post_detail_route_top.tcl
 
 # Summaries at one corner a session, and pictures of a stage's DEF
 define stage_reports
@@ -105,6 +107,8 @@ place-port: port-inputs
 	$(call placed_reports,shaper_port,$(PORT_NETLIST),$(PORT_SDC))
 	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=slow \
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_slow
+	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=typ \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_typ
 	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=fast \
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_fast
 
@@ -135,6 +139,10 @@ floorplan-check:
 	  $(addprefix --lef ,$(PORT_LEFS))
 
 # TOP
+# Full-load power of one routed partition at the typical corner, for the top's
+# IR drop (workload estimate of the routed partition, 16.2 to 16.5 mW).
+PORT_POWER_MW ?= 16.5
+
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) FORCE
 	$(call copy_input,$<,$@)
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
@@ -145,7 +153,9 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(TOP_RESULTS)/1_synth.odb,$(PORT_RESULTS)/shaper_port.lef \
 	  $(wildcard $(PORT_RESULTS)/shaper_port_*.lib))
 	$(call restart,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(ROOT)/flow/shaper_top/supply_buses.tcl)
-	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(ROOT)/flow/common/pre_global_route.tcl)
+	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(ROOT)/flow/common/pre_global_route.tcl \
+	  $(ROOT)/flow/shaper_top/pre_global_route.tcl)
+	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/tools/post_detail_route_top.tcl)
 
 place-top: top-inputs
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) place
@@ -153,11 +163,16 @@ place-top: top-inputs
 
 # The partitions enter as the views in PORT_RESULTS, and their GDS is merged in.
 route-top: top-inputs
-	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) finish $(ROUTE_HOOKS)
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) finish $(TOP_ROUTE_HOOKS)
 	$(call placed_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC))
 	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),4_cts)
 	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),6_final)
 	$(call stage_image,shaper_top,$(TOP_NETLIST),$(TOP_SDC),6_final)
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run CORNERS=typ PORT_POWER_MW=$(PORT_POWER_MW) \
+	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir_drop
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_BUILD)/shaper_top/top_small.png \
+	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_small_image
 
 floorplan-check-test:
 	$(PYTHON) $(ROOT)/tests/test_check_floorplan.py
