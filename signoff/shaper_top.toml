@@ -1,10 +1,14 @@
 include = "signoff/shaper_top.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"                   # the layout flow's variant of the top
+port = "base"                      # and of the partition whose views it used
+
 [files]
-synth = "build/synth/shaper_top/shaper_top.v"
-def = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/base/6_final.def"
-gds = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/base/6_final.gds"
+synth = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/1_2_yosys.v"   # the netlist that the layout was made from
+def = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/6_final.def"
+gds = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -38,9 +42,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "shaper_port"
-lef = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port.lef"
-gds = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/6_final.gds"
-lib = { slow = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port_slow.lib", typical = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port_typ.lib", fast = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/shaper_port_fast.lib" }
+lef = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$port/shaper_port.lef"
+gds = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$port/6_final.gds"
+lib = { slow = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$port/shaper_port_slow.lib", typical = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$port/shaper_port_typ.lib", fast = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$port/shaper_port_fast.lib" }
 
 # SCAN
 [[inserted]]
@@ -87,3 +91,13 @@ reason = "stable while done is high, and loaded into reg_rdata only when the syn
 scheme = "static"
 from = ["test_mode", "scan_en", "bist_mode"]
 reason = "held by the tester for the whole of a mode; bist_mode is also synchronized to clk before the SRAMs' BIST_EN follows it"
+
+# POWER
+# Supply enters at six taps per rail on TopMetal2, three on the north and three on the south bus.
+# The flow writes the same points to supply_taps.txt beside its reports.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 645.84, 2566.82], ["TopMetal2", 1937.52, 2566.82], ["TopMetal2", 3229.20, 2566.82],
+               ["TopMetal2", 645.84, 14.92], ["TopMetal2", 1937.52, 14.92], ["TopMetal2", 3229.20, 14.92]]
+sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1931.76, 2542.82], ["TopMetal2", 3262.16, 2542.82],
+               ["TopMetal2", 683.60, 38.92], ["TopMetal2", 1931.76, 38.92], ["TopMetal2", 3262.16, 38.92]]
