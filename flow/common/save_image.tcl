@@ -14,9 +14,8 @@ read_def $::env(RESULTS_DIR)/$stage.def
 if { [info exists ::env(IMAGE_WIDTH)] } {
   save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)
-  return
+} else {
+  save_image -resolution 1.0 $::env(REPORTS_DIR)/${name}_grid.png
+  save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(REPORTS_DIR)/$name.png
 }
-
-save_image -resolution 1.0 $::env(REPORTS_DIR)/${name}_grid.png
-save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(REPORTS_DIR)/$name.png
