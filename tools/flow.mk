@@ -119,6 +119,9 @@ route-port: port-inputs
 	$(call stage_reports,shaper_port,$(PORT_NETLIST),$(PORT_SDC),4_cts)
 	$(call stage_reports,shaper_port,$(PORT_NETLIST),$(PORT_SDC),6_final)
 	$(call stage_image,shaper_port,$(PORT_NETLIST),$(PORT_SDC),6_final)
+	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_BUILD)/shaper_port/port_small.png \
+	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_small_image
 
 # Abstract and timing views of the routed block, one corner a session
 views-port:
