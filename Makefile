@@ -50,3 +50,15 @@ test-python:
 # What CI runs on every landing: model and script tests, the bench and its mutants, the partition
 # through placement with its floorplan check and equivalence, and the early sign-off of both levels.
 ci: test-python bench mutants place-port floorplan-check eqcheck-port early
+
+# SIGN-OFF OF EVERY LEVEL
+# From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the
+# project's own checks of what it does not judge. A level that fails stops the run.
+.PHONY: signoff layout
+
+layout: route-port views-port synth-top route-top
+
+signoff: layout
+	$(SIGNOFF) run signoff/shaper_port.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/shaper_top.toml -j $(THREADS)
+	$(MAKE) --no-print-directory floorplan-check checks power power-check

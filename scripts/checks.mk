@@ -11,9 +11,7 @@ CHECK_PORT_VARIANT ?= $(or $(PORT_VARIANT),base)
 CHECK_PORT_NETLIST ?= $(CHECK_FLOW)/shaper_port/results/ihp-sg13g2/shaper_port/$(CHECK_PORT_VARIANT)/6_final.v
 CHECK_PORT_CHAINS  ?= $(CHECK_FLOW)/shaper_port/reports/ihp-sg13g2/shaper_port/$(CHECK_PORT_VARIANT)/scan_chains.txt
 
-# The top's trials run in variants of their own, so the newest routed one is taken unless one is named.
-CHECK_TOP_VARIANT ?= $(notdir $(patsubst %/,%,$(dir $(firstword \
-  $(shell ls -t $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/*/6_final.v 2>/dev/null)))))
+CHECK_TOP_VARIANT ?= $(or $(VARIANT),base)
 CHECK_TOP_NETLIST ?= $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/6_final.v
 CHECK_TOP_CHAINS  ?= $(CHECK_FLOW)/shaper_top/reports/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/scan_chains.txt
 
