@@ -119,3 +119,36 @@ record of each run is beside this table.
      - 308,339
      - 27a7ada
      - ``routing_first.rst``
+   * - top3
+     - shaper_top
+     - final (routed, extracted)
+     - +0.005
+     - 0
+     - +0.307 (fast +0.097)
+     - 0.5% of the die
+     - 0
+     - 321,056
+     - 
+     - ``top_closure.rst``
+   * - route-top-base
+     - shaper_top
+     - final (routed, extracted)
+     - +0.077
+     - 0
+     - +0.300 (fast +0.097)
+     - 
+     - 0
+     - 313,606
+     - 7e55ca1
+     - ``top_closure.rst``
+   * - place-leadv5
+     - shaper_top
+     - placement, functional mode
+     - -1.38
+     - -11.3
+     - 
+     - 
+     - 
+     - 
+     - 7e55ca1
+     - ``top_closure.rst``
