@@ -331,8 +331,32 @@ module oam_port (
   assign frames_write3 = valid3 & (~is_access3 | (access_write & ~access_kind));
   assign bytes_write3  = valid3 & (~is_access3 | (access_write & access_kind));
 
-  assign access_done      = valid3 & is_access3;
-  assign access_read_data = access_kind ? bytes_base : frames_base;
+  // REPLY REGISTER
+  // The reply crosses the die to the register block, so it leaves the strip
+  // from flops, one cycle after the access.
+  logic reply_enable;
+  logic reply_clk;
+
+  assign reply_enable = valid3 & is_access3;
+
+  clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (reply_enable),
+    .test_enable (test_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n[1]) begin
+    if (!rst_n[1]) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= reply_enable;
+    end
+  end
+
+  always_ff @(posedge reply_clk) begin
+    access_read_data <= access_kind ? bytes_base : frames_base;
+  end
 
   // STAGE 4 AND 5: WRITE HISTORY
   assign stage4_enable = frames_write3 | bytes_write3;
@@ -418,6 +442,6 @@ module oam_port (
   assign read_mismatch[1] = bytes_data3 != {32{expect_data}};
 
   assign active = result_valid | skid_valid | access_request | valid1 | valid2 | valid3
-                | frames_valid4 | bytes_valid4 | frames_valid5 | bytes_valid5;
+                | frames_valid4 | bytes_valid4 | frames_valid5 | bytes_valid5 | access_done;
 
 endmodule
