@@ -49,7 +49,7 @@ test-python:
 
 # What CI runs on every landing: model and script tests, the bench and its mutants, the partition
 # through placement with its floorplan check and equivalence, and the early sign-off of both levels.
-ci: test-python bench mutants place-port floorplan-check eqcheck-port early
+ci: test-python bench mutants place-port floorplan-check eqcheck-placed-port early
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the
