@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns setup uncertainty, ideal clocks
-before the clock tree. Areas are standard-cell area without the SRAMs. A
-record of each run is beside this table.
+before the clock tree. Areas are standard-cell area without the SRAMs. The record column
+names the run record beside this table by its title.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ record of each run is beside this table.
      - 
      - 486,339 (16)
      - b253411
-     - ``first_synthesis.rst``
+     - First synthesis and the subscriber count
    * - place-1
      - shaper_port
      - placement, trial global route
@@ -41,7 +41,7 @@ record of each run is beside this table.
      - 
      - 624,313
      - b253411
-     - ``port_placement_timing.rst``
+     - Partition placement timing
    * - place-1
      - shaper_top
      - placement, trial global route
@@ -52,7 +52,7 @@ record of each run is beside this table.
      - 
      - 214,654
      - b253411
-     - ``top_channels.rst``
+     - Top channels
    * - place-13
      - shaper_port
      - placement
@@ -63,7 +63,7 @@ record of each run is beside this table.
      - 
      - 689,084
      - 4bdafef
-     - ``port_placement_timing.rst``
+     - Partition placement timing
    * - place-8
      - shaper_top
      - placement, trial global route
@@ -74,7 +74,7 @@ record of each run is beside this table.
      - 
      - 
      - 4bdafef
-     - ``top_channels.rst``
+     - Top channels
    * - place-s32
      - shaper_port, SUBSCRIBERS 32
      - placement
@@ -85,7 +85,7 @@ record of each run is beside this table.
      - 
      - 
      - 4bdafef
-     - ``subscribers_32.rst``
+     - Placed timing at 32 subscribers
    * - power-1
      - both, placed
      - power estimate
@@ -96,7 +96,7 @@ record of each run is beside this table.
      - 
      - 
      - 873bcf9
-     - ``power_estimate.rst``
+     - Early power estimate
    * - route-base
      - shaper_port
      - final (routed, extracted)
@@ -107,7 +107,7 @@ record of each run is beside this table.
      - 0
      - 715,666
      - 179a920
-     - ``routing_first.rst``
+     - First routing of both levels
    * - route-top2
      - shaper_top
      - final (routed, extracted)
@@ -118,7 +118,7 @@ record of each run is beside this table.
      - 74 (supply)
      - 308,339
      - 27a7ada
-     - ``routing_first.rst``
+     - First routing of both levels
    * - top3
      - shaper_top
      - final (routed, extracted)
@@ -129,7 +129,7 @@ record of each run is beside this table.
      - 0
      - 321,056
      - 
-     - ``top_closure.rst``
+     - Top closure
    * - route-top-base
      - shaper_top
      - final (routed, extracted)
@@ -140,7 +140,7 @@ record of each run is beside this table.
      - 0
      - 313,606
      - 7e55ca1
-     - ``top_closure.rst``
+     - Top closure
    * - place-leadv5
      - shaper_top
      - placement, functional mode
@@ -151,4 +151,4 @@ record of each run is beside this table.
      - 
      - 
      - 7e55ca1
-     - ``top_closure.rst``
+     - Top closure

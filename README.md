@@ -37,7 +37,7 @@ the top's whole run has not been made yet. What is open stands in
 | idle standard-cell power | within 15% of full load | 1.9% (placed), 4.9% (routed partition, top after clock tree); estimates | power-1 |
 | one port loaded, cells and SRAMs | within 40% of full load | 27.6% (placed), 29.9% (as above); estimates | power-1 |
 | static IR drop per rail at 1.25 x full load | 2% (0.8% for each level at full load) | partition 0.21 / 0.25%; top 0.58 / 0.61% with 16.5 mW partitions (flow's estimate at typical) | route-base, route-top-base |
-| cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 (locked) | 31,816 and 8,636 (first synthesis 29,310 and 6,311) | `runs/first_synthesis.rst` |
+| cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 (locked) | 31,816 and 8,636 (first synthesis 29,310 and 6,311) | runs/, first synthesis |
 
 Figures marked as estimates rest on placement or routing parasitics at the
 typical corner and on the kit's typical SRAM models. Each run is recorded in
@@ -60,19 +60,17 @@ Other targets are `synth-port`, `synth-top`, `place-port`, `place-top`,
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and the IHP
 SG13G2 kit in `$PDK_ROOT`. Synthesis, placement and routing, simulation and
-equivalence run on the team's own tools, which `tools/README.rst` lists with
-their versions and steps. Make `build/` a link to a folder outside the
+equivalence run on the team's own tools; the notes in `tools/` list them with
+their versions and the step that each runs. Make `build/` a link to a folder outside the
 checkout before a long run.
 
 ## Documents
 
-- `doc/specification.rst`: function, arithmetic, pipeline, clocks, resets,
-  modes and power plan
-- `doc/interface.rst`: ports, register map, result records, and what happens
-  where requests meet
-- `doc/floorplan.rst`: outlines, macro and pin placement, grid, taps and
-  channels, with the sizes derived
-- `doc/integration.rst`: what the chip must provide, and the hand-off views
-- `doc/design_review.rst`: the review table, with the test or run for each
-  case
-- `runs/`: the table of runs and a record of each run that decided something
+The notes in `doc/` are the Skikda-SHP specification (function, arithmetic,
+pipeline, clocks, resets, modes and power plan), the interface note (ports,
+register map, result records, and what happens where requests meet), the
+floorplan note (outlines, macro and pin placement, grid, taps and channels,
+with the sizes derived), the integration notes (what the chip must provide,
+and the hand-off views) and the design review table, with the test or run
+for each case. `runs/` holds the table of runs and a record of each run that
+decided something.
