@@ -339,12 +339,12 @@ relay beside port 3's OAM SRAMs (x 2,016 to 2,025 um).
 Scan
 ~~~~
 
-Top chain k (0 to 3) starts at ``scan_in[k]``, runs through a segment of top
-flops and enters ``u_port0.scan_in[k]``, from where the netlist already links
-the partitions' chains in turn to ``scan_out[k]``. Chain 4 holds the ``mclk``
-flops alone. The top flops lie in strips around the block, so each clock's
-flops are ordered by their angle around the die centre and cut into arcs of
-equal count.
+Top chain k (0 to 3) enters ``u_port0.scan_in[k]`` from ``scan_in[k]`` as the
+netlist links it, runs through the partitions' chains in turn (0, 2, 3, 1),
+and leaves ``u_port1.scan_out[k]`` through a segment of top flops to
+``scan_out[k]``. Chain 4 holds the ``mclk`` flops alone. The top flops lie in
+strips around the block, so each clock's flops are ordered by their angle
+around the die centre and cut into arcs of equal count.
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -411,7 +411,7 @@ vertical channel:
   registered again where they enter the strips.
 * The south strip counts its own initialisation addresses.
 * The partition scan chains are linked 0, 2, 3, 1, so that only the link into
-  ``u_port1`` and the return to ``scan_out`` cross the rows.
+  ``u_port1`` and the return to the top segment cross the rows.
 
 What remains is the south row's time bus (20 nets), the relay (22), the
 single test, reset and wake lines, and the clock. The time bus is the largest

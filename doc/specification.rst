@@ -350,10 +350,11 @@ Scan
 
 Mux-D scan with ``sg13g2_sdfrbp_1`` flops, swapped in after the floorplan
 and stitched by location after global placement. A partition has four chains.
-Top chain ``k`` (0 to 3) runs through a top segment and then through chain
-``k`` of partitions 0 to 3 in turn, and chain 4 holds the ``mclk`` flops. No
-chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
-with their test enable on ``scan_en``.
+Top chain ``k`` (0 to 3) runs through chain ``k`` of the partitions first, in
+the RTL's order 0, 2, 3, 1, and then through a top segment to ``scan_out[k]``,
+so that the partitions' scan inputs stay wired as the RTL has them; chain 4
+holds the ``mclk`` flops. No chain ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
 
 Power
 -----

@@ -49,9 +49,9 @@ lib = { slow = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$port/shap
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL declares the chain ports and joins the partitions' chains, and the top's own segment is put in front of the first partition's chains"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL declares the chain ports and joins the partitions' chains, and the top's own segment follows the last partition's chains to scan_out"
 
 # RESETS
 [[crossing]]

@@ -6,6 +6,14 @@ read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level's own changes to the tree, after which the budgets are read again
+if { [info exists ::env(POST_CTS_TREE_TCL)] } {
+  source $::env(POST_CTS_TREE_TCL)
+  read_sdc $::env(DESIGN_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

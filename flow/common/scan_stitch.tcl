@@ -1,7 +1,9 @@
 # SCAN CHAIN STITCHING
 # Chains are ordered by the first global placement. SCAN_CHAINS lists one
-# {index clock scan_in sink} entry a chain, where the sink is a port or an
-# instance pin (inst/pin) that the chain must end on.
+# {index clock scan_in sink ?after?} entry a chain, where the sink is a port
+# or an instance pin (inst/pin) that the chain must end on. With after, an
+# instance pin, the chain enters at scan_in as the netlist already links it,
+# and the flops follow after that pin instead.
 set block [ord::get_db_block]
 
 proc clock_source { iterm } {
@@ -216,7 +218,7 @@ dict for {clock specs} $chains_by_clock {
   }
 
   foreach spec $specs order $orders {
-    lassign $spec index clock_name scan_in sink
+    lassign $spec index clock_name scan_in sink after
     if { [llength $order] == 0 } {
       utl::error FLW 523 "Chain $index has no flops."
     }
@@ -233,7 +235,16 @@ dict for {clock specs} $chains_by_clock {
       lappend flops {*}[dict get $unit flops]
     }
 
-    set input_net [[$block findBTerm $scan_in] getNet]
+    if { $after == "" } {
+      set input_net [[$block findBTerm $scan_in] getNet]
+    } else {
+      set slash [string last / $after]
+      set after_inst [$block findInst [string range $after 0 $slash-1]]
+      if { $after_inst == "NULL" } {
+        utl::error FLW 526 "Chain $index start $after not found."
+      }
+      set input_net [[$after_inst findITerm [string range $after $slash+1 end]] getNet]
+    }
     [[lindex $flops 0] findITerm SCD] connect $input_net
     for { set i 1 } { $i < [llength $flops] } { incr i } {
       [[lindex $flops $i] findITerm SCD] connect [q_net [lindex $flops $i-1]]
@@ -243,9 +254,15 @@ dict for {clock specs} $chains_by_clock {
     set sink_port [$block findBTerm $sink]
     if { $sink_port != "NULL" } {
       set old_net [$sink_port getNet]
+      set old_name [$old_net getName]
       $sink_port disconnect
       $sink_port connect $last_net
       prune_net $old_net
+      # A net that keeps its loads must not keep the port's name too.
+      set left [$block findNet $old_name]
+      if { $left != "NULL" && [llength [$left getBTerms]] == 0 && $old_name == $sink } {
+        $left rename "chain_${index}_source"
+      }
     } else {
       set slash [string last / $sink]
       set sink_inst [$block findInst [string range $sink 0 $slash-1]]
@@ -256,10 +273,12 @@ dict for {clock specs} $chains_by_clock {
       $sink_pin disconnect
       $sink_pin connect $last_net
     }
-    puts $chain_report "chain $index clock $clock_name flops [llength $flops] from $scan_in to $sink"
+    # A chain through the partitions is reported by its port and the partition pin it joins.
+    set joined [expr {$after == "" ? $sink : $after}]
+    puts $chain_report "chain $index clock $clock_name flops [llength $flops] from $scan_in to $joined"
     puts $chain_report "  first [[lindex $flops 0] getName]"
     puts $chain_report "  last [[lindex $flops end] getName]"
-    utl::info FLW 525 "Chain $index: [llength $flops] flops, $scan_in to $sink."
+    utl::info FLW 525 "Chain $index: [llength $flops] flops, [expr {$after == "" ? $scan_in : $after}] to $sink."
   }
 }
 close $chain_report

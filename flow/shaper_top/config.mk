@@ -60,11 +60,14 @@ export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
 export SLEW_MARGIN            = 50
 
 # SCAN
-# Chains 0 to 3 run through a top segment into the partitions' own chains,
-# which the netlist already links from u_port0 to u_port3. Chain 4 holds the
+# Chains 0 to 3 enter the partitions' own chains as the netlist links them
+# (u_port0, 2, 3 and 1), and a top segment follows u_port1 to scan_out, so
+# that the partitions' scan inputs stay as synthesised. Chain 4 holds the
 # mclk flops.
-export SCAN_CHAINS = {0 clk scan_in[0] u_port0/scan_in[0]} {1 clk scan_in[1] u_port0/scan_in[1]} \
-                     {2 clk scan_in[2] u_port0/scan_in[2]} {3 clk scan_in[3] u_port0/scan_in[3]} \
+export SCAN_CHAINS = {0 clk scan_in[0] scan_out[0] u_port1/scan_out[0]} \
+                     {1 clk scan_in[1] scan_out[1] u_port1/scan_out[1]} \
+                     {2 clk scan_in[2] scan_out[2] u_port1/scan_out[2]} \
+                     {3 clk scan_in[3] scan_out[3] u_port1/scan_out[3]} \
                      {4 mclk scan_in[4] scan_out[4]}
 export SCAN_ORDER  = ring
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
@@ -74,7 +77,19 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+# Port registers of clk that clock ahead of the mean get buffers on their
+# clock pins. On routed wires the mean rises about 0.45 ns against the leaves
+# near the root, where these registers sit, so none may lead it on estimated
+# wires. The mclk tree is small and stays within 0.1 ns.
+export POST_CTS_TREE_TCL      = $(flow_dir)/balance_ports.tcl
+export PORT_SKEW_CLOCKS       = clk
+export PORT_SKEW_TARGET       = 0.0
+export PORT_SKEW_BUFFER       = sg13g2_buf_4
+export PORT_SKEW_STATIC       = test_mode scan_en bist_mode
+# Sign-off's extraction reads slow paths over long wires later, and fast hold
+# up to 0.1 ns shorter, than the flow's.
+export SETUP_SLACK_MARGIN     = 0.4
+export HOLD_SLACK_MARGIN      = 0.15
 
 # GLOBAL ROUTE
 # Antenna diodes at the partitions' pins, then the layer adjustments

@@ -74,6 +74,8 @@ module oam_port (
   logic        stage3_clk;
   logic        valid3;
   logic        is_access3;
+  logic        write3;               // the access's kind, held by the requester
+  logic        kind3;                // until done, taken here beside the gates
   logic [7:0]  leaf3;
   logic [13:0] len3;
   logic [31:0] frames_raw;
@@ -99,8 +101,6 @@ module oam_port (
 
   logic        stage5_enable;
   logic        stage5_clk;
-  logic        frames_valid5;
-  logic        bytes_valid5;
   logic [31:0] frames_value5;
   logic [31:0] bytes_value5;
 
@@ -184,8 +184,6 @@ module oam_port (
       valid3        <= 1'b0;
       frames_valid4 <= 1'b0;
       bytes_valid4  <= 1'b0;
-      frames_valid5 <= 1'b0;
-      bytes_valid5  <= 1'b0;
     end else begin
       skid_valid    <= skid_load;
       valid1        <= stage1_load;
@@ -193,8 +191,6 @@ module oam_port (
       valid3        <= valid2;
       frames_valid4 <= frames_write3;
       bytes_valid4  <= bytes_write3;
-      frames_valid5 <= frames_valid4;
-      bytes_valid5  <= bytes_valid4;
     end
   end
 
@@ -248,6 +244,8 @@ module oam_port (
   always_ff @(posedge stage3_clk or negedge rst_n[1]) begin
     if (!rst_n[1]) begin
       is_access3     <= 1'b0;
+      write3         <= 1'b0;
+      kind3          <= 1'b0;
       leaf3          <= 8'd0;
       len3           <= 14'd0;
       frames_select4 <= 4'd0;
@@ -256,6 +254,8 @@ module oam_port (
       bytes_select5  <= 4'd0;
     end else begin
       is_access3     <= is_access2;
+      write3         <= access_write;
+      kind3          <= access_kind;
       leaf3          <= leaf2;
       len3           <= len2;
       frames_select4 <= {4{frames_write3 & (leaf3 == leaf2)}};
@@ -328,8 +328,8 @@ module oam_port (
   assign frames_new = is_access3 ? access_write_data : frames_sum;
   assign bytes_new  = is_access3 ? access_write_data : bytes_sum;
 
-  assign frames_write3 = valid3 & (~is_access3 | (access_write & ~access_kind));
-  assign bytes_write3  = valid3 & (~is_access3 | (access_write & access_kind));
+  assign frames_write3 = valid3 & (~is_access3 | (write3 & ~kind3));
+  assign bytes_write3  = valid3 & (~is_access3 | (write3 & kind3));
 
   // REPLY REGISTER
   // The reply crosses the die to the register block, so it leaves the strip
@@ -441,7 +441,20 @@ module oam_port (
   assign read_mismatch[0] = frames_data3 != {32{expect_data}};
   assign read_mismatch[1] = bytes_data3 != {32{expect_data}};
 
-  assign active = result_valid | skid_valid | access_request | valid1 | valid2 | valid3
-                | frames_valid4 | bytes_valid4 | frames_valid5 | bytes_valid5 | access_done;
+  // The strip gate's enable comes from one register, not from the stage
+  // valids: they sit deep behind the gate, late against its clock.
+  // active_held takes the OR of the next values of skid_valid, the stage
+  // valids and access_done, so it always equals their OR.
+  logic active_held;
+
+  always_ff @(posedge clk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      active_held <= 1'b0;
+    end else begin
+      active_held <= stage1_load | valid1 | valid2 | valid3 | frames_valid4 | bytes_valid4;
+    end
+  end
+
+  assign active = result_valid | access_request | active_held;
 
 endmodule
