@@ -156,6 +156,7 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(TOP_RESULTS)/1_synth.odb,$(PORT_RESULTS)/shaper_port.lef \
 	  $(wildcard $(PORT_RESULTS)/shaper_port_*.lib))
 	$(call restart,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(ROOT)/flow/shaper_top/supply_buses.tcl)
+	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(ROOT)/flow/shaper_top/balance_ports.tcl)
 	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(ROOT)/flow/common/pre_global_route.tcl \
 	  $(ROOT)/flow/shaper_top/pre_global_route.tcl)
 	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/tools/post_detail_route_top.tcl)
