@@ -438,21 +438,8 @@ module oam_port (
     .bist_write_data   ({32{bist_data}})
   );
 
-  // The pattern is all zeros or all ones, so each word is reduced first and
-  // the expected bit only picks the result. It then drives two muxes rather
-  // than 64 comparators across the strip.
-  (* keep *) logic frames_read_ones;
-  (* keep *) logic frames_read_zeros;
-  (* keep *) logic bytes_read_ones;
-  (* keep *) logic bytes_read_zeros;
-
-  assign frames_read_ones  = &frames_data3;
-  assign frames_read_zeros = ~(|frames_data3);
-  assign bytes_read_ones   = &bytes_data3;
-  assign bytes_read_zeros  = ~(|bytes_data3);
-
-  assign read_mismatch[0] = expect_data ? ~frames_read_ones : ~frames_read_zeros;
-  assign read_mismatch[1] = expect_data ? ~bytes_read_ones : ~bytes_read_zeros;
+  assign read_mismatch[0] = frames_data3 != {32{expect_data}};
+  assign read_mismatch[1] = bytes_data3 != {32{expect_data}};
 
   // The strip gate's enable comes from one register, not from the stage
   // valids: they sit deep behind the gate, late against its clock.
