@@ -152,3 +152,36 @@ names the run record beside this table by its title.
      - 
      - 7e55ca1
      - Top closure
+   * - signoff-port-1
+     - shaper_port
+     - whole sign-off (route-base)
+     - +0.654 (all modes, corners)
+     - 0
+     - +0.067
+     - 
+     - 0 (DRC and LVS pass)
+     - 715,666
+     - 179a920
+     - First sign-off runs
+   * - top base
+     - shaper_top
+     - final (routed, extracted)
+     - +0.072
+     - 0
+     - +0.364 (fast +0.125)
+     - 
+     - 0
+     - 
+     - b0c1606
+     - First sign-off runs
+   * - top_partial8
+     - shaper_top
+     - partial sign-off (no DRC, LVS, bench)
+     - -0.394 (one endpoint)
+     - -0.394
+     - passes
+     - 
+     - 
+     - 
+     - b0c1606
+     - First sign-off runs

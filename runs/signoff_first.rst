@@ -66,6 +66,10 @@ coverage, DRC and LVS, which take hours), between layout fixes:
      - slack (-0.53 ns, 9 ends), clocks (0.77 ns), electrical (3 pins)
      - a reduced compare for the path above moved the placement, and we
        backed it out
+   * - top_partial8
+     - slack (-0.39 ns, 1 end)
+     - the layout of top_partial6 again, rebuilt exactly from the same
+       netlist and scripts; the one path stays open
 
 The top's DRC and LVS were started on the layout of ``top_partial7`` and had
 not finished when this was recorded. ``levels`` cannot pass until the

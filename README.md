@@ -16,27 +16,29 @@ The picture is drawn by `make route-top` (`flow/common/save_image.tcl`);
 
 **Status: not signed off.** Both levels are routed to GDS with no router
 violation and positive setup and hold at both corners in the flow's own
-reports. The partition's first whole `signoff` run is recorded in `runs/`;
-the top's whole run has not been made yet. What is open stands in
-`signoff/pending`.
+reports. The partition's first whole `signoff` run passed every check of the
+design, DRC and LVS included, and failed only because its figures had not
+yet been recorded. The top has been judged by partial runs only, and one
+setup path is open there; its DRC and LVS have not finished. Every open item
+stands in `signoff/pending`, and the run records are in `runs/`.
 
 ## Targets
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV, 240 ps setup uncertainty | 7.5 ns | partition +0.761 ns setup; top +0.077 ns | route-base, route-top-base |
-| hold, 50 ps uncertainty, slow and fast | 0 | partition +0.230 / +0.076 ns; top +0.300 / +0.097 ns | route-base, route-top-base |
-| sign-off slack, every mode and corner | 0 | partition: passes (setup +0.654, hold +0.067 ns) | signoff-port-1 |
+| core clock at slow, 1.08 V, 125 C, 5% OCV, 240 ps setup uncertainty | 7.5 ns | partition +0.761 ns setup (flow), passes sign-off; top +0.072 ns (flow), -0.39 ns in sign-off on one BIST path | route-base, top base, signoff-port-1, top_partial8 (runs/) |
+| hold, 50 ps uncertainty, slow and fast | 0 | partition +0.230 / +0.076 ns; top +0.364 / +0.125 ns | route-base, top base |
+| sign-off, every check | SIGNOFF PASS | partition: 28 checks pass, record not yet written; top: partial runs only | runs/, first sign-off runs |
 | west-to-east latency | at most 11 cycles, identical for every descriptor | 10 cycles for every descriptor | bench, every run |
 | throughput per partition | one descriptor per cycle | 1,000 per 1,000 offered cycles | bench `saturate` |
 | partition utilization | 54% | 53.5% routed | route-base |
-| top aspect ratio | about 1.5:1, wider west to east | 1.50 (3,875.0 x 2,582.0 um) | route-top-base |
+| top aspect ratio | about 1.5:1, wider west to east | 1.50 (3,875.0 x 2,582.0 um) | floorplan |
 | channels between partitions | at most 40 um | 37.44 um (vertical), 39.9 um (horizontal) | floorplan |
 | routing layers | partition Metal1 to TopMetal1; TopMetal2 the top's | as required | sign-off routing check |
 | flops behind clock gates | at least 90% | 97.4% partition, 95.8% top, 97.2% in all | `make gated-flops` on the routed netlists |
 | idle standard-cell power | within 15% of full load | 1.9% (placed), 4.9% (routed partition, top after clock tree); estimates | power-1 |
 | one port loaded, cells and SRAMs | within 40% of full load | 27.6% (placed), 29.9% (as above); estimates | power-1 |
-| static IR drop per rail at 1.25 x full load | 2% (0.8% for each level at full load) | partition 0.21 / 0.25%; top 0.58 / 0.61% with 16.5 mW partitions (flow's estimate at typical) | route-base, route-top-base |
+| static IR drop per rail at 1.25 x full load | 2% (0.8% for each level at full load) | partition passes sign-off's ir check (flow: 0.21 / 0.25%); top 0.44 / 0.54% in the flow's estimate with 16.5 mW partitions at the six taps | signoff-port-1, top base |
 | cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 (locked) | 31,816 and 8,636 (first synthesis 29,310 and 6,311) | runs/, first synthesis |
 
 Figures marked as estimates rest on placement or routing parasitics at the
