@@ -77,3 +77,9 @@ mode = "func"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the plan gives every partition the test_mode pin, but nothing inside needs it, because the top already holds the partition's reset inactive in test mode"
+
+# DECKS
+# Over 10,000 cells the kit's extra DRC rules are left out, as a release run leaves them out; they
+# run on one core and took most of the partition's first whole run (2 h 29 min).
+[decks]
+extra_rules = false

@@ -1,5 +1,6 @@
 include = "signoff/shaper_top.limits.toml"
 design = "design.json"
+patience = 3                       # the top is 166,000 cells flat: every tool gets three times its time-out
 
 [vars]
 variant = "base"                   # the layout flow's variant of the top
@@ -101,3 +102,9 @@ sources.VDD = [["TopMetal2", 645.84, 2566.82], ["TopMetal2", 1937.52, 2566.82], 
                ["TopMetal2", 645.84, 14.92], ["TopMetal2", 1937.52, 14.92], ["TopMetal2", 3229.20, 14.92]]
 sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1931.76, 2542.82], ["TopMetal2", 3262.16, 2542.82],
                ["TopMetal2", 683.60, 38.92], ["TopMetal2", 1931.76, 38.92], ["TopMetal2", 3262.16, 38.92]]
+
+# DECKS
+# Over 10,000 cells the kit's extra DRC rules are left out, as a release run leaves them out; they
+# run on one core and took most of the partition's first whole run (2 h 29 min).
+[decks]
+extra_rules = false
