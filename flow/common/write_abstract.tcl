@@ -3,6 +3,8 @@
 # clock-to-output. The constraints are read without their driving cells, which
 # would be counted into every arc of the model and hide hold at the top.
 # ABSTRACT_STAGE names the database: the placed one until the block is routed.
+# The same script writes the top's views, with the partitions timed through
+# their own timing views, which the top reads as macros.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
@@ -21,7 +23,9 @@ if { $::clock_tree_built } {
 }
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $::env(RESULTS_DIR)}]
+file mkdir $views_dir
+write_timing_model $views_dir/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 if { $::env(CORNERS) == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN_NAME).lef
 }
