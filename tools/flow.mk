@@ -180,3 +180,50 @@ route-top: top-inputs
 
 floorplan-check-test:
 	$(PYTHON) $(ROOT)/tests/test_check_floorplan.py
+
+# HAND-OFF VIEWS
+# Both routed levels are only read, and their views go to build/views. The
+# partition's are written from PORT_VARIANT, whose views the top was laid out
+# with, and the top's model reads those views for its partitions. Every view
+# takes the netlist and constraints that the layout took, not the ones in the
+# work tree, which may have moved on since.
+HANDOFF_DIR := $(ROOT)/build/views
+
+.PHONY: handoff-port handoff-top
+
+# Arguments: level, results folder, variant
+define handoff
+	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1) $(HANDOFF_DIR)/MANIFEST.txt
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
+
+	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) CORNERS=slow ABSTRACT_STAGE=6_final \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
+	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) CORNERS=typ ABSTRACT_STAGE=6_final \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typ
+	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) CORNERS=fast ABSTRACT_STAGE=6_final \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+
+	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) SIGNOFF_MODE=func \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_func
+	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) SIGNOFF_MODE=mbist \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_mbist
+	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) SIGNOFF_MODE=shift \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_shift
+
+	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(2)/1_2_yosys.sdc $(HANDOFF_DIR)/$(1)/$(1).sdc
+endef
+
+handoff-port:
+	$(call handoff,shaper_port,$(PORT_RESULTS),$(PORT_VARIANT))
+
+handoff-top:
+	$(call handoff,shaper_top,$(TOP_RESULTS),$(VARIANT))
