@@ -41,6 +41,14 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/shaper_top.toml --only mutants --out build/signoff/shaper_top.mutants -j $(THREADS)
 
+# HAND-OFF VIEWS
+# Views of both routed levels, checked and listed with their checksums in build/views/MANIFEST.txt
+.PHONY: views
+
+views: handoff-port handoff-top
+	taskset -c $(CPUS) python3 scripts/views_manifest.py build/views --port-variant $(PORT_VARIANT) --top-variant $(VARIANT) \
+	  --partition-views $(PORT_RESULTS)
+
 # TESTS
 .PHONY: ci test-python
 
