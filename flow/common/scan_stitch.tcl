@@ -113,6 +113,24 @@ proc order_ring { units count } {
   return [split_units $ring $count]
 }
 
+# A flop whose reset pin is tied off holds X after reset, which would reach
+# the chain's scan output in functional mode.
+proc has_reset { flop } {
+  set net [[$flop findITerm RESET_B] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && ![regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc q_net { flop } {
   set iterm [$flop findITerm Q]
   set net [$iterm getNet]
@@ -222,13 +240,18 @@ dict for {clock specs} $chains_by_clock {
     if { [llength $order] == 0 } {
       utl::error FLW 523 "Chain $index has no flops."
     }
-    # A flop whose output already drives a port can't also drive the chain's end.
+    # A flop whose output already drives a port can't also drive the chain's
+    # end. Where SCAN_END_ON_RESET is set, the last flop must also have a reset.
+    set end_on_reset [expr {[info exists ::env(SCAN_END_ON_RESET)] && $::env(SCAN_END_ON_RESET)}]
     for { set turns 0 } { $turns < [llength $order] } { incr turns } {
       set last [lindex [dict get [lindex $order end] flops] end]
-      if { [llength [[q_net $last] getBTerms]] == 0 } {
+      if { [llength [[q_net $last] getBTerms]] == 0 && (!$end_on_reset || [has_reset $last]) } {
         break
       }
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+    if { $turns == [llength $order] } {
+      utl::error FLW 527 "Chain $index has no flop that may end it."
     }
     set flops {}
     foreach unit $order {

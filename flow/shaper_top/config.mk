@@ -70,6 +70,7 @@ export SCAN_CHAINS = {0 clk scan_in[0] scan_out[0] u_port1/scan_out[0]} \
                      {3 clk scan_in[3] scan_out[3] u_port1/scan_out[3]} \
                      {4 mclk scan_in[4] scan_out[4]}
 export SCAN_ORDER  = ring
+export SCAN_END_ON_RESET = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
 
 # CLOCK TREE
