@@ -255,21 +255,74 @@ row above.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed databases of both levels.
+The views are written from the routed databases of both levels, one folder a
+level, by::
 
-==========  ===================================================================
-view        contents
-==========  ===================================================================
-GDS         layout of ``shaper_top`` with the four partitions and the 20 SRAM
-            macros merged in
-LEF         abstract of ``shaper_top``: outline, pins, routing obstructions
-            and the TopMetal2 supply taps
-Liberty     timing views of ``shaper_top`` at slow (1.08 V, 125 C), typical
-            (1.20 V, 25 C) and fast (1.32 V, -40 C)
-netlist     gate-level Verilog of both levels, with the scan chains stitched
-SPEF        extracted parasitics of the top and of the partition
-SDC         constraints of ``shaper_top`` for the modes func, mbist and shift
-==========  ===================================================================
+   make views CPUS=8 THREADS=1
+
+The top is taken from ``VARIANT`` and the partition from ``PORT_VARIANT``,
+which is the partition that the top was laid out with. Both default to
+``base``. The flow's results folders are only read, and every view is made
+with the netlist and constraints that the layout took. Each level's folder
+(``build/views/shaper_port`` and ``build/views/shaper_top``) holds these
+files, named after the level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - file
+     - contents
+     - how it is made
+   * - ``<level>.gds``
+     - layout, at the top with the four partitions and the 20 SRAM macros
+       merged in
+     - the flow's final GDS
+   * - ``<level>.lef``
+     - abstract: outline, pins, obstructions on every used layer, and at the
+       top the TopMetal2 supply taps
+     - written by the router from the final database, in the slow session
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C), with the clock insertion delay of each clock pin
+     - one session a corner with only that corner's libraries loaded, on the
+       final database and its SPEF with propagated clocks, and with the
+       constraints read without their driving cells
+   * - ``<level>.v``
+     - gate netlist with the scan chains stitched, without fill, tap and
+       supply connections
+     - the flow's final netlist (the flow writes no netlist with supply pins)
+   * - ``<level>.spef``
+     - parasitics of the routed wires, nominal RC
+     - the flow's extraction. The kit's extraction rules hold one nominal
+       model, so this SPEF stands for all three corners.
+   * - ``<level>.sdc``
+     - the constraints as the layout read them
+     - copied. They pick their mode from ``SIGNOFF_MODE`` and read the port
+       budgets from the sign-off command's SDC helper.
+   * - ``<level>_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - plain SDC of each mode, with the test pins held as in the mode table
+     - written by the router after it has read the constraints with
+       ``SIGNOFF_MODE`` set, on the final database and its SPEF
+
+``build/views/MANIFEST.txt`` lists every file with its SHA-256, size,
+variant and the commit that was checked out when the views were made, and
+gives each level's worst clock-to-output at the three corners.
+
+The timing model of ``shaper_top`` is built from the partition views. Its
+sessions time the four partitions through the partition's own Liberty views,
+read from the partition's results folder as the top's flow reads them, and
+no manifest is written if the partition views handed off differ from those.
+The model leaves out the exceptions of the constraints that name an end
+point, which are the bounds on the paths between ``clk`` and ``mclk``. A
+path that crosses the two clocks at the block's pins can therefore look
+tighter in the model than in sign-off.
+
+The make target fails, and writes no manifest, if a file is missing or
+empty, or if a Liberty view does not parse, lacks a clock pin (``clk``, and
+``mclk`` at the top), has no setup or hold arcs, or does not get faster from
+slow to typical to fast. The last check catches a view written with several
+corners loaded, which takes the slow clock-to-output at every corner.
 
 Timing is signed off at the slow corner, and hold also at the fast corner.
 The typical view is given for the chip's power estimate. The README states

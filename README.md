@@ -58,6 +58,8 @@ floorplan check and equivalence, and the early sign-off of both levels.
 `signoff` on each and the project's own checks; it takes about two hours.
 Other targets are `synth-port`, `synth-top`, `place-port`, `place-top`,
 `route-port`, `views-port`, `route-top`, `power`, `checks` and `bench`.
+`make views` writes the hand-off views of both routed levels to
+`build/views`, as the integration notes describe under "Hand-off views".
 
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and the IHP
