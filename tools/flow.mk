@@ -31,14 +31,15 @@ orfs = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call stage_dir,$(1),results)/1_2_yosys.v -o $(call stage_dir,$(1),results)/1_2_yosys.sdc
 
 # A stage whose inputs' content changed is removed, and the flow redoes it and
-# all after it. The inputs' checksum is kept beside the stage; dates are not
-# used, since a checkout or a copy renews them without a change.
+# all after it. The inputs' checksum is kept beside the stage, one file for
+# each list, named by its first input; dates are not used, since a checkout or
+# a copy renews them without a change.
 define restart
 	@mkdir -p $(dir $(1)); \
 	sum=$$(for f in $(2); do basename $$f; cat $$f 2>/dev/null; done | sha256sum | cut -c1-64); \
-	if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" != "$$sum" ]; then \
+	if [ -e $(1) ] && [ "$$(cat $(1).$(notdir $(firstword $(2))).sum 2>/dev/null)" != "$$sum" ]; then \
 	  echo "inputs of $(notdir $(1)) changed: redoing it"; rm -f $(1); fi; \
-	echo $$sum > $(1).inputs
+	echo $$sum > $(1).$(notdir $(firstword $(2))).sum
 endef
 
 # Hooks that the flow's own make rules don't list as inputs
