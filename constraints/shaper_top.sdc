@@ -62,6 +62,10 @@ if {$signoff_mode} {
             set_case_analysis 0 [get_ports bist_mode]
         }
     }
+} else {
+    # test_mode is static in every mode and only bypasses the resets in shift, where they are constant.
+    # Left free, its path into every reset pin is buffered across the die as if it toggled each cycle.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # DERATES
