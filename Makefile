@@ -17,7 +17,7 @@ TOP_NETLIST := build/synth/shaper_top/shaper_top.v
 # The placed partition, once the layout flow has written it; until then the netlist stands in.
 PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_place.def
 
-.PHONY: synth-port synth-top synth-port-sweep eqcheck-port early early-port early-top bench mutants
+.PHONY: synth-port synth-top synth-port-sweep eqcheck-port early early-port early-top bench mutants coverage
 
 include tools/synth.mk
 -include tools/flow.mk
@@ -41,6 +41,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/shaper_top.toml --only mutants --out build/signoff/shaper_top.mutants -j $(THREADS)
 
+# Runs on every landing from RTL freeze on.
+coverage:
+	$(SIGNOFF) run signoff/shaper_top.toml --only lock,design,coverage --out build/signoff/shaper_top.coverage -j $(THREADS)
+
 # HAND-OFF VIEWS
 # Views of both routed levels, checked and listed with their checksums in build/views/MANIFEST.txt
 .PHONY: views
@@ -55,9 +59,10 @@ views: handoff-port handoff-top
 test-python:
 	python3 -m pytest -q tests
 
-# What CI runs on every landing: model and script tests, the bench and its mutants, the partition
-# through placement with its floorplan check and equivalence, and the early sign-off of both levels.
-ci: test-python bench mutants place-port floorplan-check eqcheck-placed-port early
+# What CI runs on every landing: model and script tests, the bench, its coverage and its mutants, the
+# partition through placement with its floorplan check and equivalence, and the early sign-off of both
+# levels.
+ci: test-python bench coverage mutants place-port floorplan-check eqcheck-placed-port early
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the

@@ -1,0 +1,59 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit c944b8f. Every file under ``rtl/`` and the design
+descriptions (``design.json``, ``designs/shaper_port.json``) stay as they are
+in that commit, and the later layout, constraint and sign-off work builds on
+them unchanged. From here on an RTL change needs a reason from a sign-off
+report, a review case or a failing test, and goes in with the run that shows
+the reason.
+
+What the results called for
+---------------------------
+
+The last RTL changes came from the top's sign-off runs and the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 12cdf76
+     - carry-select counter adders, reset released by group in the OAM strips
+     - top placement, -5.86 ns on the counter adders and the reset fanout
+   * - 0fc12e2
+     - initialisation and BIST flags copied halfway and at the output stage
+     - top placement, flags crossing the die
+   * - 0e2c209
+     - counter reply registered at its strip
+     - top partial sign-off, -0.44 ns on the reply path
+   * - 5365fac
+     - partition chains first in each scan chain, registered strip-gate
+       activity, port registers balanced after the tree
+     - top sign-off ``equiv`` and ``rtl``, -0.13 ns on the gate enables,
+       port skew 0.55 ns
+   * - 0a295e4, c944b8f
+     - reduced BIST compare, tried and backed out
+     - it moved the placement and opened nine other paths
+
+The misses left after c944b8f were closed in the layout flow without an RTL
+change: -0.394 ns on an expected-data net of an OAM BIST engine in the last
+partial sign-off of the old layout, then -0.097 ns setup and -0.023 ns
+recovery on the layout with the new scan chain ends. The flow now holds
+``test_mode`` at its functional value and repairs the routed top to 0.45 ns
+of setup on nominal wires. The top's sign-off record gives the figures.
+
+Coverage at freeze
+------------------
+
+The bench reaches the coverage bars on the frozen RTL
+(``make coverage``, ``signoff run signoff/shaper_top.toml --only
+lock,design,coverage``, 62 s on four cores):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed
+   lines_percent 99.87, branches_percent 99.65 (limits 90 and 90)
+
+From freeze on, ``make ci`` runs this coverage check on every landing.
