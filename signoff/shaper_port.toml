@@ -83,3 +83,13 @@ reason = "the plan gives every partition the test_mode pin, but nothing inside n
 # run on one core and took most of the partition's first whole run (2 h 29 min).
 [decks]
 extra_rules = false
+
+# OUTLINE
+# Fixed at RTL freeze, since the top's floorplan places four copies on this outline.
+[[goal]]
+figure = "die_width_um"
+max = 1858.56
+
+[[goal]]
+figure = "die_height_um"
+max = 1020.60

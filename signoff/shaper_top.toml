@@ -108,3 +108,13 @@ sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1931.76, 2542.82], 
 # run on one core and took most of the partition's first whole run (2 h 29 min).
 [decks]
 extra_rules = false
+
+# OUTLINE
+# Fixed at RTL freeze, at the 1.50:1 that the floorplan note derives.
+[[goal]]
+figure = "die_width_um"
+max = 3875.04
+
+[[goal]]
+figure = "die_height_um"
+max = 2582.00
