@@ -48,3 +48,17 @@ reset-x:
 reset-x-netlist:
 	python3 scripts/reset_x/reset_x.py --out $(CHECKS_BUILD)/reset_x/netlist --label "final netlist" \
 	  --files $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) --simulate "$(SIMULATE)"
+
+# IR DROP MAPS
+# Sign-off folders of both levels that hold the ir check. Each level may drop 0.8% of 1.2 V.
+.PHONY: ir-map
+IR_PORT_RUN   ?= build/signoff/shaper_port
+IR_TOP_RUN    ?= build/signoff/shaper_top
+IR_BUILD      ?= build/ir_map
+IR_LIMIT_PCT  ?= 0.8
+
+ir-map:
+	@mkdir -p $(IR_BUILD)
+	python3 scripts/ir_map.py $(IR_PORT_RUN) --out $(IR_BUILD)/shaper_port_ir.png --limit-pct $(IR_LIMIT_PCT)
+	python3 scripts/ir_map.py $(IR_TOP_RUN) --out $(IR_BUILD)/shaper_top_ir.png --limit-pct $(IR_LIMIT_PCT) \
+	  --taps signoff/shaper_top.toml
