@@ -127,7 +127,7 @@ def shade(values, top):
     return (COLOURS[low] * (1 - part) + COLOURS[low + 1] * part).astype(numpy.uint8)
 
 
-def write_png(path, image):
+def write_png(path, image, comment):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -136,10 +136,11 @@ def write_png(path, image):
 
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                     + chunk(b"tEXt", b"Comment\x00" + comment.encode("latin-1"))
                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def draw(rails, width, height, supply, taps, path):
+def draw(rails, width, height, supply, taps, path, comment):
     bin_px, map_width, title_height, gap = 4, 640, 26, 14
     columns = map_width // bin_px
     rows = max(1, round(columns * height / width))
@@ -189,7 +190,7 @@ def draw(rails, width, height, supply, taps, path):
     if taps:
         square(image, x, legend + 7)
         text(image, x + 14, legend, "tap")
-    write_png(path, image)
+    write_png(path, image, comment)
 
 
 def main():
@@ -222,8 +223,9 @@ def main():
         sys.exit(f"ir_map: {error}")
 
     failed = False
-    print(f"{report.get('name', '?')}, run {os.path.basename(os.path.normpath(arguments.run))}, "
-          f"die {width:.2f} x {height:.2f} um")
+    name = report.get("name", "?")
+    run = os.path.basename(os.path.normpath(arguments.run))
+    print(f"{name}, run {run}, die {width:.2f} x {height:.2f} um")
     for rail in rails:
         percent = rail["worst"] / arguments.supply / 10
         verdict = "ok" if percent <= arguments.limit_pct else f"FAIL, over {arguments.limit_pct} %"
@@ -240,7 +242,8 @@ def main():
     else:
         print(f"worst {worst:.3f} mV agrees with report.json ir_drop_mv {recorded:.3f} mV")
 
-    draw(rails, width, height, arguments.supply, taps, arguments.out)
+    draw(rails, width, height, arguments.supply, taps, arguments.out,
+         f"drawn by scripts/ir_map.py from the ir check of {name}, sign-off run {run}")
     print(f"wrote {arguments.out}")
     sys.exit(1 if failed else 0)
 
