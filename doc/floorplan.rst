@@ -336,6 +336,65 @@ top's share of each drop to the workload gives about 4.5 mV (0.37%) for VDD
 and 6.3 mV (0.52%) for VSS. Both worst pins lie in the south strip, at the
 relay beside port 3's OAM SRAMs (x 2,016 to 2,025 um).
 
+IR drop
+^^^^^^^
+
+Sign-off's ir check solves the static drop of each rail at the typical corner
+(1.2 V) and at the power of the sign-off workload. The partition is fed over
+its 25 TopMetal1 pin shapes a net, and the top at the six taps a rail listed
+above. For VSS the figure is the rise above 0 V.
+
+===========  ====  ==========  ==================  =================  =========
+level        rail  worst (mV)  worst (% of 1.2 V)  worst pin (um)     mean (mV)
+===========  ====  ==========  ==================  =================  =========
+shaper_port  VDD   0.065       0.0054              880.3, 967.7       0.004
+shaper_port  VSS   0.082       0.0068              880.3, 971.5       0.004
+shaper_top   VDD   1.554       0.1295              56.6, 986.6        0.686
+shaper_top   VSS   1.354       0.1128              41.3, 1,444.0      0.467
+===========  ====  ==========  ==================  =================  =========
+
+The partition's figures come from its whole sign-off run ``port_full2`` on
+layout variant base. The top's come from the sign-off ir check of the top, run
+``ir_top``, on layout variant base with the partition's base views. They are
+figures of the current base layout of the top, and the final variant needs a
+run of its own.
+
+Both levels are far inside their share of the budget (see "Sizing"). Even the
+two worst pins added together, 1.64 mV (0.14%), take less than a tenth of the
+1.6% that the two levels have between them.
+
+The workload draws 1.77 mW in the partition. The top counts each partition
+copy at that figure and its own cells at 5.15 mW, 12.2 mW in all. That is a
+sixth of the 75 mW full load of "Sizing", and a static drop grows with the
+current, so the full-load estimate in "Checks" above (about 4.5 mV for VDD and
+6.3 mV for VSS) is still the one to hold against the budget. The maps show
+where the drop lies.
+
+The top's worst pins lie in the west strip, 990 to 1,440 um up the die and
+more than 1,000 um from either bus. The partition's lie just east of the
+profile SRAM at the north edge. In the top's map the partitions are blank,
+since the top's check sees each copy as one load (the dot at its centre), and
+the drop inside a copy is the partition's own figure.
+
+.. figure:: images/shaper_port_ir.png
+   :width: 800
+
+   Drop of the partition, sign-off run ``port_full2`` (layout variant base).
+   Each bin shows its worst pin, grey bins hold no supply pin (the three SRAMs), and
+   the cross marks the worst pin.
+
+.. figure:: images/shaper_top_ir.png
+   :width: 800
+
+   Drop of the top, sign-off ir check run ``ir_top`` (layout variant base).
+   The squares are the supply taps.
+
+``make ir-map`` draws both pictures with ``scripts/ir_map.py`` from the run
+folders in ``IR_PORT_RUN`` and ``IR_TOP_RUN``. The script fails when a voltage
+file is missing, empty or has a line it cannot read, when a rail's worst drop
+is over its level's share, and when the worst drop it finds differs from the run's
+``ir_drop_mv`` by more than the 1 uV resolution of the voltages.
+
 Scan
 ~~~~
 
