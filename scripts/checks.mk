@@ -1,5 +1,5 @@
 # SIGN-OFF CHECKS
-.PHONY: checks gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist
+.PHONY: checks gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist flat-timing clock-tree
 
 include tools/checks.mk
 
@@ -48,6 +48,42 @@ reset-x:
 reset-x-netlist:
 	python3 scripts/reset_x/reset_x.py --out $(CHECKS_BUILD)/reset_x/netlist --label "final netlist" \
 	  --files $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) --simulate "$(SIMULATE)"
+
+# FLAT TIMING
+# Sign-off folders of both levels, each with layout/final.v and parasitics/CORNER.spef
+FLAT_TOP_RUN  ?= build/signoff/shaper_top
+FLAT_PORT_RUN ?= build/signoff/shaper_port
+FLAT_BUILD    ?= build/flat
+FLAT_MODES    ?= func mbist shift
+FLAT_CORNERS  ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+flat_reports = $(foreach mode,$(1),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)/$(corner)/summary.rpt))
+
+# One session for each mode and corner. A session that fails leaves its report missing or cut short,
+# and the summary then fails, so make goes on to the other sessions.
+$(FLAT_BUILD)/%/summary.rpt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $(@D)/*.rpt
+	SIGNOFF_MODE=$(firstword $(subst /, ,$*)) FLAT_CORNER=$(lastword $(subst /, ,$*)) \
+	  FLAT_TOP=$(abspath $(FLAT_TOP_RUN)) FLAT_PORT=$(abspath $(FLAT_PORT_RUN)) FLAT_OUT=$(abspath $(@D)) \
+	  $(STA_RUN) scripts/flat_timing.tcl > $(@D)/session.log 2>&1 || echo "session failed: $(@D)/session.log"
+
+flat-timing: $(call flat_reports,$(FLAT_MODES))
+	python3 scripts/flat_summary.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --out $(FLAT_BUILD)/summary.txt
+
+# CLOCK TREE
+# Targets of the Skikda-SHP floorplan note, "Clock tree targets". The tree is measured in func.
+CLOCK_SKEW_MAX         ?= 0.25
+PORT_INSERTION         ?= 2.2 2.6
+PORT_INSERTION_CORNER  ?= slow_1p08V_125C
+
+clock-tree: $(call flat_reports,func)
+	python3 scripts/clock_tree_check.py $(patsubst %/summary.rpt,%/clock_tree.rpt,$^) \
+	  --max-skew $(CLOCK_SKEW_MAX) --insertion $(PORT_INSERTION) --insertion-corner $(PORT_INSERTION_CORNER) \
+	  --clocks clk mclk --partition-clock clk --copies u_port0 u_port1 u_port2 u_port3 \
+	  --out $(FLAT_BUILD)/clock_tree.txt
+
+FORCE:
 
 # IR DROP MAPS
 # Sign-off folders of both levels that hold the ir check. Each level may drop 0.8% of 1.2 V.
