@@ -412,8 +412,8 @@ The partitions enter as their routed abstract and timing views, and their GDS
 is merged into the top's. The tree settings, the repair after the tree, the
 layer adjustments and the repair after detailed routing are the partition's.
 
-The views give each partition's own clock insertion delay (2.2 to 2.6 ns at
-the slow corner), and the tree balances the top's registers against it. The
+The views give each partition's own clock insertion delay (see "Clock tree
+targets"), and the tree balances the top's registers against it. The
 partitions' clock pins are therefore reached about 3 ns before the top's own
 registers, which the tree builder reports as skew.
 
@@ -494,6 +494,36 @@ total wire length                    3.51 m       2.80 m
 The fullest spots are now next to the crossing of the two channels, on Metal2
 in front of the result pins of ports 0 and 1, where their escapes turn from
 the vertical channel into the horizontal one.
+
+Clock tree targets
+------------------
+
+Both levels build their trees with a skew bound of 250 ps (see "Clock tree
+and repair"), and the top balances its own registers against the partitions'
+insertion delay. We hold the routed trees of both levels to the figures below,
+timed flat from the sign-off netlists and parasitics in the functional mode.
+
+=================  ===========================================  ============  ===============
+figure             registers                                    corners       target
+=================  ===========================================  ============  ===============
+skew, each clock   of each partition copy, of the top, and all  every corner  at most 0.25 ns
+                   of them together
+insertion delay    of each partition copy, from its clock pin   slow          2.2 to 2.6 ns
+=================  ===========================================  ============  ===============
+
+An arrival is that of the clock's rising edge at a register's clock pin,
+midway between its early and late time, which is how sign-off counts clock
+latency. The skew of a group is its latest arrival less its earliest. A
+copy's insertion delay counts from the first cell that its clock pin drives.
+
+The SRAM clock pins and the skew of timed paths are reported beside these
+figures but not held. The path figure is set by the enable checks of clock
+gates, which sit high in the tree, and says little about the registers.
+
+``make clock-tree`` runs ``scripts/clock_tree_check.py`` on the reports of
+``make flat-timing`` (``scripts/flat_timing.tcl`` and
+``scripts/clock_tree.tcl``). It fails on a figure outside its target and on a
+missing, cut-short or unreadable report.
 
 Checks
 ------
