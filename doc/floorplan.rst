@@ -353,11 +353,11 @@ shaper_top   VDD   1.554       0.1295              56.6, 986.6        0.686
 shaper_top   VSS   1.354       0.1128              41.3, 1,444.0      0.467
 ===========  ====  ==========  ==================  =================  =========
 
-The partition's figures come from its whole sign-off run ``port_full2`` on
-layout variant base. The top's come from the sign-off ir check of the top, run
-``ir_top``, on layout variant base with the partition's base views. They are
-figures of the current base layout of the top, and the final variant needs a
-run of its own.
+The partition's figures come from its whole sign-off run ``shaper_port`` on
+layout variant base, which passed every check. The top's come from the
+sign-off ir check of the top, run ``ir_top``, on layout variant base with the
+partition's base views. They are figures of the current base layout of the
+top, and the final variant needs a run of its own.
 
 Both levels are far inside their share of the budget (see "Sizing"). Even the
 two worst pins added together, 1.64 mV (0.14%), take less than a tenth of the
@@ -370,18 +370,18 @@ current, so the full-load estimate in "Checks" above (about 4.5 mV for VDD and
 6.3 mV for VSS) is still the one to hold against the budget. The maps show
 where the drop lies.
 
-The top's worst pins lie in the west strip, 990 to 1,440 um up the die and
-more than 1,000 um from either bus. The partition's lie just east of the
-profile SRAM at the north edge. In the top's map the partitions are blank,
-since the top's check sees each copy as one load (the dot at its centre), and
-the drop inside a copy is the partition's own figure.
+The top's worst pins lie in the west strip, 990 to 1,440 um up the die and at
+least 970 um from either bus. The partition's lie just east of the profile
+SRAM at the north edge. In the top's map the partitions are blank, since the
+top's check sees each copy as one load (the dot at its centre), and the drop
+inside a copy is the partition's own figure.
 
 .. figure:: images/shaper_port_ir.png
    :width: 800
 
-   Drop of the partition, sign-off run ``port_full2`` (layout variant base).
-   Each bin shows its worst pin, grey bins hold no supply pin (the three SRAMs), and
-   the cross marks the worst pin.
+   Drop of the partition, whole sign-off run ``shaper_port`` (layout variant
+   base). Each bin shows its worst pin, grey bins hold no supply pin (the
+   three SRAMs), and the cross marks the worst pin.
 
 .. figure:: images/shaper_top_ir.png
    :width: 800
@@ -392,8 +392,8 @@ the drop inside a copy is the partition's own figure.
 ``make ir-map`` draws both pictures with ``scripts/ir_map.py`` from the run
 folders in ``IR_PORT_RUN`` and ``IR_TOP_RUN``. The script fails when a voltage
 file is missing, empty or has a line it cannot read, when a rail's worst drop
-is over its level's share, and when the worst drop it finds differs from the run's
-``ir_drop_mv`` by more than the 1 uV resolution of the voltages.
+is over its level's share, and when the worst drop it finds differs from the
+run's ``ir_drop_mv`` by more than the 1 uV resolution of the voltages.
 
 Scan
 ~~~~
