@@ -161,7 +161,7 @@ if {[llength $names]} {
       continue
     }
     set net [get_nets -quiet -of_objects $driver]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr bare
     }
   }
