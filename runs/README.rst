@@ -185,3 +185,14 @@ names the run record beside this table by its title.
      - 
      - b0c1606
      - First sign-off runs
+   * - flat-1
+     - both, flat (four partition copies)
+     - flat timing on sign-off parasitics, three modes at three corners
+     - -0.394 (two endpoints)
+     - -0.420
+     - +0.255 (fast +0.080)
+     - 
+     - 
+     - 
+     - d80e441
+     - Flat timing of both levels
