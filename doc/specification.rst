@@ -340,10 +340,13 @@ all-zero and all-one data. The SRAMs' ``BIST_EN`` follows ``bist_mode``
 through a synchronizer, and every memory enable is held low in the cycle
 before and the cycle after it changes, as the macro's datasheet requires.
 ``bist_done`` rises when all eight engines are done, and ``bist_fail`` with it
-if any read differed. Both are registered at the pins. A rise of ``bist_start``
+if any read differed. Both are registered at the pins. Each engine makes one
+access per cycle, and ``bist_done`` rises on the 2,568th rising edge of ``clk``
+after the rise of ``bist_start``. A rise of ``bist_start``
 while a test runs, or after it is done while ``bist_mode`` stays high, is
-ignored. The test overwrites the memories, so a core reset must
-follow it before traffic.
+ignored. A fall of ``bist_mode`` stops a test that is still running. The
+memories keep what the test last wrote to them, which is 0 in every word after
+a whole test, so a core reset must follow it before traffic.
 
 Scan
 ~~~~

@@ -5,6 +5,7 @@ class shaper_bench;
 
   localparam int CAL_LEAF = 255;      // port 0 leaf used to read back the time base
   localparam int MAX_ERRORS = 20;
+  localparam int BIST_CYCLES = 2568;  // from the rise of bist_start to that of bist_done
 
   virtual shaper_if vif;
 

@@ -516,6 +516,20 @@
   endtask
 
   // MEMORY BIST
+  // Reads back what a March test left in one leaf's three words: the profile's low half, word A and word B.
+  task check_march_words(input int p, input int leaf, input bit value, input string label);
+    int unsigned expected = value ? 32'hFFFF_FFFF : 32'h0000_0000;
+    int unsigned local_address[3] = '{32'h0000, 32'h0200, 32'h0300};
+    string word_name[3] = '{"profile", "word A", "word B"};
+    int unsigned read_data;
+    for (int i = 0; i < 3; i++) begin
+      register_read(partition_address(p, local_address[i] + leaf), read_data);
+      if (read_data != expected)
+        fail($sformatf("port %0d leaf %0d %s reads 0x%08h %s, expected 0x%08h", p, leaf, word_name[i], read_data,
+                       label, expected));
+    end
+  endtask
+
   task run_mbist();
     int waited = 0;
     int again;
@@ -534,6 +548,8 @@
     $display("INFO memory BIST done after %0d cycles, bist_fail %b", waited, vif.bist_fail);
     if (vif.bist_done !== 1'b1)
       fail("bist_done did not rise within 40000 cycles");
+    else if (waited != BIST_CYCLES)
+      fail($sformatf("bist_done rose %0d cycles after bist_start, expected %0d", waited, BIST_CYCLES));
     if (vif.bist_fail !== 1'b0)
       fail("bist_fail set by memory BIST of fault-free memories");
     wait_cycles(20);
@@ -559,15 +575,15 @@
       again++;
     end
     $display("INFO memory BIST with a second start done after %0d cycles", again);
-    if (again < waited - 2 || again > waited + 2)
+    if (again != BIST_CYCLES)
       fail($sformatf("bist_done rose %0d cycles after bist_start, with a second rise after %0d cycles; expected %0d",
-                     again, waited / 3 + 4, waited));
+                     again, waited / 3 + 4, BIST_CYCLES));
     if (vif.bist_fail !== 1'b0)
       fail("bist_fail set by memory BIST with a second start");
     vif.bist_start = 0;
     wait_cycles(4);
     vif.bist_start = 1;
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 400; i++) begin
       wait_cycles(1);
       if (vif.bist_done !== 1'b1) begin
         fail("bist_done fell at a rise of bist_start after the test was done");
@@ -580,6 +596,24 @@
     if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)
       fail("bist_done or bist_fail still high after bist_mode fell");
     expect_bist_idle = 1;
+
+    // An engine that took the ignored start would have written ones from its second element on, 256 cycles in.
+    for (int p = 0; p < 4; p++)
+      check_march_words(p, 0, 0, "after a whole test and an ignored start");
+
+    // Test stopped halfway through up(r1, w0): zeros below the engine's address, ones above it. Leaf 255 is left
+    // out, because port 0 still keeps the calibration's words for it and a read takes those over the SRAM's.
+    vif.bist_mode = 1;
+    wait_cycles(12);
+    vif.bist_start = 1;
+    wait_cycles(1024);
+    vif.bist_mode = 0;
+    vif.bist_start = 0;
+    wait_cycles(12);
+    for (int p = 0; p < 4; p++) begin
+      check_march_words(p, 0, 0, "after a test stopped in its third element");
+      check_march_words(p, 200, 1, "after a test stopped in its third element");
+    end
 
     // the test overwrote the memories, so a core reset comes before traffic
     #2.3;
