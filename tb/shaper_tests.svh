@@ -833,6 +833,23 @@
     check_node_state(0, 10);
   endtask
 
+  // Frames back to back on two leaves of subscriber 12: the second one refills from the first one's timestamp, which
+  // is still on its way to the subscriber's flops. At 127.5 units a cycle the half unit of each refill depends on
+  // the lowest bit of that timestamp, and an even gap between the pairs keeps any error of one sign.
+  task subscriber_remainder_port0();
+    int subscriber = 12;
+    configure_node(0, subscriber, node_rates(12'hEFF, 0), node_bursts(255, 0, 0));
+    configure_leaf(0, 104, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, subscriber));
+    configure_leaf(0, 105, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, subscriber));
+    set_node_credit(0, subscriber, 0, 0, operation_time(cycle));
+    for (int i = 0; i < 24; i++) begin
+      send(0, 104, 1, 0, 6);
+      send(0, 105, 1);
+    end
+    wait_port_idle(0);
+    check_node_state(0, subscriber);
+  endtask
+
   // Every bit of a subscriber's timestamp is kept: subscriber 5 stamped by traffic at a time with bit 3 set.
   task subscriber_stamps_port2();
     configure_node(2, SUBSCRIBERS, node_rates(12'hFFF, 12'hFFF), node_bursts(255, 255, 0));
@@ -945,6 +962,7 @@
       begin
         hold_levels_port0();
         subscriber_stamps_port0();
+        subscriber_remainder_port0();
       end
       hold_order_port1();
       begin
