@@ -1018,4 +1018,11 @@
     wait_port_idle(1);
     for (int p = 0; p < 4; p++)
       check_counters(p, p);
+
+    // one eligible frame alone on the north strip, then its counters with nothing else running there
+    wait_cycles(40);
+    send(0, 0, 200);
+    wait_port_idle(0);
+    wait_cycles(40);
+    check_counters(0, 0);
   endtask
