@@ -66,12 +66,18 @@ ci: test-python bench coverage mutants place-port floorplan-check eqcheck-placed
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the
-# project's own checks of what it does not judge. A level that fails stops the run.
+# project's own checks of what it does not judge. Every step runs, and any failure fails the target.
 .PHONY: signoff layout
 
 layout: route-port views-port synth-top route-top
 
+SIGNOFF_CHECKS = views floorplan-check checks power power-check flat-timing clock-tree ir-map
+
 signoff: layout
-	$(SIGNOFF) run signoff/shaper_port.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/shaper_top.toml -j $(THREADS)
-	$(MAKE) --no-print-directory floorplan-check checks power power-check
+	@status=0; \
+	$(SIGNOFF) run signoff/shaper_port.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/shaper_top.toml -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
+	done; \
+	exit $$status
