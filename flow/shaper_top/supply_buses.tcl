@@ -97,6 +97,53 @@ foreach {edge start direction} $edges {
   set bus_$edge [list $vdd_near $vdd_far]
 }
 
+# TOPMETAL1 PADS OF THE VIA STACKS
+# A stack from Metal1 or Metal5 up to TopMetal2 holds two TopMetal1 pads of
+# unequal size, and the GDS gets a third from the via's parameters that
+# overhangs them by 0.07 um. The overhang breaks TopMetal1's 1.64 um width
+# (TM1.a), so each stack gets one plain pad over all of them, 0.1 um larger.
+set pad_margin [expr {round(0.1 * $dbu)}]
+set grid [expr {round(0.005 * $dbu)}]
+foreach net [list $vdd $vss] {
+  set pads [dict create]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] } {
+        continue
+      }
+      foreach shape [$sbox getViaBoxes] {
+        if { [$shape getTechLayer] != $top_metal1 } {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        if { $x1 - $x0 > 5 * $dbu || $y1 - $y0 > 5 * $dbu } {
+          continue
+        }
+        set key "[expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]"
+        if { [dict exists $pads $key] } {
+          lassign [dict get $pads $key] px0 py0 px1 py1
+          set x0 [expr {min($x0, $px0)}]
+          set y0 [expr {min($y0, $py0)}]
+          set x1 [expr {max($x1, $px1)}]
+          set y1 [expr {max($y1, $py1)}]
+        }
+        dict set pads $key [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set pad_wire [odb::dbSWire_create $net ROUTED]
+  dict for {key box} $pads {
+    lassign $box x0 y0 x1 y1
+    odb::dbSBox_create $pad_wire $top_metal1 \
+      [expr {($x0 - $pad_margin) / $grid * $grid}] [expr {($y0 - $pad_margin) / $grid * $grid}] \
+      [expr {($x1 + $pad_margin + $grid - 1) / $grid * $grid}] [expr {($y1 + $pad_margin + $grid - 1) / $grid * $grid}] STRIPE
+  }
+  utl::info FLW 562 "[$net getName]: [dict size $pads] TopMetal1 pads over via stacks."
+}
+
 # SUPPLY TAPS
 # Three taps a rail on each of the north and south edges, at a sixth, a half
 # and five sixths of the width. VDD taps sit on its bus, VSS taps on the end
