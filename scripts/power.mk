@@ -6,6 +6,8 @@ POWER_PORT_DIR ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$(or $(P
 POWER_TOP_DIR  ?= build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$(or $(VARIANT),base)
 POWER_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_RC       ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/setRC.tcl
+# The routed layouts by default; 3_place gives the early estimate on placement wires.
+POWER_STAGE    ?= 6_final
 
 # The placed databases are read by the layout tool itself, since their schema is newer than OpenROAD's.
 POWER_STA ?= $(or $(LAYPNR),openroad)
@@ -18,9 +20,9 @@ POWER_SRAM_1P  := $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_t
 power:
 	python3 scripts/power_estimate.py --build $(POWER_BUILD) --sta $(POWER_STA) \
 	  --cpus $(CPUS) --threads $(THREADS) --rc $(POWER_RC) \
-	  --port-db $(POWER_PORT_DIR)/3_place.odb --port-sdc $(POWER_PORT_DIR)/3_place.sdc \
+	  --port-db $(POWER_PORT_DIR)/$(POWER_STAGE).odb --port-sdc $(POWER_PORT_DIR)/$(POWER_STAGE).sdc \
 	  --port-libs $(POWER_CELL_LIB) $(POWER_SRAM_2P) $(POWER_SRAM_1P) \
-	  --top-db $(POWER_TOP_DIR)/3_place.odb --top-sdc $(POWER_TOP_DIR)/3_place.sdc \
+	  --top-db $(POWER_TOP_DIR)/$(POWER_STAGE).odb --top-sdc $(POWER_TOP_DIR)/$(POWER_STAGE).sdc \
 	  --top-libs $(POWER_CELL_LIB) $(POWER_SRAM_2P) $(POWER_PORT_DIR)/shaper_port_slow.lib
 
 power-check:

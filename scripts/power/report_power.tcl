@@ -4,7 +4,15 @@ foreach library $::env(POWER_LIBS) {
 read_db $::env(POWER_DB)
 read_sdc $::env(POWER_SDC)
 source $::env(POWER_RC)
-estimate_parasitics -placement
+
+# Routed databases are read with the flow's extracted wires and their clock tree.
+set spef [file rootname $::env(POWER_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # ACTIVITY
 set annotated 0
