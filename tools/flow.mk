@@ -232,3 +232,36 @@ handoff-port:
 
 handoff-top:
 	$(call handoff,shaper_top,$(TOP_RESULTS),$(VARIANT))
+
+# SETUP ECO OF THE TOP
+# The routed top of ECO_FROM is resized against sign-off's slow and fast
+# parasitics of it (a --only parasitics run), into ECO_VARIANT, which then
+# gets the flow's final report and GDS.
+ECO_FROM         ?= base
+ECO_VARIANT      ?= eco
+ECO_SETUP_MARGIN ?= 0.05
+ECO_PARASITICS   ?= $(ROOT)/build/signoff/shaper_top.pre_eco
+ECO_FROM_RESULTS := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(ECO_FROM)
+ECO_RESULTS      := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(ECO_VARIANT)
+
+eco-top: VARIANT = $(ECO_VARIANT)
+eco-top:
+	$(PIN) signoff run signoff/shaper_top.toml -D variant=$(ECO_FROM) -D port=$(PORT_VARIANT) \
+	  --only parasitics --out $(ECO_PARASITICS) -j $(NUM_CORES)
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(ECO_FROM_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	cp $(ECO_FROM_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	cp $(ECO_FROM_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	mkdir -p $(subst /results/,/reports/,$(ECO_RESULTS))
+	cp $(subst /results/,/reports/,$(ECO_FROM_RESULTS))/scan_chains.txt \
+	  $(subst /results/,/reports/,$(ECO_FROM_RESULTS))/supply_taps.txt $(subst /results/,/reports/,$(ECO_RESULTS))/
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run \
+	  ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
+	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),6_final)
+	$(call stage_image,shaper_top,$(TOP_NETLIST),$(TOP_SDC),6_final)
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_BUILD)/shaper_top/top_small.png \
+	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_small_image
