@@ -69,15 +69,18 @@ ci: test-python bench coverage mutants place-port floorplan-check eqcheck-placed
 # project's own checks of what it does not judge. Every step runs, and any failure fails the target.
 .PHONY: signoff layout
 
+# The top is routed as variant base, and its setup ECO against sign-off's
+# parasitics gives variant eco, which is the one signed off.
 layout: route-port views-port synth-top route-top
+	$(MAKE) --no-print-directory eco-top ECO_FROM=base ECO_VARIANT=eco PORT_VARIANT=base
 
-SIGNOFF_CHECKS = views floorplan-check checks power power-check flat-timing clock-tree ir-map
+SIGNOFF_CHECKS = views floorplan-check checks power-ratios power power-check flat-timing clock-tree ir-map
 
 signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/shaper_port.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/shaper_top.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/shaper_top.toml -D variant=eco -j $(THREADS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check VARIANT=eco PORT_VARIANT=base || { echo "FAIL make $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -3,8 +3,9 @@ design = "design.json"
 patience = 3                       # the top is 166,000 cells flat: every tool gets three times its time-out
 
 [vars]
-variant = "base"                   # the layout flow's variant of the top
+variant = "eco"                    # the top after its setup ECO (make eco-top)
 port = "base"                      # and of the partition whose views it used
+workload = "workload"               # the bench run that gives power
 
 [files]
 synth = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/1_2_yosys.v"   # the netlist that the layout was made from
@@ -98,6 +99,7 @@ reason = "held by the tester for the whole of a mode; bist_mode is also synchron
 # The flow writes the same points to supply_taps.txt beside its reports.
 [power]
 mode = "func"
+workload = "test=$workload"
 sources.VDD = [["TopMetal2", 645.84, 2566.82], ["TopMetal2", 1937.52, 2566.82], ["TopMetal2", 3229.20, 2566.82],
                ["TopMetal2", 645.84, 14.92], ["TopMetal2", 1937.52, 14.92], ["TopMetal2", 3229.20, 14.92]]
 sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1931.76, 2542.82], ["TopMetal2", 3262.16, 2542.82],
