@@ -1,5 +1,5 @@
 # POWER ESTIMATE
-.PHONY: power power-check
+.PHONY: power power-check power-ratios
 
 POWER_BUILD    ?= build/power
 POWER_PORT_DIR ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$(or $(PORT_VARIANT),base)
@@ -27,3 +27,20 @@ power:
 
 power-check:
 	python3 scripts/power_estimate.py --check $(POWER_BUILD)/summary.json
+
+# POWER RATIOS FROM SIGN-OFF
+# Each bench run's steady window through sign-off's own power check, at both
+# levels, with the top's partition copies left out.
+POWER_RUNS ?= build/signoff
+POWER_RATIO_RUNS = workload idle one_port
+
+power-ratios:
+	for run in $(POWER_RATIO_RUNS); do \
+	  $(SIGNOFF) run signoff/power/shaper_port_window.toml -D variant=$(or $(PORT_VARIANT),base) -D workload=$$run \
+	    --only power --out $(POWER_RUNS)/shaper_port.window_$$run -j $(THREADS) || exit 1; \
+	  $(SIGNOFF) run signoff/power/shaper_top_window.toml -D variant=$(or $(VARIANT),base) -D port=$(or $(PORT_VARIANT),base) \
+	    -D workload=$$run --only power --out $(POWER_RUNS)/shaper_top.window_$$run -j $(THREADS) || exit 1; \
+	done
+	@mkdir -p $(POWER_BUILD)
+	python3 scripts/power_ratios.py --out $(POWER_BUILD)/ratios.json \
+	  $(foreach level,port top,$(foreach run,$(POWER_RATIO_RUNS),--$(level)-$(subst _,-,$(run)) $(POWER_RUNS)/shaper_$(level).window_$(run)))

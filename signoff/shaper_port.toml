@@ -3,6 +3,7 @@ design = "designs/shaper_port.json"
 
 [vars]
 variant = "base"                   # the layout flow's variant to judge
+workload = "workload"               # the bench run that gives power
 
 [files]
 synth = "build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$variant/1_2_yosys.v"   # the netlist that the layout was made from
@@ -71,6 +72,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # TopMetal2 straps join it.
 [power]
 mode = "func"
+workload = "test=$workload"
 
 # STRUCTURE
 [[allow]]
