@@ -26,6 +26,8 @@ include scripts/checks.mk
 
 # SIGN-OFF
 SIGNOFF := taskset -c $(CPUS) signoff
+# Sign-off's own jobs; the layout flow keeps THREADS, since its results repeat only at a fixed count.
+SIGNOFF_JOBS ?= $(THREADS)
 
 early: early-port early-top
 
@@ -78,9 +80,9 @@ SIGNOFF_CHECKS = views floorplan-check checks power-ratios power power-check fla
 
 signoff: layout
 	@status=0; \
-	$(SIGNOFF) run signoff/shaper_port.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/shaper_top.toml -D variant=eco -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/shaper_port.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/shaper_top.toml -D variant=eco -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check VARIANT=eco PORT_VARIANT=base || { echo "FAIL make $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check VARIANT=eco PORT_VARIANT=base THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check"; status=1; }; \
 	done; \
 	exit $$status
