@@ -29,18 +29,21 @@ power-check:
 	python3 scripts/power_estimate.py --check $(POWER_BUILD)/summary.json
 
 # POWER RATIOS FROM SIGN-OFF
-# Each bench run's steady window through sign-off's own power check, at both
-# levels, with the top's partition copies left out.
+# Each bench run's steady window through sign-off's own power check. The
+# partition's whole run gives its full load; the top's runs count each
+# partition copy at a fixed power, which the ratio script takes out again.
 POWER_RUNS ?= build/signoff
-POWER_RATIO_RUNS = workload idle one_port
 
 power-ratios:
-	for run in $(POWER_RATIO_RUNS); do \
-	  $(SIGNOFF) run signoff/power/shaper_port_window.toml -D variant=$(or $(PORT_VARIANT),base) -D workload=$$run \
+	for run in idle one_port; do \
+	  $(SIGNOFF) run signoff/shaper_port.toml -D variant=$(or $(PORT_VARIANT),base) -D workload=$$run \
 	    --only power --out $(POWER_RUNS)/shaper_port.window_$$run -j $(THREADS) || exit 1; \
+	done
+	for run in workload idle one_port; do \
 	  $(SIGNOFF) run signoff/power/shaper_top_window.toml -D variant=$(or $(VARIANT),base) -D port=$(or $(PORT_VARIANT),base) \
 	    -D workload=$$run --only power --out $(POWER_RUNS)/shaper_top.window_$$run -j $(THREADS) || exit 1; \
 	done
 	@mkdir -p $(POWER_BUILD)
-	python3 scripts/power_ratios.py --out $(POWER_BUILD)/ratios.json \
-	  $(foreach level,port top,$(foreach run,$(POWER_RATIO_RUNS),--$(level)-$(subst _,-,$(run)) $(POWER_RUNS)/shaper_$(level).window_$(run)))
+	python3 scripts/power_ratios.py --out $(POWER_BUILD)/ratios.json --port-workload $(POWER_RUNS)/shaper_port \
+	  --port-idle $(POWER_RUNS)/shaper_port.window_idle --port-one-port $(POWER_RUNS)/shaper_port.window_one_port \
+	  $(foreach run,workload idle one_port,--top-$(subst _,-,$(run)) $(POWER_RUNS)/shaper_top.window_$(run))

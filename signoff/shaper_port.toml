@@ -73,6 +73,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 workload = "test=$workload"
+# The steady window after the configuration that every run starts with, which
+# at the workload is full load; the whole run would read a sixth of it.
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # STRUCTURE
 [[allow]]

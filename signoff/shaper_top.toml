@@ -100,6 +100,10 @@ reason = "held by the tester for the whole of a mode; bist_mode is also synchron
 [power]
 mode = "func"
 workload = "test=$workload"
+# The steady window after the configuration that every run starts with, which
+# at the workload is full load; the whole run would read a sixth of it.
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 sources.VDD = [["TopMetal2", 645.84, 2566.82], ["TopMetal2", 1937.52, 2566.82], ["TopMetal2", 3229.20, 2566.82],
                ["TopMetal2", 645.84, 14.92], ["TopMetal2", 1937.52, 14.92], ["TopMetal2", 3229.20, 14.92]]
 sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1931.76, 2542.82], ["TopMetal2", 3262.16, 2542.82],

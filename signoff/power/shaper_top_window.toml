@@ -1,9 +1,8 @@
 include = "signoff/shaper_top.toml"
 
-# POWER IN THE BENCH'S WINDOW
-# As for the partition. Each copy counts at a fixed 1 mW here, since its
-# power comes from the partition's own run of the same bench test.
+# PARTITION COPIES AT A FIXED POWER
+# For the idle and one-port ratios each copy counts at 1 mW here, and its
+# power comes from the partition's own run of the same bench test. Used only
+# with --only power.
 [power]
-from_ns = "power_window_start_ns"
-to_ns = "power_window_end_ns"
 macro_mw.shaper_port = 1.0
