@@ -11,7 +11,7 @@ shaper_port,excepted_endpoints,0
 shaper_port,exceptions,9
 shaper_port,hold_slack_ns,0.067402
 shaper_port,period_ns,7.5
-shaper_port,power_mw,1.7698
+shaper_port,power_mw,12.9329
 shaper_port,setup_slack_ns,0.653747
 shaper_port,synth_cells,31813
 shaper_port,timed_endpoints,46059
