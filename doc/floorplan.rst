@@ -340,53 +340,44 @@ IR drop
 ^^^^^^^
 
 Sign-off's ir check solves the static drop of each rail at the typical corner
-(1.2 V) and at the power of the sign-off workload. The partition is fed over
-its 25 TopMetal1 pin shapes a net, and the top at the six taps a rail listed
-above. For VSS the figure is the rise above 0 V.
+(1.2 V) and at the power of the workload's steady window, which is full load.
+The partition is fed over its 25 TopMetal1 pin shapes a net, and the top at
+the six taps a rail listed above. For VSS the figure is the rise above 0 V.
 
 ===========  ====  ==========  ==================  =================  =========
 level        rail  worst (mV)  worst (% of 1.2 V)  worst pin (um)     mean (mV)
 ===========  ====  ==========  ==================  =================  =========
-shaper_port  VDD   0.065       0.0054              880.3, 967.7       0.004
-shaper_port  VSS   0.082       0.0068              880.3, 971.5       0.004
-shaper_top   VDD   1.554       0.1295              56.6, 986.6        0.686
-shaper_top   VSS   1.354       0.1128              41.3, 1,444.0      0.467
+shaper_port  VDD   0.302       0.025               880.3, 967.7       0.031
+shaper_port  VSS   0.357       0.030               880.3, 971.5       0.030
+shaper_top   VDD   5.251       0.438               10.6, 994.1        3.244
+shaper_top   VSS   3.801       0.317               46.3, 1,572.5      2.023
 ===========  ====  ==========  ==================  =================  =========
 
-The partition's figures come from its whole sign-off run ``shaper_port`` on
-layout variant base, which passed every check. The top's come from the
-sign-off ir check of the top, run ``ir_top``, on layout variant base with the
-partition's base views. They are figures of the current base layout of the
-top, and the final variant needs a run of its own.
+The partition's figures come from its whole sign-off run signoff-port-4 and
+the top's from signoff-top-4, on the final layouts (partition variant base,
+top variant eco). The partition draws 12.9 mW at full load, and the top
+counts each copy at that figure. Both levels are inside their 0.8% share. The
+two worst pins added together, 5.6 mV (0.47%), leave more than two thirds of
+the 1.6% that the levels have between them.
 
-Both levels are far inside their share of the budget (see "Sizing"). Even the
-two worst pins added together, 1.64 mV (0.14%), take less than a tenth of the
-1.6% that the two levels have between them.
-
-The workload draws 1.77 mW in the partition. The top counts each partition
-copy at that figure and its own cells at 5.15 mW, 12.2 mW in all. That is a
-sixth of the 75 mW full load of "Sizing", and a static drop grows with the
-current, so the full-load estimate in "Checks" above (about 4.5 mV for VDD and
-6.3 mV for VSS) is still the one to hold against the budget. The maps show
-where the drop lies.
-
-The top's worst pins lie in the west strip, 990 to 1,440 um up the die and at
-least 970 um from either bus. The partition's lie just east of the profile
-SRAM at the north edge. In the top's map the partitions are blank, since the
-top's check sees each copy as one load (the dot at its centre), and the drop
-inside a copy is the partition's own figure.
+The top's worst VDD pins lie along the west edge, about 1,000 um up the die,
+and along the vertical channel, the points furthest from the buses. The
+partition's lie just east of the profile SRAM at the north edge. In the top's
+map the partitions are blank, since the top's check sees each copy as one
+load (the dot at its centre), and the drop inside a copy is the partition's
+own figure.
 
 .. figure:: images/shaper_port_ir.png
    :width: 800
 
-   Drop of the partition, whole sign-off run ``shaper_port`` (layout variant
+   Drop of the partition, whole sign-off run signoff-port-4 (layout variant
    base). Each bin shows its worst pin, grey bins hold no supply pin (the
    three SRAMs), and the cross marks the worst pin.
 
 .. figure:: images/shaper_top_ir.png
    :width: 800
 
-   Drop of the top, sign-off ir check run ``ir_top`` (layout variant base).
+   Drop of the top, whole sign-off run signoff-top-4 (layout variant eco).
    The squares are the supply taps.
 
 ``make ir-map`` draws both pictures with ``scripts/ir_map.py`` from the run
