@@ -196,3 +196,91 @@ names the run record beside this table by its title.
      - 
      - d80e441
      - Flat timing of both levels
+   * - route-top-v3
+     - shaper_top
+     - routed, extracted (flow), scan chains end on reset flops
+     - +0.202
+     - 0
+     - +0.342 (fast +0.128)
+     - 8,600 tracks global, vertical channel
+     - 0
+     - 336,317
+     - 86ce624
+     - Whole sign-off of both levels
+   * - signoff-port-4
+     - shaper_port
+     - whole sign-off, power in the workload window
+     - +0.654 (all modes, corners)
+     - 0
+     - +0.067
+     - 
+     - 0 (DRC and LVS pass)
+     - 715,666
+     - a5fc24f
+     - Whole sign-off of both levels
+   * - signoff-top-1
+     - shaper_top
+     - whole sign-off of v3
+     - +0.291
+     - 0
+     - +0.110
+     - 
+     - 7,767 DRC markers (TM1.a, TM1.b)
+     - 336,317
+     - eaf715d
+     - Whole sign-off of both levels
+   * - signoff-top-2
+     - shaper_top
+     - whole sign-off of v4 (TopMetal1 pads)
+     - -0.040 (two endpoints)
+     - -0.049
+     - +0.019
+     - 8,597 tracks global
+     - 0 (DRC passes)
+     - 339,310
+     - 8b3c3bf
+     - Whole sign-off of both levels
+   * - eco-v4
+     - shaper_top
+     - setup ECO of v4 on sign-off's parasitics
+     - +0.072 (sign-off's wires)
+     - 0
+     - +0.018
+     - 
+     - 0
+     - 339,336
+     - 33027b6
+     - Whole sign-off of both levels
+   * - signoff-top-4
+     - shaper_top
+     - whole sign-off of v4eco (make layout's eco), SIGNOFF PASS
+     - +0.073 (all modes, corners)
+     - 0
+     - +0.019
+     - 8,597 tracks global, vertical channel
+     - 0 (DRC and LVS pass)
+     - 339,336
+     - 11f20b9
+     - Whole sign-off of both levels
+   * - flat-2
+     - both, flat (four partition copies)
+     - flat timing of the final layouts, three modes at three corners
+     - +0.070
+     - 0
+     - +0.018
+     - 
+     - 
+     - 
+     - e298501
+     - Flat timing of both levels
+   * - power-ratios-1
+     - both
+     - sign-off power in each bench run's window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - f7a871f
+     - Whole sign-off of both levels

@@ -183,3 +183,42 @@ Not run or not judged
   under other case analysis.
 - Recovery, removal and gating checks are in the setup and hold figures.
   Pulse width, slew and capacitance are left to each level's sign-off.
+
+Final layouts
+-------------
+
+``make flat-timing clock-tree`` was run again on the final sign-off runs of
+both levels (signoff-port-4 and signoff-top-4, top layout variant eco, commit
+e298501; 3 min 31 s on four cores). Every mode meets setup and hold flat at
+every corner, across the partition edges too:
+
+.. code-block:: text
+
+   mode   corner           setup WNS  setup TNS  viol  hold WNS  hold TNS  viol  boundary setup  boundary hold
+   func   slow_1p08V_125C  +0.070     +0.000     0     +0.101    +0.000    0     +0.391          +0.666
+   func   fast_1p32V_m40C  +1.996     +0.000     0     +0.018    +0.000    0     +2.763          +0.218
+   mbist  slow_1p08V_125C  +0.070     +0.000     0     +0.101    +0.000    0     +0.391          +0.666
+   mbist  fast_1p32V_m40C  +1.996     +0.000     0     +0.018    +0.000    0     +2.763          +0.218
+   shift  slow_1p08V_125C  +0.987     +0.000     0     +0.101    +0.000    0     +22.776         +0.666
+   shift  fast_1p32V_m40C  +5.128     +0.000     0     +0.018    +0.000    0     +24.013         +0.218
+
+The worst flat figures equal the top's own sign-off figures within 3 ps
+(+0.073 setup at slow, +0.019 hold at fast), and those inside a copy equal the
+partition's. The clock tree check still fails on ten figures:
+
+.. code-block:: text
+
+   miss: slow_1p08V_125C clk flat: skew over 0.250 (min 3.868, max 5.024, skew 1.156 ns)
+   miss: slow_1p08V_125C clk top: skew over 0.250 (min 4.089, max 5.024, skew 0.934 ns)
+   miss: slow_1p08V_125C clk u_port0: insertion outside 2.20 to 2.60 (min 2.167, max 2.356, skew 0.189 ns)
+   miss: typ_1p20V_25C clk top: skew over 0.250 (min 2.506, max 3.042, skew 0.537 ns)
+   miss: fast_1p32V_m40C clk top: skew over 0.250 (min 1.635, max 1.942, skew 0.307 ns)
+   FAIL clock tree: 10 figures miss their targets
+
+The other five misses are the same figures flat at typical and fast and the
+insertion of the other three copies. Each copy's own skew (0.189 ns at slow)
+and the ``mclk`` tree (18 ps) meet their targets. Both misses stand in the
+pending list with their figures. The top's spread runs from the wake
+registers, fed straight from the root, to the OAM counter registers behind a
+strip gate and a reply gate.
+

@@ -1,0 +1,201 @@
+Whole sign-off of both levels
+=============================
+
+Every run below is ``signoff run signoff/NAME.toml`` on the whole
+configuration, in a clean work tree of the commit named, with the layouts in
+``build/flow``. The kit's extra DRC rules are left out above 10,000 cells, as
+a release run leaves them out; they passed on the partition's GDS in the first
+sign-off run (``signoff-port-1``, 2 hours 29 minutes).
+
+Partition
+---------
+
+The routed partition is variant ``base``, the layout of commit 179a920. Clean
+rebuilds at 465ed01 and a5fc24f reproduced its netlist, DEF, LEF and Liberty
+byte for byte (the GDS differs only in its time stamp).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - time
+     - verdict
+     - what it showed
+   * - signoff-port-2
+     - 021e8e2
+     - 17 min
+     - FAIL
+     - every check passed; ``--record`` wrote the figures, and the pending
+       row of the record, made good by that, failed as a row with nothing
+       under it
+   * - signoff-port-3
+     - a6792f6
+     - 26 min
+     - PASS
+     - power read over the whole workload run, 1.77 mW
+   * - signoff-port-4
+     - a5fc24f
+     - 27 min
+     - PASS
+     - power read in the workload's steady window, 12.9 mW (``--record``)
+
+The whole workload run is mostly configuration through the register port,
+and read a sixth of the power of the traffic that follows it. From
+signoff-port-4 on, the power and IR checks read the window that the bench
+marks with ``power_window_start_ns`` and ``power_window_end_ns``, which is
+full load. The lines of signoff-port-4 (``build/signoff/shaper_port``):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 413 s
+   PASS  ir           2 of 2 items passed, 1272 s
+   PASS  drc          3 of 3 items passed, 1399 s
+   PASS  lvs          11 of 11 items passed, 1401 s
+   PASS  mutants      2 of 2 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS shaper_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typ / fast (ns)
+     - hold slow / typ / fast (ns)
+   * - func, mbist
+     - +0.654 / +1.942 / +2.226
+     - +0.255 / +0.145 / +0.067
+   * - shift
+     - +18.450 / +18.942 / +19.226
+     - +0.255 / +0.145 / +0.067
+
+No endpoint misses, so TNS is 0 in every mode and corner. Cell area is
+715,666 um2 at 53.5% utilization of the 1,858.56 x 1,020.60 um outline, with
+no router and no DRC violation. Full-load power is 12.93 mW (4.74 mW of it in
+the clock network), and the static drop 0.357 mV (0.030% of 1.2 V). Clock
+skew is 0.189 ns and insertion delay 2.27 ns at slow. Lines are covered to
+99.8% and branches to 99.4%, and the mutant draw scores 93.3% (85% in control
+logic) with the bench of that commit.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - commit
+     - verdict
+     - failing checks
+   * - signoff-top-1
+     - v3
+     - eaf715d
+     - FAIL
+     - drc: TM1.a 7,752, TM1.b 15
+   * - signoff-top-2
+     - v4
+     - 8b3c3bf
+     - FAIL
+     - slack: -0.040 ns setup, 2 endpoints, func and mbist at slow
+   * - signoff-top-4
+     - v4eco
+     - 11f20b9
+     - PASS
+     - none
+
+Layout v3 is the flow with the new scan chain ends, ``test_mode`` held at its
+functional value in the flow's constraints and the routed top repaired to
+0.45 ns of setup on nominal wires. Its first whole run passed 28 checks,
+``levels`` and ``goals`` among them, and failed DRC alone:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 2138 s
+         fail rule/TM1.a: 7752 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.' at (3419.88, 2451.85) ...
+         fail rule/TM1.b: 15 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (2742.09, 64.92) ...
+
+Every TM1.a marker sits on a supply via stack from Metal1 or Metal5 up to
+TopMetal2. The grid generator leaves two TopMetal1 pads in each stack (3.86 x
+1.90 and 3.78 x 1.26 um), and the streamed GDS draws a third from the via's
+parameters, 4.00 x 1.26 um, which overhangs the larger pad by 0.07 um on each
+side. The TM1.b markers are TopMetal1 signal wires that the router left
+1.62 um from such an overhang, which it does not see. Layout v4 puts one plain
+TopMetal1 pad over each stack, 0.1 um larger than all of them
+(``flow/shaper_top/supply_buses.tcl``, 7,526 pads), and its DRC passed.
+
+The new routes of v4 left two endpoints short under sign-off's maximum RC:
+
+.. code-block:: text
+
+   FAIL  slack        67 of 69 items passed, 294 s
+         fail setup/func/slow_1p08V_125C: -0.040199 ns (at least 0), u_reg_core.oam_kind$_DFFE_PP0P_/Q
+              to g_oam[0].u_oam.access_read_data[8]$_DFF_P_/D; 2 of 6279 endpoints miss, by 0.04887 ns in all
+
+The path runs through inverters of the smallest size that drive 186 to
+199 fF, with slews over 1 ns. The flow extracts nominal RC and saw the path
+met. The setup ECO (``make eco-top``, ``flow/shaper_top/eco.tcl``) reads
+sign-off's own slow and fast parasitics of the routed top, resizes cells on
+the failing paths, and routes only the nets of cells that changed or moved:
+
+.. code-block:: text
+
+   worst slack max -0.039
+   [INFO RSZ-0051] Resized 11 instances: 11 up, 0 up match, 0 down, 0 VT
+   [INFO FLW-0563] ECO: 11 cells resized or moved, 18 nets routed again.
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 0.072
+
+The run of v4eco that followed (signoff-top-3) was stopped when the power
+window above was adopted, and signoff-top-4 judged the same layout again.
+
+The final run of the top, signoff-top-4 (``build/signoff/shaper_top``, 43
+minutes on eight cores), judged layout v4eco with the partition's
+signoff-port-4 for ``levels``:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 278 s
+   PASS  clocks       24 of 24 items passed, 525 s
+   PASS  ir           2 of 2 items passed, 1722 s
+   PASS  drc          3 of 3 items passed, 2392 s
+   PASS  lvs          11 of 11 items passed, 2101 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS shaper_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typ / fast (ns)
+     - hold slow / typ / fast (ns)
+   * - func, mbist
+     - +0.073 / +1.826 / +2.258
+     - +0.100 / +0.084 / +0.019
+   * - shift
+     - +0.989 / +3.648 / +5.128
+     - +0.100 / +0.084 / +0.019
+
+No endpoint misses, so TNS is 0 in every mode and corner. The top has
+339,336 um2 of standard cells (19,204 placed, fill excluded) on the 3,875.04
+x 2,582.00 um die, 91.1% of the core in cells and macros, with no router and
+no DRC violation. Global routing left 8,597 tracks of overflow on 3,333 gcell
+edges, nearly all of it vertical and in the channel between the west and east
+partitions; the detailed router closed it. Full-load power is 61.97 mW: the top's
+own cells 10.17 mW, its eight OAM SRAMs 0.07 mW and four partitions at
+12.93 mW each, and the
+static drop is 5.25 mV (0.438%) on VDD and 3.80 mV (0.317%) on VSS. Clock
+latency is 4.50 ns at slow, skew at the top's registers 0.934 ns and port skew
+0.351 ns. Lines are covered to 99.9% and branches to 99.6%; the top's mutant
+draw scores 100% (85% in control logic).
+
+The layout variant v4eco is what ``make layout`` builds as variant ``eco``
+from a clean checkout: a clean run at a5fc24f gave the same DEF and netlist
+for base (v4) and eco (v4eco) byte for byte.
+
+What was not judged here: the kit's extra DRC rules at the top (left out above
+10,000 cells), density (not asked for by the configuration), timing across
+the hierarchy (see "Flat timing of both levels") and the clock tree targets,
+whose two misses stand in the pending list.
