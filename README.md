@@ -11,39 +11,50 @@ register port and the per-leaf OAM counters in eight SRAMs.
 
 ![The routed top: four partitions, the OAM SRAM strips north and south](doc/images/shaper_top_routed.png)
 
-The picture is drawn by `make route-top` (`flow/common/save_image.tcl`);
-`doc/images/shaper_port_routed.png` is the partition's, from `make route-port`.
+The picture is drawn by `make layout` (`flow/common/save_image.tcl`);
+`doc/images/shaper_port_routed.png` is the partition's. The IR-drop maps of
+both levels are in the floorplan note.
 
-**Status: not signed off.** Both levels are routed to GDS with no router
-violation and positive setup and hold at both corners in the flow's own
-reports. The partition's first whole `signoff` run passed every check of the
-design, DRC and LVS included, and failed only because its figures had not
-yet been recorded. The top has been judged by partial runs only, and one
-setup path is open there; its DRC and LVS have not finished. Every open item
-stands in `signoff/pending`, and the run records are in `runs/`.
+**Status: not signed off.** Both levels are routed to GDS, and the last whole `signoff` run of each says
+SIGNOFF PASS: the partition in signoff-port-4 and the top, with its four
+partition copies, in signoff-top-4 (`runs/signoff_whole.rst`). The design is
+not signed off because two of the project's own checks miss their targets: the
+top's clock skew (0.934 ns against 0.25 ns at slow) and the partitions'
+earliest clock insertion (2.167 ns against a 2.2 ns floor). Both stand in
+`signoff/pending`, and timing flat across the hierarchy passes in every mode
+and corner. A run of `make signoff` from a clean checkout is recorded in
+`runs/signoff_whole.rst`.
+
+The RTL is frozen at commit c944b8f (`runs/rtl_freeze.rst`). Since then
+`make ci` also runs coverage, and an RTL change needs a reason from a
+report, a review case or a failing test.
 
 ## Targets
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV, 240 ps setup uncertainty | 7.5 ns | partition +0.761 ns setup (flow), passes sign-off; top +0.072 ns (flow), -0.39 ns in sign-off on one BIST path | route-base, top base, signoff-port-1, top_partial8 (runs/) |
-| hold, 50 ps uncertainty, slow and fast | 0 | partition +0.230 / +0.076 ns; top +0.364 / +0.125 ns | route-base, top base |
-| sign-off, every check | SIGNOFF PASS | partition: 28 checks pass, record not yet written; top: partial runs only | runs/, first sign-off runs |
+| core clock at slow, 1.08 V, 125 C, 5% OCV, 240 ps setup uncertainty | 7.5 ns | setup slack +0.654 ns partition, +0.073 ns top, +0.070 ns flat | signoff-port-4, signoff-top-4, flat-2 |
+| hold, 50 ps uncertainty, every corner | 0 | +0.067 ns partition, +0.019 ns top, +0.018 ns flat (fast) | as above |
+| sign-off, every check | SIGNOFF PASS | PASS at both levels | signoff-port-4, signoff-top-4 |
 | west-to-east latency | at most 11 cycles, identical for every descriptor | 10 cycles for every descriptor | bench, every run |
 | throughput per partition | one descriptor per cycle | 1,000 per 1,000 offered cycles | bench `saturate` |
-| partition utilization | 54% | 53.5% routed | route-base |
-| top aspect ratio | about 1.5:1, wider west to east | 1.50 (3,875.0 x 2,582.0 um) | floorplan |
-| channels between partitions | at most 40 um | 37.44 um (vertical), 39.9 um (horizontal) | floorplan |
+| partition utilization | 54% | 53.5% | signoff-port-4 |
+| top aspect ratio | about 1.5:1, wider west to east | 1.50 (3,875.04 x 2,582.00 um) | `make floorplan-check` |
+| channels between partitions | at most 40 um | 37.44 um (vertical), 39.9 um (horizontal) | `make floorplan-check` |
 | routing layers | partition Metal1 to TopMetal1; TopMetal2 the top's | as required | sign-off routing check |
-| flops behind clock gates | at least 90% | 97.4% partition, 95.8% top, 97.2% in all | `make gated-flops` on the routed netlists |
-| idle standard-cell power | within 15% of full load | 1.9% (placed), 4.9% (routed partition, top after clock tree); estimates | power-1 |
-| one port loaded, cells and SRAMs | within 40% of full load | 27.6% (placed), 29.9% (as above); estimates | power-1 |
-| static IR drop per rail at 1.25 x full load | 2% (0.8% for each level at full load) | partition passes sign-off's ir check (flow: 0.21 / 0.25%); top 0.44 / 0.54% in the flow's estimate with 16.5 mW partitions at the six taps | signoff-port-1, top base |
-| cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 (locked) | 31,816 and 8,636 (first synthesis 29,310 and 6,311) | runs/, first synthesis |
+| flops behind clock gates | at least 90% | 97.4% partition, 94.9% top, 97.1% in all | `make gated-flops`, final netlists |
+| idle standard-cell power | within 15% of full load | 7.4% (4.51 of 61.29 mW) | power-ratios-1 |
+| one port loaded, cells and SRAMs | within 40% of full load | 31.7% (19.64 of 61.97 mW) | power-ratios-1 |
+| static IR drop per rail at full load | 0.8% for each level | partition 0.025% VDD, 0.030% VSS; top 0.438% VDD, 0.317% VSS | signoff-port-4, signoff-top-4 |
+| clock skew at the registers (project's target) | 0.25 ns | partition 0.189 ns; top 0.934 ns, flat 1.156 ns: **missed** | flat-2 |
+| partition clock insertion delay (project's target) | 2.2 to 2.6 ns at slow | 2.167 to 2.366 ns: **missed** by 33 ps | flat-2 |
+| cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 | 31,813 and 8,965 | signoff-port-4, signoff-top-4 |
+| coverage of the frozen RTL | 90% of lines and branches | 99.9% and 99.6% | `make coverage` |
 
-Figures marked as estimates rest on placement or routing parasitics at the
-typical corner and on the kit's typical SRAM models. Each run is recorded in
-`runs/`.
+Figures from the layout flow are at the slow corner with nominal RC; the
+sign-off command's are with its maximum RC at slow and minimum at fast. The
+power figures rest on the kit's typical SRAM models and a simulation without
+cell delays. Each run is recorded in `runs/`.
 
 ## Using it
 
@@ -51,15 +62,26 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's and the scripts' tests, the testbench and its
-mutants through `signoff`, the partition through placement with its
-floorplan check and equivalence, and the early sign-off of both levels.
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs
-`signoff` on each and the project's own checks; it takes about two hours.
-Other targets are `synth-port`, `synth-top`, `place-port`, `place-top`,
-`route-port`, `views-port`, `route-top`, `power`, `checks` and `bench`.
-`make views` writes the hand-off views of both routed levels to
+It runs the reference model's and the scripts' tests, the testbench, its
+coverage and its mutants through `signoff`, the partition through placement
+with its floorplan check and equivalence, and the early sign-off of both
+levels.
+
+`make signoff CPUS=... THREADS=4 SIGNOFF_JOBS=N` rebuilds both levels from a
+clean checkout to GDS, with the top's setup ECO (`make eco-top`, variant
+`eco`), runs `signoff` on each level, and then the project's own checks of
+what the command does not judge: hand-off views, floorplan, scan shift,
+four-state reset, gated flops, power ratios, flat timing, clock tree and IR
+maps. THREADS stays at 4, since the layout repeats exactly only at a fixed
+thread count. Other targets are `synth-port`, `synth-top`, `place-port`,
+`place-top`, `route-port`, `views-port`, `route-top`, `eco-top`, `power`,
+`power-ratios`, `checks`, `flat-timing`, `clock-tree`, `ir-map`, `coverage`
+and `bench`. `make views` writes the hand-off views of both routed levels to
 `build/views`, as the integration notes describe under "Hand-off views".
+
+The kit's extra DRC rules are left out at both levels, as a release run leaves
+them out above 10,000 cells; they passed on the partition in its first whole
+run (signoff-port-1).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and the IHP
