@@ -1,6 +1,8 @@
 ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME  ?= /opt/orfs/flow
 LAYPNR     ?= /usr/local/bin/laypnr
+# The timer that scripts outside this folder run their sessions in
+TIMER      ?= $(LAYPNR)
 OPENROAD   ?= openroad
 PYTHON     ?= python3
 NUM_CORES  ?= $(or $(THREADS),4)

@@ -37,7 +37,7 @@ $(TOP_NETLIST): tools/synth.tcl constraints/shaper_top.sdc $(TOP_RTL) $(wildcard
 # folder behind build/ with every input copied one folder below.
 EQ_PORT := build/synth/eqcheck/shaper_port
 
-eqcheck-port: $(PORT_NETLIST)
+equiv-port: $(PORT_NETLIST)
 	rm -rf $(EQ_PORT)
 	mkdir -p $(EQ_PORT)/in
 	cp $(SYNTH_LIBS) $(EQ_PORT)/in/
@@ -55,9 +55,9 @@ eqcheck-port: $(PORT_NETLIST)
 # reference and off a copy of the netlist, where it stays as a wire.
 EQ_PLACED := build/eq_placed/shaper_port
 
-.PHONY: eqcheck-placed-port
+.PHONY: equiv-placed-port
 
-eqcheck-placed-port:
+equiv-placed-port:
 	@cmp -s $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v && [ $(PORT_RESULTS)/3_place.odb -nt $(PORT_RESULTS)/1_2_yosys.v ] \
 	    || (echo "no placement of the current netlist in $(PORT_RESULTS): run place-port"; exit 1)
 	rm -rf $(EQ_PLACED)
@@ -77,13 +77,13 @@ eqcheck-placed-port:
 
 # The same check on a copy of the placed netlist in which one and2 that feeds a flop's D is an or2,
 # behind a flop that drives an output buffer where there is one, since that difference shows soonest.
-# It reuses the inputs of the last eqcheck-placed-port, and passes only on exit 1.
+# It reuses the inputs of the last equiv-placed-port, and passes only on exit 1.
 EQ_SWAP := build/eq_placed/shaper_port_swap
 
-.PHONY: eqcheck-placed-port-swap
+.PHONY: equiv-placed-port-swap
 
-eqcheck-placed-port-swap:
-	@test -s $(EQ_PLACED)/in/ref.v || (echo "no inputs in $(EQ_PLACED): run eqcheck-placed-port"; exit 1)
+equiv-placed-port-swap:
+	@test -s $(EQ_PLACED)/in/ref.v || (echo "no inputs in $(EQ_PLACED): run equiv-placed-port"; exit 1)
 	rm -rf $(EQ_SWAP)
 	mkdir -p $(EQ_SWAP)
 	cp -r $(EQ_PLACED)/in $(EQ_SWAP)/in
