@@ -17,7 +17,7 @@ TOP_NETLIST := build/synth/shaper_top/shaper_top.v
 # The placed partition, once the layout flow has written it; until then the netlist stands in.
 PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_place.def
 
-.PHONY: synth-port synth-top synth-port-sweep eqcheck-port early early-port early-top bench mutants coverage
+.PHONY: synth-port synth-top synth-port-sweep equiv-port early early-port early-top bench mutants coverage
 
 include tools/synth.mk
 -include tools/flow.mk
@@ -64,7 +64,7 @@ test-python:
 # What CI runs on every landing: model and script tests, the bench, its coverage and its mutants, the
 # partition through placement with its floorplan check and equivalence, and the early sign-off of both
 # levels.
-ci: test-python bench coverage mutants place-port floorplan-check eqcheck-placed-port early
+ci: test-python bench coverage mutants place-port floorplan-check equiv-placed-port early
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the

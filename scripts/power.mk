@@ -10,7 +10,7 @@ POWER_RC       ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/setRC.t
 POWER_STAGE    ?= 6_final
 
 # The placed databases are read by the layout tool itself, since their schema is newer than OpenROAD's.
-POWER_STA ?= $(or $(LAYPNR),openroad)
+POWER_STA ?= $(or $(TIMER),openroad)
 
 POWER_CELL_LIB := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_SRAM_2P  := $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
