@@ -284,3 +284,14 @@ names the run record beside this table by its title.
      - 
      - f7a871f
      - Whole sign-off of both levels
+   * - make-signoff-1
+     - both
+     - make signoff from a clean checkout, both levels SIGNOFF PASS
+     - +0.654 / +0.073
+     - 0
+     - +0.067 / +0.019
+     - 
+     - 0
+     - 715,666 / 339,336
+     - a5fc24f
+     - Whole sign-off of both levels

@@ -199,3 +199,43 @@ What was not judged here: the kit's extra DRC rules at the top (left out above
 10,000 cells), density (not asked for by the configuration), timing across
 the hierarchy (see "Flat timing of both levels") and the clock tree targets,
 whose two misses stand in the pending list.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff CPUS=8-14 THREADS=4 SIGNOFF_JOBS=7`` ran in a fresh clone of
+commit a5fc24f, with ``build/`` empty and the repository's own ``../shared``
+lock beside it. The recorded figures of both levels were added to that clone
+before each level's sign-off started (commits 11f20b9 and e298501, which
+change only ``runs/signoff.csv``). It rebuilt both levels, the top's ECO
+included, to the same DEF and netlists as the work tree, and the sign-off
+command gave the same figures, the simulators' wall time aside:
+
+.. code-block:: text
+
+   SIGNOFF PASS shaper_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS shaper_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Here ``lock`` and ``record`` were judged too, and passed: the work-tree runs
+above had no lock to compare with and were the ones that wrote the record.
+
+The project's own checks followed in the same run:
+
+.. code-block:: text
+
+   PASS views: 22 files of 2 levels in build/views/MANIFEST.txt
+   floorplan check passed
+   PASS gated flops: 97.1% of 26138 in total (shaper_port 97.4%, shaper_top 94.9%), target 90%
+   PASS scan shift shaper_top: 5 chains, 26138 flops, scan_out against scan_in 89 to 6514 cycles late, 0 problems, 15 s
+   PASS reset X final netlist: no X or Z on 20 control outputs in 12340 samples, 2 s
+   idle: 4.511 mW standard cells, 7.4% of full load (limit 15%)
+   one port: 19.638 mW with SRAMs, 31.7% of full load (limit 40%)
+   PASS power ratios
+   PASS flat timing: 9 sessions, setup and hold met
+   FAIL clock tree: 10 figures miss their targets
+   worst 5.251 mV agrees with report.json ir_drop_mv 5.251 mV
+
+The run took 2 hours 2 minutes and ended with ``make signoff`` failing on
+``clock-tree`` alone, the two misses of the pending list. The early power
+estimate on the routed layouts (``make power``) read 6.5% and 31.1%, close to
+the sign-off figures.
