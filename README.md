@@ -22,8 +22,9 @@ not signed off because two of the project's own checks miss their targets: the
 top's clock skew (0.934 ns against 0.25 ns at slow) and the partitions'
 earliest clock insertion (2.167 ns against a 2.2 ns floor). Both stand in
 `signoff/pending`, and timing flat across the hierarchy passes in every mode
-and corner. A run of `make signoff` from a clean checkout is recorded in
-`runs/signoff_whole.rst`.
+and corner. `make signoff` from a clean checkout (make-signoff-1, 2 hours)
+rebuilt both levels to the same layouts, gave SIGNOFF PASS at both, and failed
+only on the clock tree check (`runs/signoff_whole.rst`).
 
 The RTL is frozen at commit c944b8f (`runs/rtl_freeze.rst`). Since then
 `make ci` also runs coverage, and an RTL change needs a reason from a
