@@ -204,8 +204,8 @@ make signoff from a clean checkout
 ----------------------------------
 
 ``make signoff CPUS=8-14 THREADS=4 SIGNOFF_JOBS=7`` ran in a fresh clone of
-commit a5fc24f, with ``build/`` empty and the repository's own ``../shared``
-lock beside it. The recorded figures of both levels were added to that clone
+commit a5fc24f, with ``build/`` empty, and sign-off compared the copies of
+the specification's limits in ``signoff/`` with the lock. The recorded figures of both levels were added to that clone
 before each level's sign-off started (commits 11f20b9 and e298501, which
 change only ``runs/signoff.csv``). It rebuilt both levels, the top's ECO
 included, to the same DEF and netlists as the work tree, and the sign-off

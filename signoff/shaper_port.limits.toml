@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.24]
+
+# OUTLINE
+# Fixed at RTL freeze: 1,858.56 x 1,020.60 um, 54% utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 1896847

@@ -67,3 +67,9 @@ max = 11
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 3,875.04 x 2,582.00 um, four partitions, two strips and channels at 1.50:1.
+[[goal]]
+figure = "die_area_um2"
+max = 10005354
