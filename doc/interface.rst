@@ -1,20 +1,23 @@
 Skikda-SHP interface
 ====================
 
-This note gives what is seen at the pins and registers of ``shaper_top`` and
-of its partition ``shaper_port``. It is written so that the block can be
-verified from it. The function behind the ports is in the Skikda-SHP specification, and
-the numbers that verification needs are
-given once, here or there.
+``shaper_top`` takes descriptors from the queue manager on its west edge and
+gives one result record for each of them on its east edge, ten cycles later.
+A register port on the north edge reaches the top registers, the per-leaf OAM
+counters and the registers of the four port partitions. This note gives what
+is seen at the pins and in the registers, and what happens where two
+requests meet on one address or resource, so that the block can be verified
+from it. The function behind the ports is in the Skikda-SHP specification.
+Supplies, clocks, resets and port budgets are in the Skikda-SHP integration
+notes.
 
 Cycles are counted on ``clk``. A transfer on a valid and ready pair happens
-in a cycle in which both are high at the rising edge that ends it.
+in a cycle in which both are high at the rising edge that ends it. Per-port
+buses are packed vectors, and port ``p`` of a field of width ``w`` is in bits
+``[w*p+w-1 : w*p]``.
 
 Top ports
 ---------
-
-Per-port buses are packed vectors: port ``p`` of a field of width ``w`` is in
-bits ``[w*p+w-1 : w*p]``.
 
 Descriptor interface (west edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -29,9 +32,12 @@ signal                    dir    meaning
 ``desc_retry[3:0]``       in     first presentation of a leaf's frame after its release
 ========================  =====  =========================================================
 
-Input delay 3.6 ns, output delay 4.0 ns, both against ``clk``. A descriptor
-offered while ``desc_ready`` is low is not taken and must be offered again;
-it may be changed or withdrawn.
+A descriptor offered while ``desc_ready`` is low is not taken. It may be
+changed or withdrawn before it is offered again. ``desc_leaf``, ``desc_len``
+and ``desc_retry`` are sampled only in the cycle in which the descriptor is
+taken. Descriptors of one leaf may follow each other in consecutive cycles.
+The cycles in which ``desc_ready`` is low are listed under "Slots and
+desc_ready".
 
 Result interface (east edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,16 +48,13 @@ signal                 dir    meaning
 ``res_valid[3:0]``     out    a record is present on port ``p`` in this cycle
 ``res_kind[3:0]``      out    0 for a descriptor's result, 1 for a release record
 ``res_index[31:0]``    out    leaf index, 8 bits a port
-``res_level[7:0]``     out    2 bits a port: highest level in deficit (see below)
+``res_level[7:0]``     out    2 bits a port, the highest level in deficit (see below)
 ``res_color[3:0]``     out    0 green, 1 yellow (eligible frames only, else 0)
 ``res_held[3:0]``      out    1 when the frame was refused and must be presented again
 =====================  =====  ===============================================================
 
-Output delay 4.0 ns. There is no back-pressure. Every field comes straight
-from a register and is 0 in a cycle in which ``res_valid`` is low.
-
-Result record
-^^^^^^^^^^^^^
+There is no back-pressure. Every field comes straight from a register and is
+0 in a cycle in which ``res_valid`` is low.
 
 ===================  ==========  ============  ==============  ============  ===========
 case                 res_kind    res_held      res_color       res_level     res_index
@@ -67,11 +70,13 @@ deficit: 3 port, 2 class, 1 subscriber, 0 leaf. A frame that is refused only
 because its leaf is held or waits for its retry, with no node in deficit,
 also reads 0.
 
-Latency is exactly 10 cycles for every descriptor: a descriptor taken in
-cycle ``a`` has its result at the east pins in cycle ``a + 10``. A descriptor
-is never dropped, except by a core reset. Results of one port leave in the
-order in which the descriptors were taken, and a release record takes the
-place of a result in the stream in the same way.
+A descriptor taken in cycle ``a`` has its result at the east pins in cycle
+``a + 10``, for every descriptor. No descriptor is dropped, except by a core
+reset. Results of one port leave in the order in which the descriptors were
+taken. A release record comes from a scanner check, which only takes a slot
+in which no descriptor entered the partition, so it never displaces a result.
+The time of every operation that has a record is the time base ten cycles
+before the record.
 
 Register port (north edge, ``mclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,16 +88,39 @@ signal                  dir    meaning
 ``reg_write``           in     1 write, 0 read
 ``reg_addr[15:0]``      in     register address (32-bit registers)
 ``reg_wdata[31:0]``     in     write data
-``reg_ack``             out    access done; ``reg_rdata`` valid while high
-``reg_rdata[31:0]``     out    read data (0 for a write)
+``reg_ack``             out    access done, ``reg_rdata`` valid while high
+``reg_rdata[31:0]``     out    read data
 ======================  =====  ============================================
 
-Input and output delays are 10 ns against ``mclk`` (20 ns). The handshake
-is: ``reg_req`` rises with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-stable; ``reg_ack`` rises with ``reg_rdata`` when the access is done;
-``reg_req`` falls; then ``reg_ack`` falls. The master holds address and data
-stable while ``reg_req`` is high and raises a new request only after it has
-seen ``reg_ack`` low. One access is in progress at a time.
+Every pin is sampled and driven on the rising edge of ``mclk``. One access
+is in progress at a time, and the handshake runs as follows:
+
+#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable, and holds all four until ``reg_ack`` rises.
+#. ``reg_ack`` rises when the access is done, and ``reg_rdata`` carries the
+   read data from the same edge. For a write it carries 0.
+#. The master takes ``reg_rdata`` and lowers ``reg_req``.
+#. ``reg_ack`` falls, and ``reg_rdata`` returns to 0, at the first rising
+   edge of ``mclk`` at which ``reg_req`` is low.
+#. The master raises the next ``reg_req`` only after it has seen ``reg_ack``
+   low.
+
+``reg_rdata`` is 0 in every cycle in which ``reg_ack`` is low. The front end
+takes the address, write flag and data at the edge that launches the access
+and ignores later changes. That edge is the first at which ``reg_req`` is
+high once the block has finished the previous access, so it can come a few
+cycles after the rise of ``reg_req``.
+
+The time to ``reg_ack`` is not fixed. It contains two synchronizers each way
+(two cycles of ``clk`` in, two of ``mclk`` back) and the access itself. A top
+register is read or written in one cycle of ``clk``. A partition register
+takes seven request beats, a wait for a free slot of at most 40 cycles
+outside memory BIST, the pipeline and four reply beats. A counter takes a few
+cycles, unless eligible results of its port reach the counters in every
+cycle. It then waits 32 cycles, and a read of its own to the same partition
+makes a gap in the results, so under full traffic a counter access takes up to
+about 100 cycles of ``clk``. After a core reset every access waits for the end
+of initialisation.
 
 Clock, reset and test (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,21 +128,19 @@ Clock, reset and test (north edge)
 ===================  =====  ============================================================
 signal               dir    meaning
 ===================  =====  ============================================================
-``clk``              in     core clock, 133 MHz (7.5 ns)
-``rst_n``            in     core reset, asserted low asynchronously
+``clk``              in     core clock, 133.33 MHz (7.5 ns)
+``rst_n``            in     core reset, active low, asserted asynchronously
 ``mclk``             in     management clock, 50 MHz (20 ns), asynchronous to ``clk``
-``mrst_n``           in     management reset, asserted low asynchronously
-``test_mode``        in     static; 1 in scan test
+``mrst_n``           in     management reset, active low, asserted asynchronously
+``test_mode``        in     static, 1 in scan test
 ``scan_en``          in     scan enable
 ``scan_in[4:0]``     in     scan chain inputs
 ``scan_out[4:0]``    out    scan chain outputs
-``bist_mode``        in     static; 1 in memory BIST mode
-``bist_start``       in     starts the March test of every SRAM (level, ``clk``)
+``bist_mode``        in     static, 1 in memory BIST mode
+``bist_start``       in     a rise starts the March test of every SRAM (``clk``)
 ``bist_done``        out    every engine has finished
 ``bist_fail``        out    some engine has found a fault (valid with ``bist_done``)
 ===================  =====  ============================================================
-
-Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF in the constraints.
 
 Modes
 ^^^^^
@@ -127,6 +153,51 @@ mbist      0              0            1              ``clk`` 7.5 ns, ``mclk`` 2
 shift      1              1            0              both 50 ns (scan clock)
 =========  =============  ===========  =============  ===============================
 
+The three static pins keep their values for the whole of a mode. The other
+test pins are used as follows.
+
+=========================  ===============================  ===============================  ====================
+pin                        func                             mbist                            shift
+=========================  ===============================  ===============================  ====================
+``scan_in[4:0]``           ignored                          ignored                          chain inputs
+``scan_out[4:0]``          last flop of each chain          last flop of each chain          chain outputs
+``bist_start``             ignored                          a rise starts the test           ignored
+``bist_done``              0                                test result, see below           chain data
+``bist_fail``              0                                test result, see below           chain data
+=========================  ===============================  ===============================  ====================
+
+In shift every registered output, ``desc_ready``, ``res_*`` and ``reg_ack``
+included, carries whatever the chains shift through its flop.
+
+In mbist a rise of ``bist_start`` starts the test only once the engines have
+taken up the mode, which they do through synchronizers of ``bist_mode``. A
+rise less than 10 cycles after the rise of ``bist_mode`` can be missed, and
+the test then waits for the next rise. ``bist_done`` rises 2,568 cycles after
+the rise of ``bist_start`` (Skikda-SHP specification, "Memory BIST") and
+stays high while ``bist_mode`` is high. ``bist_fail`` is sticky from the
+first read that differs, so it can rise before ``bist_done``, and it is
+valid while ``bist_done`` is high. Both fall within 12 cycles after
+``bist_mode`` falls.
+
+Outputs in reset
+^^^^^^^^^^^^^^^^
+
+Each reset clears its outputs as soon as it is asserted, without a clock.
+
+===============================  ==============================  ==============================
+output                           ``rst_n`` low                   ``mrst_n`` low
+===============================  ==============================  ==============================
+``desc_ready``                   0                               unchanged
+``res_*``                        0                               unchanged
+``bist_done``, ``bist_fail``     0                               unchanged
+``reg_ack``, ``reg_rdata``       unchanged (the access waits)    0
+===============================  ==============================  ==============================
+
+After the release of ``rst_n``, ``desc_ready`` rises on every port 260
+cycles later: two synchronizer stages, one release register, 256 cycles of
+initialisation and the pin register. ``test_mode`` holds both internal
+resets inactive.
+
 Partition ports
 ---------------
 
@@ -138,7 +209,7 @@ flip-flop and every output comes straight from one, except ``clk``,
 signal              dir    edge      meaning
 ==================  =====  ========  ===============================================
 ``clk``             in     west      core clock, gated at the top's root
-``rst_n``           in     west      core reset from the top's synchronizer
+``rst_n``           in     west      core reset from the top's release register
 ``desc_valid``      in     west      descriptor from the top's input stage
 ``desc_leaf[7:0]``  in     west
 ``desc_len[13:0]``  in     west
@@ -157,13 +228,13 @@ signal              dir    edge      meaning
 ``cfg_rdata[7:0]``  out    north
 ``time_now[19:0]``  in     north     time base, Gray code
 ``time_age``        in     north     one aging tick (one-cycle pulse)
-``busy``            out    north     the partition has work; keeps its clock on
+``busy``            out    north     the partition has work, keeps its clock on
 ``test_mode``       in     north
 ``scan_en``         in     north
 ``scan_in[3:0]``    in     north
 ``scan_out[3:0]``   out    north
 ``bist_mode``       in     north
-``bist_start``      in     north
+``bist_start``      in     north     the top's registered ``bist_start``
 ``bist_done``       out    north
 ``bist_fail``       out    north
 ==================  =====  ========  ===============================================
@@ -177,10 +248,10 @@ Partition timing
 
 The top's input stage registers a descriptor at the west pins (T1). The
 partition's own input register (P0) takes it one cycle later, and its result
-register (P7) feeds the top's output register (T2). So a descriptor taken at
-the top pins in cycle ``a`` is in the partition's P0 register in cycle
-``a + 2``, in its P7 register in cycle ``a + 9`` and at the top's east pins
-in cycle ``a + 10``.
+register (P7) feeds the top's output register (T2). A descriptor taken at
+the top pins in cycle ``a`` is therefore in the partition's P0 register in
+cycle ``a + 2``, in its P7 register in cycle ``a + 9`` and at the top's east
+pins in cycle ``a + 10``.
 
 ``res_len`` carries the descriptor's ``desc_len`` beside every eligible
 result and is 0 otherwise.
@@ -189,51 +260,57 @@ Configuration bus
 ~~~~~~~~~~~~~~~~~
 
 Register accesses reach a partition over the ``cfg_*`` bus, eight bits each
-way. A request is seven consecutive beats with ``cfg_valid`` high:
+way. A request is seven consecutive beats with ``cfg_valid`` high.
 
-=====  ====================================
+=====  ======================================
 beat   ``cfg_data``
-=====  ====================================
-0      bit 0: 1 write, 0 read; bits 7:1 zero
+=====  ======================================
+0      bit 0 is 1 for a write, bits 7:1 zero
 1      local address bits 12:8 (bits 7:5 zero)
 2      local address bits 7:0
 3      write data 31:24
 4      write data 23:16
 5      write data 15:8
 6      write data 7:0
-=====  ====================================
+=====  ======================================
 
-A read also sends all seven beats, with zero in beats 3 to 6. The reply is four consecutive beats with
-``cfg_rvalid`` high, read data 31:24 first. A write's reply carries zero.
-The top has at most one request outstanding in all four partitions, and
-sends the next request only after the whole reply of the last one has
-arrived.
+A read also sends all seven beats, with zero in beats 3 to 6. A gap in
+``cfg_valid`` drops a request that is cut short. The reply is four
+consecutive beats with ``cfg_rvalid`` high, read data 31:24 first, and a
+write's reply carries zero. The top has at most one request outstanding in
+all four partitions, and sends the next request only after the whole reply
+of the last one has arrived.
 
 Slots and desc_ready
 ~~~~~~~~~~~~~~~~~~~~
 
 A partition runs one operation a cycle through its pipeline. The P0 slot of a
 cycle goes, in this order of priority, to a descriptor, a register access, an
-aging operation, and a scanner check. ``desc_ready`` at the top pins is high
-in every cycle except:
+aging operation and a scanner check. Initialisation and memory BIST hold
+every slot that no descriptor takes. ``desc_ready`` at the top pins is high
+in every cycle except these:
 
-- from the assertion of the core reset until 256 cycles after the
-  initialisation of the port's memories has started (see the specification),
+- from the assertion of the core reset until 260 cycles after its release,
 - one cycle when a register access to that port has waited 32 cycles for a
   free slot,
 - one cycle when eight aging ticks of that port are pending.
 
-A low ``desc_ready`` gives exactly one free slot, so a waiting register
-access or aging operation is then carried out. A queue manager that offers
-a descriptor in every cycle loses no slot to aging until it has kept the port
+A low ``desc_ready`` in one cycle leaves the P0 slot free three cycles later,
+and the waiting register access or aging operation takes it. No second low
+cycle is asked for until that slot has passed. A queue manager that offers a
+descriptor in every cycle loses no slot to aging until it has kept the port
 full for more than about 14,000 cycles at the default aging interval.
+
+In mbist neither a register access nor an aging operation can take a slot, so
+once either has been waiting long enough ``desc_ready`` is low in one cycle
+of every five until ``bist_mode`` falls.
 
 Register map
 ------------
 
 Addresses select 32-bit registers. Bits not listed read as 0 and are ignored
 on write. An address that is not listed reads as 0, and a write to it is
-ignored. Reset values are 0 unless given.
+ignored. Every access is carried out whole, as one operation.
 
 Address decode
 ~~~~~~~~~~~~~~
@@ -241,9 +318,11 @@ Address decode
 ==================  ===================================================
 ``reg_addr``        space
 ==================  ===================================================
-``0x0000-0x3FFF``   top registers
-``0x4000-0x7FFF``   OAM counters: bits 10:9 port, bit 8 kind, bits 7:0 leaf
-``0x8000-0xFFFF``   partition: bits 14:13 port, bits 12:0 local address
+``0x0000-0x0003``   top registers
+``0x0004-0x3FFF``   not listed
+``0x4000-0x47FF``   OAM counters, port in bits 10:9, kind in bit 8, leaf in bits 7:0
+``0x4800-0x7FFF``   not listed
+``0x8000-0xFFFF``   partitions, port in bits 14:13, local address in bits 12:0
 ==================  ===================================================
 
 Top registers
@@ -253,36 +332,49 @@ Top registers
 address    name              access  reset       contents
 =========  ================  ======  ==========  ===========================================
 0x0000     ``ID``            R       0x53485001  block identifier
-0x0001     ``TIME``          RW      0           time base, core cycles; a write presets it
-0x0002     ``AGE_INTERVAL``  RW      1800        bits 15:0, cycles between aging ticks; 0 stops aging
-0x0003     ``STATUS``        R       0           bit 0: initialisation of every port is done
+0x0001     ``TIME``          RW      0           time base in core cycles, 32 bits, preset by a write
+0x0002     ``AGE_INTERVAL``  RW      1800        bits 15:0, cycles between aging ticks, 0 stops aging
+0x0003     ``STATUS``        R       0           bit 0 is 1 once every port is initialised
 =========  ================  ======  ==========  ===========================================
+
+A read of ``TIME`` returns the time base in the cycle in which the core
+starts the access, so any value between the request and the acknowledge is
+right. A write sets it in that cycle, and it counts on from the written
+value. A write of ``AGE_INTERVAL`` restarts the tick count, and the next tick
+comes that many cycles after the write.
+
+Every access waits for the end of initialisation, so a read of ``STATUS``
+always returns 1. It is the acknowledge of the read that shows the end of
+initialisation.
 
 OAM counters
 ~~~~~~~~~~~~
 
-``0x4000 + 0x200*p + 0x000 + i`` is the frame counter and
-``0x4000 + 0x200*p + 0x100 + i`` the byte counter of leaf ``i`` of port
-``p``. Both are 32 bits, wrap at 2^32, and are written by a register write.
-Every eligible result of port ``p`` at the east pins adds 1 to the frame
-counter and ``desc_len`` to the byte counter of its leaf. Refused frames and
+``0x4000 + 0x200*p + i`` is the frame counter and ``0x4000 + 0x200*p + 0x100
++ i`` the byte counter of leaf ``i`` of port ``p``. Both are 32 bits, wrap at
+2^32, are written by a register write and are 0 after initialisation. Every
+eligible result of port ``p`` at the east pins adds 1 to the frame counter
+and its ``desc_len`` to the byte counter of its leaf. Refused frames and
 release records are not counted.
 
 Partition registers (local address)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The local address is added to ``0x8000 + 0x2000*p``. ``SUBSCRIBERS`` is 16
+in this build.
+
 =================  ===================  ======  ========  ================================================
 local address      name                 access  reset     contents
 =================  ===================  ======  ========  ================================================
 0x0000 + i         ``LEAF_PROF_LO``     RW      0         leaf profile bits 31:0
-0x0100 + i         ``LEAF_PROF_HI``     RW      0         leaf profile bits 63:32
+0x0100 + i         ``LEAF_PROF_HI``     RW      0         bits 20:0 hold leaf profile bits 52:32
 0x0200 + i         ``LEAF_WORD_A``      RW      0         leaf state word A
 0x0300 + i         ``LEAF_WORD_B``      RW      0         leaf state word B
-0x0400 + 8*s + f   subscriber ``s``     RW      0         node fields, below (``s`` < ``SUBSCRIBERS``)
-0x0500 + 8*k + f   class ``k``          RW      0         node fields, below (``k`` < 4)
-0x0540 + f         port node            RW      0         node fields, below
-0x0600 + w         ``HELD``             R       0         bit ``j``: leaf ``32*w + j`` is held (``w`` < 8)
-0x0608 + w         ``AWAIT``            R       0         bit ``j``: leaf ``32*w + j`` waits for its retry
+0x0400 + 8*s + f   subscriber ``s``     RW      0         node fields, below (``s`` < ``SUBSCRIBERS``, ``f`` < 5)
+0x0500 + 8*k + f   class ``k``          RW      0         node fields, below (``k`` < 4, ``f`` < 5)
+0x0540 + f         port node            RW      0         node fields, below (``f`` < 5)
+0x0600 + w         ``HELD``             R       0         bit ``j`` is set while leaf ``32*w + j`` is held (``w`` < 8)
+0x0608 + w         ``AWAIT``            R       0         bit ``j`` is set while leaf ``32*w + j`` waits for its retry
 0x0700             ``CHECK_INTERVAL``   RW      256       bits 15:0, least cycles between scanner sweeps
 =================  ===================  ======  ========  ================================================
 
@@ -294,7 +386,8 @@ f     contents
 0     bits 11:0 committed rate code, bits 27:16 excess rate code
 1     bits 7:0 committed burst, bits 15:8 excess burst, bits 17:16 class
       (subscribers only)
-2     committed credit, 20 bits two's complement, sign-extended to 32 bits
+2     committed credit, 20 bits two's complement, read sign-extended to 32
+      bits, written from bits 19:0
 3     excess credit, as field 2
 4     timestamp, bits 19:0
 ====  ========================================================================
@@ -310,7 +403,7 @@ bits     field
 39:32    excess burst
 47:40    framing adjustment, signed bytes
 52:48    subscriber index (taken modulo ``SUBSCRIBERS``)
-63:53    zero
+63:53    zero, never written
 =======  ============================================
 
 Leaf state words:
@@ -323,33 +416,207 @@ A        15:0         excess credit, integer bytes (credit bits 19:4)
 B        31:12        timestamp
 B        11:8         committed credit fraction (credit bits 3:0)
 B        7:4          excess credit fraction (credit bits 3:0)
-B        3:0          zero after every update; a register write stores them
+B        3:0          0 after every update, set only by a register write
 =======  ===========  ===============================================
+
+A write of word A keeps word B, and a write of word B keeps word A. A write
+of a leaf profile half leaves the other half as it was. A write of a rate,
+burst or credit field changes no other field of the node.
+
+Aging rewrites word A, word B and node fields 2 to 4 in slots that the pins
+do not show, with the same credits refilled to a later time. A read of those
+gives a value that a checker can predict only while ``AGE_INTERVAL`` is 0.
 
 Where requests meet
 -------------------
 
 Every operation of a partition (descriptor, register access, aging, check)
 takes effect completely, and in the order of the slots that they occupy, as
-if it were alone. The cases below follow from that rule.
+if it were alone. Each kind of state is read and written at one pipeline
+stage, or behaves so through forwarding, and so the slots set the order.
+Where two requests both come from the ``clk`` domain, the RTL fixes their
+order. A register access crosses from ``mclk``, and the cycle in which it
+reaches a partition or a counter is not seen at the pins. Its order against
+traffic is therefore free, but it always falls between two operations and
+never inside one.
 
-=====================================================  =========================================================
-case                                                   outcome
-=====================================================  =========================================================
-descriptors on one leaf at any distance, including     each sees every update of the ones before it
-back to back
-a register write against a descriptor on the same      the one in the earlier slot acts first; the slot of a
-leaf or node                                           register access is not known outside, so the order is free
-a register read of leaf or node state against a        the value after every operation in earlier slots
-descriptor
-a check against a descriptor on the same leaf          in slot order; a check writes no credit
-aging against a descriptor                             in slot order; aging changes no later result
-a counter read against an update                       the count of every eligible result that reached the east
-                                                       pins before the read was carried out; the order within the
-                                                       access's time is free
-a counter write against an update                      as a read; an update in the same cycle is kept
-a register access that waits for a slot                carried out within 40 cycles of reaching the partition
-a core reset during a register access                  the access is carried out after initialisation
-a management reset during a register access            the access is abandoned; a write may or may not have taken
-                                                       effect; the next access is answered with its own data
-=====================================================  =========================================================
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - descriptors on one leaf or node, at any distance, back to back
+       included
+     - Each sees every update of the ones before it.
+   * - a register write against descriptors on the same leaf or node
+     - The order is free. Each descriptor sees the whole old or the whole new
+       value, and once one sees the new value every later one does.
+   * - a register read of leaf or node state against a descriptor
+     - The read returns the state after every operation in an earlier slot
+       and none in a later one.
+   * - a read of ``HELD`` or ``AWAIT`` against descriptors and checks
+     - As a read of leaf state. The bits show the hold state that each
+       earlier descriptor and check left.
+   * - a profile changed by two writes (``LEAF_PROF_LO`` and
+       ``LEAF_PROF_HI``, or fields 0 and 1 of a node)
+     - A descriptor between the two writes uses the half-changed profile.
+       The leaf's traffic must be stopped when that matters.
+   * - a check against a descriptor on the same leaf
+     - Slot order. A check changes only the hold state, from HELD to AWAIT
+       with a release record.
+   * - aging against a descriptor
+     - Slot order. Aging changes no later result.
+   * - a register access, aging and a check waiting for the same free slot
+     - The access goes first, then aging, then the check.
+   * - a register access that waits for a slot
+     - It is taken within 40 cycles of reaching the partition, outside
+       memory BIST.
+   * - a write of ``CHECK_INTERVAL`` during a sweep
+     - The running sweep goes on, and the new interval decides when the next
+       one starts.
+
+OAM counters
+~~~~~~~~~~~~
+
+Each port has its own frame and byte counter memories with their own read,
+add and write pipeline, fed from the port's result register in the output
+stage. The strip takes a register access only in a cycle in which no counted
+result is waiting, and a result that reaches the strip in that cycle waits
+behind the access. We call that cycle the access's split. It lies between the
+request and the acknowledge, and the pins do not show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - eligible results of one leaf in consecutive cycles
+     - Each is counted.
+   * - results of two ports of one strip in the same cycle
+     - Both are counted, since each port has its own memories.
+   * - a counter read against results of its leaf
+     - The read returns the count of every eligible result at the east pins
+       before the split and of none after it.
+   * - a counter write against results of its leaf
+     - The written value replaces the results before the split. The result
+       in the split's cycle and every later one are added to it.
+   * - a read of the frame and then the byte counter of one leaf
+     - These are two accesses with two splits, so results between them make
+       the pair disagree.
+   * - a counter access while a counted result arrives in every cycle
+     - After 32 cycles the core reads ``CHECK_INTERVAL`` of the same port,
+       which costs that port one slot. The counter access is taken in the gap
+       that this leaves in the results, and the read's reply is dropped.
+
+Time base and aging
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a ``TIME`` write against descriptors
+     - The order is free. A descriptor taken before the write's cycle has the
+       old time base, and one taken after it counts from the written value.
+       ``TIME`` is written with traffic stopped.
+   * - a ``TIME`` read
+     - It returns the time base of one cycle between request and
+       acknowledge.
+   * - an ``AGE_INTERVAL`` write in the cycle of a tick
+     - That tick is dropped. The next one comes the written number of cycles
+       after the write, or never for 0.
+   * - an aging tick while 15 are pending at a partition
+     - The tick is dropped.
+
+Register port and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - any access after a core reset
+     - It waits until initialisation is done and is then carried out.
+   * - a core reset during an access that has no ``reg_ack`` yet
+     - The access is carried out again after initialisation and acknowledged
+       then. If the front end had already seen it done, it is acknowledged
+       with its result from before the reset instead, and a write made then
+       is undone by the reset.
+   * - a management reset during an access
+     - ``reg_ack`` falls and the access is abandoned. A write may or may not
+       have taken effect. The block finishes the access inside and gives no
+       acknowledge for it.
+   * - the first access after a management reset
+     - It is answered with its own data and is launched no earlier than three
+       ``mclk`` cycles after the release.
+   * - ``reg_req`` held high across a management reset
+     - The request is launched again after the release, as a new access.
+   * - ``reg_req`` lowered before ``reg_ack`` (a protocol error)
+     - The access is still carried out. ``reg_ack`` then rises for one cycle,
+       or answers the next request if ``reg_req`` is high again by then.
+   * - a core reset during traffic
+     - Descriptors and operations in flight are dropped without results, and
+       ``desc_ready`` falls at once.
+   * - a management reset during traffic
+     - Traffic and core state are untouched.
+
+Memory BIST
+~~~~~~~~~~~
+
+While the engines own the memories, every functional memory enable is held
+low, from the cycle before ``BIST_EN`` rises to the cycle after it falls.
+Descriptors are still taken in mbist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - descriptors taken in mbist, or in the cycles around a change of
+       ``bist_mode``
+     - Each gets its record 10 cycles later, but its fields and the state
+       that it leaves are not determined. Eligible results are not counted.
+   * - traffic during the test
+     - ``bist_done`` and ``bist_fail`` are the same as without it.
+   * - a partition register access in mbist
+     - It waits until ``bist_mode`` has fallen and is then carried out.
+   * - a counter access in mbist
+     - It is acknowledged, but its read data is not determined and a write is
+       lost.
+   * - a top register access in mbist
+     - As in func.
+   * - a second rise of ``bist_start``
+     - It is ignored while the test runs, and after it is done as long as
+       ``bist_mode`` stays high.
+   * - a fall of ``bist_mode`` during the test
+     - The test stops, and the memories keep what it last wrote.
+   * - a core reset during the test
+     - The test stops. A ``bist_start`` held high is not taken again, so it
+       must fall and rise once more.
+
+Not determined by the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These follow from the clock crossing or from the memories' BIST mode, and a
+checker must accept every outcome that the tables above allow:
+
+- the slot of a register access against the descriptors, aging and checks
+  of its port, and the split of a counter access against the results of its
+  port,
+- whether a write abandoned by a management reset took effect,
+- whether an access caught by a core reset is acknowledged from before the
+  reset or carried out again after initialisation,
+- the record fields and the state left by descriptors taken in mbist or in
+  the cycles around a change of ``bist_mode``,
+- the values of aged state (word A, word B, node fields 2 to 4) while aging
+  runs.
