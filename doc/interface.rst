@@ -171,10 +171,11 @@ included, carries whatever the chains shift through its flop.
 
 In mbist a rise of ``bist_start`` starts the test only once the engines have
 taken up the mode, which they do through synchronizers of ``bist_mode``. A
-rise less than 10 cycles after the rise of ``bist_mode`` can be missed, and
-the test then waits for the next rise. ``bist_done`` rises 2,568 cycles after
-the rise of ``bist_start`` (Skikda-SHP specification, "Memory BIST") and
-stays high while ``bist_mode`` is high. ``bist_fail`` is sticky from the
+rise too soon after the rise of ``bist_mode`` is missed, and the test then
+waits for the next rise (Skikda-SHP integration notes, "Memory BIST").
+``bist_done`` rises a fixed number of cycles after the rise of
+``bist_start`` (Skikda-SHP specification, "Memory BIST") and stays high
+while ``bist_mode`` is high. ``bist_fail`` is sticky from the
 first read that differs, so it can rise before ``bist_done``, and it is
 valid while ``bist_done`` is high. Both fall within 12 cycles after
 ``bist_mode`` falls.
@@ -290,7 +291,8 @@ aging operation and a scanner check. Initialisation and memory BIST hold
 every slot that no descriptor takes. ``desc_ready`` at the top pins is high
 in every cycle except these:
 
-- from the assertion of the core reset until 260 cycles after its release,
+- from the assertion of the core reset until the end of initialisation
+  (see "Outputs in reset"),
 - one cycle when a register access to that port has waited 32 cycles for a
   free slot,
 - one cycle when eight aging ticks of that port are pending.
@@ -472,9 +474,9 @@ Inside a partition
      - Slot order. Aging changes no later result.
    * - a register access, aging and a check waiting for the same free slot
      - The access goes first, then aging, then the check.
-   * - a register access that waits for a slot
-     - It is taken within 40 cycles of reaching the partition, outside
-       memory BIST.
+   * - a register access that finds no free slot
+     - It lowers ``desc_ready`` once, as "Slots and desc_ready" describes,
+       and takes the slot that this frees.
    * - a write of ``CHECK_INTERVAL`` during a sweep
      - The running sweep goes on, and the new interval decides when the next
        one starts.
