@@ -6,31 +6,64 @@ manager enter on the west edge, results for the scheduler leave on the east
 edge, and the register port, clocks, resets and test pins are on the north
 edge. Inside, four copies of the port partition ``shaper_port`` sit between a
 west input stage and an east output stage, so every descriptor takes exactly
-10 cycles from pin to pin. The pins and registers are defined in the
-Skikda-SHP interface note and the function in the Skikda-SHP specification.
+10 cycles from pin to pin. The pins and registers, and what happens where
+requests meet, are defined in the Skikda-SHP interface note, and the function
+in the Skikda-SHP specification. These notes give what the chip must provide
+around the block, and the views that it is handed off with.
+
+Supply
+------
+
+Supply enters the block on TopMetal2 at six taps per rail, three on the north
+edge and three on the south edge, at a sixth, a half and five sixths of the
+die's width. The VDD taps are 20 x 20 um squares on the VDD bus, which runs
+along each of those edges on TopMetal2. The VSS taps are 4 x 20 um, on the
+ends of the VSS straps nearest to the same points. Their centres are listed
+in the Skikda-SHP floorplan note ("Power grid and supply taps"), and the
+abstract carries them as the pins ``VDD`` and ``VSS``.
+
+- The chip must connect every tap. The grid inside is sized for current that
+  enters at all twelve.
+- The block's TopMetal2 straps run north to south across it, and the abstract
+  obstructs every routing layer over the whole block. Chip wiring goes around
+  it.
+- The block's static IR drop budget is 1.6% of the supply at full-load power,
+  measured from its taps (0.8% in the top and 0.8% in a partition). The drop
+  in the chip's own grid up to the taps comes on top of this.
+
+The full-load current is given with the other figures of the current layout
+below.
 
 Clocks
 ------
 
 ========  ===========================  =====================================
-pin       functional and mbist modes   shift mode
+pin       func and mbist               shift
 ========  ===========================  =====================================
 ``clk``   133.33 MHz (7.5 ns)          tester clock, 20 MHz (50 ns)
-``mclk``  50 MHz (20 ns)               the same tester clock
+``mclk``  50 MHz (20 ns)               tester clock, 20 MHz (50 ns)
 ========  ===========================  =====================================
 
 ``clk`` must be the clock of the queue manager's and the scheduler's port
 registers, because the descriptor and result budgets below are timed against
-it. ``mclk`` is asynchronous to ``clk``, and the block has its own
-synchronizers for every signal that crosses, so no phase or frequency
-relation is needed between them. ``mclk`` must keep running whenever the
-register port is used.
+it. Rate codes and the time base count cycles of ``clk``, so a clock other
+than 133.33 MHz scales every configured rate with it.
 
-In shift mode both pins must carry the same tester clock, since chain 4
-holds the ``mclk`` flops and is shifted together with the ``clk`` chains.
-The chip therefore needs a clock multiplexer on each of the two pins.
+``mclk`` is asynchronous to ``clk``. The block has its own synchronizers for
+every signal that crosses, and the crossing does not depend on the phase or
+the ratio of the two clocks, so a slower ``mclk`` also works. It is signed
+off at 20 ns. ``mclk`` must keep running whenever the register port is used
+and while ``mrst_n`` is released.
 
-The clock insertion delay of each pin is given in the Liberty views.
+In shift both pins carry the tester clock. Chain 4 holds the ``mclk`` flops
+and is shifted together with the ``clk`` chains, and the scan shift check
+drives both pins from one clock. The chip therefore needs a clock multiplexer
+on each of the two pins. The paths between the two clocks have a bound on
+their delay but no hold check, so a capture cycle must not rely on a path
+from one clock's flops to the other's.
+
+Where the chip's clock tree must reach its port registers is given by the
+block's insertion delay under "Figures of the current layout".
 
 Resets
 ------
@@ -38,18 +71,22 @@ Resets
 Both resets are active low and can be asserted at any time, without a clock.
 Each is released through a two-flop synchronizer inside the block, so the
 chip may release them on any edge, but the matching clock must run for the
-release to take effect.
+release to take effect. While ``test_mode`` is high both internal resets are
+held inactive.
 
 - ``rst_n`` resets the core. Descriptors in flight are dropped without
-  results, and ``desc_ready`` is low from the assertion. After the release
-  the block clears its memories over 256 cycles of ``clk`` and then raises
-  ``desc_ready``. ``STATUS`` bit 0 reads 1 once this is done.
+  results, and ``desc_ready`` and every result pin go low at once. After the
+  release the block clears its memories and OAM counters, and then raises
+  ``desc_ready`` (Skikda-SHP interface note, "Outputs in reset").
+  Register accesses wait until then.
 - ``mrst_n`` resets only the register port front end on ``mclk``. Traffic and
   all core state are untouched, and the access in progress is abandoned.
 
-The two resets are independent, and either can be used alone. At power-up we
-expect both to be asserted until the clocks are stable. While ``test_mode``
-is high both internal resets are held inactive.
+The two resets are otherwise independent, and either can be used alone or be
+released first. At power-up both must be asserted, and ``rst_n`` must not be
+released before ``mrst_n`` has been asserted. The front end's request flop
+powers up unknown, and a core that leaves reset first would carry out
+whatever access that flop and the holding registers seem to hold.
 
 After a core reset every profile, credit and node field is 0, which is a
 rate of zero for every node. The profiles must be written through the
@@ -57,74 +94,136 @@ register port before traffic is offered. Otherwise the port node is in
 deficit after the first two frames of a port, and every later frame is
 refused.
 
-Test pins
----------
-
-``test_mode``, ``scan_en`` and ``bist_mode`` are static. They are set before
-a mode is entered and held for the whole of it.
-
-=========  =============  ===========  =============
-mode       ``test_mode``  ``scan_en``  ``bist_mode``
-=========  =============  ===========  =============
-func       0              0            0
-mbist      0              0            1
-shift      1              1            0
-=========  =============  ===========  =============
-
-Supply
-------
-
-Supply enters the block on TopMetal2 at six taps per rail: three on the
-north edge and three on the south edge. The block's TopMetal2 straps run
-north to south across it and are collected by an east-west bus along each of
-those edges. The chip must connect every tap and must not route over the
-block on TopMetal2, which belongs to the block's grid.
-
-The block's static IR drop budget is 1.6% at full-load power, measured from
-its taps (0.8% in the top and 0.8% in a partition). The drop in the chip's
-own grid up to the taps comes on top of this.
-
 Port budgets
 ------------
 
 These are the specification's limits, and the block is signed off against
-them at the slow corner with 5% OCV. The input delay is the share of the
-cycle that the chip may use before a block input, and the output delay is
-the share that the chip needs after a block output.
+them at the slow, typical and fast corners with 5% derates. The input delay is the share of
+the cycle that the chip may use before a block input, and the output delay
+is the share that the chip needs after a block output. Both count from the
+mean arrival of the pin's clock at the block's registers (see "Figures of the
+current layout"), so the chip's port registers must be clocked at that time.
+Every minimum delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 12 19 19
+   :widths: 44 10 16 15 15
 
    * - ports
      - clock
+     - modes
      - input delay
      - output delay
    * - ``desc_valid``, ``desc_leaf``, ``desc_len``, ``desc_retry``
      - ``clk``
+     - func, mbist
      - 3.6 ns
      -
    * - ``desc_ready``
      - ``clk``
+     - func, mbist
      -
      - 4.0 ns
    * - ``res_*``
      - ``clk``
+     - func, mbist
      -
      - 4.0 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``mclk``
+     - func, mbist
      - 10 ns
      -
    * - ``reg_ack``, ``reg_rdata``
      - ``mclk``
+     - func, mbist
      -
      - 10 ns
+   * - ``scan_in[3:0]``, ``bist_start``
+     - ``clk``
+     - func, mbist
+     - 3.75 ns
+     -
+   * - ``scan_out[3:0]``, ``bist_done``, ``bist_fail``
+     - ``clk``
+     - func, mbist
+     -
+     - 3.75 ns
+   * - ``scan_in[4]``
+     - ``mclk``
+     - func, mbist
+     - 10 ns
+     -
+   * - ``scan_out[4]``
+     - ``mclk``
+     - func, mbist
+     -
+     - 10 ns
+   * - every data pin
+     - its own
+     - shift
+     - 25 ns
+     - 25 ns
+
+The test and BIST pins have no budget in the specification and get half of
+their clock's period, as every pin does in shift. ``test_mode``, ``scan_en``
+and ``bist_mode`` are held by case analysis in every signed-off mode, so
+they have no budget there. They must be set before a mode is entered.
+``rst_n`` and ``mrst_n`` are asynchronous and reach only their synchronizers.
 
 Every input is assumed to be driven by ``sg13g2_buf_4``, and every output is
 loaded with 20 fF. A stronger load or a weaker driver needs a buffer on the
 chip side. The descriptor inputs and the result outputs go straight to and
 from registers in the west and east strips.
+
+Figures of the current layout
+-----------------------------
+
+The figures in this section depend on the layout, and no other part of these
+notes repeats them. They come from make-signoff-1, the ``make signoff`` run
+from a clean checkout (top variant ``eco``, partition variant ``base``), whose
+``make clock-tree`` wrote ``build/flat/clock_tree.txt``. The flat timing run
+flat-2 on the same layouts gave the same clock figures. When the layouts are
+rebuilt, the table is taken again from that file.
+
+Clock insertion delay is the arrival of the rising edge at a register's clock
+pin after the edge at the block's pin, midway between early and late, as
+sign-off counts it. The means of ``clk`` at the top's own registers and of
+``mclk`` are the references of the port budgets above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk``, top's 2,501 registers, mean
+     - 4.502 ns
+     - 2.766 ns
+     - 1.808 ns
+   * - ``clk``, top's registers, earliest to latest
+     - 4.089 to 5.024 ns
+     - 2.506 to 3.042 ns
+     - 1.635 to 1.942 ns
+   * - ``clk``, all 26,049 registers, earliest to latest
+     - 3.868 to 5.024 ns
+     - 2.427 to 3.042 ns
+     - 1.625 to 1.942 ns
+   * - ``mclk``, 89 registers, mean
+     - 0.555 ns
+     - 0.348 ns
+     - 0.233 ns
+   * - ``mclk``, earliest to latest
+     - 0.545 to 0.559 ns
+     - 0.337 to 0.353 ns
+     - 0.225 to 0.240 ns
+
+In the same run the registers on the port paths lay within 0.351 ns of the
+``clk`` mean at slow (sign-off's port skew). The scan chains held 6,514,
+6,513, 6,513 and 6,509 flops (chains 0 to 3) and 89 flops (chain 4). The
+block drew 61.97 mW at full load at 1.2 V, about 52 mA a rail.
 
 Queue manager
 -------------
@@ -138,9 +237,9 @@ must meet these rules:
 - A descriptor offered while ``desc_ready`` is low is not taken. It must be
   offered again, and it may be changed or withdrawn in the meantime.
 - ``desc_ready`` is low during a core reset and its initialisation, and
-  otherwise only for single cycles in which the partition serves a register
-  access or an aging operation (Skikda-SHP interface note, "Slots and
-  desc_ready").
+  otherwise only for single cycles in which the partition makes a slot for a
+  register access or an aging operation (Skikda-SHP interface note, "Slots
+  and desc_ready").
 - Every descriptor taken in cycle ``a`` has its result at the east pins in
   cycle ``a + 10``, and results of one port come in the order in which the
   descriptors were taken. The queue manager therefore needs ``res_valid``,
@@ -188,52 +287,90 @@ The register port is a four-phase handshake on ``mclk``. The master must
 meet these rules:
 
 - It raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-  already stable, and holds them stable while ``reg_req`` is high.
+  already stable, and holds them stable until ``reg_ack`` rises.
 - It takes ``reg_rdata`` while ``reg_ack`` is high, then lowers ``reg_req``.
 - It raises the next ``reg_req`` only after it has seen ``reg_ack`` low.
   There is one access at a time.
 
 The time to ``reg_ack`` is not fixed. It includes the clock crossing both
-ways and, for a partition register, a wait of up to 40 ``clk`` cycles for a
-free slot. An access made during a core reset or its initialisation waits
-until the initialisation is done. A master with a timeout must allow for
-this.
+ways, a wait for a free slot at a partition register, and a longer wait at a
+counter whose port has an eligible result in every cycle. An access made
+during a core reset or its initialisation waits until the initialisation is
+done. A master with a timeout must allow for the longest of these
+(Skikda-SHP interface note, "Register port").
 
 An access to a partition register takes one descriptor slot of that port,
 and a long wait for a slot lowers ``desc_ready`` for one cycle. The order of
 a register access against traffic on the same leaf or node is free
-(Skikda-SHP interface note, "Where requests meet"), so profiles of a leaf
-should be changed while it has no traffic when the exact point of the change
-matters.
+(Skikda-SHP interface note, "Where requests meet"), so the profiles of a
+leaf should be changed while it has no traffic when the exact point of the
+change matters.
 
 A management reset abandons the access in progress. A write that was
 abandoned may or may not have taken effect, so the master must repeat it.
-The next access after the reset is always answered with its own data.
+The next access after the reset is always answered with its own data, and a
+``reg_req`` still high after the release starts a new access. A core reset
+during an access can leave the access done before the reset and undone by it,
+so a master must also repeat a write that was in progress across a core
+reset.
+
+Test modes
+----------
+
+The static pins ``test_mode``, ``scan_en`` and ``bist_mode`` select the mode
+as the mode table of the Skikda-SHP interface note gives it ("Modes"). They
+are set before a mode is entered and held for the whole of it. For the other
+pins the chip must provide the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - mode
+     - clocks
+     - test and BIST pins
+     - traffic and register port
+   * - func
+     - ``clk`` 7.5 ns, ``mclk`` 20 ns
+     - ``bist_start`` and ``scan_in`` low
+     - in use
+   * - mbist
+     - ``clk`` 7.5 ns, ``mclk`` 20 ns
+     - ``bist_start`` from the test controller, ``scan_in`` low
+     - stopped
+   * - shift
+     - both from the tester, 50 ns
+     - ``scan_in`` and ``scan_out`` to the tester, ``bist_start`` low
+     - ignored, since every flop shifts
 
 Memory BIST
------------
+~~~~~~~~~~~
 
-Each level has a March C- engine that tests all of its SRAMs in parallel.
-All 20 SRAMs are tested in about 2,560 ``clk`` cycles (10 accesses on each of
-256 addresses). The test sequence is:
+Every partition has a March C- engine for its three SRAMs, and the top has
+one beside each port's two counter SRAMs. All eight run in parallel. The test
+sequence is:
 
 #. Stop the traffic (``desc_valid`` low on every port) and the register
    port, and keep ``clk`` running at 7.5 ns with ``test_mode`` and
-   ``scan_en`` low.
+   ``scan_en`` low. Descriptors taken during the test get records whose
+   fields are not determined, and counter accesses return undetermined data.
 #. Raise ``bist_mode``, and wait at least 10 ``clk`` cycles. The block
    synchronizes ``bist_mode`` and keeps the memories idle around the change,
    so an earlier ``bist_start`` can be missed.
 #. Raise ``bist_start`` on ``clk`` and hold it high.
-#. Wait for ``bist_done``. ``bist_fail`` is valid while ``bist_done`` is
-   high, and 0 means that every SRAM passed.
-#. Lower ``bist_start`` and ``bist_mode``. ``bist_done`` falls with
-   ``bist_mode``.
-#. Apply a core reset (``rst_n``) and wait for ``STATUS`` bit 0. The test
-   overwrites every SRAM, so this reset is required before traffic, and the
-   profiles must be written again.
+#. Wait for ``bist_done``, which rises a fixed number of ``clk`` cycles
+   after the rise of ``bist_start`` (Skikda-SHP specification, "Memory
+   BIST"). ``bist_fail`` is valid while ``bist_done`` is high, and 0 means
+   that every SRAM passed.
+#. Lower ``bist_start`` and ``bist_mode``. ``bist_done`` and ``bist_fail``
+   fall with ``bist_mode``.
+#. Apply a core reset (``rst_n``) and wait for ``desc_ready``, or for the
+   acknowledge of a read of ``STATUS``. The test overwrites every SRAM, so
+   this reset is required before traffic, and the profiles must be written
+   again.
 
 Scan
-----
+~~~~
 
 The block has mux-D scan with five chains. The clock gates take ``scan_en``
 on their test enable, so every gated branch is clocked during shift.
@@ -241,16 +378,18 @@ on their test enable, so every gated branch is clocked during shift.
 =====  ========  ======================================================
 chain  clock     path
 =====  ========  ======================================================
-0-3    ``clk``   ``scan_in[k]``, a top segment, chain ``k`` of
-                 ``u_port0`` to ``u_port3`` in turn, ``scan_out[k]``
+0-3    ``clk``   ``scan_in[k]``, chain ``k`` of ``u_port0``, ``u_port2``,
+                 ``u_port3`` and ``u_port1`` in turn, a top segment,
+                 ``scan_out[k]``
 4      ``mclk``  ``scan_in[4]``, the register port front end,
                  ``scan_out[4]``
 =====  ========  ======================================================
 
 The chains are stitched by location after global placement, so their order
-and length are known only from the hand-off netlist. Pattern generation must
-read them from there. Shift runs at 20 MHz with the pins set as in the shift
-row above.
+is known only from the hand-off netlist, and pattern generation must read
+them from there. Their lengths are given under "Figures of the current
+layout". Shift runs at 20 MHz with the pins set as in the shift row of the
+mode table.
 
 Hand-off views
 --------------
