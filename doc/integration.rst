@@ -98,9 +98,9 @@ Port budgets
 ------------
 
 These are the specification's limits, and the block is signed off against
-them at the slow, typical and fast corners with 5% derates. The input delay is the share of
-the cycle that the chip may use before a block input, and the output delay
-is the share that the chip needs after a block output. Both count from the
+them at the slow, typical and fast corners with 5% derates. The input delay
+is the share of the cycle that the chip may use before a block input, and
+the output delay is the share that the chip needs after a block output. Both count from the
 mean arrival of the pin's clock at the block's registers (see "Figures of the
 current layout"), so the chip's port registers must be clocked at that time.
 Every minimum delay is 0 ns.
@@ -331,15 +331,15 @@ pins the chip must provide the following.
      - test and BIST pins
      - traffic and register port
    * - func
-     - ``clk`` 7.5 ns, ``mclk`` 20 ns
+     - functional
      - ``bist_start`` and ``scan_in`` low
      - in use
    * - mbist
-     - ``clk`` 7.5 ns, ``mclk`` 20 ns
+     - functional
      - ``bist_start`` from the test controller, ``scan_in`` low
      - stopped
    * - shift
-     - both from the tester, 50 ns
+     - tester clock on both
      - ``scan_in`` and ``scan_out`` to the tester, ``bist_start`` low
      - ignored, since every flop shifts
 
@@ -351,8 +351,8 @@ one beside each port's two counter SRAMs. All eight run in parallel. The test
 sequence is:
 
 #. Stop the traffic (``desc_valid`` low on every port) and the register
-   port, and keep ``clk`` running at 7.5 ns with ``test_mode`` and
-   ``scan_en`` low. Descriptors taken during the test get records whose
+   port, and keep ``clk`` running at its functional period with
+   ``test_mode`` and ``scan_en`` low. Descriptors taken during the test get records whose
    fields are not determined, and counter accesses return undetermined data.
 #. Raise ``bist_mode``, and wait at least 10 ``clk`` cycles. The block
    synchronizes ``bist_mode`` and keeps the memories idle around the change,
@@ -388,8 +388,8 @@ chain  clock     path
 The chains are stitched by location after global placement, so their order
 is known only from the hand-off netlist, and pattern generation must read
 them from there. Their lengths are given under "Figures of the current
-layout". Shift runs at 20 MHz with the pins set as in the shift row of the
-mode table.
+layout". Shift runs with the tester clock on both clock pins and the static
+pins set as in the shift row of the mode table.
 
 Hand-off views
 --------------

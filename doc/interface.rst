@@ -70,8 +70,8 @@ deficit: 3 port, 2 class, 1 subscriber, 0 leaf. A frame that is refused only
 because its leaf is held or waits for its retry, with no node in deficit,
 also reads 0.
 
-A descriptor taken in cycle ``a`` has its result at the east pins in cycle
-``a + 10``, for every descriptor. No descriptor is dropped, except by a core
+Every descriptor taken in cycle ``a`` has its result at the east pins in
+cycle ``a + 10``. No descriptor is dropped, except by a core
 reset. Results of one port leave in the order in which the descriptors were
 taken. A release record comes from a scanner check, which only takes a slot
 in which no descriptor entered the partition, so it never displaces a result.
@@ -117,9 +117,9 @@ register is read or written in one cycle of ``clk``. A partition register
 takes seven request beats, a wait for a free slot of at most 40 cycles
 outside memory BIST, the pipeline and four reply beats. A counter takes a few
 cycles, unless eligible results of its port reach the counters in every
-cycle. It then waits 32 cycles, and a read of its own to the same partition
-makes a gap in the results, so under full traffic a counter access takes up to
-about 100 cycles of ``clk``. After a core reset every access waits for the end
+cycle. It then waits until a read of its own to the same partition makes a
+gap in the results (see "OAM counters" under "Where requests meet"), so under
+full traffic a counter access takes up to about 100 cycles of ``clk``. After a core reset every access waits for the end
 of initialisation.
 
 Clock, reset and test (north edge)
@@ -128,9 +128,9 @@ Clock, reset and test (north edge)
 ===================  =====  ============================================================
 signal               dir    meaning
 ===================  =====  ============================================================
-``clk``              in     core clock, 133.33 MHz (7.5 ns)
+``clk``              in     core clock
 ``rst_n``            in     core reset, active low, asserted asynchronously
-``mclk``             in     management clock, 50 MHz (20 ns), asynchronous to ``clk``
+``mclk``             in     management clock, asynchronous to ``clk``
 ``mrst_n``           in     management reset, active low, asserted asynchronously
 ``test_mode``        in     static, 1 in scan test
 ``scan_en``          in     scan enable
@@ -145,16 +145,17 @@ signal               dir    meaning
 Modes
 ^^^^^
 
-=========  =============  ===========  =============  ===============================
-mode       ``test_mode``  ``scan_en``  ``bist_mode``  clocks
-=========  =============  ===========  =============  ===============================
-func       0              0            0              ``clk`` 7.5 ns, ``mclk`` 20 ns
-mbist      0              0            1              ``clk`` 7.5 ns, ``mclk`` 20 ns
-shift      1              1            0              both 50 ns (scan clock)
-=========  =============  ===========  =============  ===============================
+=========  =============  ===========  =============
+mode       ``test_mode``  ``scan_en``  ``bist_mode``
+=========  =============  ===========  =============
+func       0              0            0
+mbist      0              0            1
+shift      1              1            0
+=========  =============  ===========  =============
 
-The three static pins keep their values for the whole of a mode. The other
-test pins are used as follows.
+The three static pins keep their values for the whole of a mode, and the
+clocks of each mode are given in the Skikda-SHP integration notes
+("Clocks"). The other test pins are used as follows.
 
 =========================  ===============================  ===============================  ====================
 pin                        func                             mbist                            shift
@@ -175,10 +176,10 @@ rise too soon after the rise of ``bist_mode`` is missed, and the test then
 waits for the next rise (Skikda-SHP integration notes, "Memory BIST").
 ``bist_done`` rises a fixed number of cycles after the rise of
 ``bist_start`` (Skikda-SHP specification, "Memory BIST") and stays high
-while ``bist_mode`` is high. ``bist_fail`` is sticky from the
-first read that differs, so it can rise before ``bist_done``, and it is
-valid while ``bist_done`` is high. Both fall within 12 cycles after
-``bist_mode`` falls.
+while ``bist_mode`` is high. ``bist_fail`` is sticky from the first read
+that differs, so it can rise before ``bist_done``, and it is valid while
+``bist_done`` is high. Both fall within 12 cycles after ``bist_mode``
+falls.
 
 Outputs in reset
 ^^^^^^^^^^^^^^^^
