@@ -19,6 +19,7 @@ export CORNERS = slow fast
 export DIE_AREA  = 0 0 1858.56 1020.60
 export CORE_AREA = 4.80 3.78 1853.76 1016.82
 export MAKE_TRACKS   = $(common_dir)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(common_dir)/layer_parasitics.tcl
 export FASTROUTE_TCL = $(common_dir)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -53,9 +54,10 @@ export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
 export DONT_BUFFER_PORTS = 0
 
 # REPAIR
-# The Liberty limit of 2.5 ns lets long nets through at slews that cost a
-# nanosecond downstream, so repair works to half of it.
-export SLEW_MARGIN = 50
+# The constraints limit slews to 0.75 ns on data and 0.25 ns on clocks.
+# Repair keeps 20% below them, for the antenna diodes that come after it and
+# the maximum RC of sign-off's slow corner.
+export SLEW_MARGIN = 20
 
 # SCAN
 export SCAN_CHAINS = {0 clk scan_in[0] scan_out[0]} {1 clk scan_in[1] scan_out[1]} \
