@@ -80,6 +80,13 @@ if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
 }
 set_load 0.020 [all_outputs]
 
+# SLEW AND FANOUT
+# Derived in the floorplan note, "Slew and fanout limits". Repair then buffers long nets at the slow
+# corner rather than leaving slow edges for the next stage to absorb.
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.15 [all_clocks]
+set_max_fanout 8 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set management [at_mean_arrival mclk]
