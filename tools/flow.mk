@@ -48,7 +48,7 @@ endef
 define restarts
 	$(call restart,$(2)/1_synth.odb,$(2)/1_2_yosys.v $(2)/1_2_yosys.sdc)
 	$(call restart,$(2)/2_1_floorplan.odb,$(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/tracks.tcl \
-	  $(ROOT)/flow/common/fastroute.tcl $(ROOT)/flow/common/scan_swap.tcl)
+	  $(ROOT)/flow/common/fastroute.tcl $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/layer_parasitics.tcl)
 	$(call restart,$(2)/3_1_place_gp_skip_io.odb,$(ROOT)/flow/common/scan_stitch.tcl)
 	$(call restart,$(2)/3_3_place_gp.odb,$(ROOT)/flow/common/check_placed.tcl)
 	$(call restart,$(2)/4_1_cts.odb,$(ROOT)/flow/common/post_cts.tcl)
@@ -162,8 +162,10 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call restarts,shaper_top,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
 	$(call restart,$(TOP_RESULTS)/1_synth.odb,$(PORT_RESULTS)/shaper_port.lef \
 	  $(wildcard $(PORT_RESULTS)/shaper_port_*.lib))
-	$(call restart,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(ROOT)/flow/shaper_top/supply_buses.tcl)
-	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(ROOT)/flow/shaper_top/balance_ports.tcl)
+	$(call restart,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(ROOT)/flow/shaper_top/supply_buses.tcl \
+	  $(ROOT)/flow/shaper_top/pdn.tcl)
+	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(ROOT)/flow/shaper_top/balance_ports.tcl \
+	  $(ROOT)/flow/common/place_clock_gates.tcl)
 	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(ROOT)/flow/common/pre_global_route.tcl \
 	  $(ROOT)/flow/shaper_top/pre_global_route.tcl)
 	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/tools/post_detail_route_top.tcl)

@@ -10,11 +10,10 @@ read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 
 # SETUP AND HOLD ON EXTRACTED WIRES
-# Sign-off times the slow corner with the maximum RC, about 11% above the
-# nominal rules that the flow extracts with. Long top nets driven by small
-# cells read up to 0.47 ns later there (the expected-data net of an OAM BIST
-# engine), so setup is repaired to that margin on the nominal wires. The
-# extraction's own share for late capacitance (-roughly) judges no nets, and
-# the repair then stops (RCX-0612).
-repair_routed_timing -setup_margin 0.45 -hold_margin 0.05 \
+# Sign-off times the slow corner with the maximum RC, 12% more wire
+# capacitance than the nominal rules that the flow extracts with. On the
+# routed top that took up to 0.18 ns from a path (rc1), so setup is repaired
+# to 0.25 ns on the nominal wires. The extraction's own share for late
+# capacitance (-roughly) judges no nets, and the repair then stops (RCX-0612).
+repair_routed_timing -setup_margin 0.25 -hold_margin 0.05 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
