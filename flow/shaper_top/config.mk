@@ -24,6 +24,7 @@ export CORNERS = slow fast
 export DIE_AREA  = 0 0 3875.04 2582.00
 export CORE_AREA = 10.08 50.40 3864.96 2531.60
 export MAKE_TRACKS   = $(common_dir)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(common_dir)/layer_parasitics.tcl
 export FASTROUTE_TCL = $(common_dir)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -50,6 +51,7 @@ export IO_PLACER_V    = Metal4
 
 # POWER GRID
 export PDN_TCL      = $(flow_dir)/pdn.tcl
+export CHANNEL_STRAP_WIDTH = 2.0
 export POST_PDN_TCL = $(flow_dir)/supply_buses.tcl
 
 # PLACEMENT
@@ -57,7 +59,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
-export SLEW_MARGIN            = 50
+export SLEW_MARGIN            = 20
 
 # SCAN
 # Chains 0 to 3 enter the partitions' own chains as the netlist links them
@@ -76,6 +78,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
 # CLOCK TREE
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(common_dir)/place_clock_gates.tcl
+export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
 # Port registers of clk that clock ahead of the mean get buffers on their
@@ -89,12 +93,13 @@ export PORT_SKEW_BUFFER       = sg13g2_buf_4
 export PORT_SKEW_STATIC       = test_mode scan_en bist_mode
 # Sign-off's extraction reads slow paths over long wires later, and fast hold
 # up to 0.1 ns shorter, than the flow's.
-export SETUP_SLACK_MARGIN     = 0.4
+export SETUP_SLACK_MARGIN     = 0.2
 export HOLD_SLACK_MARGIN      = 0.15
 
 # GLOBAL ROUTE
 # Antenna diodes at the partitions' pins, then the layer adjustments
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
+export CHANNEL_METAL2_ADJUSTMENT = 0.2
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -80,11 +80,15 @@ add_pdn_stripe -grid core -layer TopMetal2 -width [expr {$strap_width / double($
 # leaves there are fed only through the Metal1 rails of the channel rows.
 set west_port [[$block findInst u_port0] getBBox]
 set east_port [[$block findInst u_port2] getBBox]
-set pair_width [expr {2 * $strap_width + $spacing}]
-foreach {left right} [list [$core xMin] [$west_port xMin] [$west_port xMax] [$east_port xMin] \
-    [$east_port xMax] [$core xMax]] {
+# The vertical channel's pair feeds only its repeaters, and its via stacks to
+# the rails close the vertical tracks beneath them along the whole channel.
+# Its straps are therefore of the layer's least width.
+set channel_width [expr {round($::env(CHANNEL_STRAP_WIDTH) * $dbu)}]
+foreach {left right width} [list [$core xMin] [$west_port xMin] $strap_width \
+    [$west_port xMax] [$east_port xMin] $channel_width [$east_port xMax] [$core xMax] $strap_width] {
+  set pair_width [expr {2 * $width + $spacing}]
   set channel_offset [expr {($left + $right - $pair_width) / 20 * 10 - [$core xMin]}]
-  add_pdn_stripe -grid core -layer TopMetal2 -width [expr {$strap_width / double($dbu)}] \
+  add_pdn_stripe -grid core -layer TopMetal2 -width [expr {$width / double($dbu)}] \
     -spacing [expr {$spacing / double($dbu)}] -pitch [expr {$pitch / double($dbu)}] \
     -offset [expr {$channel_offset / double($dbu)}] -number_of_straps 1 -extend_to_boundary
 }

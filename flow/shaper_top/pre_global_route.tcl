@@ -42,3 +42,38 @@ global_connect
 detailed_placement
 
 source [file join [file dirname [info script]] .. common pre_global_route.tcl]
+
+# CHANNEL LAYERS
+# The channels hold only repeaters, so their Metal2 is free for through
+# routes. Metal2 keeps the partition's adjustment for pin access in the strips
+# alone, and the channels' nets get the rest of its tracks.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set north [[$block findInst u_port0] getBBox]
+set south [[$block findInst u_port3] getBBox]
+proc microns { args } {
+  upvar 1 dbu dbu
+  lmap edge $args { expr {$edge / double($dbu)} }
+}
+set_global_routing_layer_adjustment Metal2 $::env(CHANNEL_METAL2_ADJUSTMENT)
+foreach strip [list \
+    [microns [$core xMin] [$core yMin] [$north xMin] [$core yMax]] \
+    [microns [$south xMax] [$core yMin] [$core xMax] [$core yMax]] \
+    [microns [$core xMin] [$north yMax] [$core xMax] [$core yMax]] \
+    [microns [$core xMin] [$core yMin] [$core xMax] [$south yMin]]] {
+  set_global_routing_region_adjustment $strip -layer Metal2 -adjustment 0.65
+}
+
+# CLOCK LAYERS
+# TopMetal1 keeps few free tracks between the supply pads of its via stacks,
+# and clock nets that climbed to it came out two to three times their span,
+# with three to five times the load that the tree was built for. The tree's
+# nets stay on Metal2 to Metal5.
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [llength [$net getITerms]] > 1 } {
+    lappend clock_nets [$net getName]
+  }
+}
+set_net_routing -layers Metal2-Metal5 [get_nets $clock_nets]
+utl::info FLW 571 "[llength $clock_nets] clock nets are routed on Metal2 to Metal5."

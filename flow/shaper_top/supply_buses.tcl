@@ -51,7 +51,8 @@ foreach {edge start direction} $edges {
   odb::dbSBox_create $vdd_wire $top_metal2 [$core xMin] [expr {min($vdd_near, $vdd_far)}] \
     [$core xMax] [expr {max($vdd_near, $vdd_far)}] STRIPE
 
-  # VSS straps end on the TopMetal1 bus, joined by two columns of vias
+  # VSS straps end on the TopMetal1 bus, joined by two columns of vias, or by
+  # one where the strap is too narrow for two
   foreach sbox [strap_boxes $vss $top_metal2] {
     set x0 [$sbox xMin]
     set x1 [$sbox xMax]
@@ -71,7 +72,11 @@ foreach {edge start direction} $edges {
     set middle [expr {($x0 + $x1) / 2}]
     set bus_middle [expr {($vss_near + $vss_far) / 2}]
     set rows [expr {($bus_width - $via_pitch) / $via_pitch}]
-    foreach dx [list [expr {-$via_pitch / 2}] [expr {$via_pitch / 2}]] {
+    set columns [list [expr {-$via_pitch / 2}] [expr {$via_pitch / 2}]]
+    if { $x1 - $x0 < 2 * $via_pitch } {
+      set columns [list 0]
+    }
+    foreach dx $columns {
       for { set row 0 } { $row < $rows } { incr row } {
         set dy [expr {($row - ($rows - 1) / 2.0) * $via_pitch}]
         odb::dbSBox_create $vss_wire $via [expr {$middle + $dx}] [expr {round($bus_middle + $dy)}] STRIPE
