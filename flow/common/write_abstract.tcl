@@ -10,7 +10,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { [string index $stage 0] >= 6 } {
+if { [info exists ::env(ABSTRACT_SPEF)] } {
+  # Hand-off views take sign-off's extraction of the view's own corner.
+  read_spef $::env(ABSTRACT_SPEF)
+} elseif { [string index $stage 0] >= 6 } {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
