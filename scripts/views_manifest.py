@@ -13,6 +13,10 @@ LEVELS = {
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "mbist", "shift"]
 PARTITION = "shaper_port"
+TOP = "shaper_top"
+PARTITION_LIBERTY = re.compile(r"^read_liberty\b.*\s(\S*shaper_port_\w+\.lib)\s*$", re.M)
+# Sign-off's extraction at each corner: maximum RC at slow, minimum at fast
+EXTRACTIONS = {"slow": "rcmax", "typ": "rctyp", "fast": "rcmin"}
 
 TIME_UNITS = {"1ps": 0.001, "10ps": 0.01, "100ps": 0.1, "1ns": 1.0}
 CLOCK_TO_OUTPUT = {"rising_edge", "falling_edge"}
@@ -24,10 +28,15 @@ class ViewError(Exception):
     pass
 
 
+def spef_name(level, corner):
+    return f"{level}_{corner}_{EXTRACTIONS[corner]}.spef"
+
+
 def view_files(level):
-    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", f"{level}.sdc"]
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.sdc"]
     names += [f"{level}_{mode}.sdc" for mode in MODES]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
+    names += [spef_name(level, corner) for corner in CORNERS]
     return [f"{level}/{name}" for name in names]
 
 
@@ -186,13 +195,27 @@ def check_timing_views(views, level):
 
 # PARTITION VIEWS OF THE TOP
 def check_partition_views(views, folder):
-    names = [f"{PARTITION}.lef"] + [f"{PARTITION}_{corner}.lib" for corner in CORNERS]
-    for name in names:
-        used = os.path.join(folder, name)
-        if not os.path.isfile(used):
-            raise ViewError(f"{used}: missing, so the top's views can't be traced to the partition's")
-        if sha256(used) != sha256(os.path.join(views, PARTITION, name)):
-            raise ViewError(f"{name} differs from the one that the top read ({used})")
+    """The top was laid out with the partition's abstract from its results folder, and its timing views
+    were written on the partition's handed-off views, as the sessions' logs show."""
+    lef = f"{PARTITION}.lef"
+    used = os.path.join(folder, lef)
+    if not os.path.isfile(used):
+        raise ViewError(f"{used}: missing, so the top's views can't be traced to the partition's")
+    if sha256(used) != sha256(os.path.join(views, PARTITION, lef)):
+        raise ViewError(f"{lef} differs from the one that the top was laid out with ({used})")
+
+    for corner in CORNERS:
+        log = os.path.join(views, "logs", TOP, f"abstract_{corner}.log")
+        wanted = os.path.realpath(os.path.join(views, PARTITION, f"{PARTITION}_{corner}.lib"))
+        try:
+            with open(log, errors="replace") as stream:
+                text = stream.read()
+        except OSError:
+            raise ViewError(f"{log}: missing, so the top's {corner} view can't be traced to the partition's")
+        read = [os.path.realpath(path) for path in PARTITION_LIBERTY.findall(text)]
+        if read != [wanted]:
+            raise ViewError(f"the top's {corner} view was written on {', '.join(read) or 'no partition view'}, "
+                            f"not on {wanted}")
 
 
 # MANIFEST
@@ -221,7 +244,7 @@ def main():
     parser.add_argument("views", help="folder with one subfolder a level")
     parser.add_argument("--port-variant", required=True)
     parser.add_argument("--top-variant", required=True)
-    parser.add_argument("--partition-views", help="results folder whose partition views the top read")
+    parser.add_argument("--partition-views", help="results folder whose partition abstract the top read")
     parser.add_argument("--commit", help="commit to record, instead of the checkout's")
     args = parser.parse_args()
 
@@ -257,6 +280,8 @@ def main():
     lines = ["# Hand-off views, written by scripts/views_manifest.py",
              f"# commit {commit}",
              "# work tree " + ("clean" if not changed else "with changes in " + ", ".join(changed)),
+             "# parasitics of sign-off's extraction: " + ", ".join(f"{EXTRACTIONS[corner]} at {corner}"
+                                                                  for corner in CORNERS),
              "# worst clock-to-output (ns), slow typ fast:"]
     for level in LEVELS:
         lines.append(f"#   {level} " + " ".join(f"{figures[level][corner]:.3f}" for corner in CORNERS))

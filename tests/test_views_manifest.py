@@ -37,13 +37,25 @@ def complete_set(views, results):
     for level in CLOCKS:
         folder = views / level
         folder.mkdir(parents=True)
-        for suffix in (".gds", ".lef", ".v", ".spef", ".sdc", "_func.sdc", "_mbist.sdc", "_shift.sdc"):
+        for suffix in (".gds", ".lef", ".v", ".sdc", "_func.sdc", "_mbist.sdc", "_shift.sdc",
+                       "_slow_rcmax.spef", "_typ_rctyp.spef", "_fast_rcmin.spef"):
             (folder / f"{level}{suffix}").write_text(f"{level}{suffix}\n")
         for corner in SCALE:
             (folder / f"{level}_{corner}.lib").write_text(liberty(level, corner))
     results.mkdir()
-    for name in ["shaper_port.lef"] + [f"shaper_port_{corner}.lib" for corner in SCALE]:
-        (results / name).write_bytes((views / "shaper_port" / name).read_bytes())
+    (results / "shaper_port.lef").write_bytes((views / "shaper_port" / "shaper_port.lef").read_bytes())
+    logs = views / "logs" / "shaper_top"
+    logs.mkdir(parents=True)
+    for corner in SCALE:
+        (logs / f"abstract_{corner}.log").write_text(session_log(views, corner))
+
+
+def session_log(views, corner, partition=None):
+    partition = partition or views / "shaper_port" / f"shaper_port_{corner}.lib"
+    return "\n".join([f"read_liberty -corner {corner} /kit/lib/sg13g2_stdcell_{corner}.lib",
+                      f"read_liberty -corner {corner} /kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_{corner}.lib",
+                      f"read_liberty -corner {corner} {partition}",
+                      f"read {partition} generated-by: timer", ""])
 
 
 def run(tmp_path):
@@ -64,14 +76,15 @@ def views(tmp_path):
 def test_complete_set_passes(tmp_path, views):
     status, verdict = run(tmp_path)
     assert status == 0, verdict
-    assert verdict.startswith("PASS views: 22 files")
+    assert verdict.startswith("PASS views: 26 files")
     lines = (views / "MANIFEST.txt").read_text().splitlines()
     assert "#   shaper_top 2.100 1.400 0.980" in lines
+    assert "# parasitics of sign-off's extraction: rcmax at slow, rctyp at typ, rcmin at fast" in lines
     lef = views / "shaper_top" / "shaper_top.lef"
     digest = hashlib.sha256(lef.read_bytes()).hexdigest()
     assert f"{digest}  {lef.stat().st_size}  trial  0123abc  shaper_top/shaper_top.lef" in lines
     assert any(line.endswith("  base  0123abc  shaper_port/shaper_port_fast.lib") for line in lines)
-    assert len([line for line in lines if not line.startswith("#")]) == 22
+    assert len([line for line in lines if not line.startswith("#")]) == 26
 
 
 def test_missing_view_fails(tmp_path, views):
@@ -84,10 +97,17 @@ def test_missing_view_fails(tmp_path, views):
 
 
 def test_empty_view_fails(tmp_path, views):
-    (views / "shaper_port" / "shaper_port.spef").write_text("")
+    (views / "shaper_port" / "shaper_port_fast_rcmin.spef").write_text("")
     status, verdict = run(tmp_path)
     assert status != 0
-    assert verdict == "FAIL views: empty: shaper_port/shaper_port.spef"
+    assert verdict == "FAIL views: empty: shaper_port/shaper_port_fast_rcmin.spef"
+
+
+def test_missing_corner_spef_fails(tmp_path, views):
+    (views / "shaper_top" / "shaper_top_slow_rcmax.spef").unlink()
+    status, verdict = run(tmp_path)
+    assert status != 0
+    assert verdict == "FAIL views: missing: shaper_top/shaper_top_slow_rcmax.spef"
 
 
 @pytest.mark.parametrize("level, corner, text, message", [
@@ -112,8 +132,23 @@ def test_bad_timing_view_fails(tmp_path, views, level, corner, text, message):
     assert message in verdict
 
 
-def test_partition_views_other_than_the_tops_fail(tmp_path, views):
-    (tmp_path / "results" / "shaper_port_slow.lib").write_text(liberty("shaper_port", "slow", scale=1.6))
+def test_partition_abstract_other_than_the_tops_fails(tmp_path, views):
+    (tmp_path / "results" / "shaper_port.lef").write_text("an older abstract\n")
     status, verdict = run(tmp_path)
     assert status != 0
-    assert "shaper_port_slow.lib differs from the one that the top read" in verdict
+    assert "shaper_port.lef differs from the one that the top was laid out with" in verdict
+
+
+def test_top_view_on_other_partition_views_fails(tmp_path, views):
+    log = views / "logs" / "shaper_top" / "abstract_typ.log"
+    log.write_text(session_log(views, "typ", partition="/flow/results/shaper_port/base/shaper_port_typ.lib"))
+    status, verdict = run(tmp_path)
+    assert status != 0
+    assert "the top's typ view was written on /flow/results/shaper_port/base/shaper_port_typ.lib" in verdict
+
+
+def test_top_view_without_log_fails(tmp_path, views):
+    (views / "logs" / "shaper_top" / "abstract_fast.log").unlink()
+    status, verdict = run(tmp_path)
+    assert status != 0
+    assert "abstract_fast.log: missing" in verdict
