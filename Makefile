@@ -49,11 +49,20 @@ coverage:
 
 # HAND-OFF VIEWS
 # Views of both routed levels, checked and listed with their checksums in build/views/MANIFEST.txt
-.PHONY: views
+.PHONY: views liberty-check
 
 views: handoff-port handoff-top
+	$(MAKE) --no-print-directory liberty-check
 	taskset -c $(CPUS) python3 scripts/views_manifest.py build/views --port-variant $(PORT_VARIANT) --top-variant $(VARIANT) \
 	  --partition-views $(PORT_RESULTS)
+
+# The Liberty views' interface arcs against the timer on the hand-off netlist and sign-off's parasitics.
+# The tolerance is derived in the integration notes, "Liberty check".
+LIBERTY_TOLERANCE_PS ?= 15
+
+liberty-check:
+	taskset -c $(CPUS) python3 scripts/check_liberty.py build/views --timer "$(STA_RUN)" \
+	  --tolerance-ps $(LIBERTY_TOLERANCE_PS) --out build/views/logs/liberty
 
 # TESTS
 .PHONY: ci test-python
