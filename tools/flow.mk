@@ -191,27 +191,40 @@ floorplan-check-test:
 # HAND-OFF VIEWS
 # Both routed levels are only read, and their views go to build/views. The
 # partition's are written from PORT_VARIANT, whose views the top was laid out
-# with, and the top's model reads those views for its partitions. Every view
-# takes the netlist and constraints that the layout took, not the ones in the
-# work tree, which may have moved on since.
+# with. Every view takes the netlist and constraints that the layout took, not
+# the ones in the work tree, which may have moved on since.
 HANDOFF_DIR := $(ROOT)/build/views
+HANDOFF_RUNS := $(ROOT)/build/signoff
 
 .PHONY: handoff-port handoff-top
 
-# Arguments: level, results folder, variant
+# Sign-off's extraction of each corner, and the name it is handed off under
+HANDOFF_SPEF = slow:slow_1p08V_125C:rcmax typ:typ_1p20V_25C:rctyp fast:fast_1p32V_m40C:rcmin
+handoff_spef = $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(word 3,$(subst :, ,$(filter $(2):%,$(HANDOFF_SPEF)))).spef
+
+# The timing views are written from sign-off's parasitics of their corner, one
+# corner a session. The top's sessions read the partition's views from the
+# hand-off folder, so the partitions are timed on sign-off's parasitics too.
+define handoff_corner
+	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) CORNERS=$(4) ABSTRACT_STAGE=6_final \
+	  ABSTRACT_SPEF=$(call handoff_spef,$(1),$(4)) $(if $(filter shaper_top,$(1)),PORT_VIEWS=$(HANDOFF_DIR)/shaper_port) \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(4)
+endef
+
+# Arguments: level, results folder, variant, variables of the sign-off run
 define handoff
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1) $(HANDOFF_DIR)/MANIFEST.txt
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
 
-	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) CORNERS=slow ABSTRACT_STAGE=6_final \
-	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
-	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) CORNERS=typ ABSTRACT_STAGE=6_final \
-	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
-	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typ
-	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) CORNERS=fast ABSTRACT_STAGE=6_final \
-	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
-	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+	$(PIN) signoff run signoff/$(1).toml $(4) --only parasitics --out $(HANDOFF_RUNS)/$(1).views -j $(NUM_CORES)
+	$(foreach corner,$(HANDOFF_SPEF),cp $(HANDOFF_RUNS)/$(1).views/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
+	  $(call handoff_spef,$(1),$(firstword $(subst :, ,$(corner))));)
+	cp $(HANDOFF_RUNS)/$(1).views/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+
+	$(call handoff_corner,$(1),$(2),$(3),slow)
+	$(call handoff_corner,$(1),$(2),$(3),typ)
+	$(call handoff_corner,$(1),$(2),$(3),fast)
 
 	$(call orfs,$(1),$(2)/1_2_yosys.v,$(2)/1_2_yosys.sdc) run FLOW_VARIANT=$(3) SIGNOFF_MODE=func \
 	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$(HANDOFF_DIR)/logs/$(1) \
@@ -224,16 +237,15 @@ define handoff
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_shift
 
 	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $(2)/1_2_yosys.sdc $(HANDOFF_DIR)/$(1)/$(1).sdc
 endef
 
 handoff-port:
-	$(call handoff,shaper_port,$(PORT_RESULTS),$(PORT_VARIANT))
+	$(call handoff,shaper_port,$(PORT_RESULTS),$(PORT_VARIANT),-D variant=$(PORT_VARIANT))
 
-handoff-top:
-	$(call handoff,shaper_top,$(TOP_RESULTS),$(VARIANT))
+# The top's timing views are built on the partition's.
+handoff-top: handoff-port
+	$(call handoff,shaper_top,$(TOP_RESULTS),$(VARIANT),-D variant=$(VARIANT) -D port=$(PORT_VARIANT))
 
 # SETUP ECO OF THE TOP
 # The routed top of ECO_FROM is resized against sign-off's slow and fast
