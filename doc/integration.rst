@@ -263,13 +263,21 @@ level, by::
 The top is taken from ``VARIANT`` and the partition from ``PORT_VARIANT``,
 which is the partition that the top was laid out with. Both default to
 ``base``. The flow's results folders are only read, and every view is made
-with the netlist and constraints that the layout took. Each level's folder
-(``build/views/shaper_port`` and ``build/views/shaper_top``) holds these
-files, named after the level:
+with the netlist and constraints that the layout took.
+
+The chip should time the block against the same parasitics as sign-off did.
+Each level's views are therefore made after a run of its sign-off
+configuration with ``--only parasitics`` on the same variant, into
+``build/signoff/shaper_port.views`` and ``build/signoff/shaper_top.views``.
+That run extracts the final layout exactly as the level's whole sign-off does,
+at maximum RC for the slow corner, minimum RC for the fast corner and typical
+RC for the typical corner (the wire capacitance at 1.12, 0.88 and 1.00 times
+typical). Each level's folder (``build/views/shaper_port`` and
+``build/views/shaper_top``) holds these files, named after the level:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 24 38 38
 
    * - file
      - contents
@@ -282,20 +290,22 @@ files, named after the level:
      - abstract: outline, pins, obstructions on every used layer, and at the
        top the TopMetal2 supply taps
      - written by the router from the final database, in the slow session
+   * - ``<level>_slow_rcmax.spef``, ``_typ_rctyp.spef``, ``_fast_rcmin.spef``
+     - parasitics of the routed wires at maximum, typical and minimum RC, one
+       file for each timing view of the same corner
+     - sign-off's extraction in the parasitics run above
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C), with the clock insertion delay of each clock pin
-     - one session a corner with only that corner's libraries loaded, on the
-       final database and its SPEF with propagated clocks, and with the
-       constraints read without their driving cells
+     - one router session a corner with only that corner's libraries loaded,
+       on the final database with the corner's SPEF from this folder and
+       propagated clocks, and with the constraints read without their driving
+       cells
    * - ``<level>.v``
-     - gate netlist with the scan chains stitched, without fill, tap and
-       supply connections
-     - the flow's final netlist (the flow writes no netlist with supply pins)
-   * - ``<level>.spef``
-     - parasitics of the routed wires, nominal RC
-     - the flow's extraction. The kit's extraction rules hold one nominal
-       model, so this SPEF stands for all three corners.
+     - gate netlist with the scan chains stitched and the antenna diodes,
+       without fill, tap and supply connections
+     - written by sign-off from the final DEF in the parasitics run, so that
+       it holds every cell that the SPEF connects
    * - ``<level>.sdc``
      - the constraints as the layout read them
      - copied. They pick their mode from ``SIGNOFF_MODE`` and read the port
@@ -303,27 +313,123 @@ files, named after the level:
    * - ``<level>_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
      - plain SDC of each mode, with the test pins held as in the mode table
      - written by the router after it has read the constraints with
-       ``SIGNOFF_MODE`` set, on the final database and its SPEF
+       ``SIGNOFF_MODE`` set, on the final database and the flow's own SPEF
 
+The flow's own extraction (``6_final.spef``) is no longer handed off. It uses
+the flow's RC model, which differs from sign-off's even at the typical corner,
+and no sign-off run times the block with it. The flow's final netlist is not
+handed off either, because it lacks the antenna diodes (460 at the top and 3
+in the partition), whose pins the SPEF connects.
+
+The figures below are from views-1, which made the views of the layouts of
+make-signoff-1 (partition ``base``, top ``eco``). Its SPEF files equal those
+of the whole sign-off runs of make-signoff-1 but for the date line.
 ``build/views/MANIFEST.txt`` lists every file with its SHA-256, size,
 variant and the commit that was checked out when the views were made, and
 gives each level's worst clock-to-output at the three corners.
 
-The timing model of ``shaper_top`` is built from the partition views. Its
-sessions time the four partitions through the partition's own Liberty views,
-read from the partition's results folder as the top's flow reads them, and
-no manifest is written if the partition views handed off differ from those.
+Partition views in the top's model
+----------------------------------
+
+The timing model of ``shaper_top`` is built on the partition's handed-off
+views. Its sessions time the four partitions through
+``build/views/shaper_port/shaper_port_<corner>.lib``, and no manifest is
+written unless the top's session logs show that, and unless the partition's
+LEF is the one that the top was laid out with.
+
+Note that the top's layout and its whole sign-off read the partition's views
+from the partition's results folder, which the layout flow writes from its own
+RC. Those views differ from the timer on sign-off's parasitics by up to
+112 ps at slow (see the table below), so the top's own sign-off timed its
+partitions through views that do not match sign-off's extraction. Flat timing
+of both levels on sign-off's parasitics (flat-2) covers the paths across the
+partition edges and passes in every mode and corner.
+
 The model leaves out the exceptions of the constraints that name an end
 point, which are the bounds on the paths between ``clk`` and ``mclk``. A
 path that crosses the two clocks at the block's pins can therefore look
 tighter in the model than in sign-off.
 
-The make target fails, and writes no manifest, if a file is missing or
-empty, or if a Liberty view does not parse, lacks a clock pin (``clk``, and
-``mclk`` at the top), has no setup or hold arcs, or does not get faster from
-slow to typical to fast. The last check catches a view written with several
-corners loaded, which takes the slow clock-to-output at every corner.
+Liberty check
+-------------
+
+``make views`` times the interface arcs of every Liberty view again
+(``make liberty-check``, ``scripts/check_liberty.py``). For each level and
+corner, the router's timer reads the handed-off netlist, the corner's SPEF and
+the level's constraints as the views were written, with the partition's
+handed-off views at the top. It then compares these arcs of every port that
+has a budget (the table under "Port budgets", and at the partition the data
+pins of its constraints):
+
+- setup and hold of each input against its budget's clock, for a rising and
+  for a falling input,
+- clock-to-output of each output, early and late, rising and falling.
+
+Each arc is read at the first point of its table, which is no slew at either
+pin and no load beyond the pin's own, and the timer is set up the same way.
+The view's setup and hold arcs hold the constraints' 5% derates, and so do
+the timer's figures. Its clock-to-output arcs are written without derates,
+since the chip's derates apply to them as to any other cell, so they are
+compared with arrivals timed without derates.
+
+The tolerance is 15 ps. Setup, hold and the early clock-to-output of the
+views agree with the timer within 0.5 ps. The late clock-to-output tables
+stand 0.3 to 9.0 ps above the timer's arrival, never below it, which is the
+router's own way of writing them. Views written from other parasitics differ
+by 29 ps or more at every corner, as the views of make-signoff-1 did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - arcs
+     - views of make-signoff-1 (flow's RC)
+     - views-1 (sign-off's SPEF)
+   * - shaper_port
+     - slow
+     - 372
+     - -111.6 ps
+     - +2.8 ps
+   * - shaper_port
+     - typical
+     - 372
+     - -38.4 ps
+     - +1.8 ps
+   * - shaper_port
+     - fast
+     - 372
+     - -28.9 ps
+     - +1.2 ps
+   * - shaper_top
+     - slow
+     - 956
+     - -359.0 ps
+     - +9.0 ps
+   * - shaper_top
+     - typical
+     - 956
+     - -173.2 ps
+     - +3.9 ps
+   * - shaper_top
+     - fast
+     - 956
+     - +104.3 ps
+     - +2.6 ps
+
+Each figure is the largest difference of the view from the timer on
+sign-off's parasitics, over all arcs of the level and corner. The check fails
+on a missing corner, a missing arc, a file that it can't parse, a session
+that ends without its report, a loaded net without parasitics, and a
+difference over the tolerance. Its report is ``build/views/logs/liberty``.
+
+The make target fails, and writes no manifest, if the Liberty check fails, if
+a file is missing or empty (each corner's SPEF included), or if a Liberty view
+does not parse, lacks a clock pin (``clk``, and ``mclk`` at the top), has no
+setup or hold arcs, or does not get faster from slow to typical to fast. The
+last check catches a view written with several corners loaded, which takes
+the slow clock-to-output at every corner.
 
 Timing is signed off at the slow corner, and hold also at the fast corner.
-The typical view is given for the chip's power estimate. The README states
-whether the views come from a signed-off database.
+The typical view and SPEF are given for the chip's power estimate. The README
+states whether the views come from a signed-off database.
