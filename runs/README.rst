@@ -295,3 +295,14 @@ names the run record beside this table by its title.
      - 715,666 / 339,336
      - a5fc24f
      - Whole sign-off of both levels
+   * - views-1
+     - both
+     - hand-off views of make-signoff-1's layouts on sign-off's SPEF, Liberty check within 9.0 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4d4d70e
+     - Hand-off views on sign-off's parasitics
