@@ -78,7 +78,9 @@ thread count. Other targets are `synth-port`, `synth-top`, `place-port`,
 `place-top`, `route-port`, `views-port`, `route-top`, `eco-top`, `power`,
 `power-ratios`, `checks`, `flat-timing`, `clock-tree`, `ir-map`, `coverage`
 and `bench`. `make views` writes the hand-off views of both routed levels to
-`build/views`, as the integration notes describe under "Hand-off views".
+`build/views`, with sign-off's parasitics at each corner, and checks the
+Liberty views against them (`make liberty-check`), as the integration notes
+describe under "Hand-off views".
 
 The kit's extra DRC rules are left out at both levels, as a release run leaves
 them out above 10,000 cells; they passed on the partition in its first whole
