@@ -315,18 +315,19 @@ typical). Each level's folder (``build/views/shaper_port`` and
      - written by the router after it has read the constraints with
        ``SIGNOFF_MODE`` set, on the final database and the flow's own SPEF
 
-The flow's own extraction (``6_final.spef``) is no longer handed off. It uses
-the flow's RC model, which differs from sign-off's even at the typical corner,
-and no sign-off run times the block with it. The flow's final netlist is not
+The flow's own extraction (``6_final.spef``) is not handed off. It uses the
+flow's RC model, which differs from sign-off's even at the typical corner, and
+no sign-off run times the block with it. The flow's final netlist is not
 handed off either, because it lacks the antenna diodes (460 at the top and 3
 in the partition), whose pins the SPEF connects.
+
+``build/views/MANIFEST.txt`` lists every file with its SHA-256, size,
+variant and the commit that was checked out when the views were made, and
+gives each level's worst clock-to-output at the three corners.
 
 The figures below are from views-1, which made the views of the layouts of
 make-signoff-1 (partition ``base``, top ``eco``). Its SPEF files equal those
 of the whole sign-off runs of make-signoff-1 but for the date line.
-``build/views/MANIFEST.txt`` lists every file with its SHA-256, size,
-variant and the commit that was checked out when the views were made, and
-gives each level's worst clock-to-output at the three corners.
 
 Partition views in the top's model
 ----------------------------------
