@@ -15,5 +15,7 @@ set_propagated_clock [all_clocks]
 # routed top that took up to 0.18 ns from a path (rc1), so setup is repaired
 # to 0.25 ns on the nominal wires. The extraction's own share for late
 # capacitance (-roughly) judges no nets, and the repair then stops (RCX-0612).
+# Slews are held 15% below their limits for the same reason.
 repair_routed_timing -setup_margin 0.25 -hold_margin 0.05 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args [list -case_ports -slew_margin 15]
