@@ -16,5 +16,13 @@ if { [info exists ::env(POST_CTS_TREE_TCL)] } {
 
 # TIMING REPAIR
 repair_timing_helper
+
+# SLEWS OF PORTS UNDER CASE ANALYSIS
+# Placement's repair leaves the nets of ports under case analysis, such as the
+# top's test_mode, with all their loads, and timing repair takes buffers off
+# them, since they carry no timing. Sign-off still holds them to the slew limit.
+if { [info exists ::env(REPAIR_CASE_PORTS)] } {
+  repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint
+}
 detailed_placement
 check_placement -verbose

@@ -82,10 +82,10 @@ export PRE_CTS_TCL            = $(common_dir)/place_clock_gates.tcl
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
+export REPAIR_CASE_PORTS      = 1
 # Port registers of clk that clock ahead of the mean get buffers on their
-# clock pins. On routed wires the mean rises about 0.45 ns against the leaves
-# near the root, where these registers sit, so none may lead it on estimated
-# wires. The mclk tree is small and stays within 0.1 ns.
+# clock pins, so that no port budget loses time to an early register. The
+# mclk tree is small and stays within 0.1 ns.
 export POST_CTS_TREE_TCL      = $(flow_dir)/balance_ports.tcl
 export PORT_SKEW_CLOCKS       = clk
 export PORT_SKEW_TARGET       = 0.0

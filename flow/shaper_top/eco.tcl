@@ -1,8 +1,8 @@
-# SETUP ECO ON THE ROUTED TOP
+# SLEW AND SETUP ECO ON THE ROUTED TOP
 # The flow extracts with nominal RC, while sign-off times the slow corner with
-# its maximum RC, 12% more capacitance. A few top paths driven by small cells
-# pass in the flow and miss there. Their cells are resized against sign-off's
-# own parasitics, and only the nets of resized or moved cells are routed again.
+# its maximum RC, 12% more capacitance. A few top nets and paths pass in the
+# flow and miss there. They are buffered or resized against sign-off's own
+# parasitics, and only the nets of new, resized or moved cells are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -20,9 +20,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
 }
 
-# RESIZE
+# SLEWS AND RESIZE
+# Long nets that the router led round crowded spots can still pass the slew
+# limit on sign-off's parasitics. They are buffered first.
 remove_fillers
 global_route -start_incremental
+repair_design -case_ports -slew_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size
 detailed_placement
 check_placement
@@ -50,7 +53,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 563 "ECO: $changed cells resized or moved, [dict size $touched] nets routed again."
+utl::info FLW 563 "ECO: $changed cells added, resized or moved, [dict size $touched] nets routed again."
 
 # ROUTE AGAIN
 global_route -end_incremental
