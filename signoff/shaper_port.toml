@@ -54,11 +54,15 @@ name = "scan_in*"
 input_pct = [0.0, 60.0]
 
 # MEMORIES
+# Every simulation takes the bench's SRAM model in place of the kit's. It behaves the same at the pins,
+# and lets a bench run make a memory faulty, count accesses and check the enables around BIST_EN.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # SCAN
 [[inserted]]

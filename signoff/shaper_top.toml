@@ -36,11 +36,15 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # MEMORIES AND PARTITIONS
+# Every simulation takes the bench's SRAM model in place of the kit's. It behaves the same at the pins,
+# and lets a bench run make a memory faulty, count accesses and check the enables around BIST_EN.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "shaper_port"
