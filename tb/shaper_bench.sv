@@ -407,6 +407,7 @@ class shaper_bench;
     if (cycle % 32 == 0)
       sample_liveness();
     check_reset_outputs();
+    check_memory_pins();
   endfunction
 
   // RELEASE LIVENESS
@@ -459,6 +460,18 @@ class shaper_bench;
     end
     if (expect_bist_idle && (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0))
       fail($sformatf("bist_done %b bist_fail %b outside memory BIST", vif.bist_done, vif.bist_fail));
+  endfunction
+
+  // SRAM PIN RULES
+  // The bench's SRAM models check the enables around each change of BIST_EN and count every access.
+  int memory_violations = 0;
+
+  function void check_memory_pins();
+    if (sram_check_pkg::violations > memory_violations) begin
+      fail($sformatf("%0d SRAM pin rule violations so far, first: %s", sram_check_pkg::violations,
+                     sram_check_pkg::first_violation));
+      memory_violations = sram_check_pkg::violations;
+    end
   endfunction
 
   task clock_loop();
@@ -753,6 +766,7 @@ class shaper_bench;
     core_reset_assert();
     wait_cycles(4);
     checks_on = 1;
+    sram_check_pkg::checking = 1;
     wait_cycles(4);
     #1.7;
     core_reset_release();

@@ -56,6 +56,27 @@
       send(gap % 4, gap % 4, 64, 0, gap);
     for (int p = 0; p < 4; p++)
       wait_port_idle(p);
+    quiet_held_port2();
+  endtask
+
+  // A held leaf keeps port 2's clock running. With aging stopped and no sweep due for 65,535 cycles, nothing
+  // may access an SRAM, because each SRAM's clock is gated by its accesses.
+  task quiet_held_port2();
+    int leaf = 9;
+    longint accesses;
+    register_write(2, 0);
+    register_write(partition_address(2, 32'h0700), 32'h0000_FFFF);
+    set_leaf_credit(2, leaf, -16, -16, operation_time(cycle));
+    send(2, leaf, 64);
+    wait_port_idle(2);
+    if (model[2].hold[leaf] != HELD)
+      fail($sformatf("port 2 leaf %0d with no rate and no credit not held", leaf));
+    wait_cycles(40);
+    accesses = sram_check_pkg::accesses;
+    wait_cycles(300);
+    if (sram_check_pkg::accesses != accesses)
+      fail($sformatf("%0d SRAM accesses in 300 cycles with only a held leaf on port 2",
+                     sram_check_pkg::accesses - accesses));
   endtask
 
   // SATURATION
@@ -533,6 +554,7 @@
   task run_mbist();
     int waited = 0;
     int again;
+    longint accesses;
     start_run();
     wait_cycles(300);
     expect_bist_idle = 0;
@@ -552,7 +574,16 @@
       fail($sformatf("bist_done rose %0d cycles after bist_start, expected %0d", waited, BIST_CYCLES));
     if (vif.bist_fail !== 1'b0)
       fail("bist_fail set by memory BIST of fault-free memories");
+
+    // The engines stop at their last operation, so a fault that appears after bist_done is never read.
+    accesses = sram_check_pkg::accesses;
+    sram_check_pkg::set_fault("", 0, 64'h1);
     wait_cycles(20);
+    sram_check_pkg::clear_fault();
+    if (sram_check_pkg::accesses != accesses)
+      fail($sformatf("%0d SRAM accesses in the 20 cycles after bist_done", sram_check_pkg::accesses - accesses));
+    if (vif.bist_fail !== 1'b0)
+      fail("bist_fail rose after bist_done, when every SRAM turned faulty at address 0");
     if (vif.bist_done !== 1'b1)
       fail("bist_done fell while bist_mode is high");
     vif.bist_start = 0;
@@ -561,11 +592,14 @@
     if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)
       fail("bist_done or bist_fail still high after bist_mode fell");
 
-    // a rise of bist_start while the test runs, or after it is done, is ignored
+    // A rise of bist_start while the test runs, or after it is done, is ignored. Port 0's counter SRAMs read
+    // address 5 wrong until just before the second rise, and the fail that their engine saw must still stand.
     vif.bist_mode = 1;
     wait_cycles(12);
+    sram_check_pkg::set_fault("g_oam[0].", 5, 64'h1);
     vif.bist_start = 1;
     wait_cycles(waited / 3);
+    sram_check_pkg::clear_fault();
     vif.bist_start = 0;
     wait_cycles(4);
     vif.bist_start = 1;
@@ -578,15 +612,16 @@
     if (again != BIST_CYCLES)
       fail($sformatf("bist_done rose %0d cycles after bist_start, with a second rise after %0d cycles; expected %0d",
                      again, waited / 3 + 4, BIST_CYCLES));
-    if (vif.bist_fail !== 1'b0)
-      fail("bist_fail set by memory BIST with a second start");
+    if (vif.bist_fail !== 1'b1)
+      fail("bist_fail low at bist_done after a faulty read and a second start");
     vif.bist_start = 0;
     wait_cycles(4);
     vif.bist_start = 1;
     for (int i = 0; i < 400; i++) begin
       wait_cycles(1);
-      if (vif.bist_done !== 1'b1) begin
-        fail("bist_done fell at a rise of bist_start after the test was done");
+      if (vif.bist_done !== 1'b1 || vif.bist_fail !== 1'b1) begin
+        fail($sformatf("bist_done %b bist_fail %b at a rise of bist_start after the test was done",
+                       vif.bist_done, vif.bist_fail));
         break;
       end
     end
