@@ -295,3 +295,14 @@ names the run record beside this table by its title.
      - 715,666 / 339,336
      - a5fc24f
      - Whole sign-off of both levels
+   * - bench-mutants-2
+     - both
+     - bench, coverage and both mutant draws, with the bench's SRAM model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 04954ec
+     - Bench against the mutant survivors

@@ -96,3 +96,153 @@ row under which nothing fails is not allowed there.
 The last three change power only. The bench can't see a clock gate or an
 SRAM enable without reaching inside the design, so they are argued here and
 not tested.
+
+Second round: faulty SRAMs and their pin rules
+----------------------------------------------
+
+Eight mutants were left after the first round. Five of them show only at the
+SRAMs, as a memory that reads wrong or as an access that nothing uses, and the
+kit's SRAM model offers neither. The bench now brings its own model of both
+macros (``tb/sram_models.sv``), which the ``[[macro]]`` entries of both
+sign-off configurations name, so that every simulation of sign-off (bench,
+coverage, mutants, gate-level runs and power) takes it in place of the kit's.
+At the pins it behaves as the kit's model does: ``BIST_EN`` selects every pin
+of a port, a write takes the bit mask, and the read data holds until the next
+read. In addition it:
+
+- returns chosen bits set on every read of one address, in each memory whose
+  instance name contains a given text, for as long as a bench run asks,
+- counts every access of every SRAM,
+- reports an access at the clock edge that changes ``BIST_EN`` or at the edge
+  after it, since every enable must be low in the cycle before and the cycle
+  after ("Memory BIST" in the Skikda-SHP specification).
+
+The fault and the counts live in a package of the model's file, not of the
+bench, because sign-off's design check elaborates the RTL with the macro
+models but without the bench. The bench sets the fault and reads the counts
+through that package and still reaches nothing inside the design. Sign-off's
+macro check passes at both levels with the new model (11 of 11 items each).
+
+New checks
+~~~~~~~~~~
+
+- ``mbist``: for 20 cycles after ``bist_done`` every SRAM reads bit 0 of
+  address 0 as 1. No SRAM may be accessed in that time, and ``bist_fail``
+  must stay low.
+- ``mbist``: in the test with a second start, the two counter SRAMs of port 0
+  read bit 0 of address 5 as 1 until just before the second rise of
+  ``bist_start``. ``bist_done`` must still rise 2,568 cycles after the first
+  rise, with ``bist_fail`` high, and both must stay high at the rise of
+  ``bist_start`` that follows.
+- ``idle``: at the end of the run, port 2 holds leaf 9 (no rate, credit
+  -16) with aging stopped and ``CHECK_INTERVAL`` at 65,535. The held leaf
+  keeps the partition's clock running ("Clock gating"), but no operation is
+  due, so no SRAM may be accessed in the next 300 cycles.
+- every run: the model's rule on the enables around ``BIST_EN``.
+
+The ``one_port`` run got no check. Its three idle partitions are gated off
+at the top, so none of these mutants can act there, and the access count is
+one figure for the whole chip, which port 0's traffic keeps busy.
+
+Note that ``bist_fail`` does not wait for ``bist_done``. The top registers
+the OR of the engines' fail flags in every cycle, so the pin rises a few
+cycles after the first read that differs, about 2,300 cycles before
+``bist_done`` in the new test. The specification says that ``bist_fail``
+rises with ``bist_done``. The bench checks ``bist_fail`` from ``bist_done``
+on, and the wording of the specification has to be settled, since the RTL is
+frozen.
+
+Results
+~~~~~~~
+
+Both draws were repeated with ``signoff run ... --only mutants`` at commit
+04954ec. The "before" column is the last clean sign-off of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (all, control)
+     - after (all, control)
+     - caught now, by run
+   * - ``shaper_port``
+     - 28 of 30 (93.3%), 17 of 20 (85%)
+     - 29 of 30 (96.7%), 18 of 20 (90%)
+     - 17 by ``mbist``, 102 by ``idle``
+   * - ``shaper_top``
+     - 30 of 30 (100%), 17 of 20 (85%)
+     - 30 of 30 (100%), 19 of 20 (95%)
+     - 96 by ``idle``, 97 by ``mbist``
+
+The lines from the reports:
+
+.. code-block:: text
+
+   shaper_port  PASS  mutants   2 of 2 items passed, 354 s
+                all      96.667 % (at least 85), 29 of 30 caught
+                control  90 % (at least 70), 18 of 20 caught
+   shaper_top   PASS  mutants   2 of 2 items passed, 865 s
+                all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+                control  95 % (at least 70), 19 of 20 caught
+   shaper_top   PASS  bench     16 of 16 items passed, 78 s
+   shaper_top   PASS  coverage  3 of 3 items passed, 76 s
+                lines    100 % (at least 90), 1540 of 1540 covered
+                branches 99.824 % (at least 90), 568 of 569 covered; not rtl/port/slot_arbiter.sv:68 (else)
+
+Each new check was seen to fail on a mutant:
+
+.. code-block:: text
+
+   partition 17, mbist:  ERROR cycle 3299: 240 SRAM accesses in the 20 cycles after bist_done
+                         ERROR cycle 3299: bist_fail rose after bist_done, when every SRAM turned faulty at address 0
+   top 97, mbist:        ERROR cycle 5891: bist_fail low at bist_done after a faulty read and a second start
+                         ERROR cycle 5896: bist_done 1 bist_fail 0 at a rise of bist_start after the test was done
+   top 96, idle:         ERROR cycle 11621: 600 SRAM accesses in 300 cycles with only a held leaf on port 2
+   partition 102, idle:  ERROR cycle 11621: 972 SRAM accesses in 300 cycles with only a held leaf on port 2
+
+The draw names one run for each mutant, and 102 failed ``idle`` there
+first. The rule on the enables around ``BIST_EN`` was seen to fail on a copy
+of the RTL with the profile SRAM's enable tied high, as in mutant 102. Its
+``mbist`` run counted 12 violations, one in each partition at the edge that
+raises ``BIST_EN`` in each of the three tests:
+
+.. code-block:: text
+
+   ERROR cycle 707: 4 SRAM pin rule violations so far, first: shaper_tb.dut.u_port0.u_leaf_state.u_profile.u_macro.u_model port 0 accessed in the cycle before BIST_EN changed
+
+The other half of the rule, an access at the edge after a change, does not
+act in that copy, because the partitions' clocks stop when ``bist_mode``
+falls. ``tests/test_sram_models.py`` drives both models at their pins and
+sees both halves fail, a fault read in its scope and not outside it, the
+bit mask and the held read data.
+
+Coverage of lines reached 100% (99.87% before), because a read that differs
+now reaches the engines' fail branch (``mbist_march`` lines 171 and 172).
+The mutant draws took 865 s at the top and 354 s at the partition on three
+cores.
+
+The twelve runs simulate 2,533 us in all, against 2,529 us before. ``idle``
+grew from 83 to 87 us, and ``mbist`` stays at 129 us because its faults ride
+on the tests that it already ran. Sign-off timed the runs at 36.9 s together
+(39.3 s in the clean run), under the 40 s above which it warns that gate-level
+runs and mutants get slow. The bench check took 78 s with the build.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- Partition 16, 100 and 104 (lost resets of the mode synchronizer's second
+  stage, the registered ``bist_fail`` and the link's beat counter) stay. The
+  partition's draw mutates all four copies and runs the top's bench, with the
+  partition instance at ``dut.u_port0``. There the reset at the partition's
+  pins comes from the top's synchronizer, which holds it for at least three
+  clock edges with the partition's clock gate open, so each flop takes its
+  reset value at the first edge. Only a bench of the partition's own pins
+  could end a reset before a clock edge, and sign-off would count one only as
+  an ``[[extra_bench]]``, which a release run leaves out.
+- Top 90 clocks port 1's P6 write registers in every cycle. They are read only
+  while ``write_valid`` is high, and ``write_valid`` loads as before. The word
+  SRAMs' write address and data pins follow those registers, but the SRAMs
+  sample them only when ``write_valid`` opens the write clock. The extra loads
+  are visible only inside the partition, where the bench may not look, and
+  the specification sets no rule for the pins of an SRAM that is not
+  accessed.
