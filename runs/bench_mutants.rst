@@ -120,8 +120,26 @@ read. In addition it:
 The fault and the counts live in a package of the model's file, not of the
 bench, because sign-off's design check elaborates the RTL with the macro
 models but without the bench. The bench sets the fault and reads the counts
-through that package and still reaches nothing inside the design. Sign-off's
-macro check passes at both levels with the new model (11 of 11 items each).
+through that package and still reaches nothing inside the design.
+
+Sign-off's other checks that simulate were run with the new model on the
+layouts of the last clean sign-off, and agree with that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``shaper_port``
+     - ``shaper_top``
+   * - ``macros``
+     - PASS, 11 of 11
+     - PASS, 11 of 11
+   * - ``gatesim`` (both netlists, four starts)
+     - PASS, 24 of 24, 689 s
+     - PASS, 24 of 24, 312 s
+   * - ``power`` in a bench run's window
+     - 13.47 mW in ``one_port`` (13.47 before)
+     - 14.239 mW in ``workload``, partitions at 1 mW (14.24 before)
 
 New checks
 ~~~~~~~~~~
