@@ -306,3 +306,14 @@ names the run record beside this table by its title.
      - 
      - 4d4d70e
      - Hand-off views on sign-off's parasitics
+   * - bench-mutants-2
+     - both
+     - bench, coverage and both mutant draws, with the bench's SRAM model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 04954ec
+     - Bench against the mutant survivors
