@@ -130,22 +130,13 @@ route-port: port-inputs
 	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_BUILD)/shaper_port/port_small.png \
 	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_small_image
 
-# Abstract and timing views of the routed block, one corner a session, on
-# sign-off's extraction of each corner, so that the top is laid out against
-# the partition as sign-off times it (maximum RC at slow, minimum at fast).
-PORT_LAYOUT_PARASITICS := $(ROOT)/build/signoff/shaper_port.layout_views/parasitics
-
+# Abstract and timing views of the routed block, one corner a session
 views-port:
-	$(PIN) signoff run signoff/shaper_port.toml -D variant=$(VARIANT) --only parasitics \
-	  --out $(dir $(PORT_LAYOUT_PARASITICS)) -j $(NUM_CORES)
 	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=slow ABSTRACT_STAGE=6_final \
-	  ABSTRACT_SPEF=$(PORT_LAYOUT_PARASITICS)/slow_1p08V_125C.spef \
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=7_views_slow
 	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=typ ABSTRACT_STAGE=6_final \
-	  ABSTRACT_SPEF=$(PORT_LAYOUT_PARASITICS)/typ_1p20V_25C.spef \
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=7_views_typ
 	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run CORNERS=fast ABSTRACT_STAGE=6_final \
-	  ABSTRACT_SPEF=$(PORT_LAYOUT_PARASITICS)/fast_1p32V_m40C.spef \
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=7_views_fast
 
 PORT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
