@@ -15,14 +15,25 @@ if { [info exists ::env(POST_CTS_TREE_TCL)] } {
 }
 
 # TIMING REPAIR
-repair_timing_helper
+# A level may keep the repair from placing cells again behind the tree. At the
+# top that moved clock buffers and registers by up to 300 um, and registers
+# came up to 0.9 ns later than the tree had balanced them.
+set repair_args {}
+if { [info exists ::env(POST_CTS_REPAIR_ARGS)] } {
+  set repair_args $::env(POST_CTS_REPAIR_ARGS)
+}
+repair_timing_helper {*}$repair_args
 
-# SLEWS OF PORTS UNDER CASE ANALYSIS
-# Placement's repair leaves the nets of ports under case analysis, such as the
-# top's test_mode, with all their loads, and timing repair takes buffers off
-# them, since they carry no timing. Sign-off still holds them to the slew limit.
-if { [info exists ::env(REPAIR_CASE_PORTS)] } {
-  repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint
+# SLEWS OF NETS UNDER CASE ANALYSIS
+# Repair leaves the nets behind a port under case analysis, such as the top's
+# test_mode, with all their loads, and timing repair takes buffers off them,
+# since they carry no timing. Sign-off still holds them to the slew limit, so
+# the case is lifted for one more repair of slews.
+if { [info exists ::env(CASE_ANALYSIS_PORTS)] } {
+  set held [get_ports $::env(CASE_ANALYSIS_PORTS)]
+  unset_case_analysis $held
+  repair_design -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint
+  set_case_analysis 0 $held
 }
 detailed_placement
 check_placement -verbose

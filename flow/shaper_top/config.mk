@@ -82,7 +82,8 @@ export PRE_CTS_TCL            = $(common_dir)/place_clock_gates.tcl
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
-export REPAIR_CASE_PORTS      = 1
+export CASE_ANALYSIS_PORTS    = test_mode
+export POST_CTS_REPAIR_ARGS   = -skip_placing_again -skip_cell_moves
 # Port registers of clk that clock ahead of the mean get buffers on their
 # clock pins, so that no port budget loses time to an early register. The
 # mclk tree is small and stays within 0.1 ns.
@@ -103,3 +104,13 @@ export CHANNEL_METAL2_ADJUSTMENT = 0.2
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# The clock tail ECO pulls in branches with registers more than 0.05 ns after
+# the 90th percentile of the top's arrivals, as far as none of their
+# registers comes before the 5th percentile.
+export SKEW_ECO_CLOCK = clk
+export SKEW_ECO_BULK  = 0.9
+export SKEW_ECO_FLOOR = 0.05
+export SKEW_ECO_ROOM  = 0.05
+

@@ -22,10 +22,19 @@ foreach inst [$block getInsts] {
 
 # SLEWS AND RESIZE
 # Long nets that the router led round crowded spots can still pass the slew
-# limit on sign-off's parasitics. They are buffered first.
+# limit on sign-off's parasitics. They are buffered first, with the case
+# analysis of the static test pins lifted, which would keep their nets whole.
 remove_fillers
 global_route -start_incremental
-repair_design -case_ports -slew_margin 5
+set ::skew_eco_nets {}
+if { [info exists ::env(SKEW_ECO_CLOCK)] } {
+  source [file join [file dirname [info script]] clock_skew_eco.tcl]
+  repair_timing -hold -hold_margin 0.05
+}
+set held [get_ports $::env(CASE_ANALYSIS_PORTS)]
+unset_case_analysis $held
+repair_design -slew_margin 5
+set_case_analysis 0 $held
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size
 detailed_placement
 check_placement
@@ -46,6 +55,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::skew_eco_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
