@@ -143,6 +143,61 @@ first stage always shifts straight into its second stage, so no chain ends on
 it. The scan enable reaches every scan flop and clock gate through the buffer
 tree that placement repair builds (fanout 8 at most).
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Placement, the clock tree and every repair before routing time the wires by
+estimate, and the estimates follow the kit's extraction rules, which sign-off
+extracts with. The platform's own layer values do not match those rules. A fit
+of sign-off's extraction of the final top and partition of make-signoff-1,
+layer by layer over 58,000 routed nets, gave the figures below.
+
+=========  ======================  =====================  =================  ================
+layer      R, extraction (ohm/um)  R, platform (ohm/um)   C, extraction      C, platform
+                                                          (fF/um)            (fF/um)
+=========  ======================  =====================  =================  ================
+Metal2     0.44                    2.54                   0.197              0.169
+Metal3     0.44                    1.54                   0.159              0.183
+Metal4     0.44                    0.63                   0.172              0.166
+Metal5     0.44                    0.68                   0.158              0.086
+TopMetal1  0.01                    not set                0.093              not set
+=========  ======================  =====================  =================  ================
+
+Vias add 20 ohm a cut up to Via4 and 4 ohm for TopVia1. With the platform's
+values the tree builder priced a Metal5 trunk at half its capacitance, and a
+small inverter on 300 um of it switched in 0.26 to 0.34 ns once routed, against
+0.08 to 0.17 ns planned. Strong drivers on long wires came out faster than
+planned, because the platform's resistance is too high. At the top that took
+the routed register skew from the builder's 0.31 ns to 0.93 ns.
+
+Sign-off times the slow corner with the maximum RC, 12% more wire capacitance
+than the nominal rules, and the fast corner with 12% less. The flow times
+both with the nominal rules, and the repair after routing keeps a setup margin
+for the difference (see "Clock tree and routing" at the top).
+
+Slew and fanout limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty limit of 2.5 ns lets a long net through at a slew that costs the
+next stage dearly. At the slow corner a gate loses about a third of its input
+slew in delay (``sg13g2_nand2_1`` driving 23 fF takes 0.18 ns at a 0.10 ns
+input slew, 0.29 ns at 0.33 ns, 0.40 ns at 0.64 ns and 0.53 ns at 1.26 ns),
+and its own output edge slows with it. A minimum inverter on 1 mm of Metal4,
+about 0.17 pF, switches in about 1 ns. At the top such nets ran 2 mm with
+slews over 1 ns before the last ECO.
+
+The constraints of both levels therefore limit data slews to 0.75 ns, at
+which a stage loses at most about 0.25 ns to its input, 3% of the cycle. A
+``sg13g2_buf_4`` drives about 1 mm within it, so repair buffers nets of more
+than 1 to 2 mm. Clock nets are limited to 0.15 ns. The tree builder aims at
+four fifths of that at the registers (115 ps, against the 84 ps that it chose
+from the libraries without a limit), and trunk edges stay sharp enough that an
+arrival hardly depends on the exact load of its wire. At 0.25 ns the builder
+aimed at 185 ps and the partition's insertion rose from 2.2 to 2.9 ns (rc1).
+Fanout is held to 8 on every net, which is the Liberty default. Repair works
+20% below these limits, for the antenna diodes that are placed after it and
+for sign-off's maximum RC.
+
 Clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -250,7 +305,11 @@ The west strip, the vertical channel and the east strip fall between two pairs
 of the pattern, and each gets a pair of its own in its middle. Without them
 the grid generator left short straps there that ended at the channel rows, so
 the strips' cells were fed through Metal1 rails and dropped 3.6% (VDD) at the
-west strip.
+west strip. The vertical channel's pair feeds only its repeaters and has the
+least TopMetal2 width, 2 um. Its via stacks to the rails close the vertical
+tracks beneath them along the whole channel, and at 4 um they closed 17 of the
+77 tracks of Metal2 and Metal4 there. At 2 um they close 8, and each stack
+meets its bus with one column of vias.
 
 Along the north and south edges the straps meet the supply buses in the
 margins.
@@ -408,18 +467,38 @@ targets"), and the tree balances the top's registers against it. The
 partitions' clock pins are therefore reached about 3 ns before the top's own
 registers, which the tree builder reports as skew.
 
-The tree is balanced on estimated wires, to 0.21 ns across the top's registers
-at the slow corner. Routed and extracted, the registers of the north strip
-come about 0.4 ns later than those of the west and east strips, which hold the
-port registers, and the spread grows to 0.8 to 1.0 ns. The port delays count
-from the register nearest the mean clock arrival, which the constraints choose
-when they are read. After the tree that was ``area_released[6]``, at the
-mean then, but 0.36 ns before the routed mean. The final reports and sign-off
-read the constraints again on the routed layout and take a later register, so
-the results missed hold by 0.26 ns and the static test inputs missed setup by
-up to 0.32 ns, while the router's own session, still on the old register,
-passed. The top therefore reads its constraints again on extracted wires
-after detailed routing, ahead of the last repair.
+The partition's views for the top's layout are written on sign-off's own
+extraction of each corner, so that the top is repaired against the partition
+as sign-off times it.
+
+The tree is balanced on estimated wires that follow the extraction rules (see
+"Wire estimates"). Three settings keep it close to what routing gives:
+
+* The clock slew limit of 0.15 ns makes the builder aim at 115 ps at the
+  registers.
+* The tree's nets stay on Metal2 to Metal5. TopMetal1 keeps few free tracks
+  between the pads of the via stacks, and clock nets that climbed to it came
+  out two to three times their span.
+* Each clock gate is placed at the middle of the sinks on its output before
+  the tree is built. Placement had put gates beside the logic of their
+  enables, up to a millimetre from their registers.
+
+The builder pads gated branches with chains of small inverters to balance
+them. Where a chain runs along a crowded channel, the routed wires come out
+later than planned, and the output stage's registers form the late tail of
+the arrivals. The ECO (``flow/shaper_top/clock_skew_eco.tcl``) takes stages
+out of such chains on sign-off's parasitics, as long as no register behind
+them comes before the 5th percentile of the arrivals.
+
+The port delays count from the register nearest the mean clock arrival, which
+the constraints choose when they are read. The top reads its constraints
+again on extracted wires after detailed routing, ahead of the last repair, so
+that the repair, the final reports and sign-off all count from the same
+register. That repair keeps 0.25 ns of setup in hand for sign-off's maximum
+RC, which took up to 0.18 ns from a path on the nominal wires, and holds slews
+15% below their limits. The nets of ports under case analysis (``test_mode``)
+are buffered after timing repair, which would otherwise take their buffers
+off, since they carry no timing.
 
 Before global routing one ``sg13g2_antennanp`` goes beside each partition
 input and beside each gate that a partition output drives (448 on the current
@@ -485,6 +564,42 @@ total wire length                    3.51 m       2.80 m
 The fullest spots are now next to the crossing of the two channels, on Metal2
 in front of the result pins of ports 0 and 1, where their escapes turn from
 the vertical channel into the horizontal one.
+
+On the routed layout
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/channel_nets.py`` counts the nets of each arm on the routed layout,
+by the wire that runs along the arm, and names each net's class from its
+source and loads through any repeaters. It also gives each arm's tracks on
+every layer along it, those that the supply grid leaves free, and the tracks
+that the router used on average. The table is from rc13eco, the layout that
+the final sign-off rebuilt (see the run record "Clock tree, channels, slews
+and setup margin of the top").
+
+=========================  =====  ==============================================  ===========================
+arm                        nets   largest classes                                 tracks free / used
+=========================  =====  ==============================================  ===========================
+vertical channel, south    79     relay 28, time bus 21, results 14, scan 5       Metal2 69 / 40, Metal4 69 /
+                                                                                  52, TopMetal1 9 / 6
+vertical channel, north    77     relay 25, time bus 21, results 11, scan 9       Metal2 69 / 40, Metal4 69 /
+                                                                                  49, TopMetal1 9 / 6
+horizontal channel, west   49     descriptors 49                                  Metal3 86 / 19, Metal5 70 /
+                                                                                  34
+horizontal channel, east   28     results 20, relay 4                             Metal3 86 / 14, Metal5 70 /
+                                                                                  27
+=========================  =====  ==============================================  ===========================
+
+The remaining classes are BIST (4 an arm), OAM taps (3), one reset, one test
+line, one descriptor net and the clock. Results here are the OAM result taps
+from the output stage. The vertical channel's nets need about 96 tracks on
+average and the free tracks number 147, but global routing keeps back 20% of
+Metal2 and 15% of the layers above, and its gcells beside the strap pair's
+via stacks hold 17 to 20 tracks against 27 elsewhere. It left 237 tracks of
+overflow there (rc13) against 7,841 before (make-signoff-1). The rest of the
+top's 2,091 tracks lie in the north strip (1,324), in the row band between
+the north partitions and the OAM SRAMs, which holds the OAM logic of ports 0
+and 2, and in the south strip (132). Detailed routing finished with no
+violations.
 
 Clock tree targets
 ------------------
