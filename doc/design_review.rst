@@ -115,8 +115,13 @@ sequence to show.
        horizontal channel, and configuration and test pins face the strips.
        The configuration bus is 8 bits each way and the time bus is shared.
        No channel carries more than 100 nets.
-     - floorplan note's channel net count and a top global route with no
-       overflow
+     - floorplan note's channel net count on the routed layout (77 to 79 nets
+       in each vertical arm, 28 and 49 in the horizontal ones). The top's
+       global route is not free of overflow: 2,091 tracks remain, 237 of them
+       in the vertical channel (7,841 before the channel's strap pair was
+       narrowed and its Metal2 freed) and 1,324 in the north strip's row band.
+       Detailed routing finishes with no violations (rc13, see the run record
+       "Clock tree, channels, slews and setup margin of the top").
    * - R10
      - Eight 16 x 24 bit refill multipliers came to about 14,000 cells on
        their own, which left no room in the 17,000-cell estimate of a
