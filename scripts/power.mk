@@ -1,5 +1,5 @@
 # POWER ESTIMATE
-.PHONY: power power-check power-ratios
+.PHONY: power power-check power-ratios sram-power sram-power-check sram-power-compare
 
 POWER_BUILD    ?= build/power
 POWER_PORT_DIR ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/$(or $(PORT_VARIANT),base)
@@ -47,3 +47,25 @@ power-ratios:
 	python3 scripts/power_ratios.py --out $(POWER_BUILD)/ratios.json --port-workload $(POWER_RUNS)/shaper_port \
 	  --port-idle $(POWER_RUNS)/shaper_port.window_idle --port-one-port $(POWER_RUNS)/shaper_port.window_one_port \
 	  $(foreach run,workload idle one_port,--top-$(subst _,-,$(run)) $(POWER_RUNS)/shaper_top.window_$(run))
+
+# SRAM ACCESS POWER
+# Each SRAM's clock edges in the bench's power windows, with the energy that the
+# Liberty gives each, as macro_mw settings of both levels for each bench run.
+# Sign-off's own figure takes the enables' static probabilities in place of
+# their values at the edges and counts about one access in 25 to 150.
+SRAM_POWER_BUILD    ?= $(POWER_BUILD)/sram
+SRAM_POWER_SETTINGS := signoff/power
+SRAM_POWER = python3 scripts/sram_power.py --liberty $(POWER_SRAM_2P) $(POWER_SRAM_1P) --out $(SRAM_POWER_BUILD) \
+  --models $(CHECK_MODELS) --simulate "$(SIMULATE)"
+
+sram-power:
+	$(SRAM_POWER) --settings $(SRAM_POWER_SETTINGS)
+
+sram-power-check:
+	$(SRAM_POWER) --check-settings $(SRAM_POWER_SETTINGS)
+
+# Against the runs of make power-ratios, with the partition's whole run for its full load
+sram-power-compare:
+	$(SRAM_POWER) --compare shaper_port:workload=$(POWER_RUNS)/shaper_port \
+	  $(foreach run,idle one_port,shaper_port:$(run)=$(POWER_RUNS)/shaper_port.window_$(run)) \
+	  $(foreach run,workload idle one_port,shaper_top:$(run)=$(POWER_RUNS)/shaper_top.window_$(run))
