@@ -1,4 +1,4 @@
-include = "signoff/shaper_port.limits.toml"
+include = ["signoff/shaper_port.limits.toml", "signoff/power/shaper_port_srams_$workload.toml"]
 design = "designs/shaper_port.json"
 
 [vars]
@@ -77,6 +77,11 @@ workload = "test=$workload"
 # at the workload is full load; the whole run would read a sixth of it.
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
+# Each SRAM's access power is added as macro_mw from signoff/power/shaper_port_srams_$workload.toml,
+# which make sram-power counts from the same bench run. The check's own figure weighs the energy of
+# each SRAM clock edge by the product of the enables' static probabilities, although the enables
+# rise together and the gated SRAM clock pulses only while they are high, so it counts a few
+# percent of the accesses.
 
 # STRUCTURE
 [[allow]]

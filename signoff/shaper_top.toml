@@ -1,4 +1,4 @@
-include = "signoff/shaper_top.limits.toml"
+include = ["signoff/shaper_top.limits.toml", "signoff/power/shaper_top_srams_$workload.toml"]
 design = "design.json"
 patience = 3                       # the top is 166,000 cells flat: every tool gets three times its time-out
 
@@ -104,6 +104,11 @@ workload = "test=$workload"
 # at the workload is full load; the whole run would read a sixth of it.
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
+# Each SRAM's access power is added as macro_mw from signoff/power/shaper_top_srams_$workload.toml,
+# which make sram-power counts from the same bench run. The check's own figure weighs the energy of
+# each SRAM clock edge by the product of the enables' static probabilities, although the enables
+# rise together and the gated SRAM clock pulses only while they are high, so it counts a few
+# percent of the accesses.
 sources.VDD = [["TopMetal2", 645.84, 2566.82], ["TopMetal2", 1937.52, 2566.82], ["TopMetal2", 3229.20, 2566.82],
                ["TopMetal2", 645.84, 14.92], ["TopMetal2", 1937.52, 14.92], ["TopMetal2", 3229.20, 14.92]]
 sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1931.76, 2542.82], ["TopMetal2", 3262.16, 2542.82],
