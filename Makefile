@@ -62,9 +62,9 @@ test-python:
 	python3 -m pytest -q tests
 
 # What CI runs on every landing: model and script tests, the bench, its coverage and its mutants, the
-# partition through placement with its floorplan check and equivalence, and the early sign-off of both
-# levels.
-ci: test-python bench coverage mutants place-port floorplan-check equiv-placed-port early
+# SRAM power settings against the bench, the partition through placement with its floorplan check and
+# equivalence, and the early sign-off of both levels.
+ci: test-python bench coverage mutants sram-power-check place-port floorplan-check equiv-placed-port early
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the
@@ -76,7 +76,7 @@ ci: test-python bench coverage mutants place-port floorplan-check equiv-placed-p
 layout: route-port views-port synth-top route-top
 	$(MAKE) --no-print-directory eco-top ECO_FROM=base ECO_VARIANT=eco PORT_VARIANT=base
 
-SIGNOFF_CHECKS = views floorplan-check checks power-ratios power power-check flat-timing clock-tree ir-map
+SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios power power-check flat-timing clock-tree ir-map
 
 signoff: layout
 	@status=0; \
