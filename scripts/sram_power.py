@@ -583,7 +583,10 @@ def table(runs, rows):
         lines.append(f"test={run}, {counted['start_ns']} to {counted['end_ns']} ns")
         lines.append(f"  {'instance':<40} {'port':<5} {'reads':>6} {'writes':>6} {'both':>5} {'idle':>5} {'mW':>8}")
         for instance, entry in counted["instances"].items():
-            for index, (port, kinds) in enumerate(entry["ports"].items()):
+            # BIST clocks are the functional ones, and their enables stay low outside BIST.
+            ports = [(port, kinds) for port, kinds in entry["ports"].items()
+                     if "BIST" not in port or kinds["read"] + kinds["write"] + kinds["read_write"]]
+            for index, (port, kinds) in enumerate(ports):
                 power = f"{entry['power_mw']:8.4f}" if index == 0 else ""
                 lines.append(f"  {instance if index == 0 else '':<40} {port:<5} {kinds['read']:>6} {kinds['write']:>6} "
                              f"{kinds['read_write']:>5} {kinds['idle']:>5} {power:>8}")
