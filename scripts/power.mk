@@ -52,7 +52,7 @@ power-ratios:
 # Each SRAM's clock edges in the bench's power windows, with the energy that the
 # Liberty gives each, as macro_mw settings of both levels for each bench run.
 # Sign-off's own figure takes the enables' static probabilities in place of
-# their values at the edges and counts about one access in 25 to 150.
+# their values at the edges and counts about one access in 30 to 150.
 SRAM_POWER_BUILD    ?= $(POWER_BUILD)/sram
 SRAM_POWER_SETTINGS := signoff/power
 SRAM_POWER = python3 scripts/sram_power.py --liberty $(POWER_SRAM_2P) $(POWER_SRAM_1P) --out $(SRAM_POWER_BUILD) \
