@@ -511,9 +511,13 @@ def settings(runs):
 
 def settings_text(level, run, macros, start_ns, end_ns):
     lines = [f"# Written by scripts/sram_power.py (make sram-power) from the testbench run test={run}, "
-             f"{start_ns} to {end_ns} ns; do not edit",
-             "[power]"]
-    lines += [f"macro_mw.{cell} = {power:.4f}" for cell, power in macros.items()]
+             f"{start_ns} to {end_ns} ns; do not edit"]
+    # Sign-off refuses a macro_mw of zero, so an SRAM that is never accessed is left out.
+    figures = [f"macro_mw.{cell} = {power:.4f}" for cell, power in macros.items() if round(power, 4) > 0]
+    if figures:
+        lines += ["[power]"] + figures
+    else:
+        lines.append(f"# No SRAM of {level} is accessed in the window.")
     return "\n".join(lines) + "\n"
 
 

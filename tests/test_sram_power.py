@@ -176,6 +176,19 @@ def test_settings_are_written_and_checked():
         assert "differ from the counts: shaper_top_srams_workload.toml" in out
 
 
+def test_unaccessed_macro_is_left_out_of_the_settings():
+    steps = [step for step in GOOD_STEPS if "top" not in step[1] or step[0] == 0]
+    with tempfile.TemporaryDirectory() as folder:
+        liberty, dumps = write_case(folder, steps=steps)
+        settings = os.path.join(folder, "settings")
+        code, out = run_script(folder, liberty, dumps, "--settings", settings)
+        assert code == 0, out
+        with open(os.path.join(settings, "shaper_top_srams_idle.toml")) as stream:
+            text = stream.read()
+        assert "macro_mw" not in text and "[power]" not in text
+        assert "No SRAM of shaper_top is accessed in the window." in text
+
+
 def test_missing_dump_fails():
     with tempfile.TemporaryDirectory() as folder:
         liberty, dumps = write_case(folder)
