@@ -44,9 +44,9 @@ report, a review case or a failing test.
 | channels between partitions | at most 40 um | 37.44 um (vertical), 39.9 um (horizontal) | `make floorplan-check` |
 | routing layers | partition Metal1 to TopMetal1; TopMetal2 the top's | as required | sign-off routing check |
 | flops behind clock gates | at least 90% | 97.4% partition, 94.9% top, 97.1% in all | `make gated-flops`, final netlists |
-| idle standard-cell power | within 15% of full load | 7.4% (4.51 of 61.29 mW) | power-ratios-1 |
-| one port loaded, cells and SRAMs | within 40% of full load | 31.7% (19.64 of 61.97 mW) | power-ratios-1 |
-| static IR drop per rail at full load | 0.8% for each level | partition 0.025% VDD, 0.030% VSS; top 0.438% VDD, 0.317% VSS | signoff-port-4, signoff-top-4 |
+| idle standard-cell power | within 15% of full load | 7.4% (4.51 of 61.29 mW) | power-ratios-2 |
+| one port loaded, cells and SRAMs | within 40% of full load | 30.4% (24.76 of 81.36 mW) | power-ratios-2 |
+| static IR drop per rail at full load | 0.8% for each level | partition 0.025% VDD, 0.030% VSS; top 0.511% VDD, 0.362% VSS | power-port-1, power-top-1 |
 | clock skew at the registers (project's target) | 0.25 ns | partition 0.189 ns; top 0.934 ns, flat 1.156 ns: **missed** | flat-2 |
 | partition clock insertion delay (project's target) | 2.2 to 2.6 ns at slow | 2.167 to 2.366 ns: **missed** by 33 ps | flat-2 |
 | cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 | 31,813 and 8,965 | signoff-port-4, signoff-top-4 |
@@ -55,7 +55,9 @@ report, a review case or a failing test.
 Figures from the layout flow are at the slow corner with nominal RC; the
 sign-off command's are with its maximum RC at slow and minimum at fast. The
 power figures rest on the kit's typical SRAM models and a simulation without
-cell delays. Each run is recorded in `runs/`.
+cell delays. The SRAMs' access power is counted from their clock edges in the
+bench (`make sram-power`), because sign-off's own figure counts a few percent
+of the accesses. Each run is recorded in `runs/`.
 
 ## Using it
 
@@ -64,19 +66,19 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's and the scripts' tests, the testbench, its
-coverage and its mutants through `signoff`, the partition through placement
-with its floorplan check and equivalence, and the early sign-off of both
-levels.
+coverage and its mutants through `signoff`, the committed SRAM power settings
+against a fresh count, the partition through placement with its floorplan
+check and equivalence, and the early sign-off of both levels.
 
 `make signoff CPUS=... THREADS=4 SIGNOFF_JOBS=N` rebuilds both levels from a
 clean checkout to GDS, with the top's setup ECO (`make eco-top`, variant
 `eco`), runs `signoff` on each level, and then the project's own checks of
 what the command does not judge: hand-off views, floorplan, scan shift,
-four-state reset, gated flops, power ratios, flat timing, clock tree and IR
-maps. THREADS stays at 4, since the layout repeats exactly only at a fixed
-thread count. Other targets are `synth-port`, `synth-top`, `place-port`,
+four-state reset, gated flops, SRAM power settings, power ratios, flat timing,
+clock tree and IR maps. THREADS stays at 4, since the layout repeats exactly
+only at a fixed thread count. Other targets are `synth-port`, `synth-top`, `place-port`,
 `place-top`, `route-port`, `views-port`, `route-top`, `eco-top`, `power`,
-`power-ratios`, `checks`, `flat-timing`, `clock-tree`, `ir-map`, `coverage`
+`power-ratios`, `sram-power`, `checks`, `flat-timing`, `clock-tree`, `ir-map`, `coverage`
 and `bench`. `make views` writes the hand-off views of both routed levels to
 `build/views`, as the integration notes describe under "Hand-off views".
 
