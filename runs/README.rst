@@ -295,3 +295,58 @@ names the run record beside this table by its title.
      - 715,666 / 339,336
      - a5fc24f
      - Whole sign-off of both levels
+   * - sram-power-1
+     - both
+     - SRAM accesses counted in the bench's three power windows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9736644
+     - SRAM access power
+   * - power-port-1
+     - shaper_port
+     - sign-off power and IR at full load, SRAM access power added
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3e697c8
+     - SRAM access power
+   * - power-ratios-2
+     - both
+     - sign-off power in each bench run's window, SRAM access power added
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9736644
+     - SRAM access power
+   * - power-top-1
+     - shaper_top
+     - sign-off power and IR at full load, copies at 16.508 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9736644
+     - SRAM access power
+   * - power-record-1
+     - both
+     - power_mw of both levels renewed in the sign-off record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9736644
+     - SRAM access power
