@@ -160,8 +160,7 @@ def clock_energies(path):
                            "rise": scalar_energy(power, "rise_power", where) * unit,
                            "fall": scalar_energy(power, "fall_power", where) * unit})
         clocks[name] = groups
-    missing = [pin for pin in ("A_CLK",) if pin not in clocks]
-    if missing or not any(clocks.values()):
+    if "A_CLK" not in clocks or not any(clocks.values()):
         raise Failure(f"{path}: cell {cell.args[0]} has no clock pin with internal power")
     return cell.args[0], clocks
 
