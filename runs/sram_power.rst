@@ -151,12 +151,17 @@ Fix
 
 The counted power stands in through the check's own setting
 ``power.macro_mw``, which is added to each instance of the macro that it
-names, on top of the check's own figure. It is keyed by macro name only, so
-each level gets the mean over its instances of a macro, which keeps the
+names, on top of the check's own figure. It is keyed by macro name only. A
+trial with an instance name in the top's one-port window stopped the check:
+
+.. code-block:: text
+
+   error run: power.macro_mw: g_oam[0].u_oam.u_bytes.u_macro must be a macro of the layout, with a power above zero
+
+So each level gets the mean over its instances of a macro, which keeps the
 level's total exact (in the top's one-port run the two loaded strips' power is
-spread over all eight). The check refuses a figure of zero ("must be a macro
-of the layout, with a power above zero"), so a macro that no run accesses is
-left out. The figures differ for each bench run, so ``make sram-power``
+spread over all eight). The check refuses a figure of zero in the same way,
+so a macro that a run never accesses is left out of that run's file. The figures differ for each bench run, so ``make sram-power``
 writes one file for each level and run, ``signoff/power/LEVEL_srams_RUN.toml``,
 and both configurations include the one of their ``$workload``. ``make
 power-ratios`` passes ``-D workload=...`` and so picks up each run's own
