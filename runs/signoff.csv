@@ -21,17 +21,17 @@ shaper_top,bench_latency_min_cycles,10
 shaper_top,bench_port_desc_per_kcycle,1000
 shaper_top,bench_power_window_end_ns,575310
 shaper_top,bench_power_window_start_ns,530310
-shaper_top,cell_area_um2,339336
+shaper_top,cell_area_um2,337965
 shaper_top,core_area_um2,9.5443e+06
 shaper_top,die_area_um2,1.00054e+07
 shaper_top,excepted_endpoints,1710
 shaper_top,exceptions,15
-shaper_top,hold_slack_ns,0.018704
+shaper_top,hold_slack_ns,0.127625
 shaper_top,latency_spread_cycles,0
 shaper_top,max_delays_ns,7.5
 shaper_top,period_ns,7.5
 shaper_top,power_mw,81.3632
-shaper_top,setup_slack_ns,0.073339
-shaper_top,synth_cells,8965
+shaper_top,setup_slack_ns,0.501501
+shaper_top,synth_cells,8993
 shaper_top,timed_endpoints,23899
-shaper_top,wire_length_um,2.63261e+06
+shaper_top,wire_length_um,2.63401e+06
