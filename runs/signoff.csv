@@ -11,7 +11,7 @@ shaper_port,excepted_endpoints,0
 shaper_port,exceptions,9
 shaper_port,hold_slack_ns,0.067402
 shaper_port,period_ns,7.5
-shaper_port,power_mw,16.5082
+shaper_port,power_mw,15.8143
 shaper_port,setup_slack_ns,0.653747
 shaper_port,synth_cells,31813
 shaper_port,timed_endpoints,46059
@@ -30,7 +30,7 @@ shaper_top,hold_slack_ns,0.127625
 shaper_top,latency_spread_cycles,0
 shaper_top,max_delays_ns,7.5
 shaper_top,period_ns,7.5
-shaper_top,power_mw,81.3632
+shaper_top,power_mw,77.9193
 shaper_top,setup_slack_ns,0.501501
 shaper_top,synth_cells,8993
 shaper_top,timed_endpoints,23899
