@@ -115,8 +115,8 @@ to_ns = "power_window_end_ns"
 # percent of the accesses.
 sources.VDD = [["TopMetal2", 645.84, 2566.82], ["TopMetal2", 1937.52, 2566.82], ["TopMetal2", 3229.20, 2566.82],
                ["TopMetal2", 645.84, 14.92], ["TopMetal2", 1937.52, 14.92], ["TopMetal2", 3229.20, 14.92]]
-sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1931.76, 2542.82], ["TopMetal2", 3262.16, 2542.82],
-               ["TopMetal2", 683.60, 38.92], ["TopMetal2", 1931.76, 38.92], ["TopMetal2", 3262.16, 38.92]]
+sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1933.76, 2542.82], ["TopMetal2", 3262.16, 2542.82],
+               ["TopMetal2", 683.60, 38.92], ["TopMetal2", 1933.76, 38.92], ["TopMetal2", 3262.16, 38.92]]
 
 # DECKS
 # Over 10,000 cells the kit's extra DRC rules are left out, as a release run leaves them out; they
