@@ -55,8 +55,11 @@ power-ratios:
 # their values at the edges and counts about one access in 30 to 150.
 SRAM_POWER_BUILD    ?= $(POWER_BUILD)/sram
 SRAM_POWER_SETTINGS := signoff/power
+# The bench runs on its own SRAM model, which every sign-off simulation takes in
+# place of the kit's, since its checks use the model's package.
+SRAM_POWER_MODELS = $(filter-out $(CHECK_KIT)/sg13g2_sram/%,$(CHECK_MODELS)) tb/sram_models.sv
 SRAM_POWER = python3 scripts/sram_power.py --liberty $(POWER_SRAM_2P) $(POWER_SRAM_1P) --out $(SRAM_POWER_BUILD) \
-  --models $(CHECK_MODELS) --simulate "$(SIMULATE)"
+  --models $(SRAM_POWER_MODELS) --simulate "$(SIMULATE)"
 
 sram-power:
 	$(SRAM_POWER) --settings $(SRAM_POWER_SETTINGS)
