@@ -51,12 +51,9 @@ def design_files():
 def build_simulator(args, build):
     binary = build / "sim" / "Vpower_trace"
     rtl, bench, inc = design_files()
-    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    sources = [HERE / "clock_gate_cell.v",
-               sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-               sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-               sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-               sram / "RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+    # The bench runs on its own SRAM model, as every sign-off simulation does,
+    # since its checks use the model's package.
+    sources = [HERE / "clock_gate_cell.v", ROOT / "tb" / "sram_models.sv"]
     sources += [ROOT / f for f in rtl + bench]
     sources.append(HERE / "trace_harness.sv")
     for source in sources:
