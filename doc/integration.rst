@@ -180,11 +180,10 @@ Figures of the current layout
 -----------------------------
 
 The figures in this section depend on the layout, and no other part of these
-notes repeats them. They come from make-signoff-1, the ``make signoff`` run
-from a clean checkout (top variant ``eco``, partition variant ``base``), whose
-``make clock-tree`` wrote ``build/flat/clock_tree.txt``. The flat timing run
-flat-2 on the same layouts gave the same clock figures. When the layouts are
-rebuilt, the table is taken again from that file.
+notes repeats them. They come from make-signoff-2, the ``make signoff`` run
+from a clean checkout of release 1.0 (top variant ``eco``, partition variant
+``base``), whose ``make clock-tree`` wrote ``build/flat/clock_tree.txt``.
+When the layouts are rebuilt, the table is taken again from that file.
 
 Clock insertion delay is the arrival of the rising edge at a register's clock
 pin after the edge at the block's pin, midway between early and late, as
@@ -200,30 +199,31 @@ sign-off counts it. The means of ``clk`` at the top's own registers and of
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``, top's 2,501 registers, mean
-     - 4.502 ns
-     - 2.766 ns
-     - 1.808 ns
+     - 4.729 ns
+     - 2.967 ns
+     - 1.989 ns
    * - ``clk``, top's registers, earliest to latest
-     - 4.089 to 5.024 ns
-     - 2.506 to 3.042 ns
-     - 1.635 to 1.942 ns
+     - 4.549 to 5.107 ns
+     - 2.824 to 3.147 ns
+     - 1.858 to 2.068 ns
    * - ``clk``, all 26,049 registers, earliest to latest
-     - 3.868 to 5.024 ns
-     - 2.427 to 3.042 ns
-     - 1.625 to 1.942 ns
+     - 4.549 to 5.107 ns
+     - 2.824 to 3.147 ns
+     - 1.858 to 2.094 ns
    * - ``mclk``, 89 registers, mean
-     - 0.555 ns
-     - 0.348 ns
-     - 0.233 ns
+     - 0.648 ns
+     - 0.410 ns
+     - 0.277 ns
    * - ``mclk``, earliest to latest
-     - 0.545 to 0.559 ns
-     - 0.337 to 0.353 ns
-     - 0.225 to 0.240 ns
+     - 0.643 to 0.653 ns
+     - 0.398 to 0.417 ns
+     - 0.265 to 0.285 ns
 
-In the same run the registers on the port paths lay within 0.351 ns of the
+In the same run the registers on the port paths lay within 0.377 ns of the
 ``clk`` mean at slow (sign-off's port skew). The scan chains held 6,514,
 6,513, 6,513 and 6,509 flops (chains 0 to 3) and 89 flops (chain 4). The
-block drew 61.97 mW at full load at 1.2 V, about 52 mA a rail.
+block drew 77.92 mW at full load at 1.2 V, about 65 mA a rail, with the
+SRAMs' access power counted from the bench.
 
 Queue manager
 -------------
@@ -466,7 +466,10 @@ gives each level's worst clock-to-output at the three corners.
 
 The figures below are from views-1, which made the views of the layouts of
 make-signoff-1 (partition ``base``, top ``eco``). Its SPEF files equal those
-of the whole sign-off runs of make-signoff-1 but for the date line.
+of the whole sign-off runs of make-signoff-1 but for the date line. On the
+layouts of release 1.0 (make-signoff-2) the Liberty check passed with the
+worst differences at +12.5 ps (top, slow), +6.5 ps (typical) and +4.6 ps
+(fast), within the 15 ps tolerance.
 
 Partition views in the top's model
 ----------------------------------
@@ -479,11 +482,15 @@ LEF is the one that the top was laid out with.
 
 Note that the top's layout and its whole sign-off read the partition's views
 from the partition's results folder, which the layout flow writes from its own
-RC. Those views differ from the timer on sign-off's parasitics by up to
-112 ps at slow (see the table below), so the top's own sign-off timed its
-partitions through views that do not match sign-off's extraction. Flat timing
-of both levels on sign-off's parasitics (flat-2) covers the paths across the
-partition edges and passes in every mode and corner.
+extraction. Since release 1.0 that extraction follows the kit's rules as
+sign-off's does, but without the 12% more or less wire capacitance of
+sign-off's slow and fast corners. With the flow's older RC the views differed
+from the timer on sign-off's parasitics by up to 112 ps at slow (see the
+table below). Views written from sign-off's parasitics were tried for the
+top's layout, and the top came out with more skew and less slack (the run
+record "Clock tree, channels, slews and setup margin of the top", rc10).
+Flat timing of both levels on sign-off's parasitics covers the paths across
+the partition edges and passes in every mode and corner (make-signoff-2).
 
 The model leaves out the exceptions of the constraints that name an end
 point, which are the bounds on the paths between ``clk`` and ``mclk``. A
