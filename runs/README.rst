@@ -372,3 +372,36 @@ names the run record beside this table by its title.
      - 
      - 9736644
      - SRAM access power
+   * - rc1 to rc13eco
+     - shaper_top (rc1p to rc3p shaper_port)
+     - layout trials of the clock tree, channels, slews and the ECO
+     - +0.28 (rc13eco, maximum RC)
+     - 0
+     - +0.28
+     - 2,091 tracks (rc13)
+     - 0
+     - 332,374 (rc13eco)
+     - 6f6377a
+     - Clock tree, channels, slews and setup margin of the top
+   * - flat-rc13eco
+     - both
+     - flat timing and clock tree of rc13eco and rc2p
+     - +0.525
+     - 0
+     - +0.063
+     - 
+     - 
+     - 
+     - 6f6377a
+     - Clock tree, channels, slews and setup margin of the top
+   * - make-signoff-2
+     - both
+     - make signoff from a clean checkout of release 1.0; both levels SIGNOFF PASS in signoff-port-5 and signoff-top-5
+     - +0.740 / +0.502
+     - 0
+     - +0.063 / +0.128
+     - 15 / 1,722 tracks
+     - 0
+     - 715,465 / 337,965
+     - 24e6281
+     - Whole sign-off of both levels

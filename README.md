@@ -57,7 +57,7 @@ Figures are from make-signoff-2 unless the run column says otherwise.
 | core clock at slow, 1.08 V, 125 C, 5% OCV, 240 ps setup uncertainty | 7.5 ns | setup slack +0.740 ns partition, +0.502 ns top, +0.499 ns flat | signoff-port-5, signoff-top-5, flat timing |
 | hold, 50 ps uncertainty, every corner | 0 | +0.063 ns partition, +0.128 ns top, +0.063 ns flat (fast) | as above |
 | sign-off, every check | SIGNOFF PASS | PASS at both levels | signoff-port-5, signoff-top-5 |
-| slews, fanout | Liberty's and the constraints' (0.75 ns data, 0.15 ns clock, fanout 8) | all met; slowest data slews at slow 0.709 ns top, 0.604 ns partition | sign-off electrical check, flat-rc13eco |
+| slews, fanout | Liberty's and the constraints' (0.75 ns data, 0.15 ns clock, fanout 8) | all met; slowest data slews at slow 0.748 ns top, 0.604 ns partition (1.936 and 1.433 ns before) | sign-off electrical check |
 | west-to-east latency | at most 11 cycles, identical for every descriptor | 10 cycles for every descriptor | bench, every run |
 | throughput per partition | one descriptor per cycle | 1,000 per 1,000 offered cycles | bench `saturate` |
 | partition utilization | 54% | 53.5% | signoff-port-5 |
