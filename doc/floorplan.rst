@@ -337,10 +337,10 @@ VDD    south  TopMetal2  645.84       14.92        20 x 20
 VDD    south  TopMetal2  1,937.52     14.92        20 x 20
 VDD    south  TopMetal2  3,229.20     14.92        20 x 20
 VSS    north  TopMetal2  683.60       2,542.82     4 x 20
-VSS    north  TopMetal2  1,931.76     2,542.82     4 x 20
+VSS    north  TopMetal2  1,933.76     2,542.82     2 x 20
 VSS    north  TopMetal2  3,262.16     2,542.82     4 x 20
 VSS    south  TopMetal2  683.60       38.92        4 x 20
-VSS    south  TopMetal2  1,931.76     38.92        4 x 20
+VSS    south  TopMetal2  1,933.76     38.92        2 x 20
 VSS    south  TopMetal2  3,262.16     38.92        4 x 20
 =====  =====  =========  ===========  ===========  ===========
 
@@ -406,22 +406,24 @@ the six taps a rail listed above. For VSS the figure is the rise above 0 V.
 ===========  ====  ==========  ==================  =================  =========
 level        rail  worst (mV)  worst (% of 1.2 V)  worst pin (um)     mean (mV)
 ===========  ====  ==========  ==================  =================  =========
-shaper_port  VDD   0.302       0.025               880.3, 967.7       0.031
-shaper_port  VSS   0.357       0.030               880.3, 971.5       0.030
-shaper_top   VDD   5.251       0.438               10.6, 994.1        3.244
-shaper_top   VSS   3.801       0.317               46.3, 1,572.5      2.023
+shaper_port  VDD   0.247       0.021               670.6, 400.7       0.030
+shaper_port  VSS   0.219       0.018               1,447.2, 714.4     0.030
+shaper_top   VDD   5.769       0.481               1,921.9, 850.5     3.956
+shaper_top   VSS   3.937       0.328               3,817.9, 1,534.7   2.692
 ===========  ====  ==========  ==================  =================  =========
 
-The partition's figures come from its whole sign-off run signoff-port-4 and
-the top's from signoff-top-4, on the final layouts (partition variant base,
-top variant eco). The partition draws 12.9 mW at full load, and the top
-counts each copy at that figure. Both levels are inside their 0.8% share. The
-two worst pins added together, 5.6 mV (0.47%), leave more than two thirds of
-the 1.6% that the levels have between them.
+The partition's figures come from its whole sign-off run signoff-port-5 and
+the top's from signoff-top-5, both of make-signoff-2 (partition variant base,
+top variant eco). The partition draws 15.81 mW at full load with its SRAMs'
+counted access power, and the top counts each copy at that figure and draws
+77.92 mW in all. Both levels are inside their 0.8% share. The two worst pins
+added together, 6.0 mV (0.50%), leave more than two thirds of the 1.6% that
+the levels have between them.
 
-The top's worst VDD pins lie along the west edge, about 1,000 um up the die,
-and along the vertical channel, the points furthest from the buses. The
-partition's lie just east of the profile SRAM at the north edge. In the top's
+The top's worst VDD pins lie in the vertical channel, about 850 um up the die,
+where its narrowed strap pair feeds the repeaters from the buses alone, and
+its worst VSS pins in the east strip. The
+partition's worst VDD pin lies at 670.6, 400.7 um. In the top's
 map the partitions are blank, since the top's check sees each copy as one
 load (the dot at its centre), and the drop inside a copy is the partition's
 own figure.
@@ -429,14 +431,14 @@ own figure.
 .. figure:: images/shaper_port_ir.png
    :width: 800
 
-   Drop of the partition, whole sign-off run signoff-port-4 (layout variant
+   Drop of the partition, whole sign-off run signoff-port-5 (layout variant
    base). Each bin shows its worst pin, grey bins hold no supply pin (the
    three SRAMs), and the cross marks the worst pin.
 
 .. figure:: images/shaper_top_ir.png
    :width: 800
 
-   Drop of the top, whole sign-off run signoff-top-4 (layout variant eco).
+   Drop of the top, whole sign-off run signoff-top-5 (layout variant eco).
    The squares are the supply taps.
 
 ``make ir-map`` draws both pictures with ``scripts/ir_map.py`` from the run
