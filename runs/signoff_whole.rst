@@ -239,3 +239,89 @@ The run took 2 hours 2 minutes and ended with ``make signoff`` failing on
 ``clock-tree`` alone, the two misses of the pending list. The early power
 estimate on the routed layouts (``make power``) read 6.5% and 31.1%, close to
 the sign-off figures.
+
+Release 1.0 (make-signoff-2)
+----------------------------
+
+``make signoff CPUS=0-14 THREADS=4 SIGNOFF_JOBS=10`` ran in a fresh clone of
+commit 24e6281 with ``build/`` empty and an empty ``HOME``, from 05:20 to
+07:13 (1 hour 53 minutes). Synthesis gave the partition the same netlist as
+the work tree, and the partition's layout came out byte for byte as the trial
+rc2p. The top's netlist differed from the trials' (8,993 cells against
+8,988), since synthesis now reads the slew and fanout limits of the
+constraints, so its layout is the run's own.
+
+Before each level's sign-off reached its record check, the record was renewed
+from the run's own layouts with ``--only ... --record``, as for make-signoff-1
+(commits 9a65022 and 412e2cb in the clone, 649d83e and 7bdd0ec on main):
+sign-off's slack, size, placement, routing and power figures of the top, and
+the power of both levels. The partition's whole run had already read its
+record and failed on it:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 15.814, recorded as 16.508 (within 0.33)
+   SIGNOFF FAIL shaper_port (not signed off): 29 passed; failed: record
+   ERROR ir           1 of 2 items passed, 1545 s
+           error drop/VSS: power.sources: ['TopMetal2', 1931.76, 2542.82] lies on no wire of VSS
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL shaper_top (not signed off): 29 passed; failed: ir, levels
+
+Four faults were found, and each was fixed in a commit of its own:
+
+- The partition's recorded power, 16.508 mW, came from the old layout with
+  the counted SRAM power. The new layout draws 15.814 mW.
+- The top's VSS supply taps in the vertical channel still named the 4 um
+  strap's middle (x 1,931.76 um). The narrowed strap's middle is
+  1,933.76 um, as the flow's ``supply_taps.txt`` gives it (205b210 in the
+  clone).
+- The top's ``levels`` check failed only because the partition's report said
+  FAIL.
+- ``make sram-power-check`` and ``make power`` compiled the bench with the
+  kit's SRAM models, while the bench now needs its own model's package
+  (52195dd and d4896ef in the clone).
+
+In the same build, the whole sign-off of each level was then run again
+(signoff-port-5, 43 min, and signoff-top-5, 37 min), and the failed own checks
+after them:
+
+.. code-block:: text
+
+   SIGNOFF PASS shaper_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS shaper_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+   PASS views: 26 files of 2 levels in build/views/MANIFEST.txt
+   floorplan check passed
+   PASS gated flops: 97.1% of 26138 in total (shaper_port 97.4%, shaper_top 94.9%), target 90%
+   PASS scan shift shaper_top: 5 chains, 26138 flops, scan_out against scan_in 89 to 6514 cycles late, 0 problems, 56 s
+   PASS reset X final netlist: no X or Z on 20 control outputs in 12340 samples, 7 s
+   PASS SRAM power
+   idle: 3.775 mW standard cells, 6.5% of full load (limit 15%)
+   one port: 23.328 mW with SRAMs, 29.9% of full load (limit 40%)
+   PASS power ratios
+   PASS: idle 5.6%, one port 30.5%
+   PASS flat timing: 9 sessions, setup and hold met
+   FAIL clock tree: 8 figures miss their targets
+   VDD drop: worst 5.769 mV (0.4807 %) at FILLER_210_3982 (1921.92, 850.50), mean 3.956 mV, 181483 pins, ok
+   VSS rise: worst 3.937 mV (0.3281 %) at FILLER_391_7932 (3817.92, 1534.68), mean 2.692 mV, 181475 pins, ok
+
+The clock tree check fails on the two misses of the pending list alone: the
+top's register skew (0.558 ns at slow, 0.324 ns at typical) and the
+partitions' earliest insertion (2.139 ns). The release thus rests on one
+``make signoff`` run with these fixes made in its own build, not on a second
+run from a clean checkout. The fixes change no layout, so ``make signoff``
+from the release commit rebuilds the same layouts.
+
+==============================  ===============  ===============
+figure                          shaper_port      shaper_top
+==============================  ===============  ===============
+setup WNS, every mode (ns)      +0.740           +0.502
+hold WNS, every mode (ns)       +0.063           +0.128
+standard-cell area (um2)        715,465          337,965
+cells after synthesis           31,751           8,993
+full-load power (mW)            15.81            77.92 in all
+IR drop, worst rail             0.021%           0.481%
+global-route overflow (tracks)  15               1,722
+router DRC                      0                0
+==============================  ===============  ===============
