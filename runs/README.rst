@@ -405,3 +405,25 @@ names the run record beside this table by its title.
      - 715,465 / 337,965
      - 24e6281
      - Whole sign-off of both levels
+   * - signoff-port-5
+     - shaper_port
+     - whole sign-off of make-signoff-2's partition, run again in its build after the record was renewed
+     - +0.740
+     - 0
+     - +0.063
+     - 15 tracks
+     - 0
+     - 715,465
+     - 24e6281
+     - Whole sign-off of both levels
+   * - signoff-top-5
+     - shaper_top
+     - whole sign-off of make-signoff-2's top, run again with the supply taps fixed
+     - +0.502
+     - 0
+     - +0.128
+     - 1,722 tracks
+     - 0
+     - 337,965
+     - 24e6281
+     - Whole sign-off of both levels

@@ -272,3 +272,11 @@ What is left
 * Global routing still leaves 2,091 tracks of overflow, 237 of them in the
   vertical channel and 1,324 in the north strip's row band in front of the
   OAM SRAMs. Detailed routing finishes clean.
+
+On the layouts of release 1.0 (make-signoff-2), whose top netlist synthesis
+made afresh under the new slew and fanout limits, the same flow gave a top
+register skew of 0.558 ns at slow (0.324 ns at typical, 0.211 ns fast), a
+partition insertion of 2.139 to 2.264 ns, flat setup +0.499 ns and hold
++0.063 ns, 1,722 tracks of overflow (246 in the vertical channel), and
+slowest data slews of 0.748 ns at the top and 0.604 ns in the partition.
+

@@ -19,9 +19,10 @@ partition's. The IR-drop maps of both levels are in the floorplan note.
 
 Release 1.0 is the design as `make signoff` rebuilt it from a clean checkout
 in make-signoff-2 (`runs/signoff_whole.rst`, "Release 1.0"). The layouts come
-from commit 24e6281. The commits after it that the run took in change only
-the recorded figures, the top's supply tap points and the build of two own
-checks. Both levels pass their whole sign-off runs, with lock and record
+from commit 24e6281. The run found four faults that change no layout: two
+recorded figures, the top's supply tap points for its IR check, and the build
+of two own checks. Each was fixed in a commit of its own, and each level's
+whole sign-off was run again in the same build. Both levels pass their whole sign-off runs, with lock and record
 judged: SIGNOFF PASS for the partition (signoff-port-5, 30 checks) and for the
 top with its four partition copies (signoff-top-5, 31 checks). Flat timing
 across the hierarchy passes in every mode and corner, and every own check
