@@ -139,7 +139,7 @@ signal               dir    meaning
 ``bist_mode``        in     static, 1 in memory BIST mode
 ``bist_start``       in     a rise starts the March test of every SRAM (``clk``)
 ``bist_done``        out    every engine has finished
-``bist_fail``        out    some engine has found a fault (valid with ``bist_done``)
+``bist_fail``        out    some engine has found a fault (valid while ``bist_done``)
 ===================  =====  ============================================================
 
 Modes

@@ -339,8 +339,10 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0), with
 all-zero and all-one data. The SRAMs' ``BIST_EN`` follows ``bist_mode``
 through a synchronizer, and every memory enable is held low in the cycle
 before and the cycle after it changes, as the macro's datasheet requires.
-``bist_done`` rises when all eight engines are done, and ``bist_fail`` with it
-if any read differed. Both are registered at the pins. Each engine makes one
+``bist_done`` rises when all eight engines are done. ``bist_fail`` rises a few
+cycles after the first read that differs and stays high, so it can rise
+before ``bist_done``. It is valid while ``bist_done`` is high. Both are
+registered at the pins. Each engine makes one
 access per cycle, and ``bist_done`` rises on the 2,568th rising edge of ``clk``
 after the rise of ``bist_start``. A rise of ``bist_start``
 while a test runs, or after it is done while ``bist_mode`` stays high, is
