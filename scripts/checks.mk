@@ -1,5 +1,5 @@
 # SIGN-OFF CHECKS
-.PHONY: checks gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist flat-timing clock-tree
+.PHONY: checks sram-model-compare gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist flat-timing clock-tree
 
 include tools/checks.mk
 
@@ -22,6 +22,22 @@ CHECK_MODELS ?= $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 checks: gated-flops scan-shift reset-x reset-x-netlist
+
+# SRAM MODELS AGAINST THE KIT'S
+# Every sign-off simulation takes the bench's SRAM model (tb/sram_models.sv) in place of the kit's.
+# Both models of each macro run side by side on the same random pin traffic, and every read output is
+# compared in every cycle. SRAM_COMPARE_PLANT=mask or flip plants a difference in a copy of the bench's
+# model in the build folder, which must make the target fail.
+SRAM_COMPARE_BUILD  ?= $(CHECKS_BUILD)/sram_model_compare
+SRAM_COMPARE_SEED   ?= 1
+SRAM_COMPARE_CYCLES ?= 4000
+SRAM_COMPARE_PLANT  ?=
+
+sram-model-compare:
+	python3 scripts/sram_model_compare.py --kit $(CHECK_KIT)/sg13g2_sram/verilog --model tb/sram_models.sv \
+	  --out $(SRAM_COMPARE_BUILD)$(if $(SRAM_COMPARE_PLANT),.$(SRAM_COMPARE_PLANT)) \
+	  --seed $(SRAM_COMPARE_SEED) --cycles $(SRAM_COMPARE_CYCLES) \
+	  $(if $(SRAM_COMPARE_PLANT),--plant $(SRAM_COMPARE_PLANT)) --simulate "$(SIMULATE)"
 
 # GATED FLOPS
 gated-flops:
