@@ -70,10 +70,10 @@ liberty-check:
 test-python:
 	python3 -m pytest -q tests
 
-# What CI runs on every landing: model and script tests, the bench, its coverage and its mutants, the
-# SRAM power settings against the bench, the partition through placement with its floorplan check and
-# equivalence, and the early sign-off of both levels.
-ci: test-python bench coverage mutants sram-power-check place-port floorplan-check equiv-placed-port early
+# What CI runs on every landing: model and script tests, the bench's SRAM model against the kit's, the
+# bench, its coverage and its mutants, the SRAM power settings against the bench, the partition through
+# placement with its floorplan check and equivalence, and the early sign-off of both levels.
+ci: test-python sram-model-compare bench coverage mutants sram-power-check place-port floorplan-check equiv-placed-port early
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the
