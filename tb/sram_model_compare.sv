@@ -167,6 +167,7 @@ module sram_model_compare;
   int     masked       [PORTS];     // writes under a mask that is neither all ones nor all zeros
   int     bist_reads   [PORTS];     // reads through the BIST pins
   int     same_address;             // 2P: port B reads the address that port A writes at the same edge
+  int     other_address;            // 2P: port B reads another address than the one port A writes
   int     after_write;              // reads of the word written at the edge before, by either port
   int     switches     [PORTS];     // changes of BIST_EN
   int     mismatches   [PORTS];     // cycles with a known bit of the kit's model that differs
@@ -269,6 +270,8 @@ module sram_model_compare;
           after_write++;
         if (p == 1 && write_a_on && pins.addr == write_a)
           same_address++;
+        if (p == 1 && write_a_on && pins.addr != write_a)
+          other_address++;
       end
       if (write) begin
         writes[p]++;
@@ -464,8 +467,8 @@ module sram_model_compare;
       total_known += reads_known[p];
       total_bad += mismatches[p] + hidden_x[p] + rule_breaks[p];
     end
-    $display("TRAFFIC 2P port B read the word port A wrote at the same edge %0d times; %0d reads of the word written at the edge before",
-             same_address, after_write);
+    $display("TRAFFIC 2P port B read the word port A wrote at the same edge %0d times and another word %0d times; %0d reads of the word written at the edge before",
+             same_address, other_address, after_write);
     for (int m = 0; m < 2; m++) begin
       int first = m == 0 ? 0 : 2;
       int last = m == 0 ? 1 : 2;
