@@ -427,3 +427,14 @@ names the run record beside this table by its title.
      - 337,965
      - 24e6281
      - Whole sign-off of both levels
+   * - sram-model-compare-1
+     - both
+     - bench's SRAM models against the kit's on random pin traffic, 4,413 reads compared, no mismatch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4353e87
+     - Bench against the mutant survivors

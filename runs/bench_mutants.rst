@@ -108,7 +108,9 @@ sign-off configurations name, so that every simulation of sign-off (bench,
 coverage, mutants, gate-level runs and power) takes it in place of the kit's.
 At the pins it behaves as the kit's model does: ``BIST_EN`` selects every pin
 of a port, a write takes the bit mask, and the read data holds until the next
-read. In addition it:
+read. This was at first only argued here; ``make sram-model-compare`` now
+tests it against the kit's model on random pin traffic ("Against the kit's
+model" below). In addition it:
 
 - returns chosen bits set on every read of one address, in each memory whose
   instance name contains a given text, for as long as a bench run asks,
@@ -121,6 +123,140 @@ The fault and the counts live in a package of the model's file, not of the
 bench, because sign-off's design check elaborates the RTL with the macro
 models but without the bench. The bench sets the fault and reads the counts
 through that package and still reaches nothing inside the design.
+
+Against the kit's model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sram-model-compare`` (``tb/sram_model_compare.sv`` with
+``scripts/sram_model_compare.py``, in ``make ci``) runs, for each of the two
+macros, the kit's model beside the bench's and compares them at the pins. The
+kit's side is the kit's wrapper (``RM_IHPSG13_2P_256x32_c2_bm_bist.v``,
+``RM_IHPSG13_1P_256x64_c2_bm_bist.v``), copied into the build folder with only
+its module's name changed to ``kit_<macro>`` so that both can be elaborated
+together, with the kit's core models read where they are. The bench's side is
+``tb/sram_models.sv`` as sign-off reads it, with its package; its faults and
+its own pin-rule check stay off. The simulator is the project's
+(``SIMULATE`` in ``tools/checks.mk``, specify blocks off as in every project
+simulation). Both models get the same pins in every cycle, with ``A_DLY`` and
+``B_DLY`` at 1, and every data output is compared at every falling clock
+edge, so the read data and the data held between reads alike.
+
+The traffic, seed 1, 4,000 cycles of each macro (both in the same run):
+
+- Pins change only at the falling edge. Each port's functional and BIST pins
+  have their own clock, gated from one clock while it is low: the selected
+  clock runs in about 7 of 8 cycles and the other one in half of them, and the
+  pins that ``BIST_EN`` does not select are random, their enable included.
+- Both ports of the 2P at once: port B read the word that port A wrote at the
+  same edge 320 times, and another word 689 times; port B also writes and
+  port A also reads.
+- Bit masks of all ones, none, random, byte lanes, one bit and all but one:
+  2,394 writes of the 2P (1,112 under a partial mask) and 1,453 of the 1P
+  (778), write-through (``WEN`` and ``REN`` together), ``MEN`` alone, and
+  enables high with the clock stopped.
+- 615 reads of the word written at the edge before; the others read words
+  written earlier or any word. The first 256 cycles fill words 0 to 239
+  through port A with the whole mask; words 240 to 255 stay unknown until
+  written.
+- ``BIST_EN`` changed 41 and 38 times on ports A and B of the 2P (alone or
+  together) and 70 times on the 1P, and 349, 1,043 and 741 reads went through
+  the BIST pins. It changes only at a falling edge with every memory enable of
+  the macro (functional and BIST, both ports of the 2P) low at the two rising
+  edges before and the two after. That keeps the datasheet's rule, every
+  enable low in the cycle before and the cycle after a change (the comment of
+  ``tb/sram_models.sv``, "Memory BIST" in the Skikda-SHP specification),
+  however "cycle" is read; the kit's model itself checks nothing there. An
+  access within two edges of a change counts as a rule break and fails the
+  run, so that the traffic is seen to keep the rule. None was counted.
+
+X rule: a bit that the kit's model gives as 0 or 1 must be the same in the
+bench's model, and an X or Z there is a mismatch. A bit that the kit's model
+gives as X or Z must be X or Z in the bench's model too; a known value there
+counts as a hidden X and fails the run like a mismatch, since the bench would
+make a read look good that the kit leaves unknown. A read counts as compared
+when all its bits are known in the kit's model. A read with X bits from the
+kit (words never written, or written only under part of a mask) is counted
+apart, and its known bits are still compared. The run fails on any mismatch,
+hidden X or rule break, and when no read was compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - cycles
+     - reads compared
+     - reads with X from the kit
+     - mismatches
+     - hidden X
+   * - 2P 256x32
+     - 4,000 (both ports)
+     - 2,870
+     - 103
+     - 0
+     - 0
+   * - 1P 256x64
+     - 4,000
+     - 1,543
+     - 27
+     - 0
+     - 0
+
+Every output was compared in all 12,000 port cycles. The comparison found no
+mismatch, so the bench's model was not changed. The simulation took 0.9 s and
+the target 2.2 s on two cores. Seeds 1 to 30 all passed, and seed 7 over
+100,000 cycles compared 113,599 reads without a mismatch in 12 s.
+
+.. code-block:: text
+
+   MEMORY 2P 256x32: 4000 cycles, 2870 reads compared, 103 reads with X from the kit, 0 mismatches, 0 hidden X, 0 rule breaks
+   MEMORY 1P 256x64: 4000 cycles, 1543 reads compared, 27 reads with X from the kit, 0 mismatches, 0 hidden X, 0 rule breaks
+   PASS SRAM models against the kit's: SRAM MODEL COMPARE PASS seed 1: 4000 cycles a memory, 4413 reads compared, 0 mismatches, 0 hidden X, 0 rule breaks, 0.9 s
+
+The comparison was seen to fail on two planted differences, each in a copy of
+the bench's model in the build folder (``SRAM_COMPARE_PLANT``;
+``tb/sram_models.sv`` stays as it is). With ``mask`` a write takes bit 0
+whatever the mask says; with ``flip`` a read of address 165 returns bit 0
+inverted. Both ended with exit 1 from the simulator and exit 2 from make:
+
+.. code-block:: text
+
+   SRAM_COMPARE_PLANT=mask
+   MISMATCH cycle 24 2P port B read of address 244 at cycle 24: kit 00000000xxxxxxxx bench 00000000xxxxxxxX (0 bits differ, 1 X of the kit known)
+   MISMATCH cycle 84 2P port B read of address 88 at cycle 84: kit 0000000083f73bed bench 0000000083f73bec (1 bits differ, 0 X of the kit known)
+   MEMORY 2P 256x32: 4000 cycles, 2870 reads compared, 103 reads with X from the kit, 1490 mismatches, 26 hidden X, 0 rule breaks
+   MEMORY 1P 256x64: 4000 cycles, 1543 reads compared, 27 reads with X from the kit, 780 mismatches, 10 hidden X, 0 rule breaks
+   FAIL SRAM models against the kit's (planted mask): SRAM MODEL COMPARE FAIL seed 1: 4000 cycles a memory, 4413 reads compared, 2270 mismatches, 36 hidden X, 0 rule breaks; the simulation ended with 1, 1.0 s, see build/checks/sram_model_compare.mask/sim.log
+
+   SRAM_COMPARE_PLANT=flip
+   MISMATCH cycle 167 2P port B read of address 165 at cycle 167: kit 0000000061d8dfd9 bench 0000000061d8dfd8 (1 bits differ, 0 X of the kit known)
+   MISMATCH cycle 168 2P port B data held from the read of address 165 at cycle 167: kit 0000000061d8dfd9 bench 0000000061d8dfd8 (1 bits differ, 0 X of the kit known)
+   MEMORY 2P 256x32: 4000 cycles, 2870 reads compared, 103 reads with X from the kit, 38 mismatches, 0 hidden X, 0 rule breaks
+   MEMORY 1P 256x64: 4000 cycles, 1543 reads compared, 27 reads with X from the kit, 7 mismatches, 0 hidden X, 0 rule breaks
+   FAIL SRAM models against the kit's (planted flip): SRAM MODEL COMPARE FAIL seed 1: 4000 cycles a memory, 4413 reads compared, 45 mismatches, 0 hidden X, 0 rule breaks; the simulation ended with 1, 0.8 s, see build/checks/sram_model_compare.flip/sim.log
+
+``tests/test_sram_model_compare.py`` runs the target on the bench's model
+(pass), on both plants (fail) and with no cycle (fail, no read compared), in
+3 s. Eight more changes of a copy, tried by hand and not kept, failed with
+2,043 to 8,132 mismatches each: the clock, the mask, the address or the enable
+not switched by ``BIST_EN``, write-through that returns the old word or
+nothing, a read without the enable and a read without ``REN``. A tried run
+that kept the enables high around the changes of ``BIST_EN`` counted 423 rule
+breaks and no mismatch.
+
+The comparison does not cover:
+
+- timing: setup, hold, clock-to-output delays and pulse widths, since the
+  pins change at the falling edge and the specify blocks are off, as in every
+  project simulation;
+- the kit model's behaviour on timing violations and on X or Z at its input
+  pins: its notifier drives nothing in the core model, no timing check runs,
+  and the traffic drives only 0 and 1;
+- power pins, which neither model has, and ``A_DLY``/``B_DLY`` at 0;
+- two writes of one address at one edge, which the kit's model settles only
+  by the order of its two port processes, changes of ``BIST_EN`` against the
+  rule, and a switch of the clock mux while a clock is high;
+- the bench model's additions, its faults and its rule check, which
+  ``tests/test_sram_models.py`` tests.
 
 Sign-off's other checks that simulate were run with the new model on the
 layouts of the last clean sign-off, and agree with that run:

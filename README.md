@@ -90,7 +90,8 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's and the scripts' tests, the testbench, its
+It runs the reference model's and the scripts' tests, the bench's SRAM model
+against the kit's (`make sram-model-compare`), the testbench, its
 coverage and its mutants through `signoff`, the committed SRAM power settings
 against a fresh count, the partition through placement with its floorplan
 check and equivalence, and the early sign-off of both levels.
