@@ -54,7 +54,8 @@ name = "scan_in*"
 input_pct = [0.0, 60.0]
 
 # MEMORIES
-# Every simulation takes the bench's SRAM model in place of the kit's. It behaves the same at the pins,
+# Every simulation takes the bench's SRAM model in place of the kit's. It gives the same reads at the
+# pins as the kit's model (make sram-model-compare),
 # and lets a bench run make a memory faulty, count accesses and check the enables around BIST_EN.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -36,7 +36,8 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # MEMORIES AND PARTITIONS
-# Every simulation takes the bench's SRAM model in place of the kit's. It behaves the same at the pins,
+# Every simulation takes the bench's SRAM model in place of the kit's. It gives the same reads at the
+# pins as the kit's model (make sram-model-compare),
 # and lets a bench run make a memory faulty, count accesses and check the enables around BIST_EN.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
