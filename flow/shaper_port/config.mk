@@ -54,7 +54,7 @@ export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
 export DONT_BUFFER_PORTS = 0
 
 # REPAIR
-# The constraints limit slews to 0.75 ns on data and 0.25 ns on clocks.
+# The constraints limit slews to 0.75 ns on data and 0.15 ns on clocks.
 # Repair keeps 20% below them, for the antenna diodes that come after it and
 # the maximum RC of sign-off's slow corner.
 export SLEW_MARGIN = 20
