@@ -93,7 +93,8 @@ Pins
 ==========================================================  =====  ============================
 pins                                                        edge   span (um from the die corner)
 ==========================================================  =====  ============================
-``clk``, ``rst_n``, ``desc_*``                              west   20 to 320 from the south
+``rst_n``, ``desc_*``                                       west   20 to 320 from the south
+``clk``                                                     south  929.28, the middle
 ``res_*``, ``res_len``                                      east   20 to 320 from the south
 ``cfg_*``, ``time_now``, ``time_age``, ``busy``, test pins  north  east of the profile SRAM
 ==========================================================  =====  ============================
@@ -464,17 +465,13 @@ The partitions enter as their routed abstract and timing views, and their GDS
 is merged into the top's. The tree settings, the repair after the tree, the
 layer adjustments and the repair after detailed routing are the partition's.
 
-The views give each partition's own clock insertion delay (see "Clock tree
-targets"), and the tree balances the top's registers against it. The
-partitions' clock pins are therefore reached about 3 ns before the top's own
-registers, which the tree builder reports as skew.
+The clock is laid out as described in "Clock distribution". The partition's
+views for the top's layout are written on the flow's own extraction of the
+routed partition, one corner a session.
 
-The partition's views for the top's layout are written on sign-off's own
-extraction of each corner, so that the top is repaired against the partition
-as sign-off times it.
-
-The tree is balanced on estimated wires that follow the extraction rules (see
-"Wire estimates"). Three settings keep it close to what routing gives:
+The builder's trees below the taps are balanced on estimated wires that follow
+the extraction rules (see "Wire estimates"). Three settings keep them close to
+what routing gives:
 
 * The clock slew limit of 0.15 ns makes the builder aim at 115 ps at the
   registers.
@@ -484,13 +481,6 @@ The tree is balanced on estimated wires that follow the extraction rules (see
 * Each clock gate is placed at the middle of the sinks on its output before
   the tree is built. Placement had put gates beside the logic of their
   enables, up to a millimetre from their registers.
-
-The builder pads gated branches with chains of small inverters to balance
-them. Where a chain runs along a crowded channel, the routed wires come out
-later than planned, and the output stage's registers form the late tail of
-the arrivals. The ECO (``flow/shaper_top/clock_skew_eco.tcl``) takes stages
-out of such chains on sign-off's parasitics, as long as no register behind
-them comes before the 5th percentile of the arrivals.
 
 The port delays count from the register nearest the mean clock arrival, which
 the constraints choose when they are read. The top reads its constraints
@@ -603,20 +593,256 @@ the north partitions and the OAM SRAMs, which holds the OAM logic of ports 0
 and 2, and in the south strip (132). Detailed routing finished with no
 violations.
 
+Clock distribution
+------------------
+
+Release 1.0 left the whole clock tree of each level to the tree builder. At
+the top the builder balanced the top's registers against the partitions'
+2.2 ns of internal insertion, reached them 4.5 to 5.1 ns after the ``clk`` pin
+at slow and padded the branches of the input and output stages with chains of
+small inverters along the horizontal channel. Routed, those chains came out
+later than planned, and the top's registers spread 0.558 ns. We now lay out
+the distribution from the ``clk`` pin to local taps as a fixed structure, and
+the builder works only below the taps.
+
+Wire and driver figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The structure runs on Metal4 and Metal5 with the default rule, at the
+extraction figures of "Wire estimates" (0.44 ohm/um and about 0.165 fF/um).
+Every driver of the structure is ``sg13g2_buf_16``. At slow, with a 0.1 ns
+input edge, its delay is about 0.127 ns plus 0.31 ns/pF of load and its
+output edge about 0.022 ns plus 0.38 ns/pF. Its input is 16 fF.
+
+A segment of length L between two such drivers therefore takes
+
+.. code-block:: text
+
+   load       C = 0.165 L + 16 fF
+   driver     0.127 + 0.31 C                    (ns, C in pF)
+   wire       0.44 L (0.165 L / 2 + 16 fF)      (Elmore)
+   far edge   sqrt((0.022 + 0.38 C)^2 + (2.2 wire)^2)
+
+=============  =========  ==========  ===========  ===============
+segment (um)   C (fF)     stage (ns)  wire (ps)    far edge (ns)
+=============  =========  ==========  ===========  ===============
+475            94         0.167       11           0.061
+600            115        0.180       17           0.076
+800            148        0.197       29           0.098
+950            173        0.210       39           0.123
+=============  =========  ==========  ===========  ===============
+
+The clock edge limit is 0.15 ns and repair works 20% below it, at 0.12 ns.
+Routed nets come out up to a fifth longer than their span, and sign-off's
+slow corner adds 12% of capacitance, so we keep segments at 650 um or less
+(far edge under 0.085 ns as planned). The wire's own resistance then adds a
+tenth of the stage delay at most, and a wider rule would gain less than 10 ps
+a stage, so the structure keeps the default rule. Its nets are held to Metal4
+and Metal5, the layers that run along the channels, so that they stay off the
+pin layers and off TopMetal1 between the via pads.
+
+Partition
+~~~~~~~~~
+
+The partition's clock pin moves from the west edge to the middle of its south
+edge (x = 929.28 um, Metal4), between the two state SRAMs, where 293 um of
+rows lie free of them. In the top that edge faces the horizontal channel in
+both rows, since the north row is R0 and the south row MX, so all four clock
+pins end up on the channel, 948 um either side of its crossing with the
+vertical channel, and the two copies in a column face each other across it.
+
+The tree inside the partition stays the builder's, with release 1.0's
+settings. Its 5,892 clock pins (155 clock gates) fill the whole block, and the
+builder's tree is balanced by construction from the middle of its sinks. In
+release 1.0 (make-signoff-2) the registers were reached 2.139 to 2.264 ns
+after the first cell behind the pin. Of that, the builder's trunk from the pin
+on the west edge to the middle of the sinks (819, 480 um), 1,043 um long, took
+0.70 ns, or 0.67 ns a millimetre, and the rest of the tree 1.44 to 1.56 ns. From the middle of the south edge the trunk is 525 um long, or
+0.35 ns at the same rate, so we plan the registers 0.35 ns earlier than in
+release 1.0:
+
+===========================  ====================  ==============
+insertion at slow            release 1.0 (make-    planned
+                             signoff-2)
+===========================  ====================  ==============
+earliest register            2.139 ns              1.79 ns
+latest register              2.264 ns              1.91 ns
+===========================  ====================  ==============
+
+Window of the insertion delay
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top aligns its taps to the partitions' registers as its own views give
+them (see "Top" below), so the top's layout is exact for the partition it was
+built with. The window bounds how far a partition may drift from the plan,
+through a later layout of the partition alone, before the top must be laid
+out again. A copy whose registers spread s_p and a top whose registers spread
+s_t, centred on each other and then moved apart by d, spread
+
+.. code-block:: text
+
+   skew = (s_p + s_t) / 2 + |d|        (for d larger than |s_p - s_t| / 2)
+
+The top is planned to spread no more than a copy (s_t <= s_p = 0.125 ns, the
+partition's spread in release 1.0), so the skew target of 0.25 ns holds for d
+up to 0.125 ns either way. The window is the planned insertion widened by that
+much on each side, 1.67 to 2.03 ns. It replaces the 2.2 to 2.6 ns of release
+1.0, which was set for a pin on the west edge.
+
+Top
+~~~
+
+The structure is an H along the channels with strip lines at its ends, built
+of ``sg13g2_buf_16`` drivers at the points below. Coordinates are of the top's
+die. The vertical channel's centre line is x = 1,937.76 um and the horizontal
+channel's y = 1,293.81 um, and they cross at the centre point C.
+
+===========  ========================  ===============================  ===========
+node         place (um)                drives                           segment
+===========  ========================  ===============================  ===========
+R            1,937.76, 2,500           three drivers: trunk, north      pin 82
+                                       line west, north line east
+T            1,937.76, 1,897           trunk, second half               603
+C            1,937.76, 1,293.81        three drivers: arms west and     603
+                                       east, south arm
+A west/east  1,463.76 / 2,411.76,      arm, second half                 474
+             1,293.81
+P west/east  989.76 / 2,885.76,        two drivers: the two partition   474
+             1,293.81                  clock gates, the side feed
+F west/east  512 / 3,363, 1,293.81     side feed, second half           477
+W / E        35 / 3,840, 1,293.81      west or east strip tap           477
+S            1,937.76, 761             south arm, second half           533
+B            1,937.76, 228             two drivers: south line west     533
+                                       and east
+===========  ========================  ===============================  ===========
+
+The two strip lines are binary. Each half runs 967 um to a quarter point of
+its strip (x = 970.5 and 2,905 um) in two segments and then drives two taps
+485 um to either side of it, at x = 485, 1,455, 2,420 and 3,390 um. The north
+taps lie at y = 2,356 um, in the row band between the north partitions and the
+OAM SRAMs, and the south taps at y = 228 um. The north line's first segments
+also drop 144 um from R to the band.
+
+Equal drivers and equal wires follow from the floorplan's symmetry:
+
+* The four partition clock pins are reached through R, T, C, A and P and the
+  port's own clock gate, over the same lengths, and the two copies of a column
+  take mirror-equal stubs of 20 um from P.
+* The four taps of a strip are reached over the same lengths, and the west
+  and east strip taps mirror each other.
+
+The port clock gates (``g_input[k].u_port_gate``) stand beside the partition
+clock pins, since each drives that pin alone.
+
+Taps
+^^^^
+
+Every top register, SRAM clock pin and clock gate that the tree builder would
+reach hangs from the tap nearest to it. Besides the ten strip taps (four
+north, four south, W and E) the nodes T, C, A, S and P serve as taps for the
+registers that the placer puts in the channels (18 in release 1.0). A tap is
+a ``sg13g2_buf_8`` beside its node, fed through a trim chain.
+
+Below each tap its clock gates hang from one driver and its ungated registers
+from another, and a clock gate whose output drives both registers and other
+gates likewise gets a driver of its own for the registers. Every group of
+registers then has its own root (a tap driver, a register driver or a clock
+gate). The tree builder builds the tree of each such net alone
+(``-clk_nets``), with the settings of release 1.0: clusters of eight, 100 um
+between buffers, a skew bound of 0.25 ns.
+
+Arrivals and trims
+^^^^^^^^^^^^^^^^^^
+
+With the stage delays above, and 0.05 ns from the pin to R, the structure
+reaches its points at slow as follows (nominal wires, no trim):
+
+=================================  ============
+point                              arrival (ns)
+=================================  ============
+partition clock gate inputs (P)    0.92
+partition clock pins               1.16
+partition registers (plan)         2.95 to 3.07
+north taps                         0.56
+south taps                         1.23
+W and E taps                       1.27
+channel taps (T, C, A, S, P)       0.23 to 0.92
+=================================  ============
+
+Below a tap the builder's tree takes about 0.6 to 0.8 ns to an ungated
+register and 1.0 to 1.3 ns through a clock gate, so every top register comes
+before the partitions' registers without trim. The difference is made up at
+the roots, never along a channel:
+
+* Each group's mean arrival is set equal to the partitions' mean register
+  arrival, which is the arrival at the partition clock pins plus the middle
+  of the clock tree paths of the partition's view.
+* A tap's trim chain takes the least delay that any of its groups needs.
+  Each group root then gets the rest, as a chain in front of it.
+* The chains are ``sg13g2_buf_2`` stages, about 0.15 ns each at slow, so a
+  group lands within 0.08 ns of the target. Buffers scale between corners
+  like the partitions' own inverters and buffers (slow to fast 2.0 to 2.1,
+  against 1.8 for an inverter and 2.2 for the delay cells).
+
+The trims are measured with the timer on the placed tree, at slow. About
+1.1 ns goes in front of each north tap, 0.5 ns in front of the south, W and E
+taps, and 1.6 to 2.4 ns in front of the channel taps.
+
+Insertion at the clk pin
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The planned insertion delay from the top's ``clk`` pin to the registers is
+the partitions' register arrival, about 3.0 ns at slow, 2.1 ns at typical and
+1.5 ns at fast, against 4.5 to 5.1 ns at slow in release 1.0. The
+integration notes give the measured figures.
+
+Shared and unshared branches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Paths between the top and a partition share the clock only up to R (north
+strip) or C (the rest), so 5% OCV applies to about 2.9 ns of unshared branch
+on each side, or 0.15 ns, against about 4.5 ns in release 1.0. Paths between
+the two partitions of a column share it up to P, and between the columns up
+to C.
+
+Hold at fast
+^^^^^^^^^^^^
+
+The structure and the trims are buffers, whose slow-to-fast ratio is a little
+above that of the partitions' inverter trees, so at fast the top's registers
+come about 0.05 to 0.1 ns early against the partitions' registers. Paths from
+the top into a partition lose that much of hold, and paths from a partition
+into the top gain it. The hold repair after the tree and after routing works
+at both corners, with the 0.15 ns margin of release 1.0.
+
+Mode changes
+^^^^^^^^^^^^
+
+The structure carries ``clk`` in every mode. In shift mode the clock gates
+pass the clock and the same tree clocks every chain. The test clock runs at
+20 MHz there, so the structure's figures matter only for hold. ``mclk`` keeps
+a tree of its own from the builder (89 registers beside its pin).
+
+Port budgets
+^^^^^^^^^^^^
+
+The top's port delays count from the register nearest the top's mean clock
+arrival, so they move with the tree and keep their budgets. That reference
+register's arrival falls from about 4.9 ns to about 3.0 ns at slow.
+
 Clock tree targets
 ------------------
 
-Both levels build their trees with a skew bound of 250 ps (see "Clock tree
-and repair"), and the top balances its own registers against the partitions'
-insertion delay. We hold the routed trees of both levels to the figures below,
-timed flat from the sign-off netlists and parasitics in the functional mode.
+We hold the routed trees of both levels to the figures below, timed flat from
+the sign-off netlists and parasitics in the functional mode. The window of the
+partition's insertion delay is derived in "Clock distribution".
 
 =================  ===========================================  ============  ===============
 figure             registers                                    corners       target
 =================  ===========================================  ============  ===============
 skew, each clock   of each partition copy, of the top, and all  every corner  at most 0.25 ns
                    of them together
-insertion delay    of each partition copy, from its clock pin   slow          2.2 to 2.6 ns
+insertion delay    of each partition copy, from its clock pin   slow          1.67 to 2.03 ns
 =================  ===========================================  ============  ===============
 
 An arrival is that of the clock's rising edge at a register's clock pin,
