@@ -24,7 +24,11 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 MAX_ROUTING_LAYER = "TopMetal1"
 SOUTH_END = 0.4  # share of the edge height that counts as its south end
 
-WEST_PINS = re.compile(r"^(clk|rst_n|desc_\w+)(\[\d+\])?$")
+# The top's clock distribution ends at the middle of the south edge.
+CLOCK_PIN = "clk"
+CLOCK_TOLERANCE = 1.0
+
+WEST_PINS = re.compile(r"^(rst_n|desc_\w+)(\[\d+\])?$")
 EAST_PINS = re.compile(r"^res_\w+(\[\d+\])?$")
 NORTH_PINS = re.compile(
     r"^(cfg_\w+|time_now|time_age|busy|test_mode|scan_en|scan_in|scan_out|bist_\w+)(\[\d+\])?$")
@@ -233,6 +237,7 @@ def check(design, settings, sizes, top_settings):
 
     # PINS
     x_min, y_min, x_max, y_max = design.die
+    middle = (x_min + x_max) / 2
     profile_box = placed_box(macros[profile[0]], sizes) if len(profile) == 1 else None
     for name, pin in design.pins.items():
         if pin["special"]:
@@ -248,7 +253,11 @@ def check(design, settings, sizes, top_settings):
                 "south" if math.isclose(y, y_min, abs_tol=1.0) else
                 "north" if math.isclose(y, y_max, abs_tol=1.0) else "inside")
         south_end = y <= y_min + SOUTH_END * (y_max - y_min)
-        if WEST_PINS.match(name):
+        if name == CLOCK_PIN:
+            if side != "south" or abs(x - middle) > CLOCK_TOLERANCE:
+                problems.append(f"pin {name} is on the {side} edge at x {x:.2f}, not within {CLOCK_TOLERANCE:g} um "
+                                f"of the middle of the south edge at x {middle:.2f}")
+        elif WEST_PINS.match(name):
             if side != "west" or not south_end:
                 problems.append(f"pin {name} is on the {side} edge at y {y:.1f}, not at the south end of the west edge")
         elif EAST_PINS.match(name):

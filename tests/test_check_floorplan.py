@@ -54,7 +54,7 @@ def straps(pitch):
 # A partition of the planned outline that meets every target, with two flops a
 # chain and a block of plain cells that brings the area to 54%
 def small_partition(pitch=75.84):
-    pins = [pin("clk", "Metal3", 360, 60000), pin("rst_n", "Metal3", 360, 62000),
+    pins = [pin("clk", "Metal4", 929280, 360), pin("rst_n", "Metal3", 360, 62000),
             pin("desc_valid", "Metal3", 360, 64000), pin("res_valid", "Metal3", 1858200, 60000)]
     north = ["cfg_valid", "busy", "scan_en"] + [f"scan_in[{k}]" for k in range(4)] + [f"scan_out[{k}]" for k in range(4)]
     pins += [pin(name, "Metal4", 900000 + 2000 * i, 1020240) for i, name in enumerate(north)]
@@ -118,6 +118,12 @@ FAULTS = [
     ("result pin at the north end",
      lambda d, s, t: (d.replace("PLACED ( 1858200 60000 )", "PLACED ( 1858200 900000 )"), s, t),
      "not at the south end of the east edge"),
+    ("clock pin off the middle",
+     lambda d, s, t: (d.replace("PLACED ( 929280 360 )", "PLACED ( 500000 360 )"), s, t),
+     "pin clk is on the south edge at x 500.00, not within 1 um of the middle"),
+    ("clock pin on the west edge",
+     lambda d, s, t: (d.replace(pin("clk", "Metal4", 929280, 360), pin("clk", "Metal3", 360, 60000)), s, t),
+     "pin clk is on the west edge"),
     ("scan pin over the profile SRAM",
      lambda d, s, t: (d.replace("PLACED ( 900000 1020240 )", "PLACED ( 500000 1020240 )"), s, t),
      "lies over the profile SRAM"),
