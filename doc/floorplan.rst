@@ -878,8 +878,9 @@ of these does not hold.
 * No cell lies in an SRAM halo, no two SRAMs overlap, the profile SRAM is R0
   at the north core edge and the state SRAMs are MX at the south core edge.
 * Every pin lies on its edge as listed above, west and east pins in the
-  southern 40% of the edge, north pins clear of the profile SRAM, and no pin
-  is on TopMetal2.
+  southern 40% of the edge, the clock pin within 1 um of the middle of the
+  south edge, north pins clear of the profile SRAM, and no pin is on
+  TopMetal2.
 * The highest routing layer is TopMetal1, and the grid uses no TopMetal2.
 * Four chains run from ``scan_in[k]`` to ``scan_out[k]``, hold every scan flop
   once, differ in length by two flops at most and do not end on a
@@ -888,5 +889,5 @@ of these does not hold.
 
 ``tests/test_check_floorplan.py`` builds a partition of the planned outline
 that meets all of these, with a block of plain cells for the area, then
-sixteen copies with one fault each, and expects the check to pass the first
+eighteen copies with one fault each, and expects the check to pass the first
 and fail each of the others.
