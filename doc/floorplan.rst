@@ -889,5 +889,5 @@ of these does not hold.
 
 ``tests/test_check_floorplan.py`` builds a partition of the planned outline
 that meets all of these, with a block of plain cells for the area, then
-eighteen copies with one fault each, and expects the check to pass the first
+nineteen copies with one fault each, and expects the check to pass the first
 and fail each of the others.

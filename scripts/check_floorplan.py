@@ -239,6 +239,8 @@ def check(design, settings, sizes, top_settings):
     x_min, y_min, x_max, y_max = design.die
     middle = (x_min + x_max) / 2
     profile_box = placed_box(macros[profile[0]], sizes) if len(profile) == 1 else None
+    if CLOCK_PIN not in design.pins:
+        problems.append(f"pin {CLOCK_PIN} is missing")
     for name, pin in design.pins.items():
         if pin["special"]:
             continue
