@@ -76,18 +76,28 @@ export SCAN_END_ON_RESET = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(common_dir)/scan_stitch.tcl
 
 # CLOCK TREE
+# The clock distribution of the floorplan note: buf_16 drivers along the
+# channels and buf_8 taps. Trims take delay cells and buf_2 stages, with their
+# delays at slow into a cell of the chain, rounded up so that a chain never
+# overshoots. The root stands 30 um inside the core's north edge, below the
+# clk pin.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export PRE_CTS_TCL            = $(common_dir)/place_clock_gates.tcl
+export PRE_CTS_TCL            = $(flow_dir)/clock_plan.tcl
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
+export CLOCK_DRIVER_CELL      = sg13g2_buf_16
+export CLOCK_TAP_CELL         = sg13g2_buf_8
+export CLOCK_TRIM_CELLS       = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export CLOCK_TRIM_DELAYS      = 0.72 0.34 0.14
+export CLOCK_ROOT_DEPTH       = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
 export CASE_ANALYSIS_PORTS    = test_mode
 export POST_CTS_REPAIR_ARGS   = -skip_placing_again -skip_cell_moves
-# Port registers of clk that clock ahead of the mean get buffers on their
-# clock pins, so that no port budget loses time to an early register. The
-# mclk tree is small and stays within 0.1 ns.
-export POST_CTS_TREE_TCL      = $(flow_dir)/balance_ports.tcl
+# The trims, then port registers of clk that clock ahead of the mean get
+# buffers on their clock pins, so that no port budget loses time to an early
+# register. The mclk tree is small and stays within 0.1 ns.
+export POST_CTS_TREE_TCL      = $(flow_dir)/clock_trim.tcl
 export PORT_SKEW_CLOCKS       = clk
 export PORT_SKEW_TARGET       = 0.0
 export PORT_SKEW_BUFFER       = sg13g2_buf_4

@@ -1,7 +1,8 @@
 # PIN REGIONS
 # Descriptor pins face the west strip and result pins the east strip, both
 # centred on the horizontal channel that carries them to the far column.
-# The north pins sit in the centre of the north edge, between the OAM SRAMs.
+# The north pins sit in the centre of the north edge, between the OAM SRAMs,
+# with clk over the vertical channel, where the clock distribution starts.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -15,5 +16,6 @@ set north_pins "[expr {$die_width / 2 - 100}]-[expr {$die_width / 2 + 100}]"
 
 set_io_pin_constraint -region "left:$side_pins" -pin_names {desc_*}
 set_io_pin_constraint -region "right:$side_pins" -pin_names {res_*}
+set_io_pin_constraint -region "top:[expr {$die_width / 2 - 1}]-[expr {$die_width / 2 + 1}]" -pin_names {clk}
 set_io_pin_constraint -region "top:$north_pins" \
-  -pin_names {reg_* clk rst_n mclk mrst_n test_mode scan_en scan_in* scan_out* bist_*}
+  -pin_names {reg_* rst_n mclk mrst_n test_mode scan_en scan_in* scan_out* bist_*}

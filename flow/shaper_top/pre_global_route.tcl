@@ -77,3 +77,24 @@ foreach net [$block getNets] {
 }
 set_net_routing -layers Metal2-Metal5 [get_nets $clock_nets]
 utl::info FLW 571 "[llength $clock_nets] clock nets are routed on Metal2 to Metal5."
+
+# CLOCK STRUCTURE
+# The fixed drivers' nets run on the layers along the channels, and the west
+# and east nets of each mirror pair are matched in length.
+set structure {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] && [[$inst getMaster] getName] == $::env(CLOCK_DRIVER_CELL) } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend structure [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $structure]
+foreach name $structure {
+  if { [string match *west* $name] } {
+    set_net_routing -match_length 10 [get_nets [list $name [string map {west east} $name]]]
+  }
+}
+utl::info FLW 572 "[llength $structure] clock structure nets are routed on Metal4 and Metal5."
