@@ -114,13 +114,3 @@ export CHANNEL_METAL2_ADJUSTMENT = 0.2
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# ECO
-# The clock tail ECO pulls in branches with registers more than 0.05 ns after
-# the 90th percentile of the top's arrivals, as far as none of their
-# registers comes before the 5th percentile.
-export SKEW_ECO_CLOCK = clk
-export SKEW_ECO_BULK  = 0.9
-export SKEW_ECO_FLOOR = 0.05
-export SKEW_ECO_ROOM  = 0.05
-
