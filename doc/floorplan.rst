@@ -628,8 +628,8 @@ segment (um)   C (fF)     stage (ns)  wire (ps)    far edge (ns)
 =============  =========  ==========  ===========  ===============
 475            94         0.167       11           0.061
 600            115        0.180       17           0.076
-800            148        0.197       29           0.098
-950            173        0.210       39           0.123
+800            148        0.202       29           0.098
+950            173        0.220       39           0.123
 =============  =========  ==========  ===========  ===============
 
 The clock edge limit is 0.15 ns and repair works 20% below it, at 0.12 ns.
@@ -645,8 +645,7 @@ Partition
 ~~~~~~~~~
 
 The partition's clock pin moves from the west edge to the middle of its south
-edge (x = 929.28 um, Metal4), between the two state SRAMs, where 293 um of
-rows lie free of them. In the top that edge faces the horizontal channel in
+edge (x = 929.28 um, Metal4), in the 283 um between the two state SRAMs. In the top that edge faces the horizontal channel in
 both rows, since the north row is R0 and the south row MX, so all four clock
 pins end up on the channel, 948 um either side of its crossing with the
 vertical channel, and the two copies in a column face each other across it.
@@ -657,16 +656,17 @@ builder's tree is balanced by construction from the middle of its sinks. In
 release 1.0 (make-signoff-2) the registers were reached 2.139 to 2.264 ns
 after the first cell behind the pin. Of that, the builder's trunk from the pin
 on the west edge to the middle of the sinks (819, 480 um), 1,043 um long, took
-0.70 ns, or 0.67 ns a millimetre, and the rest of the tree 1.44 to 1.56 ns. From the middle of the south edge the trunk is 525 um long, or
-0.35 ns at the same rate, so we plan the registers 0.35 ns earlier than in
-release 1.0:
+0.70 ns, or 0.67 ns a millimetre, and the rest of the tree 1.44 to 1.56 ns.
+Measured the same way, the trunk from the middle of the south edge to that
+point is 590 um long, or 0.395 ns at the same rate, so we plan the registers
+0.305 ns earlier than in release 1.0:
 
 ===========================  ====================  ==============
 insertion at slow            release 1.0 (make-    planned
                              signoff-2)
 ===========================  ====================  ==============
-earliest register            2.139 ns              1.79 ns
-latest register              2.264 ns              1.91 ns
+earliest register            2.139 ns              1.835 ns
+latest register              2.264 ns              1.955 ns
 ===========================  ====================  ==============
 
 Window of the insertion delay
@@ -683,11 +683,14 @@ s_t, centred on each other and then moved apart by d, spread
 
    skew = (s_p + s_t) / 2 + |d|        (for d larger than |s_p - s_t| / 2)
 
-The top is planned to spread no more than a copy (s_t <= s_p = 0.125 ns, the
-partition's spread in release 1.0), so the skew target of 0.25 ns holds for d
-up to 0.125 ns either way. The window is the planned insertion widened by that
-much on each side, 1.67 to 2.03 ns. It replaces the 2.2 to 2.6 ns of release
-1.0, which was set for a pin on the west edge.
+The top is planned to spread 0.16 ns (see "Arrivals and trims"), a copy
+spreads 0.125 ns as in release 1.0, and sign-off's maximum RC can move the two
+apart by 0.03 ns more than the flow sees. The skew target of 0.25 ns then
+holds for d up to 0.25 - (0.125 + 0.16) / 2 - 0.03 = 0.0775 ns either way. The
+window is the planned insertion widened by that much on each side, 1.76 to
+2.03 ns at slow, and it bounds every register of a copy, the earliest and the
+latest. It replaces the 2.2 to 2.6 ns of release 1.0, which was set for a pin
+on the west edge. The fast corner is reported beside it but not held.
 
 Top
 ~~~
@@ -700,7 +703,7 @@ channel's y = 1,293.81 um, and they cross at the centre point C.
 ===========  ========================  ===============================  ===========
 node         place (um)                drives                           segment
 ===========  ========================  ===============================  ===========
-R            1,937.76, 2,500           three drivers: trunk, north      pin 82
+R            1,937.76, 2,501.6         three drivers: trunk, north      pin 80
                                        line west, north line east
 T            1,937.76, 1,897           trunk, second half               603
 C            1,937.76, 1,293.81        three drivers: arms west and     603
@@ -711,17 +714,22 @@ P west/east  989.76 / 2,885.76,        two drivers: the two partition   474
              1,293.81                  clock gates, the side feed
 F west/east  512 / 3,363, 1,293.81     side feed, second half           477
 W / E        35 / 3,840, 1,293.81      west or east strip tap           477
-S            1,937.76, 761             south arm, second half           533
-B            1,937.76, 228             two drivers: south line west     533
+S            1,937.76, 762             south arm, second half           532
+B            1,937.76, 230             two drivers: south line west     532
                                        and east
 ===========  ========================  ===============================  ===========
 
-The two strip lines are binary. Each half runs 967 um to a quarter point of
-its strip (x = 970.5 and 2,905 um) in two segments and then drives two taps
-485 um to either side of it, at x = 485, 1,455, 2,420 and 3,390 um. The north
-taps lie at y = 2,356 um, in the row band between the north partitions and the
-OAM SRAMs, and the south taps at y = 228 um. The north line's first segments
-also drop 144 um from R to the band.
+A node that drives several branches has one ``sg13g2_buf_16`` for each, side
+by side, so that every segment is driven as in the table above, and the
+segment into the node carries one 16 fF input for each of them.
+
+The two strip lines are binary. Each half runs 964 um to a quarter point of
+its strip (x = 973.9 and 2,901.6 um) in two segments, and the quarter point
+then drives two taps 482 um to either side of it, at x = 492, 1,456, 2,420 and
+3,384 um, one driver each. The quarter points and taps lie in the middle of
+the strips' row bands, at y = 2,354.5 um between the north partitions and the
+halos of the OAM SRAMs, and at y = 230 um in the south. The north line's first
+segment also drops 147 um from R to the band, so it is 629 um long.
 
 Equal drivers and equal wires follow from the floorplan's symmetry:
 
@@ -731,8 +739,12 @@ Equal drivers and equal wires follow from the floorplan's symmetry:
 * The four taps of a strip are reached over the same lengths, and the west
   and east strip taps mirror each other.
 
-The port clock gates (``g_input[k].u_port_gate``) stand beside the partition
-clock pins, since each drives that pin alone.
+The port clock gates (``g_input[k].u_port_gate``, ``sg13g2_slgcp_1``) stand
+beside the partition clock pins, since each drives that pin alone. The pin
+takes 56 fF, more than the gate drives within the clock slew limit, so a
+``sg13g2_buf_8`` beside it drives the pin. These gates are held open in
+initialisation, in memory BIST and in shift (``scan_en``), so the partitions
+keep their clock in every test mode.
 
 Taps
 ^^^^
@@ -740,8 +752,19 @@ Taps
 Every top register, SRAM clock pin and clock gate that the tree builder would
 reach hangs from the tap nearest to it. Besides the ten strip taps (four
 north, four south, W and E) the nodes T, C, A, S and P serve as taps for the
-registers that the placer puts in the channels (18 in release 1.0). A tap is
-a ``sg13g2_buf_8`` beside its node, fed through a trim chain.
+registers that the placer puts in the channels (18 in release 1.0), and R
+serves the register port and time base beside it, which lie 480 um from the
+nearest north taps. A tap is a pair of ``sg13g2_buf_8`` beside its node, fed
+through a trim chain.
+
+A clock gate whose registers lie in the reach of several taps gets a copy for
+each further tap, with the same enable and test enable, so that every copy
+stands next to its registers. In release 1.0 gates drove registers up to
+3.7 mm apart (the strip gates). The gates are taken from the registers up, so
+that the copies of a gate hang from the copies of the gate above it in their
+own taps. Sign-off's equivalence check proves clock gates as enables, so the
+copies need no setting. The SRAM clock pins hang from their gates like
+registers.
 
 Below each tap its clock gates hang from one driver and its ungated registers
 from another, and a clock gate whose output drives both registers and other
@@ -754,20 +777,22 @@ between buffers, a skew bound of 0.25 ns.
 Arrivals and trims
 ^^^^^^^^^^^^^^^^^^
 
-With the stage delays above, and 0.05 ns from the pin to R, the structure
-reaches its points at slow as follows (nominal wires, no trim):
+With the stage delays above, each segment loaded by the inputs of the drivers
+at its far end, and 0.06 ns from the pin to R, the structure reaches its
+points at slow as follows (nominal wires, no trim):
 
-=================================  ============
+=================================  ======================
 point                              arrival (ns)
-=================================  ============
-partition clock gate inputs (P)    0.92
-partition clock pins               1.16
-partition registers (plan)         2.95 to 3.07
-north taps                         0.56
-south taps                         1.23
-W and E taps                       1.27
-channel taps (T, C, A, S, P)       0.23 to 0.92
-=================================  ============
+=================================  ======================
+T, C, A and P                      0.24, 0.44, 0.61, 0.78
+S                                  0.61
+partition clock gate inputs        0.92
+partition clock pins               1.28
+partition registers (plan)         3.12 to 3.24
+north taps                         0.59
+south taps                         1.31
+W and E taps                       1.12
+=================================  ======================
 
 Below a tap the builder's tree takes about 0.6 to 0.8 ns to an ungated
 register and 1.0 to 1.3 ns through a clock gate, so every top register comes
@@ -775,45 +800,57 @@ before the partitions' registers without trim. The difference is made up at
 the roots, never along a channel:
 
 * Each group's mean arrival is set equal to the partitions' mean register
-  arrival, which is the arrival at the partition clock pins plus the middle
-  of the clock tree paths of the partition's view.
-* A tap's trim chain takes the least delay that any of its groups needs.
-  Each group root then gets the rest, as a chain in front of it.
-* The chains are ``sg13g2_buf_2`` stages, about 0.15 ns each at slow, so a
-  group lands within 0.08 ns of the target. Buffers scale between corners
-  like the partitions' own inverters and buffers (slow to fast 2.0 to 2.1,
-  against 1.8 for an inverter and 2.2 for the delay cells).
+  arrival, which is the arrival at the partition clock pins plus the mean
+  register arrival that the partition's views report from their clock pin.
+* A tap's trim chain takes the least delay that any of its groups needs, less
+  two fine steps. Each group root then gets the rest, as a chain in front of
+  it, in three rounds measured anew: delay cells and buffers up to the need,
+  then twice buffers to the nearest step.
+* Trims only add delay. A top group that comes later than the partitions'
+  registers untrimmed delays the partitions instead, by equal chains in front
+  of the two column drivers P.
+* The chains are ``sg13g2_dlygate4sd3_1`` (about 0.72 ns at slow),
+  ``sg13g2_dlygate4sd1_1`` (0.34 ns) and ``sg13g2_buf_2`` (0.14 ns). The
+  partition's trees take 2.3 times as long at slow as at fast (2.15 against
+  0.93 ns in its views of release 1.0), and the delay cells 2.2 times, against
+  2.0 to 2.1 for buffers, so the bulk of each trim is in delay cells.
 
-The trims are measured with the timer on the placed tree, at slow. About
-1.1 ns goes in front of each north tap, 0.5 ns in front of the south, W and E
-taps, and 1.6 to 2.4 ns in front of the channel taps.
+Each group then lands within about half a buffer step (0.07 ns) of the
+target, and the builder's tree inside a group spreads about 0.02 ns. We plan
+the top to spread 0.16 ns at slow, which a trial of these scripts on the placed
+top of release 1.0 met (2,517 registers within 0.159 ns on estimated wires).
+The trims are measured on the placed tree, and routing moves them. The top's
+ECO therefore measures every group again on sign-off's extraction of the
+routed top and adds or takes out buffer stages at the group roots.
 
 Insertion at the clk pin
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The planned insertion delay from the top's ``clk`` pin to the registers is
-the partitions' register arrival, about 3.0 ns at slow, 2.1 ns at typical and
-1.5 ns at fast, against 4.5 to 5.1 ns at slow in release 1.0. The
-integration notes give the measured figures.
+the partitions' register arrival, about 3.2 ns at slow, 2.1 ns at typical and
+1.4 ns at fast, against 4.5 to 5.1 ns at slow in release 1.0. That is a change
+of the block's interface, and the integration notes give the measured figures
+for the chip's tree.
 
 Shared and unshared branches
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Paths between the top and a partition share the clock only up to R (north
-strip) or C (the rest), so 5% OCV applies to about 2.9 ns of unshared branch
-on each side, or 0.15 ns, against about 4.5 ns in release 1.0. Paths between
-the two partitions of a column share it up to P, and between the columns up
-to C.
+strip) or C (the rest), so 5% OCV applies to about 3 ns of unshared branch on
+each side, or 0.3 ns a path at slow, against 0.45 to 0.51 ns in release 1.0.
+Paths between the two partitions of a column share it up to P, and between
+the columns up to C. Groups under one tap share it up to the tap.
 
 Hold at fast
 ^^^^^^^^^^^^
 
-The structure and the trims are buffers, whose slow-to-fast ratio is a little
-above that of the partitions' inverter trees, so at fast the top's registers
-come about 0.05 to 0.1 ns early against the partitions' registers. Paths from
-the top into a partition lose that much of hold, and paths from a partition
-into the top gain it. The hold repair after the tree and after routing works
-at both corners, with the 0.15 ns margin of release 1.0.
+The structure is buffers and the trims mostly delay cells. With the ratios
+above, the top's registers come up to about 0.05 ns early against the
+partitions' registers at fast. Paths from the top into a partition lose that
+much of hold, and paths from a partition into the top gain it. The top's hold
+repair after the tree and after routing works at both corners with a margin
+of 0.15 ns, and the partition's with 0.1 ns. Shift mode is timed in the same
+repair, since the flow leaves ``scan_en`` free.
 
 Mode changes
 ^^^^^^^^^^^^

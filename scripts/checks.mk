@@ -90,7 +90,7 @@ flat-timing: $(call flat_reports,$(FLAT_MODES))
 # CLOCK TREE
 # Targets of the Skikda-SHP floorplan note, "Clock tree targets". The tree is measured in func.
 CLOCK_SKEW_MAX         ?= 0.25
-PORT_INSERTION         ?= 1.67 2.03
+PORT_INSERTION         ?= 1.76 2.03
 PORT_INSERTION_CORNER  ?= slow_1p08V_125C
 
 clock-tree: $(call flat_reports,func)

@@ -58,6 +58,7 @@ set y_root [expr {[um [$core yMax]] - $::env(CLOCK_ROOT_DEPTH)}]
 # channel taps at the structure's points for registers that the placer put in
 # the channels. Each is {name x y input}.
 set taps [list \
+  [list root $x_centre $y_root clk] \
   [list west $x_west $y_centre clk_side_west_end] \
   [list east $x_east $y_centre clk_side_east_end] \
   [list trunk $x_centre [expr {($y_root + $y_centre) / 2}] clk_root_trunk] \
@@ -277,6 +278,21 @@ foreach iterm [$clock_net getITerms] {
       $iterm disconnect
       $iterm connect [$block findNet clk_ports_$side]
       lappend port_gates [$inst getName]
+
+      # The partition's clock pin takes 56 fF, more than the gate can drive
+      # within the clock slew limit.
+      set gate_net [$inst findITerm GCLK]
+      set name clk_port_[llength $port_gates]
+      set box [$load getBBox]
+      set buffer [place_cell $name $tap_cell [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [input_of $buffer] connect [$gate_net getNet]
+      $load disconnect
+      $load connect $net
+      [output_of $buffer] connect $net
+      lappend structure $name
     }
   }
 }

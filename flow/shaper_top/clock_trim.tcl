@@ -36,15 +36,19 @@ close $report
 if { [scan $line "registers %d min %f mean %f max %f" count low inside high] != 4 } {
   utl::error FLW 592 "Unreadable partition clock report: $line"
 }
-set port_arrivals {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "shaper_port" } {
-    lappend port_arrivals [arrival [$inst findITerm clk]]
+
+proc partition_target {} {
+  global block inside
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "shaper_port" } {
+      lappend arrivals [arrival [$inst findITerm clk]]
+    }
   }
+  utl::info FLW 593 [format "Partition clock pins at %s ns, registers %.3f ns inside." \
+    [join [lmap time $arrivals { format %.3f $time }] ", "] $inside]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}
 }
-set target [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + $inside}]
-utl::info FLW 593 [format "Partition clock pins at %s ns, registers %.3f ns inside: target %.3f ns." \
-  [join [lmap time $port_arrivals { format %.3f $time }] ", "] $inside $target]
 
 # GROUPS
 # A group's root is a driver made for registers, or a gate that drives no
@@ -148,8 +152,12 @@ proc insert_chain { name pins cells } {
     lappend chain $buffer $net
   }
   foreach pin $pins {
+    set owner [$pin getInst]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
     $pin disconnect
     $pin connect $net
+    $owner setDoNotTouch $kept
   }
   [[input_of [lindex $chain 0]] getNet] setDoNotTouch $held
   foreach object $chain {
@@ -176,9 +184,27 @@ if { ![llength $roots] } {
   utl::error FLW 594 "No register group found below the clock taps."
 }
 
+# PARTITION TRIM
+# Trims only add delay, so where a top group comes later than the partitions'
+# registers, the two column drivers of the partitions take equal chains.
+set target [partition_target]
+set latest [lindex [lsort -real [lmap root $roots { mean_arrival [lindex $root 2] }]] end]
+set step [lindex $::env(CLOCK_TRIM_DELAYS) end]
+if { $latest - $target > $step / 2 } {
+  set cells [chain_cells [expr {$latest - $target + $step / 2}]]
+  foreach side {west east} {
+    insert_chain clk_trim_ports_$side [list [input_of [$block findInst clk_ports_$side]]] $cells
+  }
+  estimate_parasitics -placement
+  set target [partition_target]
+}
+utl::info FLW 597 [format "Target %.3f ns, latest top group untrimmed %.3f ns." $target $latest]
+
 # TAP TRIMS
-# Each tap takes the least delay that any of its groups needs, mostly in delay
-# cells, whose delay follows the partitions' trees across the corners.
+# Each tap takes the least delay that any of its groups needs, less two fine
+# steps, since a delay cell into the tap's drivers can be slower than its
+# figure. Most of it is in delay cells, whose delay follows the partitions'
+# trees across the corners.
 set least [dict create]
 foreach root $roots {
   lassign $root inst tap sinks
@@ -188,7 +214,7 @@ foreach root $roots {
   }
 }
 foreach tap [dict keys $least] {
-  set cells [chain_cells [dict get $least $tap]]
+  set cells [chain_cells [expr {[dict get $least $tap] - 2 * $step}]]
   if { [llength $cells] } {
     set pins {}
     foreach kind {gates registers} {
@@ -206,7 +232,6 @@ foreach tap [dict keys $least] {
 # Measured again, each group takes the rest, first in the cells of a chain as
 # above and then in the last cell to the nearest whole step, twice, since a
 # buffer into another buffer of the chain is quicker than into its own load.
-set step [lindex $::env(CLOCK_TRIM_DELAYS) end]
 set fine [lindex $::env(CLOCK_TRIM_CELLS) end]
 set trimmed 0
 foreach round {coarse fine fine} {
