@@ -26,11 +26,8 @@ foreach inst [$block getInsts] {
 # analysis of the static test pins lifted, which would keep their nets whole.
 remove_fillers
 global_route -start_incremental
-set ::skew_eco_nets {}
-if { [info exists ::env(SKEW_ECO_CLOCK)] } {
-  source [file join [file dirname [info script]] clock_skew_eco.tcl]
-  repair_timing -hold -hold_margin 0.05
-}
+source [file join [file dirname [info script]] clock_retrim.tcl]
+repair_timing -hold -hold_margin 0.05
 set held [get_ports $::env(CASE_ANALYSIS_PORTS)]
 unset_case_analysis $held
 repair_design -slew_margin 5

@@ -1,0 +1,188 @@
+# CLOCK GROUPS
+# The groups of registers below the clock taps, their arrivals against the
+# partitions' registers, and the trim chains in front of their roots, for the
+# trims after the tree and in the routed top's ECO.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_cell $::env(CLOCK_GATE_CELL)
+
+proc input_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+}
+
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+}
+
+proc arrival { iterm } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+# TARGET
+# The partitions' registers come their view's mean arrival after their clock
+# pins.
+set report [open $::env(PORT_VIEWS)/shaper_port_clock.txt]
+set line [gets $report]
+close $report
+if { [scan $line "registers %d min %f mean %f max %f" count low inside high] != 4 } {
+  utl::error FLW 592 "Unreadable partition clock report: $line"
+}
+
+proc partition_target {} {
+  global block inside
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "shaper_port" } {
+      lappend arrivals [arrival [$inst findITerm clk]]
+    }
+  }
+  utl::info FLW 593 [format "Partition clock pins at %s ns, registers %.3f ns inside." \
+    [join [lmap time $arrivals { format %.3f $time }] ", "] $inside]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}
+}
+
+# GROUPS
+# A group's root is a driver made for registers, or a gate that drives no
+# other gate. Its registers are found through the builder's tree.
+proc sinks_below { net } {
+  global gate_cell
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { $master == $gate_cell } {
+      return {}
+    }
+    if { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      set below [sinks_below [[output_of $inst] getNet]]
+      if { $below == {} } {
+        return {}
+      }
+      lappend found {*}$below
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# The tap above a group root, through the builder's tree, trims and gates
+proc tap_of { inst } {
+  global gate_cell
+  while { ![string match clk_tap_* [$inst getName]] } {
+    if { [[$inst getMaster] getName] == $gate_cell } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[input_of $inst] getNet]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == {} } {
+      return {}
+    }
+    set inst [$driver getInst]
+  }
+  regsub {^clk_tap_(.*)_(gates|registers)$} [$inst getName] {\1} name
+  return $name
+}
+
+proc group_roots {} {
+  global block gate_cell
+  set roots {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string match clk_tap_*_registers $name] || [string match clk_group_* $name] \
+        || [[$inst getMaster] getName] == $gate_cell } {
+      set output [output_of $inst]
+      if { $output == "" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set sinks [sinks_below [$output getNet]]
+      set tap [tap_of $inst]
+      if { [llength $sinks] && $tap != {} } {
+        lappend roots [list $inst $tap $sinks]
+      }
+    }
+  }
+  return $roots
+}
+
+proc mean_arrival { sinks } {
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  expr {$total / [llength $sinks]}
+}
+
+# A chain of the given cells goes between the net at the given pins and those pins.
+proc insert_chain { name pins cells } {
+  global block dbu
+  set inst [[lindex $pins 0] getInst]
+  lassign [$inst getLocation] x y
+  set net [[lindex $pins 0] getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set chain {}
+  set stage 0
+  foreach cell $cells {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_[incr stage]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [input_of $buffer] connect $net
+    set net [odb::dbNet_create $block ${name}_$stage]
+    $net setSigType CLOCK
+    [output_of $buffer] connect $net
+    lappend chain $buffer $net
+  }
+  foreach pin $pins {
+    set owner [$pin getInst]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+    $owner setDoNotTouch $kept
+  }
+  [[input_of [lindex $chain 0]] getNet] setDoNotTouch $held
+  foreach object $chain {
+    $object setDoNotTouch 1
+  }
+}
+
+# The cells of a chain for a delay, longest first, each taken as often as it
+# fits, so that the chain never exceeds the delay.
+proc chain_cells { delay } {
+  set cells {}
+  foreach cell $::env(CLOCK_TRIM_CELLS) step $::env(CLOCK_TRIM_DELAYS) {
+    while { $delay >= $step } {
+      lappend cells $cell
+      set delay [expr {$delay - $step}]
+    }
+  }
+  return $cells
+}
+
+# The clock input of a group root
+proc root_pin { inst } {
+  global gate_cell
+  if { [[$inst getMaster] getName] == $gate_cell } {
+    return [$inst findITerm CLK]
+  }
+  return [input_of $inst]
+}
