@@ -36,25 +36,25 @@ close $report
 if { [scan $line "registers %d min %f mean %f max %f" count low inside high] != 4 } {
   utl::error FLW 592 "Unreadable partition clock report: $line"
 }
+set ::clock_port_inside $inside
 
 proc partition_target {} {
-  global block inside
   set arrivals {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] == "shaper_port" } {
       lappend arrivals [arrival [$inst findITerm clk]]
     }
   }
   utl::info FLW 593 [format "Partition clock pins at %s ns, registers %.3f ns inside." \
-    [join [lmap time $arrivals { format %.3f $time }] ", "] $inside]
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}
+    [join [lmap time $arrivals { format %.3f $time }] ", "] $::clock_port_inside]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::clock_port_inside}
 }
 
 # GROUPS
 # A group's root is a driver made for registers, or a gate that drives no
 # other gate. Its registers are found through the builder's tree.
 proc sinks_below { net } {
-  global gate_cell
+  set gate_cell $::env(CLOCK_GATE_CELL)
   set found {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -80,7 +80,7 @@ proc sinks_below { net } {
 
 # The tap above a group root, through the builder's tree, trims and gates
 proc tap_of { inst } {
-  global gate_cell
+  set gate_cell $::env(CLOCK_GATE_CELL)
   while { ![string match clk_tap_* [$inst getName]] } {
     if { [[$inst getMaster] getName] == $gate_cell } {
       set net [[$inst findITerm CLK] getNet]
@@ -103,9 +103,9 @@ proc tap_of { inst } {
 }
 
 proc group_roots {} {
-  global block gate_cell
+  set gate_cell $::env(CLOCK_GATE_CELL)
   set roots {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { [string match clk_tap_*_registers $name] || [string match clk_group_* $name] \
         || [[$inst getMaster] getName] == $gate_cell } {
@@ -133,7 +133,7 @@ proc mean_arrival { sinks } {
 
 # A chain of the given cells goes between the net at the given pins and those pins.
 proc insert_chain { name pins cells } {
-  global block dbu
+  set block [ord::get_db_block]
   set inst [[lindex $pins 0] getInst]
   lassign [$inst getLocation] x y
   set net [[lindex $pins 0] getNet]
@@ -180,8 +180,7 @@ proc chain_cells { delay } {
 
 # The clock input of a group root
 proc root_pin { inst } {
-  global gate_cell
-  if { [[$inst getMaster] getName] == $gate_cell } {
+  if { [[$inst getMaster] getName] == $::env(CLOCK_GATE_CELL) } {
     return [$inst findITerm CLK]
   }
   return [input_of $inst]

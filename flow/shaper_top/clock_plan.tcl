@@ -78,11 +78,12 @@ foreach {side x_quarter} [list west $x_quarter_west east $x_quarter_east] {
     [list south_${side}_outer $outer $y_south clk_south_${side}_outer]
 }
 
+set ::clock_taps $taps
+
 proc nearest_tap { x y } {
-  global taps
   set best {}
   set best_distance {}
-  foreach tap $taps {
+  foreach tap $::clock_taps {
     set distance [expr {abs($x - [lindex $tap 1]) + abs($y - [lindex $tap 2])}]
     if { $best_distance == {} || $distance < $best_distance } {
       set best [lindex $tap 0]
@@ -104,7 +105,7 @@ proc centre_of { iterm } {
 # to its registers. Gates are taken from the registers up, and a gate's copies
 # then hang from the copies of the gate above it in their own taps.
 proc gate_depth { inst } {
-  global gate_cell block
+  set gate_cell $::env(CLOCK_GATE_CELL)
   set net [[$inst findITerm CLK] getNet]
   if { $net == "NULL" } {
     return 0
@@ -316,7 +317,7 @@ foreach iterm [$clock_net getITerms] {
 # Below a tap its clock gates and its other sinks hang from drivers of their
 # own, so that every group of registers has a root of its own to trim.
 proc split_sinks { iterms } {
-  global gate_cell
+  set gate_cell $::env(CLOCK_GATE_CELL)
   set gates {}
   set others {}
   foreach iterm $iterms {

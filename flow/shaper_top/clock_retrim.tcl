@@ -14,7 +14,7 @@ set fine [lindex $::env(CLOCK_TRIM_CELLS) end]
 
 # The last buffer of a group's trim chain, if it drives the root alone
 proc last_stage { inst } {
-  global fine
+  set fine [lindex $::env(CLOCK_TRIM_CELLS) end]
   set net [[root_pin $inst] getNet]
   set loads 0
   set driver {}

@@ -94,12 +94,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
 export CASE_ANALYSIS_PORTS    = test_mode
 export POST_CTS_REPAIR_ARGS   = -skip_placing_again -skip_cell_moves
-# The trims, then port registers of clk that clock ahead of the mean get
-# buffers on their clock pins, so that no port budget loses time to an early
-# register. The mclk tree is small and stays within 0.1 ns.
+# The trims, then port registers of clk that clock more than half a trim
+# step ahead of the mean get buffers on their clock pins, so that no port
+# budget loses time to an early register. The mclk tree is small and stays
+# within 0.1 ns.
 export POST_CTS_TREE_TCL      = $(flow_dir)/clock_trim.tcl
 export PORT_SKEW_CLOCKS       = clk
-export PORT_SKEW_TARGET       = 0.0
+export PORT_SKEW_TARGET       = 0.07
 export PORT_SKEW_BUFFER       = sg13g2_buf_4
 export PORT_SKEW_STATIC       = test_mode scan_en bist_mode
 # Sign-off's extraction reads slow paths over long wires later, and fast hold
