@@ -7,17 +7,16 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 HERE = Path(__file__).resolve().parent / "power"
+SETTINGS = ROOT / "signoff" / "power"
 
 RUNS = ("workload", "idle", "one_port")
 PORTS = ("u_port0", "u_port1", "u_port2", "u_port3")
 DUT_SCOPE = "power_trace.tb.dut"
-
-IDLE_LIMIT = 0.15
-ONE_PORT_LIMIT = 0.40
 
 # At least this share of the registers and clock gates must take their activity from the simulation.
 MIN_SEQUENTIAL_COVERAGE = 0.90
@@ -340,13 +339,52 @@ def report_power(args, name, db, sdc, libraries, activity_file, build, cpu):
     return report
 
 
-def level_figures(report):
-    sram = sum(i["total"] for i in report["macros"] if i["master"] in SRAM_MASTERS)
+def settings_file(folder, run, level):
+    if level == "top":
+        return Path(folder) / f"shaper_top_srams_{run}.toml"
+    # The partition's settings count copy u_port0. In the one-port run the other
+    # copies see exactly the accesses of the idle run.
+    if run == "one_port" and level != PORTS[0]:
+        return Path(folder) / "shaper_port_srams_idle.toml"
+    return Path(folder) / f"shaper_port_srams_{run}.toml"
+
+
+def counted_srams(path):
+    """macro_mw of each SRAM master in one settings file of make sram-power, in mW."""
+    try:
+        settings = tomllib.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise EstimateError(f"can't read the SRAM power settings {path}: {error}")
+    figures = settings.get("power", {}).get("macro_mw", {})
+    unknown = sorted(set(figures) - set(SRAM_MASTERS))
+    if unknown:
+        raise EstimateError(f"{path}: {unknown[0]} is not an SRAM of the design")
+    return {master: float(power) for master, power in figures.items()}
+
+
+def level_figures(report, counted_mw):
+    """Power of one level by group, with each SRAM at the timer's figure plus its counted access power."""
+    srams = [i for i in report["macros"] if i["master"] in SRAM_MASTERS]
+    sram_timer = sum(i["total"] for i in srams)
     blocks = sum(i["total"] for i in report["macros"] if i["master"] not in SRAM_MASTERS)
+    groups = report["groups"]
+    if abs(groups["macro"] - sram_timer - blocks) > 1e-6 + 1e-3 * groups["macro"]:
+        raise EstimateError(f"the timer's macro group, {groups['macro']:.4g} W, is not the SRAMs' and "
+                            f"blocks' {sram_timer + blocks:.4g} W")
+    for master in counted_mw:
+        if not any(i["master"] == master for i in srams):
+            raise EstimateError(f"counted power for {master}, which the level does not hold")
+    sram_counted = sum(counted_mw.get(i["master"], 0.0) * 1e-3 for i in srams)
+
     clock_nets = sum(n["cap"] * SUPPLY_VOLTS ** 2 / (n["period"] * 1e-9) for n in report["clock_nets"])
-    cells = report["total"] - sram - blocks + clock_nets
-    return {"cells": cells, "sram": sram, "total": cells + sram, "clock_nets": clock_nets,
-            "annotated": report["annotated"]}
+    clock = groups["clock"] + clock_nets
+    registers = groups["sequential"]
+    logic = groups["combinational"] + groups["pad"]
+    cells = clock + registers + logic
+    sram = sram_timer + sram_counted
+    return {"clock": clock, "registers": registers, "logic": logic, "cells": cells,
+            "sram_timer": sram_timer, "sram_counted": sram_counted, "sram": sram, "total": cells + sram,
+            "clock_nets": clock_nets, "annotated": report["annotated"]}
 
 
 def group_of(instance):
@@ -372,7 +410,10 @@ def idle_groups(build, count=8):
 # CHECK
 
 def check(summary):
-    """Ratios against the targets. Any missing run, level or annotation fails."""
+    """A complete estimate: every run and level, annotated from the simulation, with counted SRAM power.
+
+    The ratios are for comparison only, since make power-ratios judges the targets.
+    """
     failures = []
     levels = ("top",) + PORTS
     totals = {}
@@ -381,7 +422,7 @@ def check(summary):
             failures.append(f"run {test} missing")
             continue
         figures = summary["runs"][test]
-        cells = sram = 0.0
+        cells = sram = counted = 0.0
         for level in levels:
             entry = figures.get(level)
             if entry is None:
@@ -393,42 +434,62 @@ def check(summary):
             if coverage is None or coverage < MIN_SEQUENTIAL_COVERAGE:
                 failures.append(f"{test}: {level} registers and clock gates annotated {coverage}, "
                                 f"below {MIN_SEQUENTIAL_COVERAGE}")
+            if entry.get("sram_counted") is None:
+                failures.append(f"{test}: {level} has no counted SRAM power")
             cells += entry.get("cells", 0.0)
             sram += entry.get("sram", 0.0)
-        totals[test] = (cells, sram)
+            counted += entry.get("sram_counted") or 0.0
+        totals[test] = (cells, sram, counted)
     if failures:
         return None, failures
-    full_cells, full_sram = totals["workload"]
+    full_cells, full_sram, full_counted = totals["workload"]
     if full_cells <= 0 or full_cells + full_sram <= 0:
         return None, ["full-load power is not positive"]
+    # Every SRAM is accessed at full load, so a count of zero means settings of the wrong run.
+    if full_counted <= 0:
+        return None, ["workload: no SRAM access counted at full load"]
     idle = totals["idle"][0] / full_cells
-    one_port = sum(totals["one_port"]) / (full_cells + full_sram)
-    ratios = {"idle": idle, "one_port": one_port}
-    if idle > IDLE_LIMIT:
-        failures.append(f"idle cell power is {idle:.1%} of full load, above {IDLE_LIMIT:.0%}")
-    if one_port > ONE_PORT_LIMIT:
-        failures.append(f"one-port power is {one_port:.1%} of full load, above {ONE_PORT_LIMIT:.0%}")
-    return ratios, failures
+    one_port = (totals["one_port"][0] + totals["one_port"][1]) / (full_cells + full_sram)
+    return {"idle": idle, "one_port": one_port}, failures
+
+
+COLUMNS = (("clock", "clock"), ("registers", "regs"), ("logic", "logic"), ("cells", "cells"),
+           ("sram_timer", "SRAM tmr"), ("sram_counted", "SRAM cnt"), ("total", "total"))
 
 
 def format_table(summary, ratios):
     lines = []
     for test in RUNS:
-        lines.append(f"{test} (window {summary['runs'][test]['window_ns']} ns)")
-        lines.append(f"  {'level':<8} {'cells mW':>9} {'SRAM mW':>9} {'total mW':>9} {'annotated':>10} {'reg/gate':>9}")
-        cells = sram = 0.0
+        lines.append(f"{test} (window {summary['runs'][test]['window_ns']} ns), mW")
+        lines.append(f"  {'level':<8}" + "".join(f" {title:>9}" for _, title in COLUMNS)
+                     + f" {'annotated':>12} {'reg/gate':>8}")
+        sums = dict.fromkeys((key for key, _ in COLUMNS), 0.0)
         for level in ("top",) + PORTS:
             entry = summary["runs"][test][level]
-            cells += entry["cells"]
-            sram += entry["sram"]
-            lines.append(f"  {level:<8} {entry['cells'] * 1e3:9.3f} {entry['sram'] * 1e3:9.3f} "
-                         f"{entry['total'] * 1e3:9.3f} {entry['annotated']:>5}/{entry['pins']:<6}"
-                         f"{entry['sequential_coverage']:8.1%}")
-        lines.append(f"  {'sum':<8} {cells * 1e3:9.3f} {sram * 1e3:9.3f} {(cells + sram) * 1e3:9.3f}")
+            for key in sums:
+                sums[key] += entry[key]
+            lines.append(f"  {level:<8}" + "".join(f" {entry[key] * 1e3:9.3f}" for key, _ in COLUMNS)
+                         + f" {entry['annotated']:>5}/{entry['pins']:<6} {entry['sequential_coverage']:8.1%}")
+        lines.append(f"  {'sum':<8}" + "".join(f" {sums[key] * 1e3:9.3f}" for key, _ in COLUMNS))
+
+    lines.append("clock network by level (tree cells, clock gates and clock port nets), mW")
+    lines.append(f"  {'level':<8}" + "".join(f" {test:>9}" for test in RUNS))
+    sums = dict.fromkeys(RUNS, 0.0)
+    for level in ("top",) + PORTS:
+        row = f"  {level:<8}"
+        for test in RUNS:
+            clock = summary["runs"][test][level]["clock"]
+            sums[test] += clock
+            row += f" {clock * 1e3:9.3f}"
+        lines.append(row)
+    lines.append(f"  {'sum':<8}" + "".join(f" {sums[test] * 1e3:9.3f}" for test in RUNS))
+
+    lines.append("SRAM tmr is the timer's own figure and SRAM cnt the access power counted by make sram-power.")
+    lines.append("Both are added, as sign-off's power check adds power.macro_mw to its own figure.")
     if ratios:
-        lines.append(f"idle / full load (cells): {ratios['idle']:.1%} (limit {IDLE_LIMIT:.0%})")
-        lines.append(f"one port / full load (cells and SRAMs): {ratios['one_port']:.1%} "
-                     f"(limit {ONE_PORT_LIMIT:.0%})")
+        lines.append(f"idle / full load (cells): {ratios['idle']:.1%}")
+        lines.append(f"one port / full load (cells and SRAMs): {ratios['one_port']:.1%}")
+        lines.append("These ratios are for comparison. make power-ratios judges the idle and one-port targets.")
     return "\n".join(lines)
 
 
@@ -443,7 +504,8 @@ def main_check(path):
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: idle {ratios['idle']:.1%}, one port {ratios['one_port']:.1%}")
+    print(f"PASS power estimate: every run and level annotated, with counted SRAM power "
+          f"(idle {ratios['idle']:.1%}, one port {ratios['one_port']:.1%}, for comparison)")
     return 0
 
 
@@ -455,6 +517,8 @@ def estimate(args):
     for path in (args.port_db, args.top_db, args.port_sdc, args.top_sdc, args.rc, *args.port_libs, *args.top_libs):
         if not Path(path).exists():
             raise EstimateError(f"missing input {path}")
+    counted = {(test, level): counted_srams(settings_file(args.sram_settings, test, level))
+               for test in RUNS for level in ("top",) + PORTS}
 
     binary = build_simulator(args, build)
     cores = expand_cpus(args.cpus)
@@ -490,7 +554,10 @@ def estimate(args):
                 jobs[(test, level)] = pool.submit(report_power, args, f"{test}_{level}", db, sdc,
                                                   libraries, activity_file, build, core)
         for (test, level), future in jobs.items():
-            figures = level_figures(future.result())
+            try:
+                figures = level_figures(future.result(), counted[(test, level)])
+            except EstimateError as error:
+                raise EstimateError(f"{test}_{level}: {error}")
             figures["sequential_coverage"] = coverage[(test, level)]
             ports, pins = netlists["top" if level == "top" else "port"]
             figures["pins"] = len(ports) + len(pins)
@@ -507,7 +574,7 @@ def estimate(args):
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print("PASS")
+    print("PASS power estimate")
     return 0
 
 
@@ -523,8 +590,8 @@ def expand_cpus(spec):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Idle and one-port power of shaper_top against full load")
-    parser.add_argument("--check", metavar="SUMMARY", help="apply the targets to a summary.json and exit")
+    parser = argparse.ArgumentParser(description="Power of shaper_top by level and group in the bench's power windows")
+    parser.add_argument("--check", metavar="SUMMARY", help="check that a summary.json is complete, and exit")
     parser.add_argument("--build", default=str(ROOT / "build/power"))
     parser.add_argument("--port-db")
     parser.add_argument("--top-db")
@@ -533,6 +600,8 @@ def main():
     parser.add_argument("--port-libs", nargs="+", default=[])
     parser.add_argument("--top-libs", nargs="+", default=[])
     parser.add_argument("--rc", help="layer and wire RC of the placement estimate")
+    parser.add_argument("--sram-settings", default=str(SETTINGS),
+                        help="folder of the counted SRAM power, LEVEL_srams_RUN.toml")
     parser.add_argument("--sta", default="openroad")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--cpus", default="", help="cores to pin to, as 12-14")

@@ -42,9 +42,15 @@ puts "annotated $annotated pins, $missing names not found"
 report_power
 report_power -highest_power_instances 25
 
+# The timer's groups come as internal, switching, leakage and total each, after the design's total.
 set powers [sta::design_power [sta::cmd_scene]]
 set out [open $::env(POWER_RESULT) w]
 puts $out "{\"total\": [lindex $powers 3], \"annotated\": $annotated, \"unmatched\": $missing,"
+set groups {}
+foreach group {sequential combinational clock macro pad} index {7 11 15 19 23} {
+  lappend groups "\"$group\": [lindex $powers $index]"
+}
+puts $out " \"groups\": {[join $groups {, }]},"
 
 # The nets from the clock ports have no driving cell, so their switching is not in the total.
 puts $out " \"clock_nets\": \["
