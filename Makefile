@@ -85,7 +85,7 @@ ci: test-python sram-model-compare bench coverage mutants sram-power-check place
 layout: route-port views-port synth-top route-top
 	$(MAKE) --no-print-directory eco-top ECO_FROM=base ECO_VARIANT=eco PORT_VARIANT=base
 
-SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios power power-check flat-timing clock-tree ir-map
+SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat-timing clock-tree ir-map
 
 signoff: layout
 	@status=0; \

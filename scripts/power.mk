@@ -1,4 +1,9 @@
-# POWER ESTIMATE
+# POWER BY GROUP
+# The timer's power of every level in each bench window, split into clock
+# network, registers, logic and SRAMs, with the counted SRAM access power of
+# signoff/power added as sign-off adds it. It judges no target. The idle and
+# one-port ratios stand on make power-ratios, and power-check only makes sure
+# that the estimate is complete.
 .PHONY: power power-check power-ratios sram-power sram-power-check sram-power-compare
 
 POWER_BUILD    ?= build/power
@@ -23,13 +28,15 @@ power:
 	  --port-db $(POWER_PORT_DIR)/$(POWER_STAGE).odb --port-sdc $(POWER_PORT_DIR)/$(POWER_STAGE).sdc \
 	  --port-libs $(POWER_CELL_LIB) $(POWER_SRAM_2P) $(POWER_SRAM_1P) \
 	  --top-db $(POWER_TOP_DIR)/$(POWER_STAGE).odb --top-sdc $(POWER_TOP_DIR)/$(POWER_STAGE).sdc \
-	  --top-libs $(POWER_CELL_LIB) $(POWER_SRAM_2P) $(POWER_PORT_DIR)/shaper_port_slow.lib
+	  --top-libs $(POWER_CELL_LIB) $(POWER_SRAM_2P) $(POWER_PORT_DIR)/shaper_port_slow.lib \
+	  --sram-settings $(SRAM_POWER_SETTINGS)
 
 power-check:
 	python3 scripts/power_estimate.py --check $(POWER_BUILD)/summary.json
 
 # POWER RATIOS FROM SIGN-OFF
-# Each bench run's steady window through sign-off's own power check. The
+# The figures that stand for the idle and one-port targets in make signoff.
+# Each bench run's steady window goes through sign-off's own power check. The
 # partition's whole run gives its full load; the top's runs count each
 # partition copy at a fixed power, which the ratio script takes out again.
 POWER_RUNS ?= build/signoff
