@@ -67,8 +67,8 @@ Figures are from make-signoff-2 unless the run column says otherwise.
 | channels between partitions | at most 40 um | 37.44 um (vertical), 39.9 um (horizontal) | `make floorplan-check` |
 | routing layers | partition Metal1 to TopMetal1; TopMetal2 the top's | as required | sign-off routing check |
 | flops behind clock gates | at least 90% | 97.4% partition, 94.9% top, 97.1% in all | `make gated-flops` |
-| idle standard-cell power | within 15% of full load | 6.5% (3.77 of 57.83 mW) | power ratios |
-| one port loaded, cells and SRAMs | within 40% of full load | 29.9% (23.33 of 77.92 mW) | power ratios |
+| idle standard-cell power | within 15% of full load | 6.5% (3.77 of 57.83 mW) | `make power-ratios` |
+| one port loaded, cells and SRAMs | within 40% of full load | 29.9% (23.33 of 77.92 mW) | `make power-ratios` |
 | static IR drop per rail at full load | 0.8% for each level | partition 0.021%; top 0.481% (worst rail) | signoff-port-5, signoff-top-5 |
 | clock skew at the registers (project's target) | 0.25 ns | partition 0.125 ns; top and flat 0.558 ns slow, 0.324 ns typ, 0.211/0.236 ns fast: **missed** | `make clock-tree` |
 | partition clock insertion delay (project's target) | 2.2 to 2.6 ns at slow | 2.139 to 2.264 ns: **missed** by 61 ps | `make clock-tree` |
@@ -76,13 +76,24 @@ Figures are from make-signoff-2 unless the run column says otherwise.
 | coverage of the frozen RTL | 90% of lines and branches | 100% and 99.8% | sign-off coverage check |
 
 Figures from the layout flow are at the slow corner with nominal RC; the
-sign-off command's are with its maximum RC at slow and minimum at fast. The
-power figures rest on the kit's typical SRAM Liberty and a simulation without
-cell delays. The SRAMs' access power is counted from their clock edges in the
-bench (`make sram-power`) and added through the command's `power.macro_mw`,
-because the command's own figure counts a few percent of the accesses (a
-`tool:` row in `signoff/pending`, and `runs/sram_power.rst`). Each run is
-recorded in `runs/`.
+sign-off command's are with its maximum RC at slow and minimum at fast. Each
+run is recorded in `runs/`.
+
+The idle and one-port targets are judged by `make power-ratios` alone, which
+runs the sign-off command's own power check on the steady window of each
+bench run (`workload`, `idle`, `one_port`) and compares them with full load.
+The power figures rest on the kit's typical SRAM Liberty and a simulation
+without cell delays. The SRAMs' access power is counted from their clock
+edges in the bench (`make sram-power`) and added through the command's
+`power.macro_mw`, because the command's own figure counts a few percent of
+the accesses (a `tool:` row in `signoff/pending`, and `runs/sram_power.rst`).
+
+`make power` splits the power of each level in the same windows into clock
+network, registers, logic and SRAMs, with the timer and the same counted
+SRAM power, and gives the clock network's power of each level at full load
+and at idle. It judges no target, and `make signoff` does not run it. Its
+ratios differ from the sign-off figures by about a point, because the timer
+takes its activity from its own simulation of the RTL.
 
 ## Using it
 
