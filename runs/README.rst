@@ -436,5 +436,27 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - 4353e87
+     - e97301b
      - Bench against the mutant survivors
+   * - power-2
+     - both, routed
+     - power by group with counted SRAM power, release 1.0 layouts, top base
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6c78cae
+     - Early power estimate
+   * - power-3
+     - both, routed
+     - power by group with counted SRAM power, release 1.0 layouts, top eco
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6c78cae
+     - Early power estimate
