@@ -447,7 +447,7 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - 6c78cae
+     - 08e6ac6
      - Early power estimate
    * - power-3
      - both, routed
@@ -458,5 +458,38 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - 6c78cae
+     - 08e6ac6
      - Early power estimate
+   * - retry-port-tool
+     - shaper_port
+     - sign-off 1.6d power at full load without the counted SRAM settings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4100381
+     - SRAM access power
+   * - retry-port-counted
+     - shaper_port
+     - the same with the counted SRAM settings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4100381
+     - SRAM access power
+   * - retry-top-tool
+     - shaper_top
+     - sign-off 1.6d power of the full-load window without the counted SRAM settings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4100381
+     - SRAM access power

@@ -325,6 +325,50 @@ renewed with ``--only power --record`` (power-record-1): 16.51 mW for the
 partition and 81.36 mW for the top, the latter again with each copy at the
 partition's figure in a scratch configuration named ``shaper_top``.
 
+Retry with sign-off 1.6d
+------------------------
+
+We ran the power check of sign-off 1.6d again on the layouts of release 1.0
+(partition ``base``, top ``eco``). Each level ran from a scratch copy of its
+configuration without the counted settings, so that the check's own SRAM
+figure stands alone. The check's help names no new setting for macros or
+activity. With the settings, the same partition run gave 15.814 mW, the
+recorded power of make-signoff-2, so the layout is the released one.
+
+- retry-port-tool: the partition with ``--only power`` at full load, without
+  the settings (727 s on three cores).
+- retry-port-counted: the same run with the workload run's settings (664 s).
+- retry-top-tool: the top's full-load window without the settings, each
+  partition copy at 1 mW as in ``make power-ratios`` (186 s).
+
+.. code-block:: text
+
+   retry-port-tool      power_mw=12.239  macro_power_mw=0.155
+   retry-port-counted   power_mw=15.814  macro_power_mw=3.730
+   retry-top-tool       power_mw=13.570  macro_power_mw=4.072 (4.000 of it the copies)
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - check, sign-off 1.6d (mW)
+     - counted (mW)
+     - share
+   * - partition's three, u_port0
+     - 0.155 (0.049 to 0.056 each)
+     - 3.575
+     - 4.2 to 4.5%
+   * - OAM, all eight
+     - 0.072 (0.0089 to 0.0092 each)
+     - 5.092
+     - 1.4%
+
+The check still weighs each access by the product of the enables' static
+probabilities, with the same shares as before. The ``tool:`` row stays in
+``signoff/pending`` with these figures, and so do the settings and ``make
+sram-power-check``, which passed on this tree. Only the full-load window was
+retried.
+
 Not checked
 -----------
 
@@ -341,6 +385,7 @@ Not checked
   loaded strips' power lies on all eight strips. That run has no IR check.
 - Only the typical corner, as the power check uses, and activity without cell
   delays.
-- The power estimate (``make power``) still reads the tool's SRAM figure.
+- The power estimate (``make power``) read the tool's SRAM figure alone until
+  commit e0a69c3, which adds the counted settings to it.
 - The floorplan note's IR drop section and its maps quote signoff-port-4 and
   signoff-top-4, from before this change.
