@@ -58,7 +58,7 @@ Power by group on the release 1.0 layouts
 ``make power`` now reports each level's power in the timer's groups and adds
 the SRAM access power that ``make sram-power`` counts (``signoff/power``) to
 the timer's own SRAM figure, as sign-off's power check adds
-``power.macro_mw`` (commit e0a69c3). Before, it took the timer's figure
+``power.macro_mw`` (commit 6c78cae). Before, it took the timer's figure
 alone, 0.71 mW for the 20 SRAMs at full load, and gave 5.6% idle and 30.5%
 one-port in make-signoff-2. It no longer judges the targets, which stand on
 ``make power-ratios`` (6.5% and 29.9% in make-signoff-2).

@@ -386,6 +386,6 @@ Not checked
 - Only the typical corner, as the power check uses, and activity without cell
   delays.
 - The power estimate (``make power``) read the tool's SRAM figure alone until
-  commit e0a69c3, which adds the counted settings to it.
+  commit 6c78cae, which adds the counted settings to it.
 - The floorplan note's IR drop section and its maps quote signoff-port-4 and
   signoff-top-4, from before this change.
