@@ -12,7 +12,10 @@ proc add_diode { net x y } {
   set inst [odb::dbInst_create $block $diode "port_antenna_[incr count]"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 foreach port [$block getInsts] {
