@@ -22,9 +22,17 @@ proc output_of { inst } {
   }
 }
 
+# Rising clk at a pin, midway between early and late, at the slow corner. The
+# pin properties take whichever corner the session names first.
 proc arrival { iterm } {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+  with_output_to_variable text [list report_arrival -scene $::env(CLOCK_TRIM_CORNER) -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if { $at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2 } {
+    utl::error FLW 599 "No clk arrival at [get_full_name $pin] in the $::env(CLOCK_TRIM_CORNER) corner."
+  }
+  expr {($early + $late) / 2}
 }
 
 # TARGET

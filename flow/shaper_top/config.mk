@@ -89,6 +89,7 @@ export CLOCK_DRIVER_CELL      = sg13g2_buf_16
 export CLOCK_TAP_CELL         = sg13g2_buf_8
 export CLOCK_TRIM_CELLS       = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CLOCK_TRIM_DELAYS      = 0.72 0.34 0.14
+export CLOCK_TRIM_CORNER      = slow
 export CLOCK_ROOT_DEPTH       = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
