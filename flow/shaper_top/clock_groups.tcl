@@ -154,7 +154,7 @@ proc insert_chain { name pins cells } {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [input_of $buffer] connect $net
-    set net [odb::dbNet_create $block ${name}_$stage]
+    set net [odb::dbNet_create $block ${name}_${stage}_net]
     $net setSigType CLOCK
     [output_of $buffer] connect $net
     lappend chain $buffer $net

@@ -175,7 +175,7 @@ foreach entry [lsort -integer -decreasing -index 0 $by_depth] {
           [$copy findITerm $pin] connect [$iterm getNet]
         }
       }
-      set copy_net [odb::dbNet_create $block "[$gate getName]_$region"]
+      set copy_net [odb::dbNet_create $block "[$gate getName]_${region}_net"]
       $copy_net setSigType CLOCK
       [$copy findITerm GCLK] connect $copy_net
       foreach iterm $loads {
@@ -195,7 +195,7 @@ foreach entry [lsort -integer -decreasing -index 0 $by_depth] {
 utl::info FLW 589 "$copies clock gate copies, one for each further tap that a gate's registers reach."
 
 # STRUCTURE
-# Each driver is {name x y input}; its output net takes the driver's name.
+# Each driver is {name x y input}, and its output net is named after it.
 set clock_net [$block findNet clk]
 set drivers [list \
   [list clk_root_trunk $x_centre $y_root clk] \
@@ -256,10 +256,10 @@ set structure {}
 foreach driver $drivers {
   lassign $driver name x y input
   set inst [place_cell $name $driver_cell $x $y]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [output_of $inst] connect $net
-  [input_of $inst] connect [$block findNet $input]
+  [input_of $inst] connect [$block findNet [expr {$input == "clk" ? $input : "${input}_net"}]]
   lappend structure $name
 }
 
@@ -277,7 +277,7 @@ foreach iterm [$clock_net getITerms] {
       lassign [$inst getLocation] x y
       set side [expr {[um $x] < $x_centre ? "west" : "east"}]
       $iterm disconnect
-      $iterm connect [$block findNet clk_ports_$side]
+      $iterm connect [$block findNet clk_ports_${side}_net]
       lappend port_gates [$inst getName]
 
       # The partition's clock pin takes 56 fF, more than the gate can drive
@@ -287,7 +287,7 @@ foreach iterm [$clock_net getITerms] {
       set box [$load getBBox]
       set buffer [place_cell $name $tap_cell [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       [input_of $buffer] connect [$gate_net getNet]
       $load disconnect
@@ -333,7 +333,7 @@ proc split_sinks { iterms } {
 proc hang { name x y input iterms } {
   upvar 1 block block dbu dbu tap_cell tap_cell
   set inst [place_cell $name $tap_cell $x $y]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [output_of $inst] connect $net
   [input_of $inst] connect $input
@@ -352,7 +352,7 @@ foreach tap $taps {
     continue
   }
   lassign [split_sinks [dict get $members $name]] gates others
-  set tap_input [$block findNet $input]
+  set tap_input [$block findNet [expr {$input == "clk" ? $input : "${input}_net"}]]
   lappend tap_inputs [list $name [$tap_input getName]]
   if { [llength $gates] } {
     lappend tree_nets [[hang clk_tap_${name}_gates $x $y $tap_input $gates] getName]
@@ -400,7 +400,7 @@ foreach name $structure {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
-  [$block findNet $name] setDoNotTouch 1
+  [$block findNet ${name}_net] setDoNotTouch 1
 }
 
 set ::clock_structure_nets $structure

@@ -113,6 +113,7 @@ export HOLD_SLACK_MARGIN      = 0.15
 # Antenna diodes at the partitions' pins, then the layer adjustments
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
 export CHANNEL_METAL2_ADJUSTMENT = 0.2
+export STRIP_METAL3_ADJUSTMENT   = 0.35
 # The router's stock 30 rounds against overflow ended release 1.0's route with
 # 1,722 tracks over, still falling by about 50 tracks a round, and every edge
 # over its adjusted capacity still had free tracks.

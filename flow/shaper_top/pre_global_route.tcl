@@ -46,6 +46,15 @@ detailed_placement
 
 source [file join [file dirname [info script]] .. common pre_global_route.tcl]
 
+# STRIP LAYERS
+# In the north band east of the centre, the register port, the south link and
+# port 2's OAM logic run more long horizontal nets than Metal3 and Metal5 carry
+# with half of Metal3 kept back. Global routing then took them up over the
+# SRAMs on Metal5 and overflowed the few vertical tracks at the SRAMs' edges.
+# The strips' rows stand at about 55%, against the partition's 62%, and
+# keep less of Metal3 back.
+set_global_routing_layer_adjustment Metal3 $::env(STRIP_METAL3_ADJUSTMENT)
+
 # CHANNEL LAYERS
 # The channels hold only repeaters, so their Metal2 is free for through
 # routes. Metal2 keeps the partition's adjustment for pin access in the strips
@@ -59,12 +68,54 @@ proc microns { args } {
   lmap edge $args { expr {$edge / double($dbu)} }
 }
 set_global_routing_layer_adjustment Metal2 $::env(CHANNEL_METAL2_ADJUSTMENT)
-foreach strip [list \
-    [microns [$core xMin] [$core yMin] [$north xMin] [$core yMax]] \
-    [microns [$south xMax] [$core yMin] [$core xMax] [$core yMax]] \
-    [microns [$core xMin] [$north yMax] [$core xMax] [$core yMax]] \
-    [microns [$core xMin] [$core yMin] [$core xMax] [$south yMin]]] {
-  set_global_routing_region_adjustment $strip -layer Metal2 -adjustment 0.65
+
+# The west and east strips are rows alone. In the north and south strips the
+# rows lie in the band between the partitions and the SRAM halos and in the
+# columns beside the SRAMs. The halos in front of the SRAMs' pin edges hold no
+# cell, only the escapes to the SRAMs' Metal2 pins, and keep the channels'
+# Metal2.
+lassign $::env(SRAM_HALO) halo_x halo_y
+set rows [list \
+  [microns [$core xMin] [$core yMin] [$north xMin] [$core yMax]] \
+  [microns [$south xMax] [$core yMin] [$core xMax] [$core yMax]]]
+foreach side {north south} {
+  if { $side == "north" } {
+    lassign [microns [$north yMax] [$core yMax]] strip_low strip_high
+  } else {
+    lassign [microns [$core yMin] [$south yMin]] strip_low strip_high
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] != "shaper_port" } {
+      lassign [microns [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] x0 y0 x1 y1
+      if { $y0 >= $strip_low && $y1 <= $strip_high } {
+        lappend boxes [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+      }
+    }
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  if { $side == "north" } {
+    set band_high [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    lappend rows [list {*}[microns [$core xMin]] $strip_low {*}[microns [$core xMax]] $band_high]
+    lassign [list $band_high $strip_high] column_low column_high
+  } else {
+    set band_low [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    lappend rows [list {*}[microns [$core xMin]] $band_low {*}[microns [$core xMax]] $strip_high]
+    lassign [list $strip_low $band_low] column_low column_high
+  }
+  set left [microns [$core xMin]]
+  foreach box $boxes {
+    if { [lindex $box 0] > $left } {
+      lappend rows [list $left $column_low [lindex $box 0] $column_high]
+    }
+    set left [expr {max($left, [lindex $box 2])}]
+  }
+  if { $left < [microns [$core xMax]] } {
+    lappend rows [list $left $column_low {*}[microns [$core xMax]] $column_high]
+  }
+}
+foreach region $rows {
+  set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.65
 }
 
 # CLOCK LAYERS
