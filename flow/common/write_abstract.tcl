@@ -34,19 +34,7 @@ if { $::env(CORNERS) == "slow" } {
 }
 
 # CLOCK ARRIVALS
-# A level above aligns its own registers to this block's mean register
-# arrival, counted from the clock pin as the views count it.
 if { $::clock_tree_built && $::env(CORNERS) == "slow" } {
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    if { ![[$inst getMaster] isBlock] } {
-      lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set report [open $views_dir/$::env(DESIGN_NAME)_clock.txt w]
-  puts $report [format "registers %d min %.4f mean %.4f max %.4f" [llength $arrivals] [lindex $arrivals 0] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
-  close $report
+  set ::env(CLOCK_REPORT) $views_dir/$::env(DESIGN_NAME)_clock.txt
+  source [file join [file dirname [info script]] clock_report.tcl]
 }

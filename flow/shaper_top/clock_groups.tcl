@@ -22,23 +22,44 @@ proc output_of { inst } {
   }
 }
 
-# Rising clk at a pin, midway between early and late, at the slow corner. The
-# pin properties take whichever corner the session names first.
+# The rising clock at a pin, midway between early and late, at the slow
+# corner. The pin properties take whichever corner the session names first.
 proc arrival { iterm } {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   with_output_to_variable text [list report_arrival -scene $::env(CLOCK_TRIM_CORNER) -digits 6 $pin]
-  set head "(clk ^) r "
-  set at [string first $head $text]
-  if { $at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2 } {
-    utl::error FLW 599 "No clk arrival at [get_full_name $pin] in the $::env(CLOCK_TRIM_CORNER) corner."
+  if { ![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text match early late] } {
+    utl::error FLW 599 "No clock arrival at [get_full_name $pin] in the $::env(CLOCK_TRIM_CORNER) corner."
   }
   expr {($early + $late) / 2}
 }
 
+# A group's target: the partitions' registers for clk, and the latest group of
+# mclk for the management clock, which has no partition to meet.
+proc group_target { tap target } {
+  if { $tap == "management" } {
+    return $::clock_management_target
+  }
+  return $target
+}
+
+proc management_target { roots } {
+  set means {}
+  foreach root $roots {
+    if { [lindex $root 1] == "management" } {
+      lappend means [mean_arrival [lindex $root 2]]
+    }
+  }
+  set ::clock_management_target [expr {[llength $means] ? [lindex [lsort -real $means] end] : 0.0}]
+}
+
 # TARGET
 # The partitions' registers come their view's mean arrival after their clock
-# pins.
-set report [open $::env(PORT_VIEWS)/shaper_port_clock.txt]
+# pins, or in the ECO the mean arrival on sign-off's extraction.
+if { [info exists ::env(CLOCK_PORT_REPORT)] } {
+  set report [open $::env(CLOCK_PORT_REPORT)]
+} else {
+  set report [open $::env(PORT_VIEWS)/shaper_port_clock.txt]
+}
 set line [gets $report]
 close $report
 if { [scan $line "registers %d min %f mean %f max %f" count low inside high] != 4 } {
@@ -73,7 +94,7 @@ proc sinks_below { net } {
     if { $master == $gate_cell } {
       return {}
     }
-    if { [regexp {^sg13g2_(buf|inv)_} $master] } {
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
       set below [sinks_below [[output_of $inst] getNet]]
       if { $below == {} } {
         return {}

@@ -391,8 +391,30 @@ foreach gate $pending {
 }
 
 # MANAGEMENT CLOCK
-# mclk keeps a tree of its own from the builder, behind its gates too.
-set management [list [[$block findNet mclk] getName]]
+# mclk has a tap of its own beside its registers, with its gates and its other
+# registers on drivers of their own like the taps of clk, so that its groups
+# can be trimmed to its latest one.
+set management_net [$block findNet mclk]
+set loads {}
+set xs {}
+set ys {}
+foreach iterm [$management_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend loads $iterm
+    lassign [centre_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+lassign [split_sinks $loads] gates others
+if { [llength $gates] } {
+  lappend tree_nets [[hang clk_tap_management_gates $x $y $management_net $gates] getName]
+}
+if { [llength $others] } {
+  lappend tree_nets [[hang clk_tap_management_registers $x $y $management_net $others] getName]
+}
 
 # The structure is kept as placed and sized from here on.
 detailed_placement
@@ -404,7 +426,7 @@ foreach name $structure {
 }
 
 set ::clock_structure_nets $structure
-set ::clock_tree_nets [concat $tree_nets $management]
+set ::clock_tree_nets $tree_nets
 set ::clock_tap_inputs $tap_inputs
 # The trees below the taps are short and take the default rule. A wider rule
 # took two to three tracks for each clock net in the north band, where global

@@ -3,12 +3,13 @@
 # sign-off's extraction each group is measured again against the partitions'
 # registers, and buffer stages are added in front of its root or taken out of
 # its trim chain, to the nearest step. Called between global_route
-# -start_incremental and -end_incremental; the nets it changes are left in
-# ::skew_eco_nets for routing.
+# -start_incremental and -end_incremental; the names of the nets it changes
+# are left in ::skew_eco_nets for routing.
 source [file join [file dirname [info script]] clock_groups.tcl]
 set ::skew_eco_nets {}
 set roots [group_roots]
 set target [partition_target]
+management_target $roots
 set step [lindex $::env(CLOCK_TRIM_DELAYS) end]
 set fine [lindex $::env(CLOCK_TRIM_CELLS) end]
 
@@ -37,14 +38,15 @@ set removed 0
 set worst 0.0
 foreach root $roots {
   lassign $root inst tap sinks
-  set miss [expr {[mean_arrival $sinks] - $target}]
+  set miss [expr {[mean_arrival $sinks] - [group_target $tap $target]}]
   if { abs($miss) > abs($worst) } {
     set worst $miss
   }
   set count [expr {int(round($miss / $step))}]
   if { $count < 0 } {
     insert_chain clk_retrim_[incr added] [list [root_pin $inst]] [lrepeat [expr {-$count}] $fine]
-    lappend ::skew_eco_nets [[root_pin $inst] getNet] [[input_of [$block findInst clk_retrim_${added}_1]] getNet]
+    lappend ::skew_eco_nets [[[root_pin $inst] getNet] getName] \
+      [[[input_of [$block findInst clk_retrim_${added}_1]] getNet] getName]
   }
   while { $count > 0 } {
     set stage [last_stage $inst]
@@ -62,7 +64,7 @@ foreach root $roots {
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $downstream
     $upstream setDoNotTouch 1
-    lappend ::skew_eco_nets $upstream
+    lappend ::skew_eco_nets [$upstream getName]
     incr removed
     incr count -1
   }

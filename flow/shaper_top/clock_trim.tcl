@@ -14,7 +14,10 @@ if { ![llength $roots] } {
 # Trims only add delay, so where a top group comes later than the partitions'
 # registers, the two column drivers of the partitions take equal chains.
 set target [partition_target]
-set latest [lindex [lsort -real [lmap root $roots { mean_arrival [lindex $root 2] }]] end]
+management_target $roots
+set latest [lindex [lsort -real [lmap root $roots {
+  expr {[lindex $root 1] == "management" ? 0.0 : [mean_arrival [lindex $root 2]]}
+}]] end]
 set step [lindex $::env(CLOCK_TRIM_DELAYS) end]
 if { $latest - $target > $step / 2 } {
   set cells [chain_cells [expr {$latest - $target + $step / 2}]]
@@ -34,7 +37,7 @@ utl::info FLW 597 [format "Target %.3f ns, latest top group untrimmed %.3f ns." 
 set least [dict create]
 foreach root $roots {
   lassign $root inst tap sinks
-  set need [expr {$target - [mean_arrival $sinks]}]
+  set need [expr {[group_target $tap $target] - [mean_arrival $sinks]}]
   if { ![dict exists $least $tap] || $need < [dict get $least $tap] } {
     dict set least $tap $need
   }
@@ -64,7 +67,7 @@ foreach round {coarse fine fine} {
   estimate_parasitics -placement
   foreach root $roots {
     lassign $root inst tap sinks
-    set need [expr {$target - [mean_arrival $sinks]}]
+    set need [expr {[group_target $tap $target] - [mean_arrival $sinks]}]
     if { $round == "coarse" } {
       set cells [chain_cells $need]
     } else {
@@ -82,7 +85,7 @@ estimate_parasitics -placement
 set worst 0.0
 foreach root $roots {
   lassign $root inst tap sinks
-  set miss [expr {[mean_arrival $sinks] - $target}]
+  set miss [expr {[mean_arrival $sinks] - [group_target $tap $target]}]
   if { abs($miss) > abs($worst) } {
     set worst $miss
     set worst_root [$inst getName]

@@ -53,8 +53,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net $::skew_eco_nets {
-  dict set touched [$net getName] $net
+foreach name $::skew_eco_nets {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    dict set touched $name $net
+  }
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
