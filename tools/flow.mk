@@ -251,13 +251,15 @@ handoff-top: handoff-port
 	$(call handoff,shaper_top,$(TOP_RESULTS),$(VARIANT),-D variant=$(VARIANT) -D port=$(PORT_VARIANT))
 
 # SETUP ECO OF THE TOP
-# The routed top of ECO_FROM is resized against sign-off's slow and fast
-# parasitics of it (a --only parasitics run), into ECO_VARIANT, which then
+# The routed top of ECO_FROM is re-trimmed and resized against sign-off's slow
+# and fast parasitics of it (a --only parasitics run), with the partition's
+# mean register arrival on sign-off's extraction, into ECO_VARIANT, which then
 # gets the flow's final report and GDS.
 ECO_FROM         ?= base
 ECO_VARIANT      ?= eco
 ECO_SETUP_MARGIN ?= 0.05
 ECO_PARASITICS   ?= $(ROOT)/build/signoff/shaper_top.pre_eco
+ECO_PORT_PARASITICS ?= $(ROOT)/build/signoff/shaper_port.pre_eco
 ECO_FROM_RESULTS := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(ECO_FROM)
 ECO_RESULTS      := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(ECO_VARIANT)
 
@@ -273,8 +275,15 @@ eco-top:
 	mkdir -p $(subst /results/,/reports/,$(ECO_RESULTS))
 	cp $(subst /results/,/reports/,$(ECO_FROM_RESULTS))/scan_chains.txt \
 	  $(subst /results/,/reports/,$(ECO_FROM_RESULTS))/supply_taps.txt $(subst /results/,/reports/,$(ECO_RESULTS))/
+	$(PIN) signoff run signoff/shaper_port.toml -D variant=$(PORT_VARIANT) \
+	  --only parasitics --out $(ECO_PORT_PARASITICS) -j $(NUM_CORES)
+	$(call orfs,shaper_port,$(PORT_NETLIST),$(PORT_SDC)) run FLOW_VARIANT=$(PORT_VARIANT) CORNERS=slow \
+	  CLOCK_SPEF=$(ECO_PORT_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_REPORT=$(ECO_RESULTS)/shaper_port_clock_signoff.txt \
+	  RUN_SCRIPT=$(ROOT)/flow/common/write_clock_report.tcl RUN_LOG_NAME_STEM=7_clock_signoff
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run \
 	  ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  CLOCK_PORT_REPORT=$(ECO_RESULTS)/shaper_port_clock_signoff.txt \
 	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
 	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),6_final)
