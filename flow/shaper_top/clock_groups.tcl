@@ -131,6 +131,33 @@ proc tap_of { inst } {
   return $name
 }
 
+# The clock gates above a group root, from the tap down
+proc gates_above { inst } {
+  set gate_cell $::env(CLOCK_GATE_CELL)
+  set gates {}
+  while { ![string match clk_tap_* [$inst getName]] } {
+    if { [[$inst getMaster] getName] == $gate_cell } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[input_of $inst] getNet]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == {} } {
+      return {}
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] getName] == $gate_cell } {
+      set gates [linsert $gates 0 $inst]
+    }
+  }
+  return $gates
+}
+
 proc group_roots {} {
   set gate_cell $::env(CLOCK_GATE_CELL)
   set roots {}

@@ -10,6 +10,8 @@ if { ![llength $roots] } {
   utl::error FLW 594 "No register group found below the clock taps."
 }
 
+set gate_chains 0
+
 # PARTITION TRIM
 # Trims only add delay, so where a top group comes later than the partitions'
 # registers, the two column drivers of the partitions take equal chains.
@@ -55,6 +57,38 @@ foreach tap [dict keys $least] {
     insert_chain clk_trim_tap_$tap $pins $cells
   }
   utl::info FLW 595 [format "Tap %s: %d cells for the least need of %.3f ns." $tap [llength $cells] [dict get $least $tap]]
+}
+
+# GATE TRIMS
+# A gate that drives other gates takes, in front of it, the least delay that
+# the groups below it need, less two fine steps, level by level from the
+# taps. Its enable is then checked against a clock as late as its registers
+# allow, rather than against the tap's.
+for { set level 0 } { $level < 3 } { incr level } {
+  estimate_parasitics -placement
+  set gate_least [dict create]
+  foreach root $roots {
+    lassign $root inst tap sinks
+    set gate [lindex [gates_above $inst] $level]
+    if { $gate == {} } {
+      continue
+    }
+    set need [expr {[group_target $tap $target] - [mean_arrival $sinks]}]
+    set name [$gate getName]
+    if { ![dict exists $gate_least $name] || $need < [lindex [dict get $gate_least $name] 1] } {
+      dict set gate_least $name [list $gate $need]
+    }
+  }
+  set count 0
+  dict for {name entry} $gate_least {
+    lassign $entry gate need
+    set cells [chain_cells [expr {$need - 2 * $step}]]
+    if { [llength $cells] } {
+      insert_chain clk_trim_gate_[incr gate_chains] [list [$gate findITerm CLK]] $cells
+      incr count
+    }
+  }
+  utl::info FLW 588 "Gate trims, level [expr {$level + 1}]: $count of [dict size $gate_least] gates that drive gates."
 }
 
 # GROUP TRIMS
