@@ -10,8 +10,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 
-# A width in pixels asks for one small picture without the grid, as for a README.
-if { [info exists ::env(IMAGE_WIDTH)] } {
+# A width in pixels asks for one small picture without the grid, as for a
+# README, and IMAGE_NETS=clock for the clock nets alone.
+if { [info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) == "clock" } {
+  save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} $::env(IMAGE_FILE)
+} elseif { [info exists ::env(IMAGE_WIDTH)] } {
   save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)
 } else {
