@@ -63,7 +63,7 @@ define placed_reports
 	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_9_image
 endef
 
-.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top \
+.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top top-clock-image \
   route-port views-port route-top FORCE
 
 # CTS_ARGS replaces the config's cluster size and buffer distance, so both are
@@ -187,6 +187,13 @@ route-top: top-inputs
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_BUILD)/shaper_top/top_small.png \
 	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_small_image
+
+# The clock nets of the routed top alone, for the floorplan note
+top-clock-image:
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=1200 IMAGE_NETS=clock \
+	  IMAGE_FILE=$(FLOW_BUILD)/shaper_top/top_clock.png \
+	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_clock_image
 
 floorplan-check-test:
 	$(PYTHON) $(ROOT)/tests/test_check_floorplan.py
