@@ -9,10 +9,10 @@ shaper_port,core_area_um2,1.87307e+06
 shaper_port,die_area_um2,1.89685e+06
 shaper_port,excepted_endpoints,0
 shaper_port,exceptions,9
-shaper_port,hold_slack_ns,0.067402
+shaper_port,hold_slack_ns,0.081458
 shaper_port,period_ns,7.5
 shaper_port,power_mw,15.8143
-shaper_port,setup_slack_ns,0.653747
+shaper_port,setup_slack_ns,0.868452
 shaper_port,synth_cells,31813
 shaper_port,timed_endpoints,46059
 shaper_port,wire_length_um,2.22568e+06
