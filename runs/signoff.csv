@@ -24,7 +24,7 @@ shaper_top,bench_power_window_start_ns,530310
 shaper_top,cell_area_um2,337965
 shaper_top,core_area_um2,9.5443e+06
 shaper_top,die_area_um2,1.00054e+07
-shaper_top,excepted_endpoints,1710
+shaper_top,excepted_endpoints,1716
 shaper_top,exceptions,15
 shaper_top,hold_slack_ns,0.127625
 shaper_top,latency_spread_cycles,0
@@ -33,5 +33,5 @@ shaper_top,period_ns,7.5
 shaper_top,power_mw,77.9193
 shaper_top,setup_slack_ns,0.501501
 shaper_top,synth_cells,8993
-shaper_top,timed_endpoints,23899
-shaper_top,wire_length_um,2.63401e+06
+shaper_top,timed_endpoints,24034
+shaper_top,wire_length_um,2.51574e+06
