@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Every fault
 below was shown with a failing case, and the plan was changed before the
 specification was written. Rows R1 to R12 come from the review of the first
-plan, and rows S1 to S5 from a second review of the revised plan. The last
+plan, and rows S1 to S5 from a second review of the revised plan. Rows C1 to
+C23 come from the review of the clock distribution of release 1.1 (floorplan
+note, "Clock distribution"), which was given the requirements and the plan
+alone and worked its cases through before the plan's first layout run. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
 the case.
 
@@ -117,11 +120,12 @@ sequence to show.
        No channel carries more than 100 nets.
      - floorplan note's channel net count on the routed layout (77 to 79 nets
        in each vertical arm, 28 and 49 in the horizontal ones). The top's
-       global route is not free of overflow: 2,091 tracks remain, 237 of them
-       in the vertical channel (7,841 before the channel's strap pair was
-       narrowed and its Metal2 freed) and 1,324 in the north strip's row band.
-       Detailed routing finishes with no violations (rc13, see the run record
-       "Clock tree, channels, slews and setup margin of the top").
+       global route is not free of overflow: 242 tracks remain in
+       make-signoff-3, 135 of them in the north strip at the lower edges of
+       port 2's SRAMs and 73 in the vertical channel's south arm, against
+       1,722 in release 1.0 (make-signoff-2) and 7,841 before the channel's
+       strap pair was narrowed. The fixes are in the floorplan note, "Global
+       routing". Detailed routing finishes with no violations.
    * - R10
      - Eight 16 x 24 bit refill multipliers came to about 14,000 cells on
        their own, which left no room in the 17,000-cell estimate of a
@@ -204,3 +208,159 @@ sequence to show.
      - The core waits for the whole reply of an access that it has sent to a
        partition, drops it, and only then starts the next access.
      - ``+test=mgmt_reset``
+   * - C1
+     - The plan priced every node of the clock structure as one driver into one
+       segment, while R, C, P, B and the quarter points drive two or three
+       branches. With one buf_16 at R for all three branches the root carries
+       355 fF and its branches arrive 0.07 to 0.2 ns later than planned.
+     - medium
+     - A node has one driver for each branch, side by side, and every segment is
+       priced with the inputs at its far end (floorplan note, "Clock
+       distribution").
+     - arrivals at the four partition clock pins in the flat timing of
+       make-signoff-3
+   * - C2
+     - On the same reading R and C drive 0.29 to 0.36 pF, and their edges reach 0.16
+       to 0.2 ns at sign-off's maximum RC, over the 0.15 ns clock limit.
+     - high
+     - As C1. A segment is at most 650 um and loads its driver alone.
+     - clock slews in the electrical check of signoff-top-6
+   * - C3
+     - The partition's trunk from the middle of its south edge was counted as 525 um,
+       against 590 um measured as release 1.0's was, so the planned insertion
+       was 0.045 ns early and the window off centre.
+     - medium
+     - The trunk is 590 um, and the planned insertion and window are derived again
+       from it (1.76 to 2.03 ns).
+     - ``make clock-tree`` in make-signoff-3 (partition insertion at slow)
+   * - C4
+     - Aligned at slow only, top groups and partition registers drift apart at typical
+       and fast, since the trims and the partition's trees scale differently.
+     - low
+     - The bulk of each trim is in delay cells, whose slow-to-fast ratio (2.2) is next
+       to that of the partition's trees (2.3).
+     - ``make clock-tree`` in make-signoff-3 at typical and fast
+   * - C5
+     - Trim steps of 0.15 ns leave two groups up to 0.15 ns apart, and the builder may
+       spend its 0.25 ns bound within a group, so the top alone can fill the
+       skew target at slow.
+     - high
+     - Three rounds of trims measured anew bring every group mean within half a buffer
+       step of the target, and the builder's trees below the taps each spread
+       under 0.02 ns.
+     - ``make clock-tree`` in make-signoff-3 (skew at slow)
+   * - C6
+     - The window was derived from a top spread of 0.125 ns that the trims cannot
+       reach, and held at slow only.
+     - medium
+     - The window takes the planned top spread of 0.16 ns and 0.03 ns for sign-off's
+       maximum RC, and bounds every register of a copy at slow. The fast corner
+       is reported.
+     - ``make clock-tree`` in make-signoff-3 (partition insertion at slow)
+   * - C7
+     - 5% OCV on the unshared branches costs a top-to-partition path about 0.3 ns at
+       slow (0.15 ns at fast), quoted per side only.
+     - low
+     - Quoted per path. Against 0.45 to 0.51 ns in release 1.0.
+     - flat timing of make-signoff-3, setup at slow
+   * - C8
+     - Groups under one tap share their clock only up to the tap, so OCV and opposite
+       rounding between them cost hold cells.
+     - low
+     - Left to the hold repair, which the timer drives.
+     - hold of signoff-top-6 and flat hold at fast in make-signoff-3
+   * - C9
+     - The hold margin was given as 0.1 ns and as 0.15 ns.
+     - low
+     - The top repairs hold with 0.15 ns and the partition with 0.1 ns.
+     - flat timing of make-signoff-3, hold at fast in every mode
+   * - C10
+     - The plan did not say where the OAM SRAMs' clock pins hang or what they are
+       trimmed to, and their hold times are 0.9 to 1.0 ns at slow.
+     - medium
+     - An SRAM clock pin hangs from its gate like a register and is counted in its
+       group's mean.
+     - flat timing of make-signoff-3, hold at fast in every mode
+   * - C11
+     - At fast the top launches into the partitions' inputs a little early, and any
+       shortfall is padded at the top, possibly in the north band.
+     - medium
+     - The top's hold repair sees the partitions' views.
+     - flat timing of make-signoff-3, hold at fast in every mode
+   * - C12
+     - Scan hops between top flops cross groups and taps, so shift paths meet more
+       clock difference.
+     - medium
+     - The flow leaves scan_en free, so the hold repair times shift paths, and sign-
+       off times the shift mode.
+     - flat timing of make-signoff-3, hold at fast in every mode
+   * - C13
+     - If a port clock gate closed in mbist or shift, that partition would lose its
+       clock and the March test would hang.
+     - medium
+     - The gates are held open in initialisation, in BIST mode and in shift (RTL); no
+       change.
+     - ``+test=mbist`` and sign-off's timing in mbist (signoff-top-6)
+   * - C14
+     - The register port lies 480 um from the nearest north taps, so its group would
+       spread.
+     - low
+     - A tap at the root R serves it. mclk crossings are timed without clock latency.
+     - ``make clock-tree`` in make-signoff-3 (skew at slow)
+   * - C15
+     - The trims are set on the placed tree, and routing moves them.
+     - medium
+     - The top's ECO measures every group again on sign-off's extraction and adds or
+       takes out buffer stages.
+     - the ECO's re-trim in cd2, cd3 and make-signoff-3 (run record "Clock
+       distribution of release 1.1")
+   * - C16
+     - The block's clock insertion falls by about 1.9 ns at slow, which changes the
+       chip's clock balancing.
+     - medium
+     - The integration notes give the new insertion delay at each corner.
+     - integration notes, "Figures of the current layout" (make-signoff-3)
+   * - C17
+     - The partition's own port budgets count from its own mean, so the move of its
+       insertion leaves them unchanged.
+     - low
+     - None.
+     - port budgets in signoff-port-6
+   * - C18
+     - The port clock gate would drive the partition's 56 fF clock pin, over the clock
+       slew limit.
+     - medium
+     - A buf_8 beside each port clock gate drives the pin.
+     - clock slews in the electrical check of signoff-top-6
+   * - C19
+     - The structure and the trims cost always-on clock power, about 1 mW at typical
+       by estimate.
+     - low
+     - Reported at full load and idle against release 1.0.
+     - sign-off's clock power at full load and idle, release 1.0 against
+       make-signoff-3
+   * - C20
+     - The structure's nets cross the congested crossing of the channels and the north
+       band.
+     - medium
+     - They run on Metal4 and Metal5 with the wires of each mirror pair matched, and
+       global routing gets the rounds it needs (R9).
+     - global route of make-signoff-3 (R9)
+   * - C21
+     - The registers that the placer puts in the channels would need trims at each
+       channel tap.
+     - low
+     - The channel taps serve them with their own trims.
+     - ``make clock-tree`` in make-signoff-3 (skew at slow)
+   * - C22
+     - Routed detours can make mirror branches unequal.
+     - low
+     - Mirror nets are matched in length.
+     - arrivals at the four partition clock pins in the flat timing of
+       make-signoff-3
+   * - C23
+     - The segment table's 800 and 950 um rows and the gap between the state SRAMs
+       were misstated.
+     - low
+     - Corrected.
+     - none
