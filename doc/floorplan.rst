@@ -407,24 +407,23 @@ the six taps a rail listed above. For VSS the figure is the rise above 0 V.
 ===========  ====  ==========  ==================  =================  =========
 level        rail  worst (mV)  worst (% of 1.2 V)  worst pin (um)     mean (mV)
 ===========  ====  ==========  ==================  =================  =========
-shaper_port  VDD   0.247       0.021               670.6, 400.7       0.030
-shaper_port  VSS   0.219       0.018               1,447.2, 714.4     0.030
-shaper_top   VDD   5.769       0.481               1,921.9, 850.5     3.956
-shaper_top   VSS   3.937       0.328               3,817.9, 1,534.7   2.692
+shaper_port  VDD   0.244       0.020               570.0, 869.4       0.029
+shaper_port  VSS   0.250       0.021               683.8, 336.4       0.029
+shaper_top   VDD   5.812       0.484               1,921.9, 759.8     3.943
+shaper_top   VSS   4.394       0.366               3,844.3, 1,277.6   2.682
 ===========  ====  ==========  ==================  =================  =========
 
-The partition's figures come from its whole sign-off run signoff-port-5 and
-the top's from signoff-top-5, both of make-signoff-2 (partition variant base,
-top variant eco). The partition draws 15.81 mW at full load with its SRAMs'
-counted access power, and the top counts each copy at that figure and draws
-77.92 mW in all. Both levels are inside their 0.8% share. The two worst pins
-added together, 6.0 mV (0.50%), leave more than two thirds of the 1.6% that
-the levels have between them.
+The figures come from the whole sign-off runs of both levels in
+make-signoff-3 (partition variant base, top variant eco). The partition draws
+15.70 mW at full load with its SRAMs' counted access power, and the top counts
+each copy at that figure and draws 78.71 mW in all. Both levels are inside
+their 0.8% share. The two worst pins added together, 6.1 mV (0.51%), leave
+more than two thirds of the 1.6% that the levels have between them.
 
-The top's worst VDD pins lie in the vertical channel, about 850 um up the die,
-where its narrowed strap pair feeds the repeaters from the buses alone, and
-its worst VSS pins in the east strip. The
-partition's worst VDD pin lies at 670.6, 400.7 um. In the top's
+The top's worst VDD pins lie in the vertical channel, about 760 um up the die,
+where its narrowed strap pair feeds the repeaters and the clock structure's
+drivers from the buses alone, and its worst VSS pins in the east strip. The
+partition's worst VDD pin lies at 570.0, 869.4 um. In the top's
 map the partitions are blank, since the top's check sees each copy as one
 load (the dot at its centre), and the drop inside a copy is the partition's
 own figure.
@@ -432,14 +431,15 @@ own figure.
 .. figure:: images/shaper_port_ir.png
    :width: 800
 
-   Drop of the partition, whole sign-off run signoff-port-5 (layout variant
-   base). Each bin shows its worst pin, grey bins hold no supply pin (the
+   Drop of the partition, whole sign-off run of make-signoff-3 (layout
+   variant base). Each bin shows its worst pin, grey bins hold no supply pin (the
    three SRAMs), and the cross marks the worst pin.
 
 .. figure:: images/shaper_top_ir.png
    :width: 800
 
-   Drop of the top, whole sign-off run signoff-top-5 (layout variant eco).
+   Drop of the top, whole sign-off run of make-signoff-3 (layout variant
+   eco).
    The squares are the supply taps.
 
 ``make ir-map`` draws both pictures with ``scripts/ir_map.py`` from the run
@@ -462,8 +462,9 @@ Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partitions enter as their routed abstract and timing views, and their GDS
-is merged into the top's. The tree settings, the repair after the tree, the
-layer adjustments and the repair after detailed routing are the partition's.
+is merged into the top's. The tree settings, the repair after the tree and
+the repair after detailed routing are the partition's. The layer adjustments
+differ in the channels and the strips (see "Global routing").
 
 The clock is laid out as described in "Clock distribution". The partition's
 views for the top's layout are written on the flow's own extraction of the
@@ -491,6 +492,11 @@ RC, which took up to 0.18 ns from a path on the nominal wires, and holds slews
 15% below their limits. The nets of ports under case analysis (``test_mode``)
 are buffered after timing repair, which would otherwise take their buffers
 off, since they carry no timing.
+
+The ECO on the routed top measures every group of registers again on
+sign-off's extraction, against the partitions' mean register arrival on
+sign-off's extraction of the partition, and adds buffer stages in front of a
+group's root or takes them out of its trim chain, to the nearest step.
 
 Before global routing one ``sg13g2_antennanp`` goes beside each partition
 input and beside each gate that a partition output drives (448 on the current
@@ -592,6 +598,47 @@ top's 2,091 tracks lie in the north strip (1,324), in the row band between
 the north partitions and the OAM SRAMs, which holds the OAM logic of ports 0
 and 2, and in the south strip (132). Detailed routing finished with no
 violations.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Release 1.0's global route ended with 1,722 tracks over the adjusted
+capacity, 1,258 of them in the north strip, and nearly all of those east of
+the centre (x = 2,000 to 3,500 um), in the row band in front of port 2's OAM
+SRAMs and at the SRAMs' lower edges. The congestion map and the router's log
+showed four causes:
+
+* The router stopped at its stock 30 rounds against overflow, while the
+  overflow still fell by about 50 tracks a round. It now gets 100 rounds and
+  stops by itself after about 25, once a round gains little.
+* East of the centre the band holds, besides port 2's OAM logic, the part of
+  the register port that spills out of the centre (``u_reg_core`` and
+  ``u_south_link``). Its cell area is that of the west half (43,000 against
+  46,000 um2), but its nets run the length of the band. With half of Metal3
+  kept back, Metal3 and Metal5 could not carry them, and routes climbed over
+  the SRAMs to run on Metal5 there. The SRAMs block Metal1 to Metal4, so at
+  their edges only TopMetal1 runs upright, and those few tracks overflowed. A
+  trial that kept routes off the SRAMs overflowed by 11,934 tracks, so the
+  routes over them are needed. The top now keeps 35% of Metal3 back against
+  the partition's 50%. Its strips' rows stand at about 55%, and release
+  1.0's detailed route finished without violations with all 1,722 tracks of
+  overflow on edges that still had free tracks.
+* The strips' extra Metal2 cut for pin access covered the SRAM halos too,
+  where no cell stands and the SRAMs' Metal2 pins are reached from below. It
+  now covers only the rows, the band and the columns beside the SRAMs.
+* Release 1.0's clock tree gave its nets a wider rule and padded branches
+  along the band. The planned distribution takes the default rule below the
+  taps.
+
+With these changes the top's global route of make-signoff-3 ends with 242
+tracks over the adjusted capacity, against 1,722 in release 1.0: 135 in the
+north strip, 73 in the vertical channel's south arm, 27 in the south strip and
+7 elsewhere. The tightest spot is now in the vertical channel beside its strap
+pair (x = 1,901 to 1,930 um, y = 1,037 to 1,066 um), at 115% of what
+detailed routing can fill, and detailed routing finishes without violations.
+The target of no overflow before detailed routing is not reached. The north
+strip's rest lies at the lower edges of port 2's SRAMs, where routes still
+climb onto the SRAMs.
 
 Clock distribution
 ------------------
@@ -738,6 +785,14 @@ Equal drivers and equal wires follow from the floorplan's symmetry:
   take mirror-equal stubs of 20 um from P.
 * The four taps of a strip are reached over the same lengths, and the west
   and east strip taps mirror each other.
+
+.. figure:: images/shaper_top_clock.png
+   :width: 800
+
+   The clock nets of the routed top alone (make-signoff-3, variant eco): the
+   trunk down the vertical channel, the arms along the horizontal channel,
+   the strip lines in the north and south row bands and the side feeds in the
+   west and east strips, with the trees below the taps.
 
 The port clock gates (``g_input[k].u_port_gate``, ``sg13g2_slgcp_1``) stand
 beside the partition clock pins, since each drives that pin alone. The pin

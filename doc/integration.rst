@@ -180,8 +180,8 @@ Figures of the current layout
 -----------------------------
 
 The figures in this section depend on the layout, and no other part of these
-notes repeats them. They come from make-signoff-2, the ``make signoff`` run
-from a clean checkout of release 1.0 (top variant ``eco``, partition variant
+notes repeats them. They come from make-signoff-3, the ``make signoff`` run
+from a clean checkout of release 1.1 (top variant ``eco``, partition variant
 ``base``), whose ``make clock-tree`` wrote ``build/flat/clock_tree.txt``.
 When the layouts are rebuilt, the table is taken again from that file.
 
@@ -199,30 +199,37 @@ sign-off counts it. The means of ``clk`` at the top's own registers and of
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``, top's 2,501 registers, mean
-     - 4.729 ns
-     - 2.967 ns
-     - 1.989 ns
+     - 3.054 ns
+     - 1.949 ns
+     - 1.329 ns
    * - ``clk``, top's registers, earliest to latest
-     - 4.549 to 5.107 ns
-     - 2.824 to 3.147 ns
-     - 1.858 to 2.068 ns
+     - 2.976 to 3.143 ns
+     - 1.876 to 2.023 ns
+     - 1.259 to 1.406 ns
    * - ``clk``, all 26,049 registers, earliest to latest
-     - 4.549 to 5.107 ns
-     - 2.824 to 3.147 ns
-     - 1.858 to 2.094 ns
+     - 2.949 to 3.143 ns
+     - 1.876 to 2.023 ns
+     - 1.259 to 1.406 ns
    * - ``mclk``, 89 registers, mean
-     - 0.648 ns
-     - 0.410 ns
-     - 0.277 ns
+     - 0.585 ns
+     - 0.370 ns
+     - 0.246 ns
    * - ``mclk``, earliest to latest
-     - 0.643 to 0.653 ns
-     - 0.398 to 0.417 ns
-     - 0.265 to 0.285 ns
+     - 0.576 to 0.593 ns
+     - 0.358 to 0.377 ns
+     - 0.240 to 0.251 ns
 
-In the same run the registers on the port paths lay within 0.377 ns of the
-``clk`` mean at slow (sign-off's port skew). The scan chains held 6,514,
-6,513, 6,513 and 6,509 flops (chains 0 to 3) and 89 flops (chain 4). The
-block drew 77.92 mW at full load at 1.2 V, about 65 mA a rail, with the
+Release 1.1 changed the clock distribution (Skikda-SHP floorplan note, "Clock
+distribution"). Against release 1.0 (make-signoff-2) the mean ``clk``
+insertion fell from 4.729 to 3.054 ns at slow, from 2.967 to 1.949 ns at
+typical and from 1.989 to 1.329 ns at fast. A chip tree balanced to release
+1.0's figures must be balanced again, or every descriptor and result budget
+moves by the difference.
+
+In the same run the registers on the port paths lay within 0.070 ns of the
+``clk`` mean at slow (sign-off's port skew). The scan chains held up to
+6,514 flops (chains 0 to 3) and 89 flops (chain 4). The block drew 78.71 mW
+at full load at 1.2 V, about 66 mA a rail, with the
 SRAMs' access power counted from the bench.
 
 Queue manager
@@ -469,7 +476,8 @@ make-signoff-1 (partition ``base``, top ``eco``). Its SPEF files equal those
 of the whole sign-off runs of make-signoff-1 but for the date line. On the
 layouts of release 1.0 (make-signoff-2) the Liberty check passed with the
 worst differences at +12.5 ps (top, slow), +6.5 ps (typical) and +4.6 ps
-(fast), within the 15 ps tolerance.
+(fast), and on those of release 1.1 (make-signoff-3) at +9.3 ps, +3.4 ps and
++2.3 ps, within the 15 ps tolerance.
 
 Partition views in the top's model
 ----------------------------------
@@ -490,7 +498,8 @@ table below). Views written from sign-off's parasitics were tried for the
 top's layout, and the top came out with more skew and less slack (the run
 record "Clock tree, channels, slews and setup margin of the top", rc10).
 Flat timing of both levels on sign-off's parasitics covers the paths across
-the partition edges and passes in every mode and corner (make-signoff-2).
+the partition edges and passes in every mode and corner (make-signoff-2 and
+make-signoff-3).
 
 The model leaves out the exceptions of the constraints that name an end
 point, which are the bounds on the paths between ``clk`` and ``mclk``. A

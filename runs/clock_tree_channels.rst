@@ -280,3 +280,6 @@ partition insertion of 2.139 to 2.264 ns, flat setup +0.499 ns and hold
 +0.063 ns, 1,722 tracks of overflow (246 in the vertical channel), and
 slowest data slews of 0.748 ns at the top and 0.604 ns in the partition.
 
+Release 1.1 replaced the tree builder's top-level tree by a planned
+distribution, which met the clock tree targets (run record "Clock
+distribution of release 1.1").
