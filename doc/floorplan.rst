@@ -861,6 +861,9 @@ the roots, never along a channel:
   two fine steps. Each group root then gets the rest, as a chain in front of
   it, in three rounds measured anew: delay cells and buffers up to the need,
   then twice buffers to the nearest step.
+* A gate that drives other gates takes, in front of its clock pin, the least
+  delay that the groups below it need, so that its enable is checked against
+  a clock as late as its registers allow.
 * Trims only add delay. A top group that comes later than the partitions'
   registers untrimmed delays the partitions instead, by equal chains in front
   of the two column drivers P.
@@ -912,8 +915,11 @@ Mode changes
 
 The structure carries ``clk`` in every mode. In shift mode the clock gates
 pass the clock and the same tree clocks every chain. The test clock runs at
-20 MHz there, so the structure's figures matter only for hold. ``mclk`` keeps
-a tree of its own from the builder (89 registers beside its pin).
+20 MHz there, so the structure's figures matter only for hold. ``mclk`` has a
+tap of its own beside its 89 registers, and its gated and ungated groups are
+trimmed to its latest one. The builder builds each listed net alone, so
+without that ``mclk`` spread 0.458 ns (run record "Clock distribution of
+release 1.1", cd1).
 
 Port budgets
 ^^^^^^^^^^^^
