@@ -493,3 +493,91 @@ names the run record beside this table by its title.
      - 
      - 4100381
      - SRAM access power
+   * - cd-port
+     - shaper_port
+     - clock pin at the middle of the south edge; sign-off slack run; insertion 1.786 to 1.950 ns
+     - +0.868
+     - 0
+     - +0.081
+     - 9 tracks
+     - 0
+     - 714,035
+     - fa17fdd
+     - Clock distribution of release 1.1
+   * - cd1
+     - shaper_top
+     - planned clock distribution, before its ECO (the ECO stopped); flat clock skew 0.337 ns at slow, mclk 0.458 ns
+     - +0.421 (flat)
+     - 0
+     - +0.082 (flat)
+     - 162 tracks
+     - 0
+     - 350,166
+     - b270cb2
+     - Clock distribution of release 1.1
+   * - cd2
+     - shaper_top
+     - mclk tap, ECO re-trim on sign-off's extraction; every clock tree target met (flat skew 0.205 ns at slow)
+     - +0.401
+     - 0
+     - +0.115
+     - 193 tracks
+     - 0
+     - 348,925
+     - fa07862
+     - Clock distribution of release 1.1
+   * - cd3
+     - shaper_top
+     - gate trims; every clock tree target met (flat skew 0.202 ns at slow)
+     - +0.239
+     - 0
+     - +0.117
+     - 171 tracks
+     - 0
+     - 349,352
+     - 66388fe
+     - Clock distribution of release 1.1
+   * - r10-power
+     - both, routed
+     - sign-off power of release 1.0's layouts at full load and idle, for the clock power before release 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4100381
+     - Clock distribution of release 1.1
+   * - make-signoff-3
+     - both
+     - make signoff from a clean checkout of release 1.1; record check failed at both levels on figures that moved, the rest passed
+     - +0.868 / +0.513
+     - 0
+     - +0.081 / +0.108
+     - 9 / 242 tracks
+     - 0
+     - 714,035 / 344,399
+     - 66388fe
+     - Clock distribution of release 1.1
+   * - signoff-port-6
+     - shaper_port
+     - whole sign-off of make-signoff-3's partition, run again in its build after the record was renewed; SIGNOFF PASS
+     - +0.868
+     - 0
+     - +0.081
+     - 9 tracks
+     - 0
+     - 714,035
+     - df00853
+     - Clock distribution of release 1.1
+   * - signoff-top-6
+     - shaper_top
+     - whole sign-off of make-signoff-3's top, run again in its build after the record was renewed; SIGNOFF PASS
+     - +0.513
+     - 0
+     - +0.108
+     - 242 tracks
+     - 0
+     - 344,399
+     - df00853
+     - Clock distribution of release 1.1

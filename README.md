@@ -12,14 +12,69 @@ register port and the per-leaf OAM counters in eight SRAMs.
 ![The routed top: four partitions, the OAM SRAM strips north and south](doc/images/shaper_top_routed.png)
 
 The picture is drawn by `make layout` (`flow/common/save_image.tcl`) from the
-layouts of make-signoff-2; `doc/images/shaper_port_routed.png` is the
-partition's. The IR-drop maps of both levels are in the floorplan note.
+layouts of make-signoff-3; `doc/images/shaper_port_routed.png` is the
+partition's, and `doc/images/shaper_top_clock.png` shows the top's clock nets
+alone (`make top-clock-image`). The IR-drop maps of both levels are in the
+floorplan note.
+
+## Release 1.1
+
+Release 1.1 lays the clock out as a plan instead of leaving it to the tree
+builder. The partition's clock pin sits at the middle of its south edge, and
+the top's clock runs from its pin through a fixed H of `sg13g2_buf_16`
+drivers along the channels to the four partition clock pins and to 18 local
+taps; the builder builds only the trees below the taps, and trims at the
+roots of the register groups bring every group to the partitions' mean
+register arrival (floorplan note, "Clock distribution"; run record
+`runs/clock_distribution.rst`). The plan was reviewed before its first
+layout run (design review, rows C1 to C23).
+
+Release 1.1 is the design as `make signoff` rebuilt it from a clean
+checkout of commit 66388fe, with `build/` empty, in make-signoff-3 (103
+minutes on 15 cores). Every own check passed: hand-off views, floorplan, scan
+shift, four-state reset, gated flops, SRAM power settings, power ratios, flat
+timing in every mode and corner, the clock tree targets at every corner, and
+the IR maps. Both whole sign-off runs passed every check but `record`, whose
+recorded figures the new clock had moved (the partition's setup slack, the
+top's wire length and excepted endpoints), and the top's `levels`, which
+failed with the partition's report. After the record was renewed from those
+layouts (commits 4d2924f and df00853), the whole sign-off of each level in
+the same build gave SIGNOFF PASS for the partition (signoff-port-6, 30 checks)
+and for the top with its four partition copies (signoff-top-6, 31 checks).
+
+**Status, from make-signoff-3 alone: not signed off.** Its sign-off ended in
+SIGNOFF FAIL at both levels on the record check alone, because the recorded
+figures predate the new clock; every other check and every own check passed,
+the clock tree targets included. With the record renewed, both levels give
+SIGNOFF PASS on the same layouts (signoff-port-6, signoff-top-6), and
+`signoff/pending` holds only the `tool:` row below. A clean `make signoff`
+from the record commits, which would sign the design off, was not run.
+
+Against release 1.0 the top's registers spread 0.168 ns at slow instead of
+0.558 ns and are reached 3.05 ns after the `clk` pin instead of 4.73 ns, the
+partition's insertion lies in its window, and setup at every level and flat
+hold are at or above release 1.0's. The top's clock network draws about 1.1 mW
+more, and the idle ratio rose from 6.5% to 8.2%.
+
+Open:
+
+* The top's global route leaves 242 tracks of overflow (1,722 in release
+  1.0), mostly at the lower edges of port 2's OAM SRAMs and in the vertical
+  channel's south arm. Detailed routing finishes clean.
+* The SRAM access power of sign-off's power check is a `tool:` row in
+  `signoff/pending`: sign-off 1.6d still counts 4.3% and 1.4% of it, and the
+  counted figure stands in.
+* Three mutants survive with their reasons (`runs/bench_mutants.rst`).
+* The kit's extra DRC rules and the density check are left out at the top,
+  as sign-off leaves them out above 10,000 cells.
+* A second clean `make signoff` after the record commits was not run.
+
 
 ## Release 1.0
 
 Release 1.0 is the design as `make signoff` rebuilt it from a clean checkout
 in make-signoff-2 (`runs/signoff_whole.rst`, "Release 1.0"). The layouts come
-from commit 24e6281. The run found four faults that change no layout: two
+from commit 24e6281, and `make signoff` at commit 4100381 rebuilds them. The run found four faults that change no layout: two
 recorded figures, the top's supply tap points for its IR check, and the build
 of two own checks. Each was fixed in a commit of its own, and each level's
 whole sign-off was run again in the same build. Both levels pass their whole sign-off runs, with lock and record
@@ -28,22 +83,20 @@ top with its four partition copies (signoff-top-5, 31 checks). Flat timing
 across the hierarchy passes in every mode and corner, and every own check
 passes but the clock tree targets.
 
-**Status: not signed off** on the project's own terms. Two targets of the
-floorplan note stay open in `signoff/pending`, each after three attempts:
+Its status was **not signed off** on the project's own terms. Two targets of
+the floorplan note stayed open in `signoff/pending`, each after three
+attempts:
 
-* The top's register skew is 0.558 ns at slow and 0.324 ns at typical
-  against 0.25 ns (0.934 ns before). The late registers are the port
+* The top's register skew was 0.558 ns at slow and 0.324 ns at typical
+  against 0.25 ns (0.934 ns before). The late registers were the port
   registers of the input and output stages, behind gates whose branches the
-  tree builder pads with inverter chains.
-* Each partition's earliest register is reached 2.139 ns after its clock pin
-  at slow, 61 ps under the 2.2 ns floor. The tree builder takes no insertion
-  target.
+  tree builder padded with inverter chains.
+* Each partition's earliest register was reached 2.139 ns after its clock
+  pin at slow, 61 ps under the 2.2 ns floor of that release.
 
-Also open: the top's global route leaves 1,722 tracks of overflow (246 in the
-vertical channel, the rest in the strips), though detailed routing finishes
-clean, and three mutants survive with their reasons (`runs/bench_mutants.rst`).
-The kit's extra DRC rules and the density check are left out at the top, as
-a release run leaves them out above 10,000 cells.
+Its figures were setup +0.740 ns (partition), +0.502 ns (top) and +0.499 ns
+(flat), flat hold +0.063 ns, idle and one-port ratios 6.5% and 29.9%, IR drop
+0.021% and 0.481%, and 1,722 tracks of global route overflow at the top.
 
 The RTL is frozen at commit c944b8f (`runs/rtl_freeze.rst`). Since then
 `make ci` also runs coverage, and an RTL change needs a reason from a
@@ -51,28 +104,29 @@ report, a review case or a failing test.
 
 ## Targets
 
-Figures are from make-signoff-2 unless the run column says otherwise.
+Figures are from make-signoff-3 unless the run column says otherwise; the
+whole sign-off runs signoff-port-6 and signoff-top-6 were run in its build.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV, 240 ps setup uncertainty | 7.5 ns | setup slack +0.740 ns partition, +0.502 ns top, +0.499 ns flat | signoff-port-5, signoff-top-5, flat timing |
-| hold, 50 ps uncertainty, every corner | 0 | +0.063 ns partition, +0.128 ns top, +0.063 ns flat (fast) | as above |
-| sign-off, every check | SIGNOFF PASS | PASS at both levels | signoff-port-5, signoff-top-5 |
-| slews, fanout | Liberty's and the constraints' (0.75 ns data, 0.15 ns clock, fanout 8) | all met; slowest data slews at slow 0.748 ns top, 0.604 ns partition (1.936 and 1.433 ns before) | sign-off electrical check |
+| core clock at slow, 1.08 V, 125 C, 5% OCV, 240 ps setup uncertainty | 7.5 ns | setup slack +0.868 ns partition, +0.513 ns top, +0.511 ns flat | signoff-port-6, signoff-top-6, flat timing |
+| hold, 50 ps uncertainty, every corner | 0 | +0.081 ns partition, +0.108 ns top, +0.082 ns flat (fast) | as above |
+| sign-off, every check | SIGNOFF PASS | PASS at both levels (make-signoff-3 failed only its record check, renewed) | signoff-port-6, signoff-top-6 |
+| slews, fanout | Liberty's and the constraints' (0.75 ns data, 0.15 ns clock, fanout 8) | all met; slowest data slews at slow 0.704 ns top, 0.680 ns partition | sign-off electrical check |
 | west-to-east latency | at most 11 cycles, identical for every descriptor | 10 cycles for every descriptor | bench, every run |
 | throughput per partition | one descriptor per cycle | 1,000 per 1,000 offered cycles | bench `saturate` |
-| partition utilization | 54% | 53.5% | signoff-port-5 |
+| partition utilization | 54% | 53.4% | signoff-port-6 |
 | die area (outline frozen at RTL freeze) | partition 1,896,847 um2, top 10,005,354 um2 | 1,896,846 and 10,005,353 um2 | sign-off goals |
 | top aspect ratio | about 1.5:1, wider west to east | 1.50 (3,875.04 x 2,582.00 um) | `make floorplan-check` |
 | channels between partitions | at most 40 um | 37.44 um (vertical), 39.9 um (horizontal) | `make floorplan-check` |
 | routing layers | partition Metal1 to TopMetal1; TopMetal2 the top's | as required | sign-off routing check |
 | flops behind clock gates | at least 90% | 97.4% partition, 94.9% top, 97.1% in all | `make gated-flops` |
-| idle standard-cell power | within 15% of full load | 6.5% (3.77 of 57.83 mW) | `make power-ratios` |
-| one port loaded, cells and SRAMs | within 40% of full load | 29.9% (23.33 of 77.92 mW) | `make power-ratios` |
-| static IR drop per rail at full load | 0.8% for each level | partition 0.021%; top 0.481% (worst rail) | signoff-port-5, signoff-top-5 |
-| clock skew at the registers (project's target) | 0.25 ns | partition 0.125 ns; top and flat 0.558 ns slow, 0.324 ns typ, 0.211/0.236 ns fast: **missed** | `make clock-tree` |
-| partition clock insertion delay (project's target) | 2.2 to 2.6 ns at slow | 2.139 to 2.264 ns: **missed** by 61 ps | `make clock-tree` |
-| cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 | 31,751 and 8,993 | signoff-port-5, signoff-top-5 |
+| idle standard-cell power | within 15% of full load | 8.2% (4.82 of 58.63 mW) | `make power-ratios` |
+| one port loaded, cells and SRAMs | within 40% of full load | 31.0% (24.40 of 78.71 mW) | `make power-ratios` |
+| static IR drop per rail at full load | 0.8% for each level | partition 0.021%; top 0.484% (worst rail) | signoff-port-6, signoff-top-6 |
+| clock skew at the registers (project's target) | 0.25 ns at every corner | partition 0.163 ns; top 0.168, 0.146, 0.147 ns; all registers 0.195, 0.146, 0.147 ns (slow, typical, fast) | `make clock-tree` |
+| partition clock insertion delay (project's target) | 1.76 to 2.03 ns at slow (floorplan note, "Clock distribution") | 1.786 to 1.950 ns | `make clock-tree` |
+| cells after synthesis (plan: 17,000 and 12,000) | partition 34,000, top 24,000 | 31,751 and 8,950 | signoff-port-6, signoff-top-6 |
 | coverage of the frozen RTL | 90% of lines and branches | 100% and 99.8% | sign-off coverage check |
 
 Figures from the layout flow are at the slow corner with nominal RC; the
@@ -108,15 +162,15 @@ against a fresh count, the partition through placement with its floorplan
 check and equivalence, and the early sign-off of both levels.
 
 `make signoff CPUS=... THREADS=4 SIGNOFF_JOBS=N` rebuilds both levels from a
-clean checkout to GDS, with the top's ECO for clock tail, slews and setup
-(`make eco-top`, variant `eco`), runs `signoff` on each level, and then the project's own checks of
+clean checkout to GDS, with the top's ECO for the clock re-trim, slews and
+setup (`make eco-top`, variant `eco`), runs `signoff` on each level, and then the project's own checks of
 what the command does not judge: hand-off views, floorplan, scan shift,
 four-state reset, gated flops, SRAM power settings, power ratios, flat timing,
 clock tree and IR maps. THREADS stays at 4, since the layout repeats exactly
 only at a fixed thread count. Other targets are `synth-port`, `synth-top`, `place-port`,
 `place-top`, `route-port`, `views-port`, `route-top`, `eco-top`, `power`,
-`power-ratios`, `sram-power`, `checks`, `flat-timing`, `clock-tree`, `ir-map`, `coverage`
-and `bench`. `make views` writes the hand-off views of both routed levels to
+`power-ratios`, `sram-power`, `checks`, `flat-timing`, `clock-tree`, `ir-map`,
+`top-clock-image`, `coverage` and `bench`. `make views` writes the hand-off views of both routed levels to
 `build/views`, with sign-off's parasitics at each corner, and checks the
 Liberty views against them (`make liberty-check`), as the integration notes
 describe under "Hand-off views".
