@@ -17,7 +17,14 @@ TOP_NETLIST := build/synth/shaper_top/shaper_top.v
 # The placed partition, once the layout flow has written it; until then the netlist stands in.
 PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_place.def
 
-.PHONY: synth-port synth-top synth-port-sweep equiv-port early early-port early-top bench mutants coverage
+.PHONY: eco-src synth-port synth-top synth-port-sweep equiv-port early early-port early-top bench mutants coverage
+
+# RELEASE 1.2
+# The counter pair change is kept as patches in eco/, applied to a copy of the
+# sources under build/, so that release 1.1's sources stay as they were signed off.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TOP_RTL = $(call design_files,eco/design.json)
 
 include tools/synth.mk
 -include tools/flow.mk
@@ -95,3 +102,13 @@ signoff: layout
 	  $(MAKE) --no-print-directory $$check VARIANT=eco PORT_VARIANT=base THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# PATCHED SOURCES
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv model/*.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
