@@ -13,7 +13,7 @@
  
    // STAGE 2
    clock_gate u_stage2_gate (
-@@ -331,6 +332,46 @@
+@@ -331,11 +332,54 @@
    assign frames_write3 = valid3 & (~is_access3 | (write3 & ~kind3));
    assign bytes_write3  = valid3 & (~is_access3 | (write3 & kind3));
  
@@ -59,13 +59,26 @@
 +
    // REPLY REGISTER
    // The reply crosses the die to the register block, so it leaves the strip
-   // from flops, one cycle after the access.
-@@ -355,7 +396,7 @@
+-  // from flops, one cycle after the access.
++  // from flops, one cycle after the access. The live count is kept as a net
++  // of its own, so that the captured count is selected after it.
+   logic reply_enable;
+   logic reply_clk;
++  logic reply_captured;
++  (* keep *) logic [31:0] reply_live;
+ 
+   assign reply_enable = valid3 & is_access3;
+ 
+@@ -354,8 +398,11 @@
+     end
    end
  
++  assign reply_live     = access_kind ? bytes_base : frames_base;
++  assign reply_captured = access_kind & capture_hit;
++
    always_ff @(posedge reply_clk) begin
 -    access_read_data <= access_kind ? bytes_base : frames_base;
-+    access_read_data <= !access_kind ? frames_base : capture_hit ? capture_bytes : bytes_base;
++    access_read_data <= reply_captured ? capture_bytes : reply_live;
    end
  
    // STAGE 4 AND 5: WRITE HISTORY
