@@ -589,3 +589,83 @@ the slow clock-to-output at every corner.
 Timing is signed off at the slow corner, and hold also at the fast corner.
 The typical view and SPEF are given for the chip's power estimate. The README
 states whether the views come from a signed-off database.
+
+Release 1.2: the counter pair ECO
+---------------------------------
+
+Release 1.2 lets OAM software read a leaf's frame and byte counters as one
+sample (the interface note, "OAM counters"). It is a functional ECO on release
+1.1's routed top, the ``eco`` variant, written into the variant ``pair``. The
+partition, its views and every pin stay as in release 1.1. The RTL, model and
+testbench changes are patches in ``eco/``, applied to a copy under
+``build/eco/src`` by ``make eco-src``.
+
+Plan
+~~~~
+
+The RTL change sits in each port's OAM strip (``g_oam[p].u_oam``). It adds a
+capture register of 41 flops (``capture_valid``, ``capture_leaf[7:0]`` and
+``capture_bytes[31:0]``) behind one clock gate, ``u_capture_gate``. The byte
+memory is now also read for a frame counter read, and the reply register
+takes the captured count for a byte read of the captured leaf. The live count
+stays a net of its own (``reply_live``), selected before the captured count,
+so that release 1.1's read path is reused as it was routed.
+
+The patched RTL is synthesized with release 1.1's script, constraints and
+partition view. ``scripts/eco_cones.py`` then compares the two netlists pin by
+pin at every register, clock gate and macro, by simulating each pin's cone on
+4,096 random patterns from the named cells' outputs. It found:
+
+============================================  =========================================
+what                                          cells or pins
+============================================  =========================================
+new flops and clock gates                     164 and 4
+changed pins of start cells                   128 reply register inputs
+                                              (``access_read_data``), and per port the
+                                              byte memory's ``B_MEN``, ``B_REN`` and its
+                                              read gate's ``GATE``: 140 in all
+comb cells to copy from the new netlist       378, after nets that the layout already
+                                              has are reused (buffers left out)
+============================================  =========================================
+
+A copied cone ends at a net of the routed top wherever the new netlist's net
+has the same values as an old net that the layout still has, or also reaches
+an unchanged pin of a named cell. The capture's data inputs, for example, are
+the existing bypass outputs of the byte memory, so the capture sees exactly
+the forwarded count that the frame read's own bypass sees. Cells that drove a
+changed pin alone are removed, back to the named cells.
+
+Placement, clock and scan follow these rules:
+
+- Every start cell stays where it is. The band beside each strip is full, so
+  the new flops and clock gates go into the free row gaps nearest to the
+  middle of their strip's reply register, and the new logic takes the places
+  of least wire length between the cells that it joins. Fill cells give way.
+  The base layers change, so the ECO is not metal-only: release 1.1 has no
+  spare cells, and the flops and clock gates need new base layers.
+- A start net that gains new loads feeds them through a buffer beside its
+  driver, so that its own paths (the strips' adders behind the bypass, for
+  one) keep their timing.
+- Liberty's fanout limit of 8 gives each new clock gate a copy for every
+  further eight flops, six a port, and each copy drives its flops through one
+  clock buffer at their middle. The taps already drive eight loads, so the
+  copies hang from a stage of a strip gate's trim chain that comes early
+  enough, through a chain of their own that starts with a strong buffer
+  beside that stage. Each copy is then trimmed in fine steps to the
+  partitions' mean register arrival at slow, the target of every group in
+  release 1.1. No other clock cell is touched.
+- The new flops become scan flops and join the top's chain in front of the
+  nearest chain flop of the same strip, so chain ends do not move. The chain
+  report gains 41 flops per port.
+- The reply register's data path gains one 2-to-1 select (captured or live
+  byte count) after the bypass, with its select from flops. It is about
+  0.2 ns at slow. The new nets are repaired for slew, load, setup and hold by
+  new buffers and by sizing new cells, with every start cell and every other
+  net held.
+- Only the nets of new, changed or removed cells are routed again, by
+  incremental global routing and detailed routing, then fill.
+
+We estimate 1,300 cells added: 546 from the netlists, about 350 buffers in
+front of start nets, 24 gate copies with their clock buffers, about 50 trim
+cells and about 300 repair buffers. About 100 cells are removed. The ECO's
+sign-off configuration sets the ceiling at twice the estimate, 2,600 cells.
