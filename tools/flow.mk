@@ -298,3 +298,39 @@ eco-top:
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_BUILD)/shaper_top/top_small.png \
 	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_small_image
+
+# FUNCTIONAL ECO OF RELEASE 1.2
+# The patched RTL's netlist is copied into release 1.1's signed-off top
+# (PAIR_FROM) by register name, into variant PAIR_VARIANT, which then gets the
+# flow's final report and GDS. The partition is release 1.1's.
+PAIR_FROM    ?= eco
+PAIR_VARIANT ?= pair
+PAIR_SETUP_MARGIN ?= 0.3
+PAIR_FROM_RESULTS := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(PAIR_FROM)
+PAIR_FROM_REPORTS := $(FLOW_BUILD)/shaper_top/reports/ihp-sg13g2/shaper_top/$(PAIR_FROM)
+PAIR_RESULTS := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(PAIR_VARIANT)
+PAIR_REPORTS := $(FLOW_BUILD)/shaper_top/reports/ihp-sg13g2/shaper_top/$(PAIR_VARIANT)
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+eco-pair: VARIANT = $(PAIR_VARIANT)
+eco-pair: $(ECO_TOP_NETLIST)
+	rm -rf $(PAIR_RESULTS) $(PAIR_REPORTS) && mkdir -p $(PAIR_RESULTS) $(PAIR_REPORTS)
+	cp $(PAIR_FROM_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_0_eco_in.odb
+	cp $(PAIR_FROM_RESULTS)/6_final.sdc $(PAIR_RESULTS)/6_0_eco_in.sdc
+	cp $(PAIR_FROM_RESULTS)/6_final.sdc $(PAIR_RESULTS)/5_route.sdc
+	cp $(PAIR_FROM_RESULTS)/1_2_yosys.sdc $(PAIR_FROM_RESULTS)/shaper_port_clock_signoff.txt $(PAIR_RESULTS)/
+	cp $(ECO_TOP_NETLIST) $(PAIR_RESULTS)/1_2_yosys.v
+	cp $(PAIR_FROM_REPORTS)/supply_taps.txt $(PAIR_REPORTS)/
+	$(PIN) $(PYTHON) $(ROOT)/scripts/eco_cones.py --top shaper_top \
+	  --old $(PAIR_FROM_RESULTS)/1_2_yosys.v --new $(ECO_TOP_NETLIST) --layout $(PAIR_FROM_RESULTS)/6_final.v \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PORT_RESULTS)/shaper_port.lef \
+	  --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --out $(PAIR_RESULTS)/eco_cells.tcl --report $(PAIR_REPORTS)/eco_cones.txt
+	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run \
+	  ECO_CELLS=$(PAIR_RESULTS)/eco_cells.tcl ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) CLOCK_PORT_REPORT=$(PAIR_RESULTS)/shaper_port_clock_signoff.txt \
+	  ECO_CHAINS_IN=$(PAIR_FROM_REPORTS)/scan_chains.txt ECO_CHAINS_OUT=$(PAIR_REPORTS)/scan_chains.txt \
+	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
+	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
+	$(call stage_reports,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
+	$(call stage_image,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
