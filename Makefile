@@ -60,7 +60,7 @@ coverage:
 
 views: handoff-port handoff-top
 	$(MAKE) --no-print-directory liberty-check
-	taskset -c $(CPUS) python3 scripts/views_manifest.py build/views --port-variant $(PORT_VARIANT) --top-variant $(VARIANT) \
+	taskset -c $(CPUS) python3 scripts/views_manifest.py $(HANDOFF_DIR) --port-variant $(PORT_VARIANT) --top-variant $(VARIANT) \
 	  --partition-views $(PORT_RESULTS)
 
 # The Liberty views' interface arcs against the timer on the hand-off netlist and sign-off's parasitics.
@@ -68,8 +68,8 @@ views: handoff-port handoff-top
 LIBERTY_TOLERANCE_PS ?= 15
 
 liberty-check:
-	taskset -c $(CPUS) python3 scripts/check_liberty.py build/views --timer "$(STA_RUN)" \
-	  --tolerance-ps $(LIBERTY_TOLERANCE_PS) --out build/views/logs/liberty
+	taskset -c $(CPUS) python3 scripts/check_liberty.py $(HANDOFF_DIR) --timer "$(STA_RUN)" \
+	  --tolerance-ps $(LIBERTY_TOLERANCE_PS) --out $(HANDOFF_DIR)/logs/liberty
 
 # TESTS
 .PHONY: ci test-python
@@ -94,12 +94,24 @@ layout: route-port views-port synth-top route-top
 
 SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat-timing clock-tree ir-map
 
+# Release 1.2's own checks run on the ECO'd top, with the patched RTL, into folders of their own.
+ECO_CHECK_VARS = VARIANT=pair PORT_VARIANT=base HANDOFF_DIR=$(CURDIR)/build/views_1.2 CHECKS_BUILD=build/checks/pair \
+  CHECK_RTL="$(ECO_TOP_RTL)" FLAT_TOP_RUN=build/signoff/shaper_top_eco FLAT_BUILD=build/flat/pair \
+  IR_TOP_RUN=build/signoff/shaper_top_eco IR_BUILD=build/ir_map/pair POWER_BUILD=build/power/pair \
+  POWER_RUNS=build/signoff/pair POWER_TOP_WINDOW=signoff/power/shaper_top_eco_window.toml \
+  SRAM_POWER_SETTINGS=signoff/power/eco SRAM_POWER_DESIGN=eco/design.json SRAM_POWER_TB=$(ECO_SRC)/tb/sram_models.sv
+
 signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/shaper_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/shaper_top.toml -D variant=eco -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check VARIANT=eco PORT_VARIANT=base THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory eco-src synth-top-eco eco-pair || { echo "FAIL make eco-pair"; status=1; }; \
+	$(SIGNOFF) run signoff/shaper_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check (release 1.2)"; status=1; }; \
 	done; \
 	exit $$status
 

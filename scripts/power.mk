@@ -40,6 +40,7 @@ power-check:
 # partition's whole run gives its full load; the top's runs count each
 # partition copy at a fixed power, which the ratio script takes out again.
 POWER_RUNS ?= build/signoff
+POWER_TOP_WINDOW ?= signoff/power/shaper_top_window.toml
 
 power-ratios:
 	for run in idle one_port; do \
@@ -47,7 +48,7 @@ power-ratios:
 	    --only power --out $(POWER_RUNS)/shaper_port.window_$$run -j $(THREADS) || exit 1; \
 	done
 	for run in workload idle one_port; do \
-	  $(SIGNOFF) run signoff/power/shaper_top_window.toml -D variant=$(or $(VARIANT),base) -D port=$(or $(PORT_VARIANT),base) \
+	  $(SIGNOFF) run $(POWER_TOP_WINDOW) -D variant=$(or $(VARIANT),base) -D port=$(or $(PORT_VARIANT),base) \
 	    -D workload=$$run --only power --out $(POWER_RUNS)/shaper_top.window_$$run -j $(THREADS) || exit 1; \
 	done
 	@mkdir -p $(POWER_BUILD)
@@ -61,11 +62,14 @@ power-ratios:
 # Sign-off's own figure takes the enables' static probabilities in place of
 # their values at the edges and counts about one access in 30 to 150.
 SRAM_POWER_BUILD    ?= $(POWER_BUILD)/sram
-SRAM_POWER_SETTINGS := signoff/power
+SRAM_POWER_SETTINGS ?= signoff/power
+SRAM_POWER_DESIGN   ?= design.json
+SRAM_POWER_TB       ?= tb/sram_models.sv
 # The bench runs on its own SRAM model, which every sign-off simulation takes in
 # place of the kit's, since its checks use the model's package.
-SRAM_POWER_MODELS = $(filter-out $(CHECK_KIT)/sg13g2_sram/%,$(CHECK_MODELS)) tb/sram_models.sv
+SRAM_POWER_MODELS = $(filter-out $(CHECK_KIT)/sg13g2_sram/%,$(CHECK_MODELS)) $(SRAM_POWER_TB)
 SRAM_POWER = python3 scripts/sram_power.py --liberty $(POWER_SRAM_2P) $(POWER_SRAM_1P) --out $(SRAM_POWER_BUILD) \
+  --design $(SRAM_POWER_DESIGN) \
   --models $(SRAM_POWER_MODELS) --simulate "$(SIMULATE)"
 
 sram-power:

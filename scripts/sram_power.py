@@ -454,11 +454,11 @@ def read_window(log):
 
 def simulate(args, out):
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
         sources = design["files"] + design["bench"]["files"]
         includes = design["bench"]["inc"]
     except (OSError, ValueError, KeyError) as error:
-        raise Failure(f"can't read the file lists of design.json: {error}")
+        raise Failure(f"can't read the file lists of {args.design}: {error}")
     files = [Path(model) for model in args.models] + [ROOT / source for source in sources] + [HARNESS]
     missing = [str(f) for f in files if not f.is_file()]
     if missing:
@@ -611,6 +611,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--dumps", help="a folder that already holds RUN.vcd and RUN.log; nothing is simulated")
     parser.add_argument("--runs", nargs="+", default=list(RUNS))
+    parser.add_argument("--design", default="design.json", help="design description whose bench runs")
     parser.add_argument("--settings", help="folder to write the macro_mw settings of each level and run into")
     parser.add_argument("--check-settings", help="folder whose settings must equal the ones just counted")
     parser.add_argument("--compare", nargs="*", default=[], metavar="LEVEL:RUN=FOLDER",
