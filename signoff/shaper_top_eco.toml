@@ -163,3 +163,25 @@ reason = "the capture flops are new sinks of the clock, behind new clock gates (
 [[goal]]
 figure = "cells_added"
 max = 2600
+
+# FAULTS
+# Bugs of the counter pair change, planted in the patched strip that make eco-src leaves in the build.
+[[fault]]
+patch = "tests/faults/eco_capture_unforwarded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_capture_kept_on_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_capture_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_release_11_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_capture_kept_in_bist.patch"
+fails = "bench"
