@@ -360,6 +360,35 @@ eligible result of port ``p`` at the east pins adds 1 to the frame counter
 and its ``desc_len`` to the byte counter of its leaf. Refused frames and
 release records are not counted.
 
+From release 1.2 (release 1.1's sources with the counter pair change) a frame
+counter read and a later byte counter read of the same leaf give one sample.
+Each port has a capture for this. A frame counter read of leaf ``i`` in func
+also takes the byte count of leaf ``i`` at its own split (see "OAM counters"
+under "Where requests meet") and keeps it in the port's capture, marked with
+``i``. That byte count holds exactly the results that the frame count holds,
+including those still in the strip's add pipeline. A byte counter read of
+leaf ``i`` returns the captured value while the capture holds leaf ``i``, and
+the live count otherwise. A byte read does not release the capture, so every
+byte read of the leaf returns the same sample until one of these events:
+
+=================================================  ==============================================
+event                                              capture of the port
+=================================================  ==============================================
+frame counter read of any leaf of the port, func   replaced by that leaf and its byte count
+write of either counter of the captured leaf       released at the write's split
+core reset                                         released
+memory BIST                                        released from the cycle before ``BIST_EN``
+                                                   rises to the cycle after it falls
+counter access in mbist                            takes no capture
+management reset                                   kept
+byte read, or write of another leaf's counters     kept
+access of another port, or of no counter           kept
+=================================================  ==============================================
+
+Every other access keeps its release 1.1 outcome, and no pin changes.
+Release 1.1 (the sources as signed off) has no capture, and there a byte
+counter read always returns the live count.
+
 Partition registers (local address)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -508,13 +537,62 @@ request and the acknowledge, and the pins do not show it.
    * - a counter write against results of its leaf
      - The written value replaces the results before the split. The result
        in the split's cycle and every later one are added to it.
-   * - a read of the frame and then the byte counter of one leaf
-     - These are two accesses with two splits, so results between them make
-       the pair disagree.
    * - a counter access while a counted result arrives in every cycle
      - After 32 cycles the core reads ``CHECK_INTERVAL`` of the same port,
        which costs that port one slot. The counter access is taken in the gap
        that this leaves in the results, and the read's reply is dropped.
+   * - a read of the frame and then the byte counter of one leaf
+     - From release 1.2 the byte read returns the byte count at the frame
+       read's split, so the pair agrees whatever results come between the two
+       reads, and a second byte read returns the same value. In release 1.1
+       these are two accesses with two splits, and results between them make
+       the pair disagree.
+   * - results of the leaf in the three cycles before the frame read's split,
+       in its cycle and in the three after it
+     - The results before the split are in both counts of the pair, also
+       those still in the add pipeline. The result in the split's cycle and
+       every later one are in neither.
+   * - a write of either counter of the leaf between the two reads
+     - The capture is released at the write's split, and the byte read
+       returns the live count. After a byte counter write that is the
+       written value and the results after it.
+   * - a byte read or counter write of another leaf of the port, or any
+       counter access of another port, between the two reads
+     - The capture stays, and the other access has its release 1.1 outcome.
+   * - a frame read of another leaf of the port between the two reads
+     - It replaces the capture, and the byte read returns the live count.
+   * - a core reset between the two reads
+     - The capture is released. The byte read, the first access after the
+       reset, returns the count since initialisation.
+   * - a core reset during the frame read
+     - The read is answered from before the reset, which then released its
+       capture, or carried out after initialisation with a capture of its
+       own. Either way the next byte read returns the count since
+       initialisation.
+   * - a core reset during the byte read
+     - It is answered from before the reset with the captured value, or
+       carried out after initialisation with the live count.
+   * - a management reset between the two reads
+     - The capture stays. The byte read, the first access after the reset,
+       returns it.
+   * - a management reset during the byte read
+     - The capture stays. An abandoned byte read returns nothing, and one
+       that ``reg_req`` held high is launched again and returns the
+       captured value.
+   * - a management reset during the frame read
+     - If ``reg_req`` is held high, the read is launched again after the
+       release and takes the capture at its new split. An abandoned frame
+       read may or may not have taken its capture, so the next byte read
+       returns either the previous capture or the byte count at the
+       abandoned read's split.
+   * - a counter access in mbist
+     - It takes no capture, its read data is not determined and a write is
+       lost, as in release 1.1. The hold of memory BIST has already
+       released the capture that the port held before.
+   * - the first counter access after a reset ends
+     - After a core reset no port holds a capture, so byte reads return the
+       live count until the port's next frame read. After a management
+       reset every port keeps the capture that it held.
 
 Time base and aging
 ~~~~~~~~~~~~~~~~~~~
@@ -595,7 +673,7 @@ Descriptors are still taken in mbist.
      - It waits until ``bist_mode`` has fallen and is then carried out.
    * - a counter access in mbist
      - It is acknowledged, but its read data is not determined and a write is
-       lost.
+       lost. From release 1.2 a frame counter read there takes no capture.
    * - a top register access in mbist
      - As in func.
    * - a second rise of ``bist_start``
@@ -616,7 +694,8 @@ checker must accept every outcome that the tables above allow:
 - the slot of a register access against the descriptors, aging and checks
   of its port, and the split of a counter access against the results of its
   port,
-- whether a write abandoned by a management reset took effect,
+- whether a write abandoned by a management reset took effect, and from
+  release 1.2 whether a frame counter read abandoned by it took its capture,
 - whether an access caught by a core reset is acknowledged from before the
   reset or carried out again after initialisation,
 - the record fields and the state left by descriptors taken in mbist or in

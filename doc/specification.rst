@@ -246,6 +246,25 @@ each kind of state behaves as if it were read and written at one stage, which
 gives slot order. Assertions in the RTL compare every forwarded operand with
 the value that a stage-by-stage machine would read.
 
+OAM counters
+~~~~~~~~~~~~
+
+Each port has a frame and a byte counter per leaf, in two SRAMs of the top
+that the port's result tap feeds. Every eligible result adds 1 and its length
+through a read, add and write pipeline, which forwards the two writes still in
+flight, so results of one leaf in consecutive cycles are all counted. A
+register access to a counter enters that pipeline in a cycle in which no
+counted result waits, and that cycle is the access's split.
+
+From release 1.2 each port also has a pair capture. A frame counter read
+takes the byte count of its leaf at the same split, with the forwarding, and
+byte counter reads of that leaf return it, so the frame read and the byte
+reads after it give one sample. The next frame counter read of the port
+replaces the capture. A write of either counter of the leaf, a core reset and
+memory BIST release it, and a management reset leaves it. Release 1.1 has no
+capture. Each case is listed in the Skikda-SHP interface note ("OAM counters"
+under "Where requests meet").
+
 Size
 ----
 
@@ -282,11 +301,12 @@ A core reset alone:
   word to 0 over 256 cycles, then raises ``desc_ready``. Upper nodes, hold
   states, the scanner, the aging counter, ``CHECK_INTERVAL``,
   ``AGE_INTERVAL`` and the time base return to their reset values at once,
+  and from release 1.2 every port's pair capture is released,
 - leaves the register port front end alone. An access that was waiting is
   carried out after initialisation, and ``STATUS`` bit 0 reads 1 from then on.
 
 A management reset alone returns the register port front end to idle and
-leaves traffic and all core state untouched:
+leaves traffic and all core state, the pair captures included, untouched:
 
 - ``reg_ack`` falls, and the access in progress is abandoned,
 - the front end keeps its request to the core low for at least three
@@ -339,6 +359,8 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0), with
 all-zero and all-one data. The SRAMs' ``BIST_EN`` follows ``bist_mode``
 through a synchronizer, and every memory enable is held low in the cycle
 before and the cycle after it changes, as the macro's datasheet requires.
+From release 1.2 the counters' pair captures are released for as long as the
+enables are held, and a counter read in mbist takes none.
 ``bist_done`` rises when all eight engines are done. ``bist_fail`` rises a few
 cycles after the first read that differs and stays high, so it can rise
 before ``bist_done``. It is valid while ``bist_done`` is high. Both are
