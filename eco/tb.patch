@@ -253,7 +253,7 @@
      wait_port_idle(0);
      for (int i = 0; i < 4; i++)
        check_counters(0, traffic_leaves[0][i]);
-+    pair_traffic(48);
++    pair_traffic(32);
    endtask
  
    // RANDOM TRAFFIC WITH REGISTER ACCESSES
