@@ -581,3 +581,69 @@ names the run record beside this table by its title.
      - 344,399
      - df00853
      - Clock distribution of release 1.1
+   * - bench-rel11
+     - shaper_top
+     - release 1.1's bench on release 1.1's sources, 16 of 16, 337,835 cycles in the twelve runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a1e704e
+     - Bench of the counter pair change
+   * - eco-bench-1
+     - shaper_top, release 1.2
+     - release 1.2's bench on the patched sources, 16 of 16, 362,405 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a1e704e
+     - Bench of the counter pair change
+   * - eco-bench-oam11
+     - shaper_top, release 1.2
+     - release 1.2's bench with release 1.1's OAM strip; saturate, mgmt_reset and registers fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a1e704e
+     - Bench of the counter pair change
+   * - eco-coverage-1
+     - shaper_top, release 1.2
+     - make eco-coverage: lines 100%, branches 99.83%, no line of the RTL patch uncovered
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a1e704e
+     - Bench of the counter pair change
+   * - eco-mutants-1
+     - shaper_top, release 1.2
+     - mutants 30 of 30 and 19 of 20 (control)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a1e704e
+     - Bench of the counter pair change
+   * - eco-faults-1
+     - shaper_top, release 1.2
+     - the five faults of the counter pair change planted by hand, each failing the bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a1e704e
+     - Bench of the counter pair change
