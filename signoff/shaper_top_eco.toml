@@ -165,23 +165,28 @@ figure = "cells_added"
 max = 2600
 
 # FAULTS
-# Bugs of the counter pair change, planted in the patched strip that make eco-src leaves in the build.
+# Bugs of the counter pair change, planted in its RTL patch; make eco-src then patches the copy again.
 [[fault]]
 patch = "tests/faults/eco_capture_unforwarded.patch"
+build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco_capture_kept_on_write.patch"
+build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco_capture_no_reset.patch"
+build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco_release_11_read.patch"
+build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco_capture_kept_in_bist.patch"
+build = "make eco-src"
 fails = "bench"
