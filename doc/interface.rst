@@ -377,8 +377,10 @@ event                                              capture of the port
 frame counter read of any leaf of the port, func   replaced by that leaf and its byte count
 write of either counter of the captured leaf       released at the write's split
 core reset                                         released
-memory BIST                                        released from the cycle before ``BIST_EN``
-                                                   rises to the cycle after it falls
+memory BIST mode                                   released while the strip holds its memories:
+                                                   while ``bist_mode``, taken in through its
+                                                   synchronizer, is high, and until the cycle
+                                                   after ``BIST_EN`` falls
 counter access in mbist                            takes no capture
 management reset                                   kept
 byte read, or write of another leaf's counters     kept
@@ -387,7 +389,9 @@ access of another port, or of no counter           kept
 
 Every other access keeps its release 1.1 outcome, and no pin changes.
 Release 1.1 (the sources as signed off) has no capture, and there a byte
-counter read always returns the live count.
+counter read always returns the live count. Note that software which polls a
+byte counter alone keeps reading the captured sample of its leaf after a
+pair. A frame counter read of the leaf first takes a new sample.
 
 Partition registers (local address)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,10 +569,11 @@ request and the acknowledge, and the pins do not show it.
      - The capture is released. The byte read, the first access after the
        reset, returns the count since initialisation.
    * - a core reset during the frame read
-     - The read is answered from before the reset, which then released its
-       capture, or carried out after initialisation with a capture of its
-       own. Either way the next byte read returns the count since
-       initialisation.
+     - Either outcome can occur. The read is answered from before the reset,
+       and the reset released its capture, so the next byte read returns the
+       live count since initialisation and the pair does not agree. Or the
+       read is carried out after initialisation with a capture of its own,
+       and the next byte read returns that capture.
    * - a core reset during the byte read
      - It is answered from before the reset with the captured value, or
        carried out after initialisation with the live count.
@@ -583,8 +588,9 @@ request and the acknowledge, and the pins do not show it.
      - If ``reg_req`` is held high, the read is launched again after the
        release and takes the capture at its new split. An abandoned frame
        read may or may not have taken its capture, so the next byte read
-       returns either the previous capture or the byte count at the
-       abandoned read's split.
+       returns either the byte count at the abandoned read's split, or what
+       the capture held before gives (the captured value if it held the same
+       leaf, the live count otherwise).
    * - a counter access in mbist
      - It takes no capture, its read data is not determined and a write is
        lost, as in release 1.1. The hold of memory BIST has already
