@@ -50,7 +50,6 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/shaper_top.toml --only mutants --out build/signoff/shaper_top.mutants -j $(THREADS)
 
-# Runs on every landing from RTL freeze on.
 coverage:
 	$(SIGNOFF) run signoff/shaper_top.toml --only lock,design,coverage --out build/signoff/shaper_top.coverage -j $(THREADS)
 
@@ -77,10 +76,12 @@ liberty-check:
 test-python:
 	python3 -m pytest -q tests
 
-# What CI runs on every landing: model and script tests, the bench's SRAM model against the kit's, the
-# bench, its coverage and its mutants, the SRAM power settings against the bench, the partition through
-# placement with its floorplan check and equivalence, and the early sign-off of both levels.
-ci: test-python sram-model-compare bench coverage mutants sram-power-check place-port floorplan-check equiv-placed-port early
+# What CI runs on every landing: model and script tests, the bench's SRAM model against the kit's,
+# release 1.1's bench, release 1.2's bench, coverage (every patched line too) and mutants, the SRAM power
+# settings against the bench, the partition through placement with its floorplan check and equivalence,
+# and the early sign-off of both levels. Release 1.1's coverage and mutants run in make coverage and
+# make mutants, since release 1.2 ships the patched design.
+ci: test-python sram-model-compare bench eco-function sram-power-check place-port floorplan-check equiv-placed-port early
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the

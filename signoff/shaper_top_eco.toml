@@ -1,4 +1,4 @@
-include = ["signoff/shaper_top.limits.toml", "signoff/power/shaper_top_srams_$workload.toml"]
+include = ["signoff/shaper_top.limits.toml", "signoff/power/eco/shaper_top_srams_$workload.toml"]
 design = "eco/design.json"          # the patched copy of release 1.1 (make eco-src)
 patience = 3                       # the top is 166,000 cells flat: every tool gets three times its time-out
 
