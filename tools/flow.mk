@@ -301,36 +301,66 @@ eco-top:
 
 # FUNCTIONAL ECO OF RELEASE 1.2
 # The patched RTL's netlist is copied into release 1.1's signed-off top
-# (PAIR_FROM) by register name, into variant PAIR_VARIANT, which then gets the
-# flow's final report and GDS. The partition is release 1.1's.
-PAIR_FROM    ?= eco
-PAIR_VARIANT ?= pair
-PAIR_SETUP_MARGIN ?= 0.3
-PAIR_FROM_RESULTS := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(PAIR_FROM)
-PAIR_FROM_REPORTS := $(FLOW_BUILD)/shaper_top/reports/ihp-sg13g2/shaper_top/$(PAIR_FROM)
-PAIR_RESULTS := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(PAIR_VARIANT)
-PAIR_REPORTS := $(FLOW_BUILD)/shaper_top/reports/ihp-sg13g2/shaper_top/$(PAIR_VARIANT)
+# (PAIR_FROM) by register name, into variant PAIR_CONES_VARIANT. Its new cells
+# are then repaired against sign-off's parasitics of that result, into
+# PAIR_VARIANT, which gets the flow's final report, GDS and picture. The
+# partition is release 1.1's.
+PAIR_FROM          ?= eco
+PAIR_VARIANT       ?= pair
+PAIR_CONES_VARIANT ?= $(PAIR_VARIANT)_cones
+PAIR_SETUP_MARGIN  ?= 0.3
+PAIR_PARASITICS    ?= $(ROOT)/build/signoff/shaper_top_eco.pre_timing
+pair_results = $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(1)
+pair_reports = $(FLOW_BUILD)/shaper_top/reports/ihp-sg13g2/shaper_top/$(1)
+PAIR_FROM_RESULTS  := $(call pair_results,$(PAIR_FROM))
+PAIR_FROM_REPORTS  := $(call pair_reports,$(PAIR_FROM))
+PAIR_CONES_RESULTS := $(call pair_results,$(PAIR_CONES_VARIANT))
+PAIR_CONES_REPORTS := $(call pair_reports,$(PAIR_CONES_VARIANT))
+PAIR_RESULTS       := $(call pair_results,$(PAIR_VARIANT))
+PAIR_REPORTS       := $(call pair_reports,$(PAIR_VARIANT))
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-eco-pair: VARIANT = $(PAIR_VARIANT)
-eco-pair: $(ECO_TOP_NETLIST)
-	rm -rf $(PAIR_RESULTS) $(PAIR_REPORTS) && mkdir -p $(PAIR_RESULTS) $(PAIR_REPORTS)
-	cp $(PAIR_FROM_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_0_eco_in.odb
-	cp $(PAIR_FROM_RESULTS)/6_final.sdc $(PAIR_RESULTS)/6_0_eco_in.sdc
-	cp $(PAIR_FROM_RESULTS)/6_final.sdc $(PAIR_RESULTS)/5_route.sdc
-	cp $(PAIR_FROM_RESULTS)/1_2_yosys.sdc $(PAIR_FROM_RESULTS)/shaper_port_clock_signoff.txt $(PAIR_RESULTS)/
-	cp $(ECO_TOP_NETLIST) $(PAIR_RESULTS)/1_2_yosys.v
-	cp $(PAIR_FROM_REPORTS)/supply_taps.txt $(PAIR_REPORTS)/
+.PHONY: eco-pair eco-pair-cones eco-pair-timing
+eco-pair: eco-pair-cones
+	$(MAKE) --no-print-directory eco-pair-timing
+
+eco-pair-cones: VARIANT = $(PAIR_CONES_VARIANT)
+eco-pair-cones: $(ECO_TOP_NETLIST)
+	rm -rf $(PAIR_CONES_RESULTS) $(PAIR_CONES_REPORTS) && mkdir -p $(PAIR_CONES_RESULTS) $(PAIR_CONES_REPORTS)
+	cp $(PAIR_FROM_RESULTS)/6_final.odb $(PAIR_CONES_RESULTS)/6_0_eco_in.odb
+	cp $(PAIR_FROM_RESULTS)/6_final.sdc $(PAIR_CONES_RESULTS)/6_0_eco_in.sdc
+	cp $(PAIR_FROM_RESULTS)/6_final.sdc $(PAIR_CONES_RESULTS)/5_route.sdc
+	cp $(PAIR_FROM_RESULTS)/1_2_yosys.sdc $(PAIR_FROM_RESULTS)/shaper_port_clock_signoff.txt $(PAIR_CONES_RESULTS)/
+	cp $(ECO_TOP_NETLIST) $(PAIR_CONES_RESULTS)/1_2_yosys.v
+	cp $(PAIR_FROM_REPORTS)/supply_taps.txt $(PAIR_CONES_REPORTS)/
 	$(PIN) $(PYTHON) $(ROOT)/scripts/eco_cones.py --top shaper_top \
 	  --old $(PAIR_FROM_RESULTS)/1_2_yosys.v --new $(ECO_TOP_NETLIST) --layout $(PAIR_FROM_RESULTS)/6_final.v \
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PORT_RESULTS)/shaper_port.lef \
 	  --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --out $(PAIR_RESULTS)/eco_cells.tcl --report $(PAIR_REPORTS)/eco_cones.txt
+	  --out $(PAIR_CONES_RESULTS)/eco_cells.tcl --report $(PAIR_CONES_REPORTS)/eco_cones.txt
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run \
-	  ECO_CELLS=$(PAIR_RESULTS)/eco_cells.tcl ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) CLOCK_PORT_REPORT=$(PAIR_RESULTS)/shaper_port_clock_signoff.txt \
-	  ECO_CHAINS_IN=$(PAIR_FROM_REPORTS)/scan_chains.txt ECO_CHAINS_OUT=$(PAIR_REPORTS)/scan_chains.txt \
+	  ECO_CELLS=$(PAIR_CONES_RESULTS)/eco_cells.tcl ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) \
+	  CLOCK_PORT_REPORT=$(PAIR_CONES_RESULTS)/shaper_port_clock_signoff.txt \
+	  ECO_CHAINS_IN=$(PAIR_FROM_REPORTS)/scan_chains.txt ECO_CHAINS_OUT=$(PAIR_CONES_REPORTS)/scan_chains.txt \
 	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
+	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
+
+eco-pair-timing: VARIANT = $(PAIR_VARIANT)
+eco-pair-timing:
+	$(PIN) signoff run signoff/shaper_top_eco.toml -D variant=$(PAIR_CONES_VARIANT) \
+	  --only parasitics --out $(PAIR_PARASITICS) -j $(NUM_CORES)
+	rm -rf $(PAIR_RESULTS) $(PAIR_REPORTS) && mkdir -p $(PAIR_RESULTS) $(PAIR_REPORTS)
+	cp $(PAIR_CONES_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_0_eco_in.odb
+	cp $(PAIR_CONES_RESULTS)/6_final.sdc $(PAIR_RESULTS)/6_0_eco_in.sdc
+	cp $(PAIR_CONES_RESULTS)/6_final.sdc $(PAIR_RESULTS)/5_route.sdc
+	cp $(PAIR_CONES_RESULTS)/1_2_yosys.v $(PAIR_CONES_RESULTS)/1_2_yosys.sdc $(PAIR_RESULTS)/
+	cp $(PAIR_CONES_REPORTS)/scan_chains.txt $(PAIR_CONES_REPORTS)/supply_taps.txt $(PAIR_CONES_REPORTS)/eco_cones.txt \
+	  $(PAIR_CONES_REPORTS)/eco_removed.txt $(PAIR_CONES_REPORTS)/eco_added.txt $(PAIR_REPORTS)/
+	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run \
+	  ECO_PARASITICS=$(PAIR_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) \
+	  ECO_ADDED=$(PAIR_REPORTS)/eco_added.txt \
+	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_pair_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
 	$(call stage_reports,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
 	$(call stage_image,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
