@@ -988,5 +988,15 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# CELLS ADDED
+# The timing ECO that follows may change these cells alone.
+set added_file [open $::env(REPORTS_DIR)/eco_added.txt w]
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && ![string match FILLER_* [$inst getName]] } {
+    puts $added_file [$inst getName]
+  }
+}
+close $added_file
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
