@@ -71,7 +71,7 @@ foreach net [$block getNets] {
 # REPAIR
 # Setup met on these parasitics is left as it is: a setup repair that may
 # move the new cells made it worse on the crowded band.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_placing_again -skip_last_gasp
 detailed_placement
 foreach object $held {
