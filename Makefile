@@ -125,3 +125,15 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv model/*.py)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
+
+# KIT'S EXTRA DRC RULES
+# Left out of both levels' sign-off above 10,000 cells, as a release run leaves them out. They run once
+# before hand-off on the partition and on release 1.2's top, each in a run of its own (hours, mostly on
+# one core).
+.PHONY: drc-extra-port drc-extra-top
+
+drc-extra-port:
+	$(SIGNOFF) run signoff/shaper_port_drc.toml --only drc --out build/signoff/shaper_port.drc_extra -j $(THREADS)
+
+drc-extra-top:
+	$(SIGNOFF) run signoff/shaper_top_eco_drc.toml --only drc --out build/signoff/shaper_top_eco.drc_extra -j $(THREADS)
