@@ -8,9 +8,13 @@ specification was written. Rows R1 to R12 come from the review of the first
 plan, and rows S1 to S5 from a second review of the revised plan. Rows C1 to
 C23 come from the review of the clock distribution of release 1.1 (floorplan
 note, "Clock distribution"), which was given the requirements and the plan
-alone and worked its cases through before the plan's first layout run. The last
-column names the testbench run (``+test=NAME``) or the flow run that covers
-the case.
+alone and worked its cases through before the plan's first layout run. Rows
+E1 to E5 come from the review of the release 1.2 request, and rows P1 to P20
+from the review of the counter pair ECO's plan (integration notes, "Release
+1.2: the counter pair ECO"), which was given the requirements, the interface
+note and that plan alone. The plan's scripts had already been tried on a copy
+of release 1.1's top when the plan was written and reviewed. The last column
+names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
 A fault is rated high when it gives wrong results, a hang or a missed
 sign-off target, and medium when it puts a budget at risk or needs a rare
@@ -364,3 +368,158 @@ sequence to show.
      - low
      - Corrected.
      - none
+   * - E1
+     - The frozen check kept placement and the clock tree with only the new sinks
+       excepted, but the copied cones remove the old read-path gates and the new
+       flops need a new clock gate, so it could never pass.
+     - high
+     - The removed cells, the new sinks and the new gates with their buffers and
+       trims are excepted, each with its reason. The timing ECO only adds buffers.
+     - ``frozen`` of the ECO's sign-off in make-signoff-4
+   * - E2
+     - A capture taken from the byte memory's registered output misses results one
+       or two cycles ahead of the frame read's split.
+     - high
+     - The capture takes the bypass output, the same one the frame read's own add
+       takes. A directed sweep and a planted fault test it.
+     - ``+test=registers`` (sweep of three cycles either side of the split), fault
+       ``eco_capture_unforwarded``
+   * - E3
+     - A byte read abandoned by a management reset and relaunched could return the
+       live count.
+     - medium
+     - The capture is not released by a byte read or a management reset, so a
+       relaunched read returns the same sample.
+     - ``+test=mgmt_reset``, ``+test=core_reset``
+   * - E4
+     - A 90% coverage bar and a mostly unchanged mutant draw can leave the change
+       itself untested.
+     - medium
+     - Every added or changed line of the RTL patch must be covered, and five
+       planted faults must each fail the bench.
+     - ``make eco-function`` (no patch line uncovered), ``faults`` of the ECO's
+       sign-off
+   * - E5
+     - CI ran only lock, design and bench on the patched design.
+     - medium
+     - CI runs lock, design, bench, coverage and mutants on the ECO's configuration.
+     - ``make ci``
+   * - P1
+     - The new gates could hang from a clock that is not running when the capture
+       loads or clears.
+     - high
+     - The stage chosen lies on the trim chain in front of a gate of the same strip
+       clock, and the search never passes a clock gate, so the new gates see the
+       strip clock that the RTL gives them.
+     - ``equiv`` and ``clocks`` of the ECO's sign-off in make-signoff-4,
+       ``+test=registers``
+   * - P2
+     - The strong buffer at the head of the new chain loads a stage of an existing
+       trim chain and moves that group's arrival.
+     - medium
+     - The stage gains one load. Timing and clock targets are judged again on the
+       ECO'd top.
+     - ``slack``, ``clocks`` and ``make clock-tree`` of make-signoff-4
+   * - P3
+     - Hold at fast on the new short paths, with new gates trimmed at slow only.
+     - medium
+     - Hold is repaired on sign-off's parasitics and judged at every corner and
+       mode.
+     - ``slack`` (hold) and ``make flat-timing`` of make-signoff-4
+   * - P4
+     - The bypass outputs gain the capture as a load, which slows the strips'
+       adders.
+     - medium
+     - New loads of start nets hang behind a buffer beside the driver.
+     - ``slack`` of make-signoff-4
+   * - P5
+     - The reply path's new select has no budget from release 1.1's slack.
+     - medium
+     - Judged on the routed result. The reply path is the worst path of the
+       ECO'd top (run record of release 1.2).
+     - ``slack`` of make-signoff-4
+   * - P6
+     - The byte memory's ``B_MEN``, ``B_REN`` and read gate enable are new
+       endpoints of the frame read's path.
+     - medium
+     - They are timed as every macro pin and gate enable is.
+     - ``slack`` of make-signoff-4
+   * - P7
+     - The plan gives no count of free sites near the strips.
+     - medium
+     - Not counted before the run. The run record gives the legalizer's moves,
+       the largest about 220 um, since the band beside the strips is full.
+     - open (run record of release 1.2)
+   * - P8
+     - Rerouted nets can move neighbours, and antennas are not in the repair
+       list.
+     - medium
+     - The router repairs antennas on the changed nets, and the whole GDS is
+       checked again.
+     - ``routing``, ``antenna``, ``drc`` and ``lvs`` of make-signoff-4
+   * - P9
+     - The new gates' test enable, the chain flops in front of the new flops and
+       the chain lengths are not stated.
+     - medium
+     - The gates take the test enable of the strip's gates, the flops join in front
+       of a chain flop of the same clock, and the chain report is updated.
+     - ``make checks`` (scan shift through every chain) on the ECO'd top
+   * - P10
+     - 4,096 random patterns can miss a changed pin or reuse a wrong net.
+     - medium
+     - Sign-off proves the final netlist against the patched RTL's netlist.
+     - ``equiv`` of the ECO's sign-off in make-signoff-4
+   * - P11
+     - The plan has no frozen table.
+     - medium
+     - The ECO's sign-off configuration has it.
+     - ``frozen`` of make-signoff-4
+   * - P12
+     - The cell estimate double counts the gates and leaves out their clock
+       buffers.
+     - low
+     - Derived again in the run record against the count of the run.
+     - run record of release 1.2
+   * - P13
+     - The capture's release in mbist was tied to ``BIST_EN`` although the hold
+       follows the synchronized ``bist_mode``.
+     - medium
+     - The interface note gives the release over the whole of mbist.
+     - ``+test=mbist``
+   * - P14
+     - Frame reads during the March test now enable the byte memory.
+     - none
+     - Every functional enable is held low in BIST.
+     - ``+test=mbist``
+   * - P15
+     - A core reset during the frame read had two outcomes written as one.
+     - low
+     - Written apart in the interface note.
+     - ``+test=core_reset``
+   * - P16
+     - An abandoned frame read's outcome was unclear when the capture held
+       another leaf.
+     - low
+     - Written out in the interface note.
+     - ``+test=mgmt_reset``
+   * - P17
+     - Software that polls a byte counter alone keeps reading the sample.
+     - low
+     - Noted in the interface note.
+     - ``+test=registers``
+   * - P18
+     - Results of one leaf in consecutive cycles against a pair.
+     - none
+     - Holds, since the capture takes the bypass output.
+     - ``+test=saturate``, ``+test=registers``
+   * - P19
+     - Mutants of the leaf compare in single bits could survive.
+     - low
+     - No such mutant was drawn. Byte reads of leaves one bit apart were not added.
+     - open
+   * - P20
+     - Power and IR are not said to be judged again on the ECO'd top.
+     - low
+     - Both run on the ECO'd top in make signoff.
+     - ``power``, ``ir``, ``make power-ratios`` and ``make ir-map`` of
+       make-signoff-4
