@@ -99,7 +99,7 @@ SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat
 ECO_CHECK_VARS = VARIANT=pair PORT_VARIANT=base HANDOFF_DIR=$(CURDIR)/build/views_1.2 CHECKS_BUILD=build/checks/pair \
   CHECK_RTL="$(ECO_TOP_RTL)" FLAT_TOP_RUN=build/signoff/shaper_top_eco FLAT_BUILD=build/flat/pair \
   IR_TOP_RUN=build/signoff/shaper_top_eco IR_BUILD=build/ir_map/pair POWER_BUILD=build/power/pair \
-  POWER_RUNS=build/signoff/pair POWER_TOP_WINDOW=signoff/power/shaper_top_eco_window.toml \
+  POWER_RUNS=build/signoff/pair POWER_PORT_RUN=build/signoff/shaper_port POWER_TOP_WINDOW=signoff/power/shaper_top_eco_window.toml \
   SRAM_POWER_SETTINGS=signoff/power/eco SRAM_POWER_DESIGN=eco/design.json SRAM_POWER_TB=$(ECO_SRC)/tb/sram_models.sv
 
 signoff: layout

@@ -41,6 +41,7 @@ power-check:
 # partition copy at a fixed power, which the ratio script takes out again.
 POWER_RUNS ?= build/signoff
 POWER_TOP_WINDOW ?= signoff/power/shaper_top_window.toml
+POWER_PORT_RUN ?= $(POWER_RUNS)/shaper_port
 
 power-ratios:
 	for run in idle one_port; do \
@@ -52,7 +53,7 @@ power-ratios:
 	    -D workload=$$run --only power --out $(POWER_RUNS)/shaper_top.window_$$run -j $(THREADS) || exit 1; \
 	done
 	@mkdir -p $(POWER_BUILD)
-	python3 scripts/power_ratios.py --out $(POWER_BUILD)/ratios.json --port-workload $(POWER_RUNS)/shaper_port \
+	python3 scripts/power_ratios.py --out $(POWER_BUILD)/ratios.json --port-workload $(POWER_PORT_RUN) \
 	  --port-idle $(POWER_RUNS)/shaper_port.window_idle --port-one-port $(POWER_RUNS)/shaper_port.window_one_port \
 	  $(foreach run,workload idle one_port,--top-$(subst _,-,$(run)) $(POWER_RUNS)/shaper_top.window_$(run))
 
