@@ -44,7 +44,7 @@ def run(work, uncovered_text, patch=PATCH, root="src"):
 def test_patch_lines_are_found():
     added = eco_coverage.added_lines(PATCH.read_text())
     assert {path for path, _, _ in added} == {"rtl/top/oam_port.sv"}
-    assert any("capture_hit ? capture_bytes : bytes_base" in text for _, _, text in added)
+    assert any("reply_captured ? capture_bytes : reply_live" in text for _, _, text in added)
     assert any("~access_write);" in text for _, _, text in added)
 
 
@@ -61,7 +61,7 @@ def test_passes_on_an_empty_listing(work):
     assert outcome.returncode == 0, outcome.stdout
 
 
-@pytest.mark.parametrize("text, kind", [("capture_clear  =", "line"), ("capture_hit ? capture_bytes", "?:"),
+@pytest.mark.parametrize("text, kind", [("capture_clear  =", "line"), ("reply_captured ? capture_bytes", "?:"),
                                         ("capture_valid <= capture_load;", "else")],
                          ids=["line", "condition", "branch"])
 def test_fails_on_an_uncovered_patch_line(work, text, kind):
