@@ -590,7 +590,7 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - a1e704e
+     - cc6f7f5
      - Bench of the counter pair change
    * - eco-bench-1
      - shaper_top, release 1.2
@@ -601,7 +601,7 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - a1e704e
+     - cc6f7f5
      - Bench of the counter pair change
    * - eco-bench-oam11
      - shaper_top, release 1.2
@@ -612,7 +612,7 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - a1e704e
+     - cc6f7f5
      - Bench of the counter pair change
    * - eco-coverage-1
      - shaper_top, release 1.2
@@ -623,7 +623,7 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - a1e704e
+     - cc6f7f5
      - Bench of the counter pair change
    * - eco-mutants-1
      - shaper_top, release 1.2
@@ -634,7 +634,7 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - a1e704e
+     - cc6f7f5
      - Bench of the counter pair change
    * - eco-faults-1
      - shaper_top, release 1.2
@@ -645,5 +645,5 @@ names the run record beside this table by its title.
      - 
      - 
      - 
-     - a1e704e
+     - cc6f7f5
      - Bench of the counter pair change

@@ -8,7 +8,11 @@ Skikda-SHP interface note, "OAM counters" in the register map and under
 and both reference models follow it through patches of their own, so that
 ``make eco-src`` builds release 1.2 beside release 1.1. Every run below is on
 the sign-off configuration ``signoff/shaper_top_eco.toml`` at commit a1e704e,
-after ``make eco-src``, on four cores.
+after ``make eco-src``, on four cores. That commit was written beside the
+change's first RTL patch, in which the reply register selected the captured
+count inside its own mux; the same bench commits are cc6f7f5 and before on
+the main line, whose patch keeps the live count as a net of its own. The
+bench passed 16 of 16 again on that patch (pair.record in the run table).
 
 What the bench checks
 ---------------------
