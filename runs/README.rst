@@ -647,3 +647,58 @@ names the run record beside this table by its title.
      - 
      - cc6f7f5
      - Bench of the counter pair change
+   * - pair-t1
+     - shaper_top, release 1.2
+     - functional ECO on make-signoff-3's top, first trial, no repair; 830 um legalizer moves
+     - -7.37 (flow)
+     - -612 (flow)
+     - -0.13
+     - 
+     - 0
+     - 
+     - ed2d8aa and scripts in work
+     - Counter pair ECO
+   * - pair-t19
+     - shaper_top, release 1.2
+     - functional ECO with gap placement, start-net buffers and gate clock buffers; sign-off subset
+     - +0.263
+     - 0
+     - +0.094
+     - 
+     - 0
+     - 
+     - 141d2a8
+     - Counter pair ECO
+   * - pair-t28
+     - shaper_top, release 1.2
+     - functional and timing ECO; sign-off: all 27 checks run pass but goals (no bench figures in the subset); faults 5 of 5
+     - +0.256
+     - 0
+     - +0.094
+     - 1,068 tracks (incremental route)
+     - 0
+     - 367,661
+     - eae2709
+     - Counter pair ECO
+   * - pair.record
+     - shaper_top, release 1.2
+     - record renewed with --record on pair-t28 (bench, size, placement, routing, slack, power)
+     - +0.256
+     - 0
+     - +0.094
+     - 
+     - 
+     - 367,661
+     - eae2709
+     - Counter pair ECO
+   * - drc-extra-port
+     - shaper_port
+     - the kit's extra DRC rules on the partition's GDS of make-signoff-3, 2 h 24 min: PASS, 3 of 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b3741d8
+     - Counter pair ECO

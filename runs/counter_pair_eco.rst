@@ -1,0 +1,134 @@
+Counter pair ECO
+================
+
+Release 1.2 adds the counter pair capture (Skikda-SHP interface note, "OAM
+counters") to release 1.1's signed-off top as a functional ECO. The
+partition, its views and every pin are release 1.1's. The plan is in the
+integration notes ("Release 1.2: the counter pair ECO"), and its review is
+rows P1 to P20 of the design review.
+
+How it is built
+---------------
+
+``make eco-pair`` runs two stages on release 1.1's routed top (variant
+``eco``):
+
+1. ``eco-pair-cones`` (variant ``pair_cones``). The patched RTL is
+   synthesized with release 1.1's script. ``scripts/eco_cones.py`` compares
+   both netlists pin by pin at every register, clock gate and macro by
+   simulating each pin's cone on 4,096 random patterns. It found 164 new
+   flops and 4 new clock gates, 140 changed pins of start cells (128 reply
+   register inputs, and per port the byte memory's ``B_MEN`` and ``B_REN``
+   and its read gate's enable), and 378 comb cells to copy. The layout
+   script ``flow/shaper_top/eco_function.tcl`` copies them by register name,
+   removes the 97 cells that drove the changed pins alone, places, clocks,
+   stitches and repairs the new cells with every start cell locked, and
+   routes the touched nets incrementally.
+2. ``eco-pair-timing`` (variant ``pair``). Sign-off's parasitics of the
+   first stage (``--only parasitics``) are read, and the nets that break a
+   slew or load limit on them are buffered, with every cell of release 1.1
+   held (``flow/shaper_top/eco_pair_timing.tcl``).
+
+The ECO uses every layer, not only metal. Release 1.1 has no spare cells,
+and the flops and clock gates need new base layers.
+
+Trials
+------
+
+The scripts were tried on a copy of make-signoff-3's databases (trials
+t1 to t28, commits up to baf19af). What each trial showed:
+
+- The band beside the strips is full. The legalizer moved the first trials'
+  cells up to 830 um, since only gaps of one to four sites were free near
+  them. From t4 the new flops and gates go, one by one, into the free gaps
+  nearest to the middle of their strip's reply register, which took the
+  slow setup on the flow's extraction from -7.4 ns (t1, no repair) to
+  +0.23 ns.
+- Copying the reply mux with its bypass cones took 506 comb cells. With the
+  live count kept as a net of its own in the RTL (``reply_live``), 378.
+- Repair moved start cells by a site or two when they were only held as
+  "don't touch" (t11, 864 frozen placement changes). From t12 every start
+  cell is also locked.
+- Start nets that fed new loads slowed the strips' adders behind the bypass
+  (t6, setup -0.085 ns on ``bytes_select4`` to the byte memory). New loads of
+  start nets now hang behind a buffer beside the driver.
+- The new gates first hung from the taps, whose fanout of eight is full
+  (t6, fanout 10 at ``clk_tap_north_west_inner_gates``). They now hang from
+  a stage of a strip gate's trim chain, through a chain of their own with a
+  ``sg13g2_buf_8`` beside that stage, and each gate drives its seven flops
+  through a ``sg13g2_buf_4``. Without that buffer a gate copy drove 378 fF
+  and 2.45 ns of clock slew (t6).
+- A second leaf compare one stage early (t23 to t25), a placement of the
+  reply mux beside its register, and a setup repair on sign-off's
+  parasitics each made the slow setup worse on this band (down to -4.2 ns
+  on the flow's extraction in t23), because the buffers that they added were
+  legalized far from their wires. They were left out.
+- At t19 and t27 the sign-off run passed frozen, routing, antenna, slack
+  and clocks and failed seven, then one slew limit. The timing stage with a
+  20% margin on the nets over a limit (t28) passed electrical.
+
+Release run
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (make-signoff-3)
+     - release 1.2 (t28 on make-signoff-3's databases)
+   * - setup, top, slow (sign-off)
+     - +0.513 ns
+     - +0.256 ns
+   * - hold, top, fast (sign-off)
+     - +0.108 ns
+     - +0.094 ns
+   * - cells added / removed / resized / moved
+     - 
+     - 1,444 / 97 / 0 / 0 (t27)
+   * - nets rerouted
+     - 
+     - 2,906 (t27)
+   * - wire length
+     - 2.516 m
+     - 2.836 m
+   * - power at full load (sign-off)
+     - 78.71 mW
+     - 79.15 mW
+
+Lines from the reports of t28:
+
+::
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 97 changes
+           note: clock_tree: frozen.except allows 257 changes
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        69 of 69 items passed
+   PASS  equiv        6 of 6 items passed
+           note: compared only with scan_en = 0
+
+What lost margin
+----------------
+
+Setup at the top fell from +0.513 to +0.256 ns, more than the 0.05 ns that
+the request allows. The path runs from ``g_oam[0].u_oam.leaf3[7]`` through
+the capture's leaf compare and the reply select to
+``g_oam[0].u_oam.access_read_data[21]``. Port 0's ``leaf3`` flops stand near
+x = 1,000 um, its capture flops in the free gaps near x = 1,600 um at the
+mouth of the vertical channel, and its reply registers from x = 940 to
+1,610 um, so the compare and the select each cross about 600 um of the full
+band, with buffers legalized away from their wires. Hold fell from +0.108
+to +0.094 ns, within the allowance.
+
+What was not checked or stays open
+----------------------------------
+
+- The top's global-route overflow was not measured as release 1.1's was (a
+  whole global route). The incremental route of the first stage ended with
+  no gcell edge over its tracks, and the router reports 1,068 tracks of
+  overflow above the least that its routes held, near (3,154, 2,390) um in
+  front of port 2's OAM memories.
+- The free sites near each strip were not counted before the run (review
+  row P7).
+- Byte reads of leaves one bit apart from the captured one are not in the
+  bench (review row P19).

@@ -17,6 +17,31 @@ partition's, and `doc/images/shaper_top_clock.png` shows the top's clock nets
 alone (`make top-clock-image`). The IR-drop maps of both levels are in the
 floorplan note.
 
+## Release 1.2
+
+Release 1.2 lets OAM software read a leaf's frame and byte counters as one
+sample: a frame counter read captures its leaf's byte count at the same
+split, with the results still in the strip's add pipeline, and byte reads of
+that leaf return the capture until the port's next frame read, a write of
+either counter of the leaf, a core reset or memory BIST (interface note,
+"OAM counters"). Every other access keeps its release 1.1 outcome, and no pin
+changes. The change is a patch of release 1.1's sources in `eco/`, which
+`make eco-src` applies to a copy under `build/eco/src`; `rtl/`, `tb/` and
+`model/` stay release 1.1's.
+
+It is a functional ECO on release 1.1's signed-off top, not a new layout
+(integration notes, "Release 1.2: the counter pair ECO"; run record
+`runs/counter_pair_eco.rst`). The patched top is synthesized again, and the
+changed cones are copied into the routed database by register name: 164
+capture flops, their clock gates, the reply select and the byte memory's
+read enable, placed around the locked cells of release 1.1, clocked from the
+strips' trim chains, stitched into scan and routed incrementally. A second
+stage buffers the nets that break a limit on sign-off's parasitics. The ECO
+is not metal-only: release 1.1 has no spare cells. The partition and its
+views are release 1.1's.
+
+STATUS_PLACEHOLDER
+
 ## Release 1.1
 
 Release 1.1 lays the clock out as a plan instead of leaving it to the tree
@@ -156,17 +181,24 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's and the scripts' tests, the bench's SRAM model
-against the kit's (`make sram-model-compare`), the testbench, its
-coverage and its mutants through `signoff`, the committed SRAM power settings
-against a fresh count, the partition through placement with its floorplan
-check and equivalence, and the early sign-off of both levels.
+against the kit's (`make sram-model-compare`), release 1.1's testbench and
+release 1.2's testbench, coverage and mutants through `signoff`
+(`make eco-function`, which also fails on any uncovered line of the RTL
+patch), the committed SRAM power settings against a fresh count, the
+partition through placement with its floorplan check and equivalence, and the
+early sign-off of both levels. `make coverage` and `make mutants` still run
+release 1.1's.
 
 `make signoff CPUS=... THREADS=4 SIGNOFF_JOBS=N` rebuilds both levels from a
 clean checkout to GDS, with the top's ECO for the clock re-trim, slews and
 setup (`make eco-top`, variant `eco`), runs `signoff` on each level, and then the project's own checks of
 what the command does not judge: hand-off views, floorplan, scan shift,
 four-state reset, gated flops, SRAM power settings, power ratios, flat timing,
-clock tree and IR maps. THREADS stays at 4, since the layout repeats exactly
+clock tree and IR maps. It then builds release 1.2 (`make eco-src`,
+`synth-top-eco` and `eco-pair`, variant `pair`), runs its sign-off
+configuration `signoff/shaper_top_eco.toml` and the same own checks on the
+ECO'd top, into folders of their own (`build/views_1.2`, `build/checks/pair`,
+`build/flat/pair`, `build/ir_map/pair`, `build/power/pair`). THREADS stays at 4, since the layout repeats exactly
 only at a fixed thread count. Other targets are `synth-port`, `synth-top`, `place-port`,
 `place-top`, `route-port`, `views-port`, `route-top`, `eco-top`, `power`,
 `power-ratios`, `sram-power`, `checks`, `flat-timing`, `clock-tree`, `ir-map`,
@@ -175,8 +207,10 @@ only at a fixed thread count. Other targets are `synth-port`, `synth-top`, `plac
 Liberty views against them (`make liberty-check`), as the integration notes
 describe under "Hand-off views".
 
-The kit's extra DRC rules are left out at both levels; they passed on the
-partition in its first whole run (signoff-port-1).
+The kit's extra DRC rules are left out of both levels' sign-off. They run
+once before hand-off, each in a run of its own: `make drc-extra-port` on the
+partition and `make drc-extra-top` on release 1.2's top (run table,
+drc-extra-port and drc-extra-top).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and the IHP
