@@ -354,12 +354,13 @@ eco-pair-timing:
 	cp $(PAIR_CONES_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_0_eco_in.odb
 	cp $(PAIR_CONES_RESULTS)/6_final.sdc $(PAIR_RESULTS)/6_0_eco_in.sdc
 	cp $(PAIR_CONES_RESULTS)/6_final.sdc $(PAIR_RESULTS)/5_route.sdc
-	cp $(PAIR_CONES_RESULTS)/1_2_yosys.v $(PAIR_CONES_RESULTS)/1_2_yosys.sdc $(PAIR_RESULTS)/
+	cp $(PAIR_CONES_RESULTS)/1_2_yosys.v $(PAIR_CONES_RESULTS)/1_2_yosys.sdc \
+	  $(PAIR_CONES_RESULTS)/shaper_port_clock_signoff.txt $(PAIR_RESULTS)/
 	cp $(PAIR_CONES_REPORTS)/scan_chains.txt $(PAIR_CONES_REPORTS)/supply_taps.txt $(PAIR_CONES_REPORTS)/eco_cones.txt \
 	  $(PAIR_CONES_REPORTS)/eco_removed.txt $(PAIR_CONES_REPORTS)/eco_added.txt $(PAIR_REPORTS)/
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run \
 	  ECO_PARASITICS=$(PAIR_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) \
-	  ECO_ADDED=$(PAIR_REPORTS)/eco_added.txt \
+	  ECO_ADDED=$(PAIR_REPORTS)/eco_added.txt CLOCK_PORT_REPORT=$(PAIR_RESULTS)/shaper_port_clock_signoff.txt \
 	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_pair_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
 	$(call stage_reports,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
