@@ -31,6 +31,116 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK RE-TRIM OF THE NEW GATES
+# The new gates were trimmed on estimated wires. On sign-off's extraction each
+# is brought to the partitions' mean register arrival again, by taking out
+# fine stages of its own chain or adding them, to the nearest step. The
+# trims of release 1.1 stay as they are.
+source [file join [file dirname [info script]] clock_groups.tcl]
+set target [partition_target]
+set step [lindex $::env(CLOCK_TRIM_DELAYS) end]
+
+# A new chain's head loads a stage of release 1.1's trims and slows that
+# stage's own group. Where the stage is a delay cell, the head moves in front
+# of it, and the head is a smaller buffer, with half the input load. The
+# re-trim below adds what the new gates then lack.
+set retrimmed {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $added [$inst getName]] || ![regexp {^clk_trim_eco_\d+_1$} [$inst getName]] } {
+    continue
+  }
+  if { [[$inst getMaster] getName] == "sg13g2_buf_8" } {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    $inst setDoNotTouch $kept
+  }
+  set input [input_of $inst]
+  while { 1 } {
+    set net [$input getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == {} || ![regexp {^sg13g2_dlygate} [[$driver getMaster] getName]] } {
+      break
+    }
+    set upstream [[input_of $driver] getNet]
+    if { [llength [$upstream getITerms]] > 8 } {
+      break
+    }
+    foreach object [list $inst $net $upstream] {
+      set held_state($object) [$object isDoNotTouch]
+      $object setDoNotTouch 0
+    }
+    $input disconnect
+    $input connect $upstream
+    foreach object [list $inst $net $upstream] {
+      $object setDoNotTouch $held_state($object)
+    }
+    $inst setLocation {*}[$driver getLocation]
+    lappend retrimmed [$net getName] [$upstream getName]
+  }
+}
+set fine [lindex $::env(CLOCK_TRIM_CELLS) end]
+set retrim_added 0
+set retrim_removed 0
+set worst 0.0
+set new_gates {}
+foreach inst [$block getInsts] {
+  if { [dict exists $added [$inst getName]] && [[$inst getMaster] getName] == $::env(CLOCK_GATE_CELL) } {
+    lappend new_gates $inst
+  }
+}
+foreach inst $new_gates {
+  set pin [$inst findITerm CLK]
+  set miss [expr {[mean_arrival [sinks_below [[$inst findITerm GCLK] getNet]]] - $target}]
+  if { abs($miss) > abs($worst) } {
+    set worst $miss
+  }
+  set count [expr {int(round($miss / $step))}]
+  while { $count > 0 } {
+    set net [$pin getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == {} || [llength [$net getITerms]] != 2 || [[$driver getMaster] getName] != $fine
+         || ![string match clk_trim_eco_* [$driver getName]] } {
+      break
+    }
+    set upstream [[input_of $driver] getNet]
+    foreach object [list $inst $driver $upstream $net] {
+      $object setDoNotTouch 0
+    }
+    $pin disconnect
+    $pin connect $upstream
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $upstream setDoNotTouch 1
+    lappend retrimmed [$upstream getName]
+    incr retrim_removed
+    incr count -1
+  }
+  if { $count < 0 } {
+    insert_chain clk_trim_eco_retrim_[incr retrim_added] [list $pin] [lrepeat [expr {-$count}] $fine]
+    lappend retrimmed [[[input_of [$block findInst clk_trim_eco_retrim_${retrim_added}_1]] getNet] getName] \
+      [[$pin getNet] getName]
+  }
+}
+utl::info FLW 732 [format "Timing ECO: new gates re-trimmed, worst %+.3f ns from the target %.3f ns; %d stages taken out, %d chains added." \
+  $worst $target $retrim_removed $retrim_added]
+
+foreach inst [$block getInsts] {
+  if { [string match clk_trim_eco_retrim_* [$inst getName]] } {
+    dict set added [$inst getName] 1
+  }
+}
+
 # HELD
 # Only the nets that break a slew or load limit on these parasitics stay
 # open. Buffers that the band has no room for beside their wires would be
@@ -97,6 +207,12 @@ foreach inst [$block getInsts] {
     if { $net != "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $retrimmed {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
