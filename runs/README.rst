@@ -702,3 +702,25 @@ names the run record beside this table by its title.
      - 
      - b3741d8
      - Counter pair ECO
+   * - drc-extra-top
+     - shaper_top, release 1.2
+     - the kit's extra DRC rules on the ECO'd top's GDS of pair-t28, 1 h 30 min: PASS, 3 of 3 (the partition a black box that passed drc-extra-port's GDS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ee3b99b
+     - Counter pair ECO
+   * - make-signoff-4
+     - both, release 1.1
+     - `make signoff` from a clean checkout, build empty, 103 min to the end of release 1.1's checks: SIGNOFF PASS partition (29 checks) and top (30), every own check passed
+     - +0.868 / +0.513
+     - 0
+     - +0.081 / +0.108
+     - 242 tracks
+     - 0
+     - 714,035 / 344,399
+     - 28c4033
+     - Counter pair ECO

@@ -67,13 +67,18 @@ layouts (commits 4d2924f and df00853), the whole sign-off of each level in
 the same build gave SIGNOFF PASS for the partition (signoff-port-6, 30 checks)
 and for the top with its four partition copies (signoff-top-6, 31 checks).
 
-**Status, from make-signoff-3 alone: not signed off.** Its sign-off ended in
-SIGNOFF FAIL at both levels on the record check alone, because the recorded
-figures predate the new clock; every other check and every own check passed,
-the clock tree targets included. With the record renewed, both levels give
-SIGNOFF PASS on the same layouts (signoff-port-6, signoff-top-6), and
-`signoff/pending` holds only the `tool:` row below. A clean `make signoff`
-from the record commits, which would sign the design off, was not run.
+**Status: signed off, from make-signoff-4.** `make signoff` from a clean
+checkout of commit 28c4033, with `build/` empty, rebuilt both levels
+byte for byte as make-signoff-3 did (the top's final DEF and netlist have the
+same checksums) and gave SIGNOFF PASS for the partition (29 checks) and for
+the top with its four partition copies (30 checks), `record` and `levels`
+included. Every own check passed: hand-off views and their Liberty check,
+floorplan, gated flops (97.1%), scan shift, four-state reset, SRAM power
+settings, power ratios, flat timing in 9 sessions, the clock tree targets at
+every corner and the IR maps. `lock` is N/A there, since a clean checkout has
+no copy of the specification's limits to compare with; it passes in the
+project's own working tree. make-signoff-3's status, not signed off on the
+record check alone, is replaced by this run.
 
 Against release 1.0 the top's registers spread 0.168 ns at slow instead of
 0.558 ns and are reached 3.05 ns after the `clk` pin instead of 4.73 ns, the
@@ -90,9 +95,9 @@ Open:
   `signoff/pending`: sign-off 1.6d still counts 4.3% and 1.4% of it, and the
   counted figure stands in.
 * Three mutants survive with their reasons (`runs/bench_mutants.rst`).
-* The kit's extra DRC rules and the density check are left out at the top,
-  as sign-off leaves them out above 10,000 cells.
-* A second clean `make signoff` after the record commits was not run.
+* The density check is left out at both levels. The kit's extra DRC rules
+  are left out of both levels' sign-off above 10,000 cells, and ran once on
+  the partition and on release 1.2's top (drc-extra-port, drc-extra-top).
 
 
 ## Release 1.0
