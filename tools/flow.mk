@@ -365,3 +365,6 @@ eco-pair-timing:
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
 	$(call stage_reports,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
 	$(call stage_image,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
+	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_BUILD)/shaper_top/top_pair_small.png \
+	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=6_final_small_image
