@@ -669,3 +669,24 @@ We estimate 1,300 cells added: 546 from the netlists, about 350 buffers in
 front of start nets, 24 gate copies with their clock buffers, about 50 trim
 cells and about 300 repair buffers. About 100 cells are removed. The ECO's
 sign-off configuration sets the ceiling at twice the estimate, 2,600 cells.
+
+Result
+~~~~~~
+
+The ECO as built (run record of the counter pair ECO) differs from the plan
+in three ways:
+
+- The new gates hang from a stage of a strip gate's trim chain through a
+  chain whose head is a ``sg13g2_buf_4``, moved in front of the delay cell
+  that the stage ends in. A second stage re-trims them on sign-off's
+  extraction by taking fine stages out of their own chains.
+- New loads of start nets hang behind a buffer beside the driver only where
+  the driver is a comb cell; register outputs feed new loads directly.
+- A timing stage on sign-off's parasitics buffers the nets over a slew or
+  load limit and repairs hold. It does not repair setup, since the buffers it
+  adds on this band are placed far from their wires.
+
+For the chip nothing changes at the pins. The top's hand-off views of
+release 1.2 are written from the ECO'd top by ``make views`` with
+``VARIANT=pair`` into ``build/views_1.2``. Its worst setup slack at the top
+is +0.241 ns and its worst hold slack +0.083 ns (make-signoff-4).

@@ -66,51 +66,84 @@ t1 to t28, commits up to baf19af). What each trial showed:
 - At t19 and t27 the sign-off run passed frozen, routing, antenna, slack
   and clocks and failed seven, then one slew limit. The timing stage with a
   20% margin on the nets over a limit (t28) passed electrical.
+- ``make clock-tree`` on t28 missed the skew target: 0.388 ns at slow across
+  all registers. On sign-off's extraction the new groups came 0.14 to 0.30 ns
+  after the partitions' mean register arrival, where estimated wires had put
+  them within 0.08 ns. The timing stage now re-trims them there by taking
+  out fine stages of their own chains, which left 0.324 ns (t29). The
+  latest register was then release 1.1's ``g_oam[2].u_oam.access_read_data``
+  behind a delay cell of the trims that the new chain's ``sg13g2_buf_8``
+  hung behind, 0.12 ns later than in release 1.1. The head is now a
+  ``sg13g2_buf_4`` moved in front of such a delay cell, which left 0.270 ns
+  (t32). Keeping heads behind delay cells whose input net drives more than
+  three loads (t33) and choosing only stages behind buffers in the first
+  stage (t30) were worse, at 0.380 ns and a setup miss of 0.26 ns.
 
 Release run
 -----------
+
+make-signoff-4 ran ``make signoff`` from a clean checkout of 28c4033, with
+``build/`` empty. It rebuilt release 1.1 with the same top DEF and netlist as
+make-signoff-3 and signed it off. Its release 1.2 part was stopped in the
+sign-off run and done again in the same build at 37cb99a, whose timing stage
+re-trims the new gates: ``make eco-pair-timing``, the ECO's whole sign-off
+and every own check, with the variables of ``make signoff``. The first
+stage's DEF is the same at both commits, and the final DEF is the same as
+trial t34's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1 (make-signoff-3)
-     - release 1.2 (t28 on make-signoff-3's databases)
-   * - setup, top, slow (sign-off)
+     - release 1.1 (make-signoff-4)
+     - release 1.2 (make-signoff-4)
+   * - setup, top, slow
      - +0.513 ns
-     - +0.256 ns
-   * - hold, top, fast (sign-off)
+     - +0.241 ns
+   * - hold, top, fast
      - +0.108 ns
-     - +0.094 ns
+     - +0.083 ns
    * - cells added / removed / resized / moved
      - 
-     - 1,444 / 97 / 0 / 0 (t27)
+     - 1,415 / 97 / 0 / 0
    * - nets rerouted
      - 
-     - 2,906 (t27)
+     - 2,870
    * - wire length
      - 2.516 m
      - 2.836 m
-   * - power at full load (sign-off)
+   * - power at full load
      - 78.71 mW
-     - 79.15 mW
+     - 79.06 mW
+   * - clock power at full load
+     - 6.558 mW
+     - 6.810 mW
+   * - IR drop, worst rail
+     - 5.812 mV (0.484%)
+     - 5.836 mV (0.486%)
 
-Lines from the reports of t28:
+The 1,415 added cells against the plan's 1,300: 546 from the netlists (164
+flops, 4 gates and 378 comb cells), 20 gate copies and 24 clock buffers, 337
+buffers in front of start nets, the trim chains, 495 repair buffers of the
+first stage, and the timing stage's few, which also took 29 trim stages out.
+The plan had counted the gates twice and left out the clock buffers (review
+row P12), and had about 300 repair buffers.
+
+Lines from the ECO's sign-off report:
 
 ::
 
    PASS  frozen       7 of 7 items passed
-           note: placement: frozen.except allows 97 changes
-           note: clock_tree: frozen.except allows 257 changes
-   PASS  electrical   28 of 28 items passed
-   PASS  slack        69 of 69 items passed
    PASS  equiv        6 of 6 items passed
-           note: compared only with scan_en = 0
+   PASS  faults       5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS shaper_top_eco: 32 passed; not applicable: lock, rebuilt
 
 What lost margin
 ----------------
 
-Setup at the top fell from +0.513 to +0.256 ns, more than the 0.05 ns that
+Setup at the top fell from +0.513 to +0.241 ns, more than the 0.05 ns that
 the request allows. The path runs from ``g_oam[0].u_oam.leaf3[7]`` through
 the capture's leaf compare and the reply select to
 ``g_oam[0].u_oam.access_read_data[21]``. Port 0's ``leaf3`` flops stand near
@@ -118,7 +151,7 @@ x = 1,000 um, its capture flops in the free gaps near x = 1,600 um at the
 mouth of the vertical channel, and its reply registers from x = 940 to
 1,610 um, so the compare and the select each cross about 600 um of the full
 band, with buffers legalized away from their wires. Hold fell from +0.108
-to +0.094 ns, within the allowance.
+to +0.083 ns, within the allowance.
 
 What was not checked or stays open
 ----------------------------------
