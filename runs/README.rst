@@ -724,3 +724,14 @@ names the run record beside this table by its title.
      - 714,035 / 344,399
      - 28c4033
      - Counter pair ECO
+   * - make-signoff-4 (release 1.2 part)
+     - shaper_top, release 1.2
+     - in make-signoff-4's build at 37cb99a: timing stage, the ECO's whole sign-off SIGNOFF PASS (32 checks), every own check (see the run record)
+     - +0.241
+     - 0
+     - +0.083
+     - 1,068 tracks (incremental route)
+     - 0
+     - 367,371
+     - 37cb99a
+     - Counter pair ECO

@@ -40,7 +40,55 @@ stage buffers the nets that break a limit on sign-off's parasitics. The ECO
 is not metal-only: release 1.1 has no spare cells. The partition and its
 views are release 1.1's.
 
-STATUS_PLACEHOLDER
+**Status: SIGNOFF PASS, with two own targets open.** make-signoff-4 ran
+`make signoff` from a clean checkout of 28c4033 with `build/` empty. Its
+release 1.2 part was run again in the same build at commit 37cb99a, whose
+timing stage re-trims the new clock gates (the first stage's result is the
+same at both commits, byte for byte). The ECO'd top's sign-off gave
+SIGNOFF PASS (`signoff/shaper_top_eco.toml`, 32 checks): frozen against
+release 1.1's routed top, equivalence with the patched RTL's netlist, the
+five planted faults, coverage with every patched line, mutants, gate-level
+simulation, DRC and LVS among them. Every own check on the ECO'd top passed
+but the clock tree's skew at slow: hand-off views (`build/views_1.2`) and
+their Liberty check, floorplan, gated flops (97.2%), scan shift through every
+chain (26,302 flops), four-state reset on the patched RTL and the final
+netlist, SRAM power settings, power ratios (idle 8.3%, one port 31.1%), flat
+timing in 9 sessions (setup +0.240 ns, hold +0.082 ns) and the IR maps
+(0.486%).
+
+| figure | release 1.1 (make-signoff-4) | release 1.2 (make-signoff-4) |
+|---|---|---|
+| setup, top, slow | +0.513 ns | +0.241 ns |
+| hold, top, fast | +0.108 ns | +0.083 ns |
+| cells added / removed / resized / moved (frozen) | | 1,415 / 97 / 0 / 0 (ceiling 2,600) |
+| nets routed again | | 2,870 |
+| wire length | 2.516 m | 2.836 m |
+| power at full load, top | 78.71 mW | 79.06 mW |
+| clock power, top, full load | 6.558 mW | 6.810 mW |
+| static IR drop, worst rail | 0.484% | 0.486% |
+| coverage of the patched RTL, lines and branches | | 100% and 99.8%, no patched line uncovered |
+
+Open in release 1.2:
+
+* Setup at the top lost 0.272 ns, more than the 0.05 ns allowed. The path
+  runs from `g_oam[0].u_oam.leaf3` through the capture's leaf compare and the
+  reply select to `access_read_data`: the band beside the strips is full, so
+  the capture flops stand in the free gaps at the vertical channel's mouth,
+  about 600 um from both ends of the path.
+* `make clock-tree` misses the skew target across all registers at slow:
+  0.270 ns against 0.25 ns (0.195 ns in release 1.1); the top's own
+  registers spread 0.237 ns, and typical and fast meet. The latest register
+  is release 1.1's `g_oam[1].u_oam.bytes_value5[23]`, 0.075 ns later than
+  release 1.1's latest. Its clock comes through a leaf net of the builder
+  from which the new gates' clock head of port 1 most likely also hangs now.
+* The top's incremental global route reports 1,068 tracks of overflow above
+  the least its routes held, near (3,154, 2,390) um in front of port 2's OAM
+  memories, against 242 tracks of release 1.1's whole global route, which was
+  measured another way. No gcell edge carries more wires than free tracks,
+  and detailed routing ends clean.
+* The kit's extra DRC rules ran on the ECO'd top of trial pair-t28 (PASS),
+  not on the release's GDS. The two share the first stage and differ in the
+  timing stage's cells, which re-trims the new gates in the release.
 
 ## Release 1.1
 
@@ -134,8 +182,10 @@ report, a review case or a failing test.
 
 ## Targets
 
-Figures are from make-signoff-3 unless the run column says otherwise; the
-whole sign-off runs signoff-port-6 and signoff-top-6 were run in its build.
+These are release 1.1's targets. Its figures came from make-signoff-3 (and
+the re-runs signoff-port-6 and signoff-top-6 in its build), and make-signoff-4
+reproduced them from a clean checkout with the same layouts. Release 1.2's
+figures are in its own section above.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
