@@ -36,7 +36,7 @@ Trials
 ------
 
 The scripts were tried on a copy of make-signoff-3's databases (trials
-t1 to t28, commits up to baf19af). What each trial showed:
+t1 to t34, commits up to 37cb99a). What each trial showed:
 
 - The band beside the strips is full. The legalizer moved the first trials'
   cells up to 830 um, since only gaps of one to four sites were free near
