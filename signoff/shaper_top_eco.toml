@@ -164,6 +164,16 @@ reason = "the capture flops are new sinks of the clock, behind new clock gates (
 figure = "cells_added"
 max = 2600
 
+# The change may cost the top 0.05 ns of setup and of hold against release 1.1's signed-off top
+# (make-signoff-4: setup +0.513 ns, hold +0.108 ns, sign-off's setup_slack_ns and hold_slack_ns).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.463
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.058
+
 # FAULTS
 # Bugs of the counter pair change, planted in its RTL patch; make eco-src then patches the copy again.
 [[fault]]

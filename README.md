@@ -68,7 +68,11 @@ timing in 9 sessions (setup +0.240 ns, hold +0.082 ns) and the IR maps
 | static IR drop, worst rail | 0.484% | 0.486% |
 | coverage of the patched RTL, lines and branches | | 100% and 99.8%, no patched line uncovered |
 
-Open in release 1.2:
+Open in release 1.2, each listed in `signoff/pending` with its figure:
+the setup miss as a goal of the ECO's configuration (at least +0.463 ns,
+release 1.1's +0.513 ns less 0.05 ns), which that configuration now holds
+with the hold goal (at least +0.058 ns), and the skew as an own row. With
+the goals in, release 1.2's commit would read SIGNOFF OPEN, not PASS.
 
 * Setup at the top lost 0.272 ns, more than the 0.05 ns allowed. The path
   runs from `g_oam[0].u_oam.leaf3` through the capture's leaf compare and the
