@@ -63,6 +63,32 @@ proc driver_of { net } {
   return {}
 }
 
+# A start net behind hold delay cells is taken in front of them. They serve
+# the old loads' hold, and would cost a new path up to 0.9 ns at slow.
+proc ahead_of_delays { net } {
+  global before
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver == {} } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![dict exists $before [$inst getName]] || ![regexp {^sg13g2_dlygate} [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set upstream {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set upstream [$iterm getNet]
+      }
+    }
+    if { $upstream == {} } {
+      return $net
+    }
+    set net $upstream
+  }
+}
+
 # START STATE
 set before [dict create]
 set statuses [dict create]
@@ -151,7 +177,7 @@ proc output_net { name pin } {
 # A source of the netlist as a net of the database. Of the pins that share a
 # net, the one nearest to the given point is taken.
 set ties [dict create]
-proc source_net { reference point } {
+proc source_net { reference point { owner {} } } {
   global block db ties
   set kind [lindex $reference 0]
   switch $kind {
@@ -178,12 +204,25 @@ proc source_net { reference point } {
           continue
         }
         # A macro's pin counts as far, since its net may run across the die.
-        # A clock is taken where it has the fewest loads, since the taps
-        # already drive as many as Liberty allows: in front of a gate's
-        # own trim chain.
+        # A clock is taken from the gate nearest in the hierarchy, and of
+        # those where it has the fewest loads, since the taps already drive
+        # as many as Liberty allows: in front of a gate's own trim chain. Ties
+        # go by the netlist's order, not by place, so that the choice stays
+        # when the placement changes.
         set far [expr {[distance $inst $point] + ([[$inst getMaster] isBlock] ? 1e12 : 0)}]
         if { $clock } {
-          set far [expr {$far + 1e9 * [llength [[[$inst findITerm $pin] getNet] getITerms]]}]
+          set shared 0
+          set other [string map {\\ ""} [$inst getName]]
+          while { $shared < [string length $owner] && [string index $owner $shared] == [string index $other $shared] } {
+            incr shared
+          }
+          set loads 0
+          foreach load [[[$inst findITerm $pin] getNet] getITerms] {
+            if { [string map {\\ ""} [[$load getInst] getName]] != $owner } {
+              incr loads
+            }
+          }
+          set far [expr {-1e12 * $shared + 1e9 * $loads}]
         }
         if { $best == {} || $far < [lindex $best 0] } {
           set best [list $far $inst $pin]
@@ -193,7 +232,11 @@ proc source_net { reference point } {
         utl::error FLW 707 "No cell of the routed top shares the net of $pins."
       }
       lassign $best far inst pin
-      return [[$inst findITerm $pin] getNet]
+      set net [[$inst findITerm $pin] getNet]
+      if { !$clock } {
+        set net [ahead_of_delays $net]
+      }
+      return $net
     }
     net {
       set net [find_net [lindex $reference 1]]
@@ -239,14 +282,14 @@ proc connect_inputs { final } {
     set inst [find_inst $name]
     set point [expr {$final ? [$inst getLocation] : [home $group]}]
     foreach {pin reference} $connections {
-      if { $final && [lindex $reference 0] ni {sinks net} } {
+      if { $final && [lindex $reference 0] ni {sinks net pin} } {
         continue
       }
       set iterm [$inst findITerm $pin]
       if { $iterm == "NULL" } {
         utl::error FLW 711 "No pin $pin on $name."
       }
-      set net [source_net $reference $point]
+      set net [source_net $reference $point $name]
       if { $final } {
         set net [isolated $net $group]
       }
@@ -526,6 +569,222 @@ proc place_in_gaps { insts { anchors {} } } {
   }
 }
 
+# ROOM BY BOUNDED SHIFTS
+# A new cell may also take a place that release 1.1's movable cells make for
+# it, each shifting along its own row by at most the bound from where it
+# stood. Held cells, macros and the new cells themselves stay put. The place
+# of least cost near the target is taken: its distance, plus half of the
+# distance that the others shift.
+set room_bound [expr {round($::env(ECO_ROOM_BOUND) * $dbu)}]
+set room_search [expr {round($::env(ECO_ROOM_SEARCH) * $dbu)}]
+set room_rows $::env(ECO_ROOM_ROWS)
+set movable [dict create]
+set names [open $::env(ECO_MOVABLE)]
+foreach name [split [string trim [read $names]] "\n"] {
+  dict set movable $name 1
+}
+close $names
+
+# Cells still to be placed are left out of the rows.
+proc room_rows { pending } {
+  global block row_segments row_cells row_height
+  set row_segments [dict create]
+  set row_cells [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set ys [lsort -integer [dict keys $row_segments]]
+  set skip [dict create]
+  foreach inst $pending {
+    dict set skip $inst 1
+  }
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] || [[$inst getMaster] getType] == "CORE_SPACER" || [dict exists $skip $inst] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y $ys {
+      if { $y >= [$box yMin] && $y < [$box yMax] } {
+        dict lappend row_cells $y [list [$box xMin] [$box xMax] $inst]
+      }
+    }
+  }
+  foreach y [dict keys $row_cells] {
+    dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
+  }
+}
+
+proc can_shift { inst x } {
+  global movable before room_bound
+  set name [$inst getName]
+  if { ![dict exists $movable $name] } {
+    return 0
+  }
+  set start [lindex [dict get $before $name] 1 0]
+  expr {abs($x - $start) <= $room_bound}
+}
+
+# Shifts that open [x, x+width) in a row of cells, or {} where none may.
+proc room_at { cells x width low high } {
+  set shifts {}
+  set count [llength $cells]
+  set index 0
+  set top $count
+  while { $index < $top } {
+    set middle [expr {($index + $top) / 2}]
+    if { [lindex $cells $middle 1] <= $x } {
+      set index [expr {$middle + 1}]
+    } else {
+      set top $middle
+    }
+  }
+  # Cells left of the gap move left.
+  set right $index
+  if { $index < $count && [lindex $cells $index 0] < $x } {
+    set limit $x
+    set position $index
+    while { $position >= 0 } {
+      lassign [lindex $cells $position] x0 x1 inst
+      if { $x1 <= $limit } {
+        break
+      }
+      set moved [expr {$x0 - ($x1 - $limit)}]
+      if { $moved < $low || ![can_shift $inst $moved] } {
+        return {}
+      }
+      lappend shifts $inst $moved
+      set limit $moved
+      incr position -1
+    }
+    set right [expr {$index + 1}]
+  }
+  if { $x < $low || $x + $width > $high } {
+    return {}
+  }
+  # Cells right of it move right.
+  set limit [expr {$x + $width}]
+  set position $right
+  while { $position < $count } {
+    lassign [lindex $cells $position] x0 x1 inst
+    if { $x0 >= $limit } {
+      break
+    }
+    set moved $limit
+    if { $moved + ($x1 - $x0) > $high || ![can_shift $inst $moved] } {
+      return {}
+    }
+    lappend shifts $inst $moved
+    set limit [expr {$moved + $x1 - $x0}]
+    incr position
+  }
+  return [list ok $shifts]
+}
+
+proc place_with_room { insts anchors } {
+  global row_segments row_cells row_height room_search room_rows before
+  set left_over {}
+  set ys [lsort -integer [dict keys $row_segments]]
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    if { [dict exists $anchors $inst] } {
+      lassign [dict get $anchors $inst] ax ay
+    } else {
+      lassign [$inst getLocation] ax ay
+    }
+    set best {}
+    foreach y $ys {
+      if { abs($y - $ay) > $room_rows * $row_height } {
+        continue
+      }
+      set cells [expr {[dict exists $row_cells $y] ? [dict get $row_cells $y] : {}}]
+      foreach segment [dict get $row_segments $y] {
+        lassign $segment low high orient site
+        if { $high <= $ax - $room_search || $low >= $ax + $room_search } {
+          continue
+        }
+        set candidates [list [expr {$low + (($ax - $low) / $site) * $site}]]
+        foreach cell $cells {
+          if { [lindex $cell 1] > $ax - $room_search - $width && [lindex $cell 0] < $ax + $room_search + $width } {
+            lappend candidates [lindex $cell 1] [expr {[lindex $cell 0] - $width}]
+          }
+        }
+        foreach x $candidates {
+          if { abs($x - $ax) > $room_search || ($x - $low) % $site } {
+            continue
+          }
+          set room [room_at $cells $x $width $low $high]
+          if { $room == {} } {
+            continue
+          }
+          set cost [expr {abs($x - $ax) + abs($y - $ay)}]
+          foreach { other moved } [lindex $room 1] {
+            set cost [expr {$cost + 0.5 * abs($moved - [lindex [$other getLocation] 0])}]
+          }
+          if { $best == {} || $cost < [lindex $best 0] } {
+            set best [list $cost $x $y $orient [lindex $room 1]]
+          }
+        }
+      }
+    }
+    if { $best == {} } {
+      lappend left_over $inst
+      continue
+    }
+    lassign $best cost x y orient shifts
+    foreach { other moved } $shifts {
+      $other setLocation $moved [lindex [$other getLocation] 1]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set rows_of {}
+    foreach other [concat [list $inst] [dict keys [dict create {*}$shifts]]] {
+      set box [$other getBBox]
+      foreach row $ys {
+        if { $row >= [$box yMin] && $row < [$box yMax] } {
+          lappend rows_of $row
+        }
+      }
+    }
+    foreach row [lsort -unique -integer $rows_of] {
+      set list {}
+      foreach cell [expr {[dict exists $row_cells $row] ? [dict get $row_cells $row] : {}}] {
+        set other [lindex $cell 2]
+        if { $other != $inst } {
+          set box [$other getBBox]
+          lappend list [list [$box xMin] [$box xMax] $other]
+        }
+      }
+      set box [$inst getBBox]
+      if { $row >= [$box yMin] && $row < [$box yMax] } {
+        lappend list [list [$box xMin] [$box xMax] $inst]
+      }
+      dict set row_cells $row [lsort -integer -index 0 $list]
+    }
+  }
+  return $left_over
+}
+
+proc room_report {} {
+  global block before movable
+  set count 0
+  set farthest 0
+  set file [open $::env(REPORTS_DIR)/eco_moved.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 1] != [$inst getOrigin] } {
+      set shift [expr {[lindex [$inst getOrigin] 0] - [lindex [dict get $before $name] 1 0]}]
+      puts $file [format "%s %.2f" $name [expr {$shift / double([$block getDbUnitsPerMicron])}]]
+      incr count
+      set farthest [expr {max($farthest, abs($shift))}]
+    }
+  }
+  close $file
+  utl::info FLW 742 [format "ECO room: %d start cells shifted, at most %.2f um." $count [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+}
+
 set sequential {}
 set logic {}
 foreach inst $created {
@@ -558,13 +817,35 @@ foreach inst $sequential {
                                             [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
   }
 }
+# Flops and gates stand together in free gaps, which keeps their clock
+# short. The logic then takes room beside the start cells that it joins.
 set gaps [free_gaps]
 place_in_gaps $sequential $sequential_anchors
 settle $logic 6
-place_logic $logic
+room_rows $logic
+set left_over [place_with_room $logic {}]
+utl::info FLW 745 "ECO room: [llength $left_over] of [llength $logic] logic cells left to free gaps."
+set gaps [free_gaps]
+place_in_gaps $left_over
 legalize
+set placed [dict create]
+foreach inst $created {
+  dict set placed $inst 1
+}
 connect_inputs 1
+set isolation_buffers {}
+foreach inst $created {
+  if { ![dict exists $placed $inst] } {
+    lappend isolation_buffers $inst
+  }
+}
+room_rows $isolation_buffers
+set left_over [place_with_room $isolation_buffers {}]
+set gaps [free_gaps]
+place_in_gaps $left_over
 legalize
+room_report
+utl::info FLW 743 "ECO room: [llength $left_over] isolation buffers placed in free gaps."
 utl::info FLW 721 "ECO: [dict size $isolations] start nets feed new loads through a buffer."
 
 # CLOCK GATE COPIES
@@ -836,13 +1117,27 @@ dict for {family gates} $families {
       break
     }
     # The walk stops at a tap and never passes a clock gate, whose enable
-    # the new gates must stay behind.
+    # the new gates must stay behind, nor the builder's inverters, whose
+    # groups no trim balances. Where no stage comes early enough, the
+    # earliest trim stage serves, and the gates come late by the rest.
+    if { $loads < 8 } {
+      set earliest [list $net $at]
+    }
+    set above [[input_of [$driver getInst]] getNet]
+    set above_driver [driver_of $above]
     if { [string match clk_tap_* [[$driver getInst] getName]]
-         || [[[$driver getInst] getMaster] getName] == $::env(CLOCK_GATE_CELL) } {
+         || [[[$driver getInst] getMaster] getName] == $::env(CLOCK_GATE_CELL)
+         || $above_driver == {} || [regexp {^sg13g2_inv} [[[$above_driver getInst] getMaster] getName]] } {
       break
     }
-    set net [[input_of [$driver getInst]] getNet]
+    set net $above
   }
+  if { $chosen == {} && [info exists earliest] } {
+    set chosen $earliest
+    utl::warn FLW 744 [format "%s: no trim stage early enough, %.3f ns late at the earliest." $family \
+      [expr {[lindex $earliest 1] + $inside - ($target - 2 * $step)}]]
+  }
+  unset -nocomplain earliest
   if { $chosen == {} } {
     utl::error FLW 722 "No stage of the clock above $family comes early enough."
   }
@@ -924,7 +1219,18 @@ proc touched_nets {} {
   return $touched
 }
 
-set open_nets [touched_nets]
+# Nets that start cells drive stay as they are: the shifted cells only move
+# along their rows, and new loads hang from isolation buffers beside the
+# drivers, so a repair there would rebuild release 1.1's own buffering.
+set open_nets [dict create]
+dict for {name net} [touched_nets] {
+  set driver [driver_of $net]
+  if { $driver != {} && [dict exists $before [[$driver getInst] getName]]
+       && ![[[$driver getInst] getMaster] isBlock] && [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  dict set open_nets $name $net
+}
 set held {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && ![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] } {
@@ -956,7 +1262,25 @@ foreach object $held {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The repair's buffers take room beside the wires that they were put on.
+set known [dict create]
+foreach inst $created {
+  dict set known $inst 1
+}
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && ![dict exists $known $inst] } {
+    lappend repair_cells $inst
+  }
+}
+room_rows $repair_cells
+set left_over [place_with_room $repair_cells {}]
+utl::info FLW 746 "ECO room: [llength $left_over] of [llength $repair_cells] repair cells left to free gaps."
+set gaps [free_gaps]
+place_in_gaps $left_over
 legalize
+room_report
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
