@@ -262,6 +262,16 @@ only at a fixed thread count. Other targets are `synth-port`, `synth-top`, `plac
 Liberty views against them (`make liberty-check`), as the integration notes
 describe under "Hand-off views".
 
+`make eco-diagnosis` compares release 1.1's routed top with release 1.2's,
+each on its own sign-off SPEF and one corner per session. It gives the
+launch clock path of named registers stage by stage with the coupling that
+each net gained, every clock net whose load changed, the top registers that
+moved, the worst setup paths with each cell's place and wire, and the free
+placement sites beside each OAM strip with the places of the ECO's own
+cells. The databases, SPEF folders and output folder are the variables
+`DIAG_BEFORE_DB`, `DIAG_AFTER_DB`, `DIAG_BEFORE_SPEF`, `DIAG_AFTER_SPEF` and
+`DIAG_BUILD` (by default `build/eco_diagnosis`).
+
 The kit's extra DRC rules are left out of both levels' sign-off. They run
 once before hand-off, each in a run of its own: `make drc-extra-port` on the
 partition and `make drc-extra-top` on release 1.2's top (run table,
