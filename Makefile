@@ -30,6 +30,7 @@ include tools/synth.mk
 -include tools/flow.mk
 include scripts/power.mk
 include scripts/checks.mk
+include scripts/overflow.mk
 
 # SIGN-OFF
 SIGNOFF := taskset -c $(CPUS) signoff
