@@ -7,7 +7,7 @@ from collections import defaultdict
 NUMBER = r"-?\d+(?:\.\d+)?"
 PLACE = rf"x ({NUMBER}) ({NUMBER}) y ({NUMBER}) ({NUMBER}) region (.+)"
 
-# Lines of measure_overflow.tcl's report; the keys marked once may appear only once.
+# Lines of the report of measure_overflow.tcl. A key marked True may appear only once.
 LINES = {
     "head": (True, re.compile(r"^overflow_report (\S+)$")),
     "database": (True, re.compile(r"^database (\S+)$")),

@@ -131,10 +131,10 @@ def test_report_without_end_fails(tmp_path):
 
 
 def test_unparsed_line_fails(tmp_path):
-    text = report(BEFORE).replace("threads 2\n", "threads 2\n[WARNING GRT-0115] Global routing finished with congestion.\n")
+    text = report(BEFORE).replace("threads 2\n", "threads 2\nWarning: the route ended with congestion\n")
     status, output = run(tmp_path, text, report(BEFORE))
     assert status == 2, output
-    assert "cannot parse '[WARNING GRT-0115]" in output
+    assert "cannot parse 'Warning: the route ended with congestion'" in output
 
 
 def test_incomplete_route_fails(tmp_path):
