@@ -735,3 +735,25 @@ names the run record beside this table by its title.
      - 367,371
      - 37cb99a
      - Counter pair ECO
+   * - overflow-1
+     - shaper_top, release 1.1 and 1.2
+     - make overflow-compare on make-signoff-4's final tops: every signal net routed from scratch with the top's own settings; FAIL, release 1.2 above release 1.1
+     - 
+     - 
+     - 
+     - 236 / 1,029 tracks
+     - 
+     - 
+     - 281208e
+     - Global route overflow of both releases
+   * - overflow-steps
+     - shaper_top, release 1.1
+     - the same measure on make-signoff-4's flow input (242 tracks, as the flow's log, with the whole hook and the router's own options), global route stage and final base top
+     - 
+     - 
+     - 
+     - 242 / 246 / 228 tracks
+     - 
+     - 
+     - 281208e
+     - Global route overflow of both releases

@@ -63,6 +63,7 @@ timing in 9 sessions (setup +0.240 ns, hold +0.082 ns) and the IR maps
 | cells added / removed / resized / moved (frozen) | | 1,415 / 97 / 0 / 0 (ceiling 2,600) |
 | nets routed again | | 2,870 |
 | wire length | 2.516 m | 2.836 m |
+| global route overflow, routed from scratch (`make overflow-compare`) | 236 tracks, 215 edges | 1,029 tracks, 880 edges |
 | power at full load, top | 78.71 mW | 79.06 mW |
 | clock power, top, full load | 6.558 mW | 6.810 mW |
 | static IR drop, worst rail | 0.484% | 0.486% |
@@ -81,11 +82,14 @@ Open in release 1.2:
   is release 1.1's `g_oam[1].u_oam.bytes_value5[23]`, 0.075 ns later than
   release 1.1's latest. Its clock comes through a leaf net of the builder
   from which the new gates' clock head of port 1 most likely also hangs now.
-* The top's incremental global route reports 1,068 tracks of overflow above
-  the least its routes held, near (3,154, 2,390) um in front of port 2's OAM
-  memories, against 242 tracks of release 1.1's whole global route, which was
-  measured another way. No gcell edge carries more wires than free tracks,
-  and detailed routing ends clean.
+* Global route overflow rose from 236 to 1,029 tracks (215 to 880 gcell
+  edges) with both final tops routed from scratch in one way, the top's own
+  settings on every signal net (`make overflow-compare`, which fails on it;
+  run record "Global route overflow of both releases"). Nearly all of the
+  rise lies in the north strip at port 2's east OAM SRAM, on Metal3 and
+  Metal5 in front of it and on TopMetal1 over it. The ECO's incremental route
+  had reported 1,068 tracks above the least its routes held, which counts
+  something else. Detailed routing ends clean.
 * The kit's extra DRC rules ran on the ECO'd top of trial pair-t28 (PASS),
   not on the release's GDS. The two share the first stage and differ in the
   timing stage's cells, which re-trims the new gates in the release.
@@ -257,7 +261,7 @@ ECO'd top, into folders of their own (`build/views_1.2`, `build/checks/pair`,
 only at a fixed thread count. Other targets are `synth-port`, `synth-top`, `place-port`,
 `place-top`, `route-port`, `views-port`, `route-top`, `eco-top`, `power`,
 `power-ratios`, `sram-power`, `checks`, `flat-timing`, `clock-tree`, `ir-map`,
-`top-clock-image`, `coverage` and `bench`. `make views` writes the hand-off views of both routed levels to
+`top-clock-image`, `coverage`, `bench` and `overflow-compare`. `make views` writes the hand-off views of both routed levels to
 `build/views`, with sign-off's parasitics at each corner, and checks the
 Liberty views against them (`make liberty-check`), as the integration notes
 describe under "Hand-off views".
