@@ -31,6 +31,7 @@ include tools/synth.mk
 include scripts/power.mk
 include scripts/checks.mk
 include scripts/eco_diagnosis.mk
+include scripts/overflow.mk
 
 # SIGN-OFF
 SIGNOFF := taskset -c $(CPUS) signoff
