@@ -63,18 +63,24 @@ proc driver_of { net } {
   return {}
 }
 
-# A start net behind hold delay cells is taken in front of them. They serve
-# the old loads' hold, and would cost a new path up to 0.9 ns at slow.
+# A register's output behind hold delay cells is taken in front of them. They
+# serve the old loads' hold, and would cost a new path up to 0.9 ns at slow.
+# Delay cells inside a buffered net, such as a reset tree, stay in the path.
 proc ahead_of_delays { net } {
   global before
+  set start $net
   while { 1 } {
     set driver [driver_of $net]
     if { $driver == {} } {
-      return $net
+      return $start
     }
     set inst [$driver getInst]
-    if { ![dict exists $before [$inst getName]] || ![regexp {^sg13g2_dlygate} [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_s?df} $master] } {
       return $net
+    }
+    if { ![dict exists $before [$inst getName]] || ![regexp {^sg13g2_dlygate} $master] } {
+      return $start
     }
     set upstream {}
     foreach iterm [$inst getITerms] {
@@ -82,8 +88,8 @@ proc ahead_of_delays { net } {
         set upstream [$iterm getNet]
       }
     }
-    if { $upstream == {} } {
-      return $net
+    if { $upstream == {} || [llength [$upstream getITerms]] > 3 } {
+      return $start
     }
     set net $upstream
   }
@@ -193,7 +199,7 @@ proc source_net { reference point { owner {} } } {
       if { $net == "NULL" } {
         utl::error FLW 706 "[lindex $reference 1]/[lindex $reference 2] is not connected."
       }
-      return $net
+      return [nearest_branch $net $point]
     }
     sinks {
       lassign $reference kind pins clock
@@ -204,11 +210,10 @@ proc source_net { reference point { owner {} } } {
           continue
         }
         # A macro's pin counts as far, since its net may run across the die.
-        # A clock is taken from the gate nearest in the hierarchy, and of
-        # those where it has the fewest loads, since the taps already drive
-        # as many as Liberty allows: in front of a gate's own trim chain. Ties
-        # go by the netlist's order, not by place, so that the choice stays
-        # when the placement changes.
+        # A clock is taken from the sink nearest in the hierarchy, on a net
+        # that still has room under Liberty's fanout limit of 8, and of those
+        # from the nearest: for a gate, in front of another gate's own trim
+        # chain.
         set far [expr {[distance $inst $point] + ([[$inst getMaster] isBlock] ? 1e12 : 0)}]
         if { $clock } {
           set shared 0
@@ -222,7 +227,7 @@ proc source_net { reference point { owner {} } } {
               incr loads
             }
           }
-          set far [expr {-1e12 * $shared + 1e9 * $loads}]
+          set far [expr {-1e12 * $shared + ($loads >= 8 ? 1e9 : 0) + [distance $inst $point]}]
         }
         if { $best == {} || $far < [lindex $best 0] } {
           set best [list $far $inst $pin]
@@ -233,7 +238,7 @@ proc source_net { reference point { owner {} } } {
       }
       lassign $best far inst pin
       set net [[$inst findITerm $pin] getNet]
-      if { !$clock } {
+      if { !$clock && $::env(ECO_TAP_AHEAD) } {
         set net [ahead_of_delays $net]
       }
       return $net
@@ -272,6 +277,37 @@ proc source_net { reference point { owner {} } } {
   utl::error FLW 710 "Unknown source $reference."
 }
 
+# A register's output that release 1.1 buffered across the die is taken from
+# the branch whose buffer stands nearest, not from the register itself.
+proc nearest_branch { net point } {
+  set best [list [distance [[driver_of $net] getInst] $point] $net]
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  while { [llength $queue] } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      set load [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![dict exists $::before [$load getName]]
+           || ![regexp {^sg13g2_buf_} [[$load getMaster] getName]] } {
+        continue
+      }
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" && ![dict exists $seen [[$output getNet] getName]] } {
+          set branch [$output getNet]
+          dict set seen [$branch getName] 1
+          lappend queue $branch
+          set far [distance $load $point]
+          if { $far < [lindex $best 0] } {
+            set best [list $far $branch]
+          }
+        }
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
 # CONNECTIONS
 # Shared nets of the routed top are found from each cell's home first, and
 # again from its placed location once the copies have settled.
@@ -304,9 +340,16 @@ proc connect_inputs { final } {
 # driver, so that its own paths, such as the strips' adders behind the
 # bypass, keep their timing. Clock and tie nets are left as they are.
 set isolations [dict create]
+set critical_nets [dict create]
+set names [open $::env(ECO_CRITICAL_NETS)]
+foreach name [split [string trim [read $names]] "\n"] {
+  dict set critical_nets $name 1
+}
+close $names
 proc isolated { net group } {
-  global block db isolations before created
-  if { [$net getSigType] in {CLOCK POWER GROUND} || [string match eco_* [$net getName]] } {
+  global block db isolations before created critical_nets
+  if { [$net getSigType] in {CLOCK POWER GROUND} || [string match eco_* [$net getName]]
+       || ![dict exists $critical_nets [$net getName]] } {
     return $net
   }
   set driver {}
@@ -822,8 +865,9 @@ foreach inst $sequential {
 set gaps [free_gaps]
 place_in_gaps $sequential $sequential_anchors
 settle $logic 6
+place_logic $logic
 room_rows $logic
-set left_over [place_with_room $logic {}]
+set left_over [expr {$::env(ECO_ROOM_LOGIC) ? [place_with_room $logic {}] : {}}]
 utl::info FLW 745 "ECO room: [llength $left_over] of [llength $logic] logic cells left to free gaps."
 set gaps [free_gaps]
 place_in_gaps $left_over
@@ -840,12 +884,35 @@ foreach inst $created {
   }
 }
 room_rows $isolation_buffers
-set left_over [place_with_room $isolation_buffers {}]
-set gaps [free_gaps]
-place_in_gaps $left_over
+set left_over [expr {$::env(ECO_ROOM_ISOLATION) ? [place_with_room $isolation_buffers {}] : {}}]
+if { !$::env(ECO_DROP_ISOLATION) } {
+  set gaps [free_gaps]
+  place_in_gaps $left_over
+  set left_over {}
+}
+
+# An isolation buffer with no room beside its driver would only lengthen the
+# start net, so its loads go back onto that net and it is removed.
+foreach buffer $left_over {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      reconnect $iterm $input
+    }
+  }
+  dict for {key net} $isolations {
+    if { $net == $output } {
+      dict set isolations $key $input
+    }
+  }
+  set created [lsearch -all -inline -not -exact $created $buffer]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
 legalize
 room_report
-utl::info FLW 743 "ECO room: [llength $left_over] isolation buffers placed in free gaps."
+utl::info FLW 743 "ECO room: [llength $left_over] isolation buffers removed for want of room beside their drivers."
 utl::info FLW 721 "ECO: [dict size $isolations] start nets feed new loads through a buffer."
 
 # CLOCK GATE COPIES
@@ -1219,17 +1286,31 @@ proc touched_nets {} {
   return $touched
 }
 
-# Nets that start cells drive stay as they are: the shifted cells only move
-# along their rows, and new loads hang from isolation buffers beside the
-# drivers, so a repair there would rebuild release 1.1's own buffering.
+# Nets on release 1.1's critical paths stay as they are: their new loads
+# hang from isolation buffers beside the drivers, and a repair there would
+# rebuild release 1.1's own buffering.
 set open_nets [dict create]
+set pin_nets [dict create]
+foreach iterm $touched_pins {
+  dict set pin_nets [[$iterm getNet] getName] 1
+}
 dict for {name net} [touched_nets] {
-  set driver [driver_of $net]
-  if { $driver != {} && [dict exists $before [[$driver getInst] getName]]
-       && ![[[$driver getInst] getMaster] isBlock] && [$net getSigType] != "CLOCK" } {
+  if { $::env(ECO_REPAIR_START_NETS) } {
+    dict set open_nets $name $net
     continue
   }
-  dict set open_nets $name $net
+  if { [dict exists $critical_nets $name] } {
+    continue
+  }
+  set changed [dict exists $pin_nets $name]
+  foreach iterm [$net getITerms] {
+    if { ![dict exists $before [[$iterm getInst] getName]] } {
+      set changed 1
+    }
+  }
+  if { $changed } {
+    dict set open_nets $name $net
+  }
 }
 set held {}
 foreach net [$block getNets] {
@@ -1275,10 +1356,12 @@ foreach inst [$block getInsts] {
   }
 }
 room_rows $repair_cells
-set left_over [place_with_room $repair_cells {}]
+set left_over [expr {$::env(ECO_ROOM_REPAIR) ? [place_with_room $repair_cells {}] : $repair_cells}]
 utl::info FLW 746 "ECO room: [llength $left_over] of [llength $repair_cells] repair cells left to free gaps."
-set gaps [free_gaps]
-place_in_gaps $left_over
+if { $::env(ECO_ROOM_REPAIR) } {
+  set gaps [free_gaps]
+  place_in_gaps $left_over
+}
 legalize
 room_report
 report_worst_slack -max -digits 3

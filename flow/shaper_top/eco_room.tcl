@@ -152,3 +152,30 @@ foreach inst [$block getInsts] {
 close $held_file
 close $movable_file
 utl::info FLW 741 "ECO room: [join [lmap {key value} $counts { format "%s %d" $key $value }] {, }]."
+
+# NETS THAT NEED ISOLATION
+# New loads on a net of release 1.1 slow its own paths. Where those have less
+# setup slack at slow than the margin, the new loads hang from a buffer beside
+# the driver; other nets take them directly, and may be repaired.
+set isolate_margin $::env(ECO_ISOLATE_MARGIN)
+set critical_file [open $::env(REPORTS_DIR)/eco_critical_nets.txt w]
+set critical 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+      set pin [get_pins -quiet [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if { $pin != "" } {
+        set slack [get_property $pin slack_max]
+        if { $slack ne "INF" && $slack < $isolate_margin } {
+          puts $critical_file [$net getName]
+          incr critical
+        }
+      }
+    }
+  }
+}
+close $critical_file
+utl::info FLW 747 "ECO room: $critical nets of release 1.1 with less than $isolate_margin ns of setup slack."
