@@ -183,7 +183,7 @@ proc output_net { name pin } {
 # A source of the netlist as a net of the database. Of the pins that share a
 # net, the one nearest to the given point is taken.
 set ties [dict create]
-proc source_net { reference point { owner {} } } {
+proc source_net { reference point } {
   global block db ties
   set kind [lindex $reference 0]
   switch $kind {
@@ -199,7 +199,7 @@ proc source_net { reference point { owner {} } } {
       if { $net == "NULL" } {
         utl::error FLW 706 "[lindex $reference 1]/[lindex $reference 2] is not connected."
       }
-      return [nearest_branch $net $point]
+      return $net
     }
     sinks {
       lassign $reference kind pins clock
@@ -210,24 +210,12 @@ proc source_net { reference point { owner {} } } {
           continue
         }
         # A macro's pin counts as far, since its net may run across the die.
-        # A clock is taken from the sink nearest in the hierarchy, on a net
-        # that still has room under Liberty's fanout limit of 8, and of those
-        # from the nearest: for a gate, in front of another gate's own trim
-        # chain.
+        # A clock is taken where it has the fewest loads, since the taps
+        # already drive as many as Liberty allows: in front of a gate's
+        # own trim chain.
         set far [expr {[distance $inst $point] + ([[$inst getMaster] isBlock] ? 1e12 : 0)}]
         if { $clock } {
-          set shared 0
-          set other [string map {\\ ""} [$inst getName]]
-          while { $shared < [string length $owner] && [string index $owner $shared] == [string index $other $shared] } {
-            incr shared
-          }
-          set loads 0
-          foreach load [[[$inst findITerm $pin] getNet] getITerms] {
-            if { [string map {\\ ""} [[$load getInst] getName]] != $owner } {
-              incr loads
-            }
-          }
-          set far [expr {-1e12 * $shared + ($loads >= 8 ? 1e9 : 0) + [distance $inst $point]}]
+          set far [expr {$far + 1e9 * [llength [[[$inst findITerm $pin] getNet] getITerms]]}]
         }
         if { $best == {} || $far < [lindex $best 0] } {
           set best [list $far $inst $pin]
@@ -277,37 +265,6 @@ proc source_net { reference point { owner {} } } {
   utl::error FLW 710 "Unknown source $reference."
 }
 
-# A register's output that release 1.1 buffered across the die is taken from
-# the branch whose buffer stands nearest, not from the register itself.
-proc nearest_branch { net point } {
-  set best [list [distance [[driver_of $net] getInst] $point] $net]
-  set queue [list $net]
-  set seen [dict create [$net getName] 1]
-  while { [llength $queue] } {
-    set current [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$current getITerms] {
-      set load [$iterm getInst]
-      if { ![$iterm isInputSignal] || ![dict exists $::before [$load getName]]
-           || ![regexp {^sg13g2_buf_} [[$load getMaster] getName]] } {
-        continue
-      }
-      foreach output [$load getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" && ![dict exists $seen [[$output getNet] getName]] } {
-          set branch [$output getNet]
-          dict set seen [$branch getName] 1
-          lappend queue $branch
-          set far [distance $load $point]
-          if { $far < [lindex $best 0] } {
-            set best [list $far $branch]
-          }
-        }
-      }
-    }
-  }
-  return [lindex $best 1]
-}
-
 # CONNECTIONS
 # Shared nets of the routed top are found from each cell's home first, and
 # again from its placed location once the copies have settled.
@@ -318,14 +275,14 @@ proc connect_inputs { final } {
     set inst [find_inst $name]
     set point [expr {$final ? [$inst getLocation] : [home $group]}]
     foreach {pin reference} $connections {
-      if { $final && [lindex $reference 0] ni {sinks net pin} } {
+      if { $final && [lindex $reference 0] ni {sinks net} } {
         continue
       }
       set iterm [$inst findITerm $pin]
       if { $iterm == "NULL" } {
         utl::error FLW 711 "No pin $pin on $name."
       }
-      set net [source_net $reference $point $name]
+      set net [source_net $reference $point]
       if { $final } {
         set net [isolated $net $group]
       }
@@ -340,16 +297,9 @@ proc connect_inputs { final } {
 # driver, so that its own paths, such as the strips' adders behind the
 # bypass, keep their timing. Clock and tie nets are left as they are.
 set isolations [dict create]
-set critical_nets [dict create]
-set names [open $::env(ECO_CRITICAL_NETS)]
-foreach name [split [string trim [read $names]] "\n"] {
-  dict set critical_nets $name 1
-}
-close $names
 proc isolated { net group } {
-  global block db isolations before created critical_nets
-  if { [$net getSigType] in {CLOCK POWER GROUND} || [string match eco_* [$net getName]]
-       || ![dict exists $critical_nets [$net getName]] } {
+  global block db isolations before created
+  if { [$net getSigType] in {CLOCK POWER GROUND} || [string match eco_* [$net getName]] } {
     return $net
   }
   set driver {}
@@ -612,222 +562,6 @@ proc place_in_gaps { insts { anchors {} } } {
   }
 }
 
-# ROOM BY BOUNDED SHIFTS
-# A new cell may also take a place that release 1.1's movable cells make for
-# it, each shifting along its own row by at most the bound from where it
-# stood. Held cells, macros and the new cells themselves stay put. The place
-# of least cost near the target is taken: its distance, plus half of the
-# distance that the others shift.
-set room_bound [expr {round($::env(ECO_ROOM_BOUND) * $dbu)}]
-set room_search [expr {round($::env(ECO_ROOM_SEARCH) * $dbu)}]
-set room_rows $::env(ECO_ROOM_ROWS)
-set movable [dict create]
-set names [open $::env(ECO_MOVABLE)]
-foreach name [split [string trim [read $names]] "\n"] {
-  dict set movable $name 1
-}
-close $names
-
-# Cells still to be placed are left out of the rows.
-proc room_rows { pending } {
-  global block row_segments row_cells row_height
-  set row_segments [dict create]
-  set row_cells [dict create]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_height [expr {[$box yMax] - [$box yMin]}]
-    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
-  }
-  set ys [lsort -integer [dict keys $row_segments]]
-  set skip [dict create]
-  foreach inst $pending {
-    dict set skip $inst 1
-  }
-  foreach inst [$block getInsts] {
-    if { ![$inst isPlaced] || [[$inst getMaster] getType] == "CORE_SPACER" || [dict exists $skip $inst] } {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach y $ys {
-      if { $y >= [$box yMin] && $y < [$box yMax] } {
-        dict lappend row_cells $y [list [$box xMin] [$box xMax] $inst]
-      }
-    }
-  }
-  foreach y [dict keys $row_cells] {
-    dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
-  }
-}
-
-proc can_shift { inst x } {
-  global movable before room_bound
-  set name [$inst getName]
-  if { ![dict exists $movable $name] } {
-    return 0
-  }
-  set start [lindex [dict get $before $name] 1 0]
-  expr {abs($x - $start) <= $room_bound}
-}
-
-# Shifts that open [x, x+width) in a row of cells, or {} where none may.
-proc room_at { cells x width low high } {
-  set shifts {}
-  set count [llength $cells]
-  set index 0
-  set top $count
-  while { $index < $top } {
-    set middle [expr {($index + $top) / 2}]
-    if { [lindex $cells $middle 1] <= $x } {
-      set index [expr {$middle + 1}]
-    } else {
-      set top $middle
-    }
-  }
-  # Cells left of the gap move left.
-  set right $index
-  if { $index < $count && [lindex $cells $index 0] < $x } {
-    set limit $x
-    set position $index
-    while { $position >= 0 } {
-      lassign [lindex $cells $position] x0 x1 inst
-      if { $x1 <= $limit } {
-        break
-      }
-      set moved [expr {$x0 - ($x1 - $limit)}]
-      if { $moved < $low || ![can_shift $inst $moved] } {
-        return {}
-      }
-      lappend shifts $inst $moved
-      set limit $moved
-      incr position -1
-    }
-    set right [expr {$index + 1}]
-  }
-  if { $x < $low || $x + $width > $high } {
-    return {}
-  }
-  # Cells right of it move right.
-  set limit [expr {$x + $width}]
-  set position $right
-  while { $position < $count } {
-    lassign [lindex $cells $position] x0 x1 inst
-    if { $x0 >= $limit } {
-      break
-    }
-    set moved $limit
-    if { $moved + ($x1 - $x0) > $high || ![can_shift $inst $moved] } {
-      return {}
-    }
-    lappend shifts $inst $moved
-    set limit [expr {$moved + $x1 - $x0}]
-    incr position
-  }
-  return [list ok $shifts]
-}
-
-proc place_with_room { insts anchors } {
-  global row_segments row_cells row_height room_search room_rows before
-  set left_over {}
-  set ys [lsort -integer [dict keys $row_segments]]
-  foreach inst $insts {
-    set width [[$inst getMaster] getWidth]
-    if { [dict exists $anchors $inst] } {
-      lassign [dict get $anchors $inst] ax ay
-    } else {
-      lassign [$inst getLocation] ax ay
-    }
-    set best {}
-    foreach y $ys {
-      if { abs($y - $ay) > $room_rows * $row_height } {
-        continue
-      }
-      set cells [expr {[dict exists $row_cells $y] ? [dict get $row_cells $y] : {}}]
-      foreach segment [dict get $row_segments $y] {
-        lassign $segment low high orient site
-        if { $high <= $ax - $room_search || $low >= $ax + $room_search } {
-          continue
-        }
-        set candidates [list [expr {$low + (($ax - $low) / $site) * $site}]]
-        foreach cell $cells {
-          if { [lindex $cell 1] > $ax - $room_search - $width && [lindex $cell 0] < $ax + $room_search + $width } {
-            lappend candidates [lindex $cell 1] [expr {[lindex $cell 0] - $width}]
-          }
-        }
-        foreach x $candidates {
-          if { abs($x - $ax) > $room_search || ($x - $low) % $site } {
-            continue
-          }
-          set room [room_at $cells $x $width $low $high]
-          if { $room == {} } {
-            continue
-          }
-          set cost [expr {abs($x - $ax) + abs($y - $ay)}]
-          foreach { other moved } [lindex $room 1] {
-            set cost [expr {$cost + 0.5 * abs($moved - [lindex [$other getLocation] 0])}]
-          }
-          if { $best == {} || $cost < [lindex $best 0] } {
-            set best [list $cost $x $y $orient [lindex $room 1]]
-          }
-        }
-      }
-    }
-    if { $best == {} } {
-      lappend left_over $inst
-      continue
-    }
-    lassign $best cost x y orient shifts
-    foreach { other moved } $shifts {
-      $other setLocation $moved [lindex [$other getLocation] 1]
-    }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set rows_of {}
-    foreach other [concat [list $inst] [dict keys [dict create {*}$shifts]]] {
-      set box [$other getBBox]
-      foreach row $ys {
-        if { $row >= [$box yMin] && $row < [$box yMax] } {
-          lappend rows_of $row
-        }
-      }
-    }
-    foreach row [lsort -unique -integer $rows_of] {
-      set list {}
-      foreach cell [expr {[dict exists $row_cells $row] ? [dict get $row_cells $row] : {}}] {
-        set other [lindex $cell 2]
-        if { $other != $inst } {
-          set box [$other getBBox]
-          lappend list [list [$box xMin] [$box xMax] $other]
-        }
-      }
-      set box [$inst getBBox]
-      if { $row >= [$box yMin] && $row < [$box yMax] } {
-        lappend list [list [$box xMin] [$box xMax] $inst]
-      }
-      dict set row_cells $row [lsort -integer -index 0 $list]
-    }
-  }
-  return $left_over
-}
-
-proc room_report {} {
-  global block before movable
-  set count 0
-  set farthest 0
-  set file [open $::env(REPORTS_DIR)/eco_moved.txt w]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 1] != [$inst getOrigin] } {
-      set shift [expr {[lindex [$inst getOrigin] 0] - [lindex [dict get $before $name] 1 0]}]
-      puts $file [format "%s %.2f" $name [expr {$shift / double([$block getDbUnitsPerMicron])}]]
-      incr count
-      set farthest [expr {max($farthest, abs($shift))}]
-    }
-  }
-  close $file
-  utl::info FLW 742 [format "ECO room: %d start cells shifted, at most %.2f um." $count [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
-}
-
 set sequential {}
 set logic {}
 foreach inst $created {
@@ -860,59 +594,13 @@ foreach inst $sequential {
                                             [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
   }
 }
-# Flops and gates stand together in free gaps, which keeps their clock
-# short. The logic then takes room beside the start cells that it joins.
 set gaps [free_gaps]
 place_in_gaps $sequential $sequential_anchors
 settle $logic 6
 place_logic $logic
-room_rows $logic
-set left_over [expr {$::env(ECO_ROOM_LOGIC) ? [place_with_room $logic {}] : {}}]
-utl::info FLW 745 "ECO room: [llength $left_over] of [llength $logic] logic cells left to free gaps."
-set gaps [free_gaps]
-place_in_gaps $left_over
 legalize
-set placed [dict create]
-foreach inst $created {
-  dict set placed $inst 1
-}
 connect_inputs 1
-set isolation_buffers {}
-foreach inst $created {
-  if { ![dict exists $placed $inst] } {
-    lappend isolation_buffers $inst
-  }
-}
-room_rows $isolation_buffers
-set left_over [expr {$::env(ECO_ROOM_ISOLATION) ? [place_with_room $isolation_buffers {}] : {}}]
-if { !$::env(ECO_DROP_ISOLATION) } {
-  set gaps [free_gaps]
-  place_in_gaps $left_over
-  set left_over {}
-}
-
-# An isolation buffer with no room beside its driver would only lengthen the
-# start net, so its loads go back onto that net and it is removed.
-foreach buffer $left_over {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] != $buffer } {
-      reconnect $iterm $input
-    }
-  }
-  dict for {key net} $isolations {
-    if { $net == $output } {
-      dict set isolations $key $input
-    }
-  }
-  set created [lsearch -all -inline -not -exact $created $buffer]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
 legalize
-room_report
-utl::info FLW 743 "ECO room: [llength $left_over] isolation buffers removed for want of room beside their drivers."
 utl::info FLW 721 "ECO: [dict size $isolations] start nets feed new loads through a buffer."
 
 # CLOCK GATE COPIES
@@ -1184,27 +872,13 @@ dict for {family gates} $families {
       break
     }
     # The walk stops at a tap and never passes a clock gate, whose enable
-    # the new gates must stay behind, nor the builder's inverters, whose
-    # groups no trim balances. Where no stage comes early enough, the
-    # earliest trim stage serves, and the gates come late by the rest.
-    if { $loads < 8 } {
-      set earliest [list $net $at]
-    }
-    set above [[input_of [$driver getInst]] getNet]
-    set above_driver [driver_of $above]
+    # the new gates must stay behind.
     if { [string match clk_tap_* [[$driver getInst] getName]]
-         || [[[$driver getInst] getMaster] getName] == $::env(CLOCK_GATE_CELL)
-         || $above_driver == {} || [regexp {^sg13g2_inv} [[[$above_driver getInst] getMaster] getName]] } {
+         || [[[$driver getInst] getMaster] getName] == $::env(CLOCK_GATE_CELL) } {
       break
     }
-    set net $above
+    set net [[input_of [$driver getInst]] getNet]
   }
-  if { $chosen == {} && [info exists earliest] } {
-    set chosen $earliest
-    utl::warn FLW 744 [format "%s: no trim stage early enough, %.3f ns late at the earliest." $family \
-      [expr {[lindex $earliest 1] + $inside - ($target - 2 * $step)}]]
-  }
-  unset -nocomplain earliest
   if { $chosen == {} } {
     utl::error FLW 722 "No stage of the clock above $family comes early enough."
   }
@@ -1286,32 +960,7 @@ proc touched_nets {} {
   return $touched
 }
 
-# Nets on release 1.1's critical paths stay as they are: their new loads
-# hang from isolation buffers beside the drivers, and a repair there would
-# rebuild release 1.1's own buffering.
-set open_nets [dict create]
-set pin_nets [dict create]
-foreach iterm $touched_pins {
-  dict set pin_nets [[$iterm getNet] getName] 1
-}
-dict for {name net} [touched_nets] {
-  if { $::env(ECO_REPAIR_START_NETS) } {
-    dict set open_nets $name $net
-    continue
-  }
-  if { [dict exists $critical_nets $name] } {
-    continue
-  }
-  set changed [dict exists $pin_nets $name]
-  foreach iterm [$net getITerms] {
-    if { ![dict exists $before [[$iterm getInst] getName]] } {
-      set changed 1
-    }
-  }
-  if { $changed } {
-    dict set open_nets $name $net
-  }
-}
+set open_nets [touched_nets]
 set held {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && ![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] } {
@@ -1343,27 +992,7 @@ foreach object $held {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# The repair's buffers take room beside the wires that they were put on.
-set known [dict create]
-foreach inst $created {
-  dict set known $inst 1
-}
-set repair_cells {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $before [$inst getName]] && ![dict exists $known $inst] } {
-    lappend repair_cells $inst
-  }
-}
-room_rows $repair_cells
-set left_over [expr {$::env(ECO_ROOM_REPAIR) ? [place_with_room $repair_cells {}] : $repair_cells}]
-utl::info FLW 746 "ECO room: [llength $left_over] of [llength $repair_cells] repair cells left to free gaps."
-if { $::env(ECO_ROOM_REPAIR) } {
-  set gaps [free_gaps]
-  place_in_gaps $left_over
-}
 legalize
-room_report
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

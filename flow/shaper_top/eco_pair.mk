@@ -1,12 +1,14 @@
-# ROOM FOR THE COUNTER PAIR ECO
-# Release 1.1's cells near a strip's reply and leaf registers (the region) may
-# shift along their row by at most the bound to make room for new cells. Cells
-# on paths with less setup slack at slow, or less hold slack at fast, than the
-# margins on sign-off's extraction stay, as do the other held kinds that
-# flow/shaper_top/eco_room.tcl lists. The placement ranges are in um and rows.
-PAIR_ROOM_REGION       ?= 100
-PAIR_ROOM_BOUND        ?= 20
-PAIR_ROOM_SEARCH       ?= 100
-PAIR_ROOM_ROWS         ?= 6
-PAIR_ROOM_SETUP_MARGIN ?= 0.6
-PAIR_ROOM_HOLD_MARGIN  ?= 0.15
+# SETTINGS OF THE COUNTER PAIR ECO
+# New loads of a register that release 1.1 put behind hold delay cells are
+# taken in front of them (1) or behind them (0).
+PAIR_TAP_AHEAD         ?= 1
+# The timing stage takes a fine trim stage out of a release 1.1 group that the
+# ECO's coupling made later than the partitions' earliest register plus the
+# skew target less the guard (ns), where setup into the group keeps the goal
+# and hold out of it keeps the goal with the stage's delay at fast taken as
+# the share of its delay at slow.
+PAIR_SKEW_TARGET       ?= 0.25
+PAIR_SKEW_GUARD        ?= 0.03
+PAIR_SETUP_GOAL        ?= 0.483
+PAIR_HOLD_GOAL         ?= 0.078
+PAIR_HOLD_SHARE        ?= 0.5

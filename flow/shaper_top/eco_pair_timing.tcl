@@ -141,6 +141,100 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RELEASE 1.1 GROUPS SLOWED BY THE ECO
+# The ECO's new wires run beside the strips' clock nets, and their coupling
+# makes some of release 1.1's groups later on sign-off's extraction. A group
+# whose latest register comes later than the partitions' earliest register
+# plus the skew target, less a guard, loses the fine stage next to its root,
+# where the registers' setup and hold slack allow that stage's delay.
+proc driver_of_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "shaper_port" } {
+    lappend partition_pins [arrival [$inst findITerm clk]]
+  }
+}
+set report [open $::env(CLOCK_PORT_REPORT)]
+scan [gets $report] "registers %d min %f" count earliest_inside
+close $report
+set skew_limit [expr {[tcl::mathfunc::min {*}$partition_pins] + $earliest_inside + $::env(ECO_SKEW_TARGET) - $::env(ECO_SKEW_GUARD)}]
+set group_trims {}
+foreach root [group_roots] {
+  lassign $root inst tap sinks
+  if { [dict exists $added [$inst getName]] } {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[lmap sink $sinks { arrival $sink }]]
+  if { $latest <= $skew_limit } {
+    continue
+  }
+  set pin [expr {[[$inst getMaster] getName] == $::env(CLOCK_GATE_CELL) ? [$inst findITerm CLK] : [input_of $inst]}]
+  set net [$pin getNet]
+  set driver [driver_of_net $net]
+  if { $driver == {} || [llength [$net getITerms]] != 2 || [[$driver getMaster] getName] != $fine
+       || ![string match clk_trim_* [$driver getName]] || [string match clk_trim_eco_* [$driver getName]] } {
+    utl::warn FLW 735 [format "Timing ECO: group of %s at %.3f ns, over the limit %.3f ns, has no fine stage to take out." \
+      [$inst getName] $latest $skew_limit]
+    continue
+  }
+  set delay [expr {[arrival [output_of $driver]] - [arrival [input_of $driver]]}]
+  set setup_worst 1e9
+  set hold_worst 1e9
+  foreach sink $sinks {
+    set register [$sink getInst]
+    foreach iterm [$register getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { $name ni {D Q} || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set sta_pin [get_pins -quiet [$register getName]/$name]
+      if { $sta_pin == "" } {
+        continue
+      }
+      if { $name == "D" } {
+        set slack [get_property $sta_pin slack_max]
+        if { $slack ne "INF" } {
+          set setup_worst [expr {min($setup_worst, $slack)}]
+        }
+      } else {
+        set slack [get_property $sta_pin slack_min]
+        if { $slack ne "INF" } {
+          set hold_worst [expr {min($hold_worst, $slack)}]
+        }
+      }
+    }
+  }
+  if { $setup_worst - $delay < $::env(ECO_SETUP_GOAL) || $hold_worst - $::env(ECO_HOLD_SHARE) * $delay < $::env(ECO_HOLD_GOAL) } {
+    utl::warn FLW 736 [format "Timing ECO: group of %s at %.3f ns keeps its stage %s: setup %.3f, hold %.3f ns." \
+      [$inst getName] $latest [$driver getName] $setup_worst $hold_worst]
+    continue
+  }
+  set upstream [[input_of $driver] getNet]
+  foreach object [list $inst $driver $upstream $net] {
+    $object setDoNotTouch 0
+  }
+  $pin disconnect
+  $pin connect $upstream
+  lappend group_trims [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $upstream setDoNotTouch 1
+  lappend retrimmed [$upstream getName]
+  utl::info FLW 737 [format "Timing ECO: group of %s at %.3f ns, over the limit %.3f ns, is %.3f ns earlier." \
+    [$inst getName] $latest $skew_limit $delay]
+}
+set trims_file [open $::env(REPORTS_DIR)/eco_group_trims.txt w]
+puts $trims_file [join $group_trims "\n"]
+close $trims_file
+
 # HELD
 # Only the nets that break a slew or load limit on these parasitics stay
 # open. Buffers that the band has no room for beside their wires would be
