@@ -310,8 +310,6 @@ PAIR_VARIANT       ?= pair
 PAIR_CONES_VARIANT ?= $(PAIR_VARIANT)_cones
 PAIR_SETUP_MARGIN  ?= 0.3
 PAIR_PARASITICS    ?= $(ROOT)/build/signoff/shaper_top_eco.pre_timing
-# Release 1.1's own sign-off parasitics, which decide the cells that stay
-PAIR_START_PARASITICS ?= $(ROOT)/build/signoff/shaper_top/parasitics
 -include $(ROOT)/flow/shaper_top/eco_pair.mk
 pair_results = $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(1)
 pair_reports = $(FLOW_BUILD)/shaper_top/reports/ihp-sg13g2/shaper_top/$(1)
@@ -343,13 +341,8 @@ eco-pair-cones: $(ECO_TOP_NETLIST)
 	  --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --out $(PAIR_CONES_RESULTS)/eco_cells.tcl --report $(PAIR_CONES_REPORTS)/eco_cones.txt
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run \
-	  ECO_START_PARASITICS=$(PAIR_START_PARASITICS) ECO_ROOM_REGION=$(PAIR_ROOM_REGION) \
-	  ECO_ROOM_SETUP_MARGIN=$(PAIR_ROOM_SETUP_MARGIN) ECO_ROOM_HOLD_MARGIN=$(PAIR_ROOM_HOLD_MARGIN) \
-	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_room.tcl RUN_LOG_NAME_STEM=6_0_eco_room
-	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run \
 	  ECO_CELLS=$(PAIR_CONES_RESULTS)/eco_cells.tcl ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) \
-	  ECO_MOVABLE=$(PAIR_CONES_REPORTS)/eco_movable.txt ECO_ROOM_BOUND=$(PAIR_ROOM_BOUND) \
-	  ECO_ROOM_SEARCH=$(PAIR_ROOM_SEARCH) ECO_ROOM_ROWS=$(PAIR_ROOM_ROWS) \
+	  ECO_TAP_AHEAD=$(PAIR_TAP_AHEAD) \
 	  CLOCK_PORT_REPORT=$(PAIR_CONES_RESULTS)/shaper_port_clock_signoff.txt \
 	  ECO_CHAINS_IN=$(PAIR_FROM_REPORTS)/scan_chains.txt ECO_CHAINS_OUT=$(PAIR_CONES_REPORTS)/scan_chains.txt \
 	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
@@ -366,11 +359,12 @@ eco-pair-timing:
 	cp $(PAIR_CONES_RESULTS)/1_2_yosys.v $(PAIR_CONES_RESULTS)/1_2_yosys.sdc \
 	  $(PAIR_CONES_RESULTS)/shaper_port_clock_signoff.txt $(PAIR_RESULTS)/
 	cp $(PAIR_CONES_REPORTS)/scan_chains.txt $(PAIR_CONES_REPORTS)/supply_taps.txt $(PAIR_CONES_REPORTS)/eco_cones.txt \
-	  $(PAIR_CONES_REPORTS)/eco_removed.txt $(PAIR_CONES_REPORTS)/eco_added.txt \
-	  $(PAIR_CONES_REPORTS)/eco_moved.txt $(PAIR_CONES_REPORTS)/eco_held.txt $(PAIR_REPORTS)/
+	  $(PAIR_CONES_REPORTS)/eco_removed.txt $(PAIR_CONES_REPORTS)/eco_added.txt $(PAIR_REPORTS)/
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) run \
 	  ECO_PARASITICS=$(PAIR_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) \
 	  ECO_ADDED=$(PAIR_REPORTS)/eco_added.txt CLOCK_PORT_REPORT=$(PAIR_RESULTS)/shaper_port_clock_signoff.txt \
+	  ECO_SKEW_TARGET=$(PAIR_SKEW_TARGET) ECO_SKEW_GUARD=$(PAIR_SKEW_GUARD) ECO_SETUP_GOAL=$(PAIR_SETUP_GOAL) \
+	  ECO_HOLD_GOAL=$(PAIR_HOLD_GOAL) ECO_HOLD_SHARE=$(PAIR_HOLD_SHARE) \
 	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_pair_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
 	$(call stage_reports,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
