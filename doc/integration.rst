@@ -690,3 +690,96 @@ For the chip nothing changes at the pins. The top's hand-off views of
 release 1.2 are written from the ECO'd top by ``make views`` with
 ``VARIANT=pair`` into ``build/views_1.2``. Its worst setup slack at the top
 is +0.241 ns and its worst hold slack +0.083 ns (make-signoff-4).
+
+Release 1.2.1: closing the ECO
+------------------------------
+
+Release 1.2 missed three of its own targets: setup at the top lost 0.272 ns
+against the 0.05 ns allowed, the all-register clock skew at slow rose to
+0.270 ns against 0.25 ns, and its overflow was measured another way than
+release 1.1's. Release 1.2.1 keeps release 1.2's function and closes the ECO
+to these targets. Its goals stand in the ECO's sign-off configuration: setup
+at least +0.463 ns and hold at least +0.058 ns, release 1.1's figures of
+make-signoff-4 less 0.05 ns.
+
+Diagnosis
+~~~~~~~~~
+
+Release 1.2's paths and clock were read on sign-off's extraction by
+``make eco-diagnosis`` (run record of the counter pair ECO, "Diagnosis").
+
+- **Setup.** The worst path, ``g_oam[0].u_oam.leaf3[7]`` to
+  ``access_read_data[21]``, takes the leaf from behind release 1.1's hold
+  delay cell on that flop (0.845 ns at slow), and its compare, select and
+  repair buffers stand up to 800 um from their loads. The new cells and
+  their wires take 5.1 ns of the path.
+- **Free sites.** The band beside the reply registers is full only around
+  their middle, where the ECO anchored its cells. Within 20 um of each
+  strip's reply register box there are 2,762 to 5,618 free sites (counting
+  sites under fill), against 2,860 to 3,910 sites that each strip's new cells
+  take. The free sites lie mostly at the ends of the boxes, at the channel
+  mouths. The leaf registers of strips 0 and 3 have 301 and 167 free sites
+  within 20 um.
+- **Skew.** The latest register, ``g_oam[1].u_oam.bytes_value5[23]``, keeps
+  its clock path cell for cell and pin for pin. Its nets gained up to 26 fF
+  of coupling capacitance from the ECO's new signal wires beside them, which
+  made it 0.124 ns later. 42 of the 43 neighbours that gained coupling are
+  nets of the ECO. No release 1.1 clock net on that path gained a load pin.
+- **Overflow.** Measured one way (``make overflow-compare``), release 1.1's
+  final top has 236 tracks of overflow and release 1.2's 1,029, mostly on
+  Metal3, Metal5 and TopMetal1 in front of and over port 2's byte memory.
+
+Free sites by strip, on release 1.1's top (``make eco-free-sites``):
+
+=====  =====================  ====================  ==========  ==================
+strip  reply registers,       middle of the reply   leaf3 box,  sites that the
+       box + 20 / 50 um       registers, 20 / 50    20 um       strip's new cells
+                              um                                take
+=====  =====================  ====================  ==========  ==================
+0      3,400 / 6,035          19 / 698              301         3,910
+1      2,762 / 6,104          292 / 2,428           928         3,157
+2      5,618 / 7,201          0 / 121               2,148       2,860
+3      4,307 / 8,466          6 / 287               167         3,267
+=====  =====================  ====================  ==========  ==================
+
+Plan
+~~~~
+
+Two attempts at setup, in this order, each judged at placement, at the
+flow's extraction and only then on sign-off's:
+
+1. **Room by bounded shifts.** Release 1.1's standard cells within 100 um of
+   a strip's reply, leaf and stage 3 registers may shift along their own row
+   by at most 20 um, to open places for the ECO's logic, its isolation
+   buffers and its repair buffers beside the cells that they join. A new
+   cell takes the place of least cost within 100 um and six rows of its
+   target, the cost being its distance plus half of the shifts that it
+   causes. These cells never move (``flow/shaper_top/eco_room.tcl`` lists
+   each with its reason): clock tree cells, trims and the H; macros,
+   partitions and cells on a port's net; the partitions' antenna diodes and
+   every gate that a partition output drives; cells on nets within 20% of a
+   slew, capacitance or fanout limit; cells on paths with less than 0.6 ns
+   of setup slack at slow or 0.15 ns of hold slack at fast, on sign-off's
+   extraction of release 1.1. New loads of a register that sits behind hold
+   delay cells are taken in front of them. Nets that release 1.1's cells
+   drive are not repaired: their new loads hang from a buffer beside the
+   driver. We expect about 500 shifted cells; the configuration's goal
+   allows twice that.
+2. **The compare out of the read path.** The byte read's leaf compare moves
+   into the address cycle, into a select flop loaded on every cycle from the
+   next stage's leaf, the capture's next state and the access kind, so that
+   only a registered select reaches ``access_read_data``. The select flop
+   runs on the reply gate's trim chain ahead of the gate (one more load on a
+   net of one), excepted in ``[frozen]``. This changes the RTL patch, and
+   the bench, model, coverage of the patched lines, mutants and faults run
+   again on it. It is tried only if the first attempt misses.
+
+Skew: the ECO's timing stage takes a fine stage out of the trim chain of a
+release 1.1 group whose latest register, on sign-off's extraction of the
+first stage, comes later than the partitions' earliest register plus 0.25 ns
+less a 0.03 ns guard, where setup into the group keeps 0.483 ns and hold
+out of it 0.078 ns with half the stage's slow delay taken off. Each stage
+taken out is listed and excepted in ``[frozen]``.
+
+Overflow is measured on both final tops by ``make overflow-compare`` in the
+release run.
