@@ -301,7 +301,7 @@
      for (int offset = -20; offset <= -12; offset += 4) begin
        fork
          begin
-@@ -534,6 +543,13 @@
+@@ -534,6 +543,15 @@
        wait_port_idle(0);
      end
      check_counters(0, leaf);
@@ -312,10 +312,12 @@
 +    pair_sweep(3, 9, 10);
 +    pair_cases(0, leaf, 6, 3);
 +    pair_cases(3, 9, 10, 2);
++    pair_neighbours(0, leaf);
++    pair_neighbours(3, 9);
    endtask
  
    // MEMORY BIST
-@@ -557,8 +573,14 @@
+@@ -557,8 +575,14 @@
      longint accesses;
      start_run();
      wait_cycles(300);
@@ -330,7 +332,7 @@
      wait_cycles(12);
      if (vif.bist_done !== 1'b0)
        fail("bist_done high before bist_start");
-@@ -586,11 +608,15 @@
+@@ -586,11 +610,15 @@
        fail("bist_fail rose after bist_done, when every SRAM turned faulty at address 0");
      if (vif.bist_done !== 1'b1)
        fail("bist_done fell while bist_mode is high");
@@ -346,7 +348,18 @@
  
      // A rise of bist_start while the test runs, or after it is done, is ignored. Port 0's counter SRAMs read
      // address 5 wrong until just before the second rise, and the fail that their engine saw must still stand.
-@@ -1061,3 +1087,283 @@
+@@ -672,6 +700,10 @@
+     stop_traffic();
+     for (int p = 0; p < 4; p++)
+       check_leaf_state(p, traffic_leaves[p][1]);
++
++    // frame reads against the end of the strip's hold, on a north and a south port
++    pair_bist_hold(0, 30, 10);
++    pair_bist_hold(1, 30, 20);
+   endtask
+ 
+   // TIMESTAMP WRAP
+@@ -1061,3 +1093,368 @@
      wait_cycles(40);
      check_counters(0, 0);
    endtask
@@ -470,6 +483,36 @@
 +    pair_frames(p, other, 1);
 +    register_check(counter_address(p, 1, leaf), " (byte read after a frame read of another leaf)");
 +    register_check(counter_address(p, 1, other), " (byte read of the leaf captured last)");
++  endtask
++
++  // The eight leaves one bit away from a captured leaf. None of their byte reads may return the capture, and no
++  // write of their counters may release it, so each of the eight bits of both leaf compares is tried once.
++  task pair_neighbours(input int p, input int leaf);
++    int neighbour;
++    for (int b = 0; b < 8; b++)
++      register_write(counter_address(p, 1, leaf ^ (1 << b)), 32'h0B00_0000 + (b << 12));
++    pair_capture(p, leaf);
++    for (int b = 0; b < 8; b++)
++      if (model[p].oam_bytes[leaf ^ (1 << b)] == model[p].capture_bytes)
++        fail($sformatf("port %0d leaf %0d: byte count 0x%08h equals the capture of leaf %0d", p, leaf ^ (1 << b),
++                       model[p].capture_bytes, leaf));
++
++    // byte reads
++    for (int b = 0; b < 8; b++) begin
++      neighbour = leaf ^ (1 << b);
++      register_check(counter_address(p, 1, neighbour),
++                     $sformatf(" (byte read of leaf %0d, bit %0d off the captured leaf %0d)", neighbour, b, leaf));
++    end
++    register_check(counter_address(p, 1, leaf), " (byte read of the captured leaf after its neighbours)");
++
++    // writes of both counters
++    for (int b = 0; b < 8; b++) begin
++      neighbour = leaf ^ (1 << b);
++      register_write(counter_address(p, 0, neighbour), 32'h0000_0C00 + b);
++      register_write(counter_address(p, 1, neighbour), 32'h0C00_0000 + b);
++      register_check(counter_address(p, 1, leaf),
++                     $sformatf(" (byte read of the captured leaf after writes of leaf %0d, bit %0d off)", neighbour, b));
++    end
 +  endtask
 +
 +  // Frame and byte reads of one leaf with a descriptor in every cycle on every port and every frame eligible,
@@ -628,5 +671,60 @@
 +    for (int p = 0; p < 2; p++) begin
 +      register_check(counter_address(p, 1, 20), " (byte read after memory BIST)");
 +      register_check(counter_address(p, 1, 21), " (byte read after a frame read in mbist)");
++    end
++  endtask
++
++  // Frame reads against the end of the strip's hold. bist_mode is raised and lowered without a test, so the
++  // counter words stay. The hold's last cycle is the fourth after the one in which bist_mode falls: the engine's
++  // synchronizer takes two cycles, BIST_EN falls two cycles later, and the hold lasts through the first cycle
++  // with BIST_EN low. A read started on the aligned mclk phase reaches its third stage third_stage cycles later,
++  // 10 on the north strip and 20 on the south one. The first read has its first stage in the cycle after the
++  // hold and must take its capture. The second has its third stage in the hold's last cycle, where a capture
++  // would be kept because no hold cycle follows to clear it, and must take none. The two cycles between are
++  // left out: a read there has its memory read held at the first stage but not its load at the third, and
++  // captures the memory's held output.
++  task pair_bist_hold(input int p, input int leaf, input int third_stage);
++    int unsigned value;
++    int unsigned highest;
++    open_pair_leaf(p, leaf);
++    register_write(counter_address(p, 1, leaf), 32'h4000_0000);
++    for (int in_hold = 0; in_hold < 2; in_hold++) begin
++      int last_hold = in_hold ? third_stage : third_stage - 3;
++      pair_frames(p, leaf, 2);
++      highest = 0;
++      for (int k = 0; k < LEAVES; k++)
++        if (model[p].oam_bytes[k] > highest)
++          highest = model[p].oam_bytes[k];
++
++      // The hold would drop the writes of results still in the strip.
++      wait_cycles(16);
++      vif.bist_mode = 1;
++      counters_bist(1);
++      wait_cycles(12);
++      do
++        @(negedge vif.clk);
++      while (cycle % 8 != 0);
++      fork
++        if (in_hold)
++          register_read(counter_address(p, 0, leaf), value);
++        else
++          register_check(counter_address(p, 0, leaf), " (frame read one cycle after the BIST hold)");
++        begin
++          wait_cycles(last_hold - 4);
++          vif.bist_mode = 0;
++          wait_cycles(5);
++          counters_bist(0);
++        end
++      join
++      wait_cycles(12);
++
++      // Every count that the byte memory gave out before the hold lies below this one.
++      pair_frames(p, leaf, 2);
++      if (model[p].oam_bytes[leaf] <= highest)
++        fail($sformatf("port %0d leaf %0d: byte count 0x%08h not above the port's counts before the hold",
++                       p, leaf, model[p].oam_bytes[leaf]));
++      register_check(counter_address(p, 1, leaf),
++                     in_hold ? " (byte read after a frame read in the hold's last cycle)"
++                             : " (byte read after a frame read one cycle after the BIST hold)");
 +    end
 +  endtask
