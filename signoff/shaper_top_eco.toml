@@ -190,3 +190,18 @@ fails = "bench"
 patch = "tests/faults/eco_capture_kept_in_bist.patch"
 build = "make eco-src"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_read_compare_7bits.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_write_release_7bits.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_load_in_bist.patch"
+build = "make eco-src"
+fails = "bench"
