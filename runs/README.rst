@@ -647,6 +647,50 @@ names the run record beside this table by its title.
      - 
      - cc6f7f5
      - Bench of the counter pair change
+   * - tb13-bench3
+     - shaper_top, release 1.2
+     - release 1.2's bench with the leaf compare and BIST hold cases, 16 of 16, 367,232 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47c8e7f
+     - Bench of the counter pair change
+   * - fault13-oldbench
+     - shaper_top, release 1.2
+     - the three faults of the leaf compares and the hold's load against the bench at 1de7e8f, each passing 16 of 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fc95400
+     - Bench of the counter pair change
+   * - faults13
+     - shaper_top, release 1.2
+     - sign-off's fault check, all eight faults of the counter pair change failing the bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fc95400
+     - Bench of the counter pair change
+   * - function13
+     - shaper_top, release 1.2
+     - lock, design, bench, coverage, mutants: lines 100%, branches 99.83%, no line of the RTL patch uncovered, mutants 30 of 30 and 19 of 20 (control)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fc95400
+     - Bench of the counter pair change
    * - pair-t1
      - shaper_top, release 1.2
      - functional ECO on make-signoff-3's top, first trial, no repair; 830 um legalizer moves
