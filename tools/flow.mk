@@ -364,7 +364,7 @@ eco-pair-timing:
 	  ECO_PARASITICS=$(PAIR_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(PAIR_SETUP_MARGIN) \
 	  ECO_ADDED=$(PAIR_REPORTS)/eco_added.txt CLOCK_PORT_REPORT=$(PAIR_RESULTS)/shaper_port_clock_signoff.txt \
 	  ECO_SKEW_TARGET=$(PAIR_SKEW_TARGET) ECO_SKEW_GUARD=$(PAIR_SKEW_GUARD) ECO_SETUP_GOAL=$(PAIR_SETUP_GOAL) \
-	  ECO_HOLD_GOAL=$(PAIR_HOLD_GOAL) ECO_HOLD_SHARE=$(PAIR_HOLD_SHARE) \
+	  ECO_HOLD_GOAL=$(PAIR_HOLD_GOAL) ECO_HOLD_SHARE=$(PAIR_HOLD_SHARE) ECO_FINE_DELAY=$(PAIR_FINE_DELAY) \
 	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco_pair_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(call orfs,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
 	$(call stage_reports,shaper_top,$(ECO_TOP_NETLIST),$(TOP_SDC),6_final)
