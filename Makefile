@@ -114,8 +114,9 @@ signoff: layout
 	$(MAKE) --no-print-directory eco-src synth-top-eco eco-pair || { echo "FAIL make eco-pair"; status=1; }; \
 	$(SIGNOFF) run signoff/shaper_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check (release 1.2)"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check (release 1.2.1)"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory overflow-compare || { echo "FAIL make overflow-compare (release 1.2.1)"; status=1; }; \
 	exit $$status
 
 # PATCHED SOURCES

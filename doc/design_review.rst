@@ -12,7 +12,11 @@ alone and worked its cases through before the plan's first layout run. Rows
 E1 to E5 come from the review of the release 1.2 request, and rows P1 to P20
 from the review of the counter pair ECO's plan (integration notes, "Release
 1.2: the counter pair ECO"), which was given the requirements, the interface
-note and that plan alone. The plan's scripts had already been tried on a copy
+note and that plan alone. Rows F1 to F5 come from the review of the release
+1.2.1 request, and rows V1 to V11 from the review of release 1.2.1's plan
+(integration notes, "Release 1.2.1: closing the ECO"), given the same three
+documents alone. The plan was reviewed after its first trials had run. Row X1 was found
+while the bench cases of release 1.2.1 were written. The plan's scripts had already been tried on a copy
 of release 1.1's top when the plan was written and reviewed. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
@@ -447,9 +451,11 @@ sequence to show.
    * - P7
      - The plan gives no count of free sites near the strips.
      - medium
-     - Not counted before the run. The run record gives the legalizer's moves,
-       the largest about 220 um, since the band beside the strips is full.
-     - open (run record of release 1.2)
+     - Counted in the database by ``make eco-free-sites`` for each strip's
+       reply registers, leaf registers and byte memory, against the sites
+       that the ECO's cells take (integration notes, "Release 1.2.1: closing
+       the ECO").
+     - ``make eco-free-sites`` on make-signoff-4's top
    * - P8
      - Rerouted nets can move neighbours, and antennas are not in the repair
        list.
@@ -515,11 +521,146 @@ sequence to show.
    * - P19
      - Mutants of the leaf compare in single bits could survive.
      - low
-     - No such mutant was drawn. Byte reads of leaves one bit apart were not added.
-     - open
+     - Byte reads and counter writes of the eight leaves one bit away from a
+       captured leaf, on ports 0 and 3, with counts that the bench checks to
+       differ from the capture. Planted faults compare seven bits in the read
+       and in the write release.
+     - ``+test=registers``; ``faults`` (``eco_read_compare_7bits``,
+       ``eco_write_release_7bits``)
    * - P20
      - Power and IR are not said to be judged again on the ECO'd top.
      - low
      - Both run on the ECO'd top in make signoff.
      - ``power``, ``ir``, ``make power-ratios`` and ``make ir-map`` of
        make-signoff-4
+   * - F1
+     - Cells kept from shifting only by setup margin: a gate beside a
+       partition's antenna diode could move away from it and break the
+       antenna rule in the merged GDS, and a moved driver near its slew limit
+       could fail ``electrical``.
+     - high
+     - The room placement held antenna diodes, gates on partition outputs,
+       cells on nets within 20% of a limit and cells under 0.15 ns of hold at
+       fast. Release 1.2.1 ships without shifted cells, since the room
+       placement did not reach the setup goal.
+     - ``frozen`` (no cell moved), ``antenna`` and ``electrical`` of
+       make-signoff-5; trials t35 to t41
+   * - F2
+     - A registered select in the address cycle must load on every access,
+       and neither the capture's gate nor the reply gate opens then.
+     - medium
+     - The select flop of attempt 2 joined the stage 3 group, whose gate
+       loads for every operation leaving stage 2. Attempt 2 did not ship.
+     - trials t42 to t45
+   * - F3
+     - A write release that ignores one leaf bit passes the bench, since the
+       pair cases write leaves two bits away.
+     - medium
+     - Every one-bit neighbour is written between the two reads, and a
+       planted fault with a 7-bit write compare fails the bench.
+     - ``+test=registers``; ``faults`` (``eco_write_release_7bits``)
+   * - F4
+     - The extra DRC rules could pass on one build's GDS while the release
+       run signs off another.
+     - medium
+     - ``make drc-extra-top`` runs in the release run's build on its own
+       GDS, and the GDS's checksum is compared with the signed-off one.
+     - ``drc-extra-top`` of make-signoff-5
+   * - F5
+     - A setup change beyond 2% of the period fails ``record`` in the single
+       release run.
+     - medium
+     - The record is renewed with ``--record`` from a build of the final
+       scripts before the final commit.
+     - ``record`` of make-signoff-5
+   * - V1
+     - The free sites within the room's window do not cover the new cells'
+       demand on strips 0 and 1, and a cell with no place falls back to a
+       far site.
+     - high
+     - Counted (P7). The room placement reported the cells left to free
+       gaps (92 of 378 logic cells in t35) and the trials were judged on it.
+     - trials t35 to t41
+   * - V2
+     - New wires can couple to release 1.1's clock nets again, and to data
+       nets on paths under 0.6 ns.
+     - high
+     - Not prevented: no rule keeps new wires off release 1.1's nets. The
+       late groups are re-trimmed instead, and ``make clock-tree`` judges
+       the result.
+     - ``make clock-tree`` of make-signoff-5; open
+   * - V3
+     - Taking a trim stage out makes its group's setup fall by the whole
+       stage, and the decision uses the first stage's extraction.
+     - medium
+     - The screen takes the stage's whole slow delay off the group's setup
+       slack and half of it off hold. The result is judged again on the
+       final extraction by ``slack`` and ``make clock-tree``.
+     - ``slack`` and ``make clock-tree`` of make-signoff-5
+   * - V4
+     - A select loaded in the address cycle belongs to another operation if
+       stage 3 holds while stage 2 changes.
+     - high
+     - Stage 3 loads whenever stage 2 holds an operation (``valid3`` follows
+       ``valid2`` every cycle), and the select flop loaded with stage 3.
+       Attempt 2 did not ship, so no equivalence run was made.
+     - trials t42 to t45 (bench only)
+   * - V5
+     - The select flop of attempt 2 on a release 1.1 clock net moves that
+       group's arrival, and its hold into the reply register is short.
+     - medium
+     - It joined a leaf net of the stage 3 tree with room under the fanout
+       limit. Attempt 2 did not ship.
+     - trials t42 to t45
+   * - V6
+     - An isolation buffer adds a pin to a release 1.1 net at its fanout or
+       slew limit, and those nets are not repaired.
+     - medium
+     - In the shipped flow release 1.1's nets are repaired as in release 1.2,
+       and ``electrical`` judges the result.
+     - ``electrical`` of make-signoff-5
+   * - V7
+     - Shifted flops and gates change their clock wires and arrivals.
+     - medium
+     - No cell of release 1.1 is shifted in the shipped flow.
+     - ``frozen`` of make-signoff-5
+   * - V8
+     - The nets of shifted cells need routing again, and the top's own
+       diodes may move.
+     - medium
+     - The room trials rerouted every net of a shifted cell. No cell is
+       shifted in the shipped flow.
+     - trials t35 to t41; ``frozen`` of make-signoff-5
+   * - V9
+     - Overflow has no goal.
+     - medium
+     - ``make overflow-compare`` runs in ``make signoff`` and fails when the
+       ECO'd top has more overflow than release 1.1.
+     - ``make overflow-compare`` of make-signoff-5; open
+   * - V10
+     - The goals' source figures and release 1.2's misses are not traceable
+       to one run each.
+     - low
+     - Release 1.1's figures come from make-signoff-4's release 1.1 part, and
+       release 1.2's from its release 1.2 part at 37cb99a. The misses stand
+       in ``signoff/pending`` and the README.
+     - ``record``
+   * - V11
+     - No rule for a miss of both attempts.
+     - low
+     - A third attempt from the diagnosis was run (t46, t47), and the target
+       stands with its best figure in ``signoff/pending``.
+     - trials t46 and t47
+   * - X1
+     - A frame read whose first stage falls in one of the last two cycles of
+       a strip's BIST hold reaches stage 3 after the hold and takes a capture
+       of the byte memory's output read during the hold, which is stale. A
+       later byte read returned 0x40001314 instead of the live 0x40001872 in
+       a probe run. The interface note says that a counter access in mbist
+       takes no capture.
+     - medium
+     - Not fixed in release 1.2.1, whose function is release 1.2's. The
+       documented BIST sequence (register port stopped, core reset after
+       the test) clears the capture. A fix holds ``capture_load`` with the
+       hold value that the first stage saw.
+     - open; ``+test=mbist`` leaves those two cycles out

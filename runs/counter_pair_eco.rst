@@ -165,3 +165,157 @@ What was not checked or stays open
   row P7).
 - Byte reads of leaves one bit apart from the captured one are not in the
   bench (review row P19).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 keeps release 1.2's function and tries to close its own
+targets: setup within 0.05 ns of release 1.1 (at least +0.463 ns), the
+all-register skew at slow (0.25 ns), overflow measured as release 1.1's. The
+plan is in the integration notes ("Release 1.2.1: closing the ECO").
+
+Diagnosis
+~~~~~~~~~
+
+``make eco-diagnosis`` read both releases' routed tops of make-signoff-4 on
+sign-off's own parasitics (outputs in ``build/eco_diagnosis``). Its setup
+part reproduces the release's flat figures at the top (+0.511 and +0.240 ns
+at slow, latest top register 3.143 and 3.219 ns).
+
+**Setup.** Twelve of the 20 worst endpoints at slow are one path from
+``g_oam[0].u_oam.leaf3[7]`` to ``access_read_data``. Its stages, with the
+worst at +0.240 ns:
+
+=================================  ==================  ==============  ========  ==============
+stage                              cell                place (um)      delay     load (fF)
+=================================  ==================  ==============  ========  ==============
+``leaf3[7]`` clock to Q            ``sdfrbp_1``        935, 2344       0.434     25
+release 1.1 hold cell              ``dlygate4sd3_1``   near the flop   0.845     37
+isolation of the start net         ``inv_4``           beside it       0.348     277
+leaf compare (xnor, nor, inv)      new cells           1,340 to 1,600  0.73      6 to 78
+select tree (nand, nor, inv)       new and repair      300 to 1,600    2.00      83 to 360
+per-bit select (nor, a21oi)        new cells           near capture    0.90      45
+wire to the reply register         ``buf_2``, ``inv``  1,100 to 1,650  0.73      146
+=================================  ==================  ==============  ========  ==============
+
+The new cells and their wires take 5.1 ns. The select fanout passes a
+``buf_8`` placed at x = 297 um, about 800 um from its loads. Against release
+1.1's worst path (the frame memory of port 2 to ``frames_data3[4]``, +0.511
+ns, which is +0.565 ns in release 1.2) nothing of release 1.1 lost the
+0.27 ns: a new path became the worst. The same endpoint had +3.871 ns in
+release 1.1, and its clocks moved 69 ps in its favour.
+
+Other paths lost margin through the ECO's repairs of release 1.1's nets:
+``u_bist_mode_sync.stage2`` to a strip gate's enable fell from +0.812 to
++0.448 ns, by a ``sg13g2_buf_2`` that the timing stage put on a release 1.1
+net over its slew limit, and ``bytes_select4[0]`` to ``bytes_value4[31]``
+fell to +0.467 ns, since the first stage rebuffered that start net.
+
+**Skew.** ``g_oam[1].u_oam.bytes_value5[23]`` keeps its clock path of 21
+cells, nets and load pins. Its mean arrival rose from 3.095 to 3.219 ns
+(+124 ps). The nets' routed lengths are the same within 6 um, and their
+coupling capacitance rose by up to 26 fF: 42 of the 43 neighbours that gained
+coupling are nets of the ECO (``load_slew*``, ``rebuffer*``,
+``eco_isolation_*``, ``eco_net_*``). The two largest steps are on the
+south-west spine (``clk_south_west_half_net`` +14.9 fF,
+``clk_south_west_inner_net`` +16.9 fF, 46 ps together), then the strip gate's
+tree (30 ps) and the stage 5 gate's tree (46 ps). No release 1.1 clock net on
+that path gained a load pin. At slow 1,612 of release 1.1's 2,501 top
+registers came more than 20 ps later, by up to 153 ps. The earliest flat
+register, ``u_port2/u_result.state_latest``, stayed at 2.949 ns.
+
+**Free sites (review row P7).** ``make eco-free-sites`` counts them in the
+database (sites under fill count as free, since the flow fills every gap):
+
+=====  =============================  ===================  =============  =================
+strip  reply registers' box           their middle         ``leaf3`` box  new cells' sites
+       + 20 / 50 / 100 um             + 20 / 50 / 100 um   + 20 um
+=====  =============================  ===================  =============  =================
+0      3,400 / 6,035 / 11,615         19 / 698 / 3,906     301            3,910
+1      2,762 / 6,104 / 12,943         292 / 2,428 / 8,383  928            3,157
+2      5,618 / 7,201 / 9,728          0 / 121 / 929        2,148          2,860
+3      4,307 / 8,466 / 16,577         6 / 287 / 1,794      167            3,267
+=====  =============================  ===================  =============  =================
+
+The middle of the reply registers, where release 1.2 anchored its cells, is
+full; the free sites lie at the ends of the boxes, mostly at the channel
+mouths near x = 1,576 um.
+
+**Overflow.** ``make overflow-compare`` routes both final tops from scratch
+with the top's own settings. Release 1.1 has 236 tracks over on 215 gcell
+edges, release 1.2 1,029 tracks on 880 edges, with 17.7% more global route
+wire. The flow's own 242 tracks are reproduced on its own input. Release 1.2
+got worse mostly in the north strip in front of and over port 2's byte
+memory (+405 and +223 tracks, on Metal3, Metal5 and TopMetal1). The record
+of the measure is ``runs/overflow_measure.rst``.
+
+Attempts and trials
+~~~~~~~~~~~~~~~~~~~
+
+Trials t35 to t48 ran in the development build at fixed thread counts,
+each judged on the flow's extraction after the first stage and, where it
+came near, on sign-off's timing (``--only timing``). Their scripts are at
+commit 42240b2 (``flow/shaper_top/eco_function.tcl`` with its switches and
+``flow/shaper_top/eco_room.tcl``).
+
+Attempt 1, room by bounded shifts (t35 to t41). Release 1.1's cells within
+100 um of a strip's reply, leaf and stage 3 registers were allowed to shift
+along their rows by at most 20 um. Of 8,532 cells in the regions, 3,638 were
+held: 2,693 on nets within 20% of a limit, 622 clock cells, 116 antenna
+diodes, 71 gates on partition outputs, 117 on paths under 0.15 ns of hold at
+fast, 13 fixed, 4 on port nets and 2 under 0.6 ns of setup. 306 to 546 cells
+shifted, by at most 20 um.
+
+- t35: room for the logic, the isolation buffers and the repair buffers,
+  new loads of registers taken in front of their hold cells, no repair of
+  start nets. Setup -0.120 ns on sign-off's timing: the isolation buffer of
+  ``leaf3`` found no room near the flop (301 free sites within 20 um) and
+  went to a far gap, and the timing stage buffered the long start net.
+- t36: isolation buffers without room removed, their loads back on the start
+  net: -0.441 ns, the flop driving 98 fF itself.
+- t39: as t35 with the skew re-trim: +0.084 ns setup, +0.084 ns hold. Best of
+  attempt 1.
+- t40, t41: release 1.2's logic placement with room only for isolation and
+  repair buffers: -0.686 ns.
+- t37: release 1.2's placement with the hold-cell tap alone reached a reset
+  tree through its delay cells and rebuffered it across the strip: -3.7 ns on
+  the flow's extraction. The tap is now limited to a register's own output.
+- t38: release 1.2's placement with room only for the repair buffers:
+  -0.82 ns on the flow's extraction.
+
+Attempt 2, the compare out of the read path (t42 to t45). The RTL patch
+computed the byte read's hit in the address cycle into ``capture_select3``,
+a flop of the stage 3 group (``stage3_clk``, which loads for every operation
+leaving stage 2), from the capture's next state:
+
+.. code-block:: systemverilog
+
+   assign capture_hit_next = capture_enable ? capture_load & (leaf3 == leaf2)
+                                            : capture_valid & (capture_leaf == leaf2);
+   capture_select3 <= access_kind & capture_hit_next;   // stage 3 flop
+   assign reply_captured = capture_select3;
+
+The patched bench passed 16 of 16 on it, with coverage (``eco.bench13``).
+Mutants, faults and the interface note's cases were not run on it, since the
+layout did not close. On the flow's extraction the first stage gave -2.04 ns
+(t42, release 1.2's placement) and -2.55 ns (t43, with room): the per-bit
+selects now also took ``u_reg_core.oam_kind`` (``access_kind``) through an
+isolation buffer in the middle of the die, which pulled them there, and the
+repair's buffers were legalized into the channel mouth in chains of eight.
+Taking register sources from the nearest buffered branch (t44, t45) gave
+-2.66 and -1.25 ns.
+
+A third attempt from the diagnosis (t46, t47): release 1.2's placement with
+new loads of a register taken in front of its hold cells gave -0.21 ns on
+the flow's extraction against +0.16 ns without (t46), since the start net
+then runs from the flop itself to loads 600 um away. It was left out.
+
+Skew (t46 to t48). The timing stage takes a fine trim stage out of each
+release 1.1 group whose latest register came past the partitions' earliest
+register plus the target. With a 0.03 ns guard it took stages out of 15
+groups (t46), and the latest register became a new gate's flop,
+``g_oam[3].u_oam.capture_leaf[2]``, at 3.232 ns: 0.283 ns of skew at slow.
+The new gates' groups spread by up to 0.2 ns around their re-trimmed mean,
+since each copy's flops lie apart. Taking stages out of the new gates' own
+chains as well and opening nets within a tenth of the slew limit (t47) took
+the flow's setup to -0.38 ns and was left out.

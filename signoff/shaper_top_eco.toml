@@ -142,7 +142,8 @@ max = 2582.00
 start = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The removed cells drove only the changed pins of the reply registers and the byte memories' read
-# enables; the list is the layout script's eco_removed.txt.
+# enables, or were fine trim stages of release 1.1 groups that the ECO's coupling made late. The list
+# is written by scripts/eco_except.py from the layout's eco_removed.txt and eco_group_trims.txt.
 except = ["g_oam*.u_oam.capture_*", "g_oam*.u_oam.u_capture_gate.u_cell*", "clk_trim_eco_*",
           "_07248_", "_07250_", "_08044_", "_08880_", "_08882_", "_09590_", "_10042_", "_10048_",
           "_10087_", "_10093_", "hold8283", "load_slew3936", "load_slew3937", "load_slew4254", "load_slew4258", "load_slew4294",
@@ -158,7 +159,7 @@ except = ["g_oam*.u_oam.capture_*", "g_oam*.u_oam.u_capture_gate.u_cell*", "clk_
           "rebuffer7142", "rebuffer7147", "rebuffer7148", "rebuffer7152", "rebuffer7153", "rebuffer7228", "rebuffer7229", "remap6888",
           "remap6889",
           ]
-reason = "the capture flops are new sinks of the clock, behind new clock gates (one for every eight flops, each with a clock buffer) and their trim chains; the removed cells drove only the changed pins, whose cones are copied from the patched netlist"
+reason = "the capture flops are new sinks of the clock, behind new clock gates (one for every eight flops, each with a clock buffer) and their trim chains; the removed cells drove only the changed pins, whose cones are copied from the patched netlist, or were fine trim stages taken out of release 1.1 groups whose latest register the new wires' coupling pushed past the skew target"
 
 [[goal]]
 figure = "cells_added"
@@ -173,6 +174,12 @@ min = 0.463
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.058
+
+# Release 1.2.1 shifts no cell of release 1.1: the room placement of the trials did not reach the
+# setup goal and was left out.
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # FAULTS
 # Bugs of the counter pair change, planted in its RTL patch; make eco-src then patches the copy again.

@@ -94,13 +94,35 @@ foreach inst [$block getInsts] {
     lappend new_gates $inst
   }
 }
+# The skew target holds between every register and the partitions' earliest
+# one. A new gate whose latest register would come past that limit loses
+# further fine stages, as far as its earliest register stays after the
+# partitions' earliest.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "shaper_port" } {
+    lappend partition_pins [arrival [$inst findITerm clk]]
+  }
+}
+set report [open $::env(CLOCK_PORT_REPORT)]
+scan [gets $report] "registers %d min %f" count earliest_inside
+close $report
+set skew_limit [expr {[tcl::mathfunc::min {*}$partition_pins] + $earliest_inside + $::env(ECO_SKEW_TARGET) - $::env(ECO_SKEW_GUARD)}]
+set partition_earliest [expr {[tcl::mathfunc::min {*}$partition_pins] + $earliest_inside}]
 foreach inst $new_gates {
   set pin [$inst findITerm CLK]
-  set miss [expr {[mean_arrival [sinks_below [[$inst findITerm GCLK] getNet]]] - $target}]
+  set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+  set arrivals [lmap sink $sinks { arrival $sink }]
+  set miss [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
   if { abs($miss) > abs($worst) } {
     set worst $miss
   }
   set count [expr {int(round($miss / $step))}]
+  set needed [expr {int(ceil(([tcl::mathfunc::max {*}$arrivals] - $skew_limit) / $::env(ECO_FINE_DELAY)))}]
+  set allowed [expr {int(floor(([tcl::mathfunc::min {*}$arrivals] - $partition_earliest) / $::env(ECO_FINE_DELAY)))}]
+  if { $needed > $count && $needed <= $allowed } {
+    set count $needed
+  }
   while { $count > 0 } {
     set net [$pin getNet]
     set driver {}
@@ -156,16 +178,6 @@ proc driver_of_net { net } {
   return {}
 }
 
-set partition_pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "shaper_port" } {
-    lappend partition_pins [arrival [$inst findITerm clk]]
-  }
-}
-set report [open $::env(CLOCK_PORT_REPORT)]
-scan [gets $report] "registers %d min %f" count earliest_inside
-close $report
-set skew_limit [expr {[tcl::mathfunc::min {*}$partition_pins] + $earliest_inside + $::env(ECO_SKEW_TARGET) - $::env(ECO_SKEW_GUARD)}]
 set group_trims {}
 foreach root [group_roots] {
   lassign $root inst tap sinks
