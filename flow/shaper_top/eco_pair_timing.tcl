@@ -235,7 +235,7 @@ foreach root [group_roots] {
   }
   $pin disconnect
   $pin connect $upstream
-  lappend group_trims [$driver getName]
+  lappend group_trims [$driver getName] [$inst getName]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   $upstream setDoNotTouch 1
