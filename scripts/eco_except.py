@@ -20,7 +20,9 @@ def main():
     parser.add_argument("--reports", nargs="+", required=True, type=Path)
     args = parser.parse_args()
 
-    listed = sorted({name.replace("\\", "") for report in args.reports for name in names(report)})
+    # Brackets would read as a set of characters in the match, so each
+    # stands for one character of any kind.
+    listed = sorted({re.sub(r"\\?[][]", "?", name) for report in args.reports for name in names(report)})
     entries = [f'"{entry}"' for entry in PATTERNS + listed]
     lines = []
     for index in range(0, len(entries), 8):

@@ -146,17 +146,18 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # is written by scripts/eco_except.py from the layout's eco_removed.txt and eco_group_trims.txt.
 except = ["g_oam*.u_oam.capture_*", "g_oam*.u_oam.u_capture_gate.u_cell*", "clk_trim_eco_*", "_07248_", "_07250_", "_08044_", "_08880_", "_08882_",
           "_09590_", "_10042_", "_10048_", "_10087_", "_10093_", "clk_trim_142_2", "clk_trim_182_2", "clk_trim_206_1",
-          "hold8283", "load_slew3936", "load_slew3937", "load_slew4254", "load_slew4258", "load_slew4294", "load_slew4323", "load_slew4356",
-          "load_slew4397", "load_slew4398", "load_slew4399", "load_slew4401", "load_slew4440", "load_slew4447", "load_slew4456", "load_slew4457",
-          "load_slew4459", "load_slew4460", "load_slew4461", "load_slew4462", "load_slew4463", "load_slew4464", "load_slew4465", "load_slew4472",
-          "load_slew4474", "load_slew4475", "load_slew4498", "load_slew4499", "load_slew4502", "load_slew4503", "load_slew4504", "load_slew4505",
-          "load_slew4506", "load_slew4507", "load_slew4509", "load_slew4510", "load_slew4511", "load_slew4512", "load_slew4513", "load_slew4514",
-          "load_slew4515", "load_slew4516", "load_slew4518", "load_slew4519", "load_slew4520", "load_slew4521", "load_slew4522", "load_slew4523",
-          "load_slew4524", "load_slew4525", "load_slew4526", "load_slew4527", "load_slew4528", "load_slew4529", "load_slew4530", "rebuffer5713",
-          "rebuffer6374", "rebuffer6375", "rebuffer6379", "rebuffer6380", "rebuffer6420", "rebuffer6421", "rebuffer6495", "rebuffer6548",
-          "rebuffer6549", "rebuffer6566", "rebuffer6567", "rebuffer6568", "rebuffer6569", "rebuffer6570", "rebuffer6571", "rebuffer6572",
-          "rebuffer6575", "rebuffer6590", "rebuffer6591", "rebuffer6592", "rebuffer6597", "rebuffer7127", "rebuffer7142", "rebuffer7147",
-          "rebuffer7148", "rebuffer7152", "rebuffer7153", "rebuffer7228", "rebuffer7229", "remap6888", "remap6889",
+          "g_oam?0?.u_oam.u_stage4_gate.u_cell", "g_oam?1?.u_oam.u_stage5_gate.u_cell_south_west_inner", "g_oam?3?.u_oam.u_stage5_gate.u_cell", "hold8283", "load_slew3936", "load_slew3937", "load_slew4254", "load_slew4258",
+          "load_slew4294", "load_slew4323", "load_slew4356", "load_slew4397", "load_slew4398", "load_slew4399", "load_slew4401", "load_slew4440",
+          "load_slew4447", "load_slew4456", "load_slew4457", "load_slew4459", "load_slew4460", "load_slew4461", "load_slew4462", "load_slew4463",
+          "load_slew4464", "load_slew4465", "load_slew4472", "load_slew4474", "load_slew4475", "load_slew4498", "load_slew4499", "load_slew4502",
+          "load_slew4503", "load_slew4504", "load_slew4505", "load_slew4506", "load_slew4507", "load_slew4509", "load_slew4510", "load_slew4511",
+          "load_slew4512", "load_slew4513", "load_slew4514", "load_slew4515", "load_slew4516", "load_slew4518", "load_slew4519", "load_slew4520",
+          "load_slew4521", "load_slew4522", "load_slew4523", "load_slew4524", "load_slew4525", "load_slew4526", "load_slew4527", "load_slew4528",
+          "load_slew4529", "load_slew4530", "rebuffer5713", "rebuffer6374", "rebuffer6375", "rebuffer6379", "rebuffer6380", "rebuffer6420",
+          "rebuffer6421", "rebuffer6495", "rebuffer6548", "rebuffer6549", "rebuffer6566", "rebuffer6567", "rebuffer6568", "rebuffer6569",
+          "rebuffer6570", "rebuffer6571", "rebuffer6572", "rebuffer6575", "rebuffer6590", "rebuffer6591", "rebuffer6592", "rebuffer6597",
+          "rebuffer7127", "rebuffer7142", "rebuffer7147", "rebuffer7148", "rebuffer7152", "rebuffer7153", "rebuffer7228", "rebuffer7229",
+          "remap6888", "remap6889",
           ]
 reason = "the capture flops are new sinks of the clock, behind new clock gates (one for every eight flops, each with a clock buffer) and their trim chains; the removed cells drove only the changed pins, whose cones are copied from the patched netlist, or were fine trim stages taken out of release 1.1 groups whose latest register the new wires' coupling pushed past the skew target"
 
