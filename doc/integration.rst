@@ -783,3 +783,31 @@ taken out is listed and excepted in ``[frozen]``.
 
 Overflow is measured on both final tops by ``make overflow-compare`` in the
 release run.
+
+Result of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither setup attempt reached the goal, nor did a third one from the
+diagnosis (run record of the counter pair ECO, "Attempts and trials"):
+
+- Room by bounded shifts opened places for the logic, but the leaf
+  registers of strips 0 and 3 have too few free sites beside them (301 and
+  167 within 20 um), so the path's isolation buffer and compare still went
+  to far gaps. Its best trial gave +0.084 ns.
+- The compare in the address cycle took the compare off the reply path, but
+  the per-bit selects then hung on the access kind's net from the register
+  block in the middle of the die, and the repair's buffers were legalized
+  into the channel mouth. The first stage alone missed by 1.2 to 2.7 ns on
+  estimated or extracted wires. Its RTL passed the bench.
+- Taking a register's new loads in front of its hold delay cells runs the
+  start net from the flop to loads 600 um away, which cost more than the
+  0.85 ns of the delay cell.
+
+Release 1.2.1 therefore keeps release 1.2's placement and repair, which give
++0.24 ns of setup. What it adds is the skew re-trim in the timing stage:
+three fine trim stages come out of release 1.1 groups (``clk_trim_142_2``,
+``clk_trim_182_2`` and ``clk_trim_206_1``, excepted in ``[frozen]``), and two
+more out of the new gates' own chains, which brings the all-register skew at
+slow to 0.243 ns in the development build. No cell of release 1.1 is shifted.
+The overflow stays as release 1.2's, measured one way against release 1.1's
+in ``make signoff``.
