@@ -801,3 +801,168 @@ names the run record beside this table by its title.
      - 
      - 281208e
      - Global route overflow of both releases
+   * - pair-t35
+     - shaper_top, release 1.2.1 trial
+     - room for logic, isolation and repair buffers, register tap ahead of hold cells, no repair of start nets; sign-off timing
+     - -0.120
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t36
+     - shaper_top, release 1.2.1 trial
+     - as t35, isolation buffers without room removed; sign-off timing
+     - -0.441
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t37
+     - shaper_top, release 1.2.1 trial
+     - release 1.2's placement with the tap ahead of any delay cell; first stage, flow's extraction
+     - -3.67
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t38
+     - shaper_top, release 1.2.1 trial
+     - release 1.2's placement with room for repair buffers; first stage, flow's extraction
+     - -0.82
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t39
+     - shaper_top, release 1.2.1 trial
+     - room for every kind, register tap, skew re-trim; sign-off timing
+     - +0.084
+     - 
+     - +0.084
+     - 
+     - 0
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t40
+     - shaper_top, release 1.2.1 trial
+     - release 1.2's logic placement, room for isolation and repair buffers; sign-off timing
+     - -0.686
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t41
+     - shaper_top, release 1.2.1 trial
+     - as t40 without room for repair buffers; sign-off timing
+     - -0.686
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t42
+     - shaper_top, release 1.2.1 trial
+     - attempt 2 (registered select), release 1.2's placement; first stage, flow's extraction
+     - -2.04
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t43
+     - shaper_top, release 1.2.1 trial
+     - attempt 2 with room; first stage, estimated wires
+     - -2.55
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t44
+     - shaper_top, release 1.2.1 trial
+     - attempt 2, register sources from the nearest buffered branch; first stage, estimated wires
+     - -2.66
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t45
+     - shaper_top, release 1.2.1 trial
+     - as t44 with room; first stage, estimated wires
+     - -1.25
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42240b2
+     - Counter pair ECO
+   * - pair-t46
+     - shaper_top, release 1.2.1 trial
+     - release 1.2's scripts with the skew re-trim (guard 0.03 ns); sign-off timing, make clock-tree 0.283 ns at slow
+     - +0.237
+     - 
+     - +0.083
+     - 
+     - 0
+     - 
+     - 2cd78ce
+     - Counter pair ECO
+   * - pair-t47
+     - shaper_top, release 1.2.1 trial
+     - as t46 with the register tap ahead of hold cells; first stage, flow's extraction
+     - -0.21
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2cd78ce
+     - Counter pair ECO
+   * - pair-t48
+     - shaper_top, release 1.2.1 trial
+     - as t46, new gates' own stages and nets near the slew limit opened; timing stage, flow's extraction
+     - -0.38
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2cd78ce
+     - Counter pair ECO
+   * - pair-t49
+     - shaper_top, release 1.2.1 trial
+     - as t46 without guard; sign-off timing, make clock-tree 0.269 ns at slow (latest a new flop)
+     - +0.239
+     - 
+     - +0.083
+     - 
+     - 0
+     - 
+     - 4e626b9
+     - Counter pair ECO

@@ -20,9 +20,9 @@ def main():
     parser.add_argument("--reports", nargs="+", required=True, type=Path)
     args = parser.parse_args()
 
-    # Brackets would read as a set of characters in the match, so each
-    # stands for one character of any kind.
-    listed = sorted({re.sub(r"\\?[][]", "?", name) for report in args.reports for name in names(report)})
+    # The sign-off matches names as the layout escapes them, so each bracket,
+    # escaped or not, is matched by a wildcard.
+    listed = sorted({re.sub(r"\\?[][]", "*", name) for report in args.reports for name in names(report)})
     entries = [f'"{entry}"' for entry in PATTERNS + listed]
     lines = []
     for index in range(0, len(entries), 8):

@@ -146,7 +146,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # is written by scripts/eco_except.py from the layout's eco_removed.txt and eco_group_trims.txt.
 except = ["g_oam*.u_oam.capture_*", "g_oam*.u_oam.u_capture_gate.u_cell*", "clk_trim_eco_*", "_07248_", "_07250_", "_08044_", "_08880_", "_08882_",
           "_09590_", "_10042_", "_10048_", "_10087_", "_10093_", "clk_trim_142_2", "clk_trim_182_2", "clk_trim_206_1",
-          "g_oam?0?.u_oam.u_stage4_gate.u_cell", "g_oam?1?.u_oam.u_stage5_gate.u_cell_south_west_inner", "g_oam?3?.u_oam.u_stage5_gate.u_cell", "hold8283", "load_slew3936", "load_slew3937", "load_slew4254", "load_slew4258",
+          "g_oam*0*.u_oam.u_stage4_gate.u_cell", "g_oam*1*.u_oam.u_stage5_gate.u_cell_south_west_inner", "g_oam*3*.u_oam.u_stage5_gate.u_cell", "hold8283", "load_slew3936", "load_slew3937", "load_slew4254", "load_slew4258",
           "load_slew4294", "load_slew4323", "load_slew4356", "load_slew4397", "load_slew4398", "load_slew4399", "load_slew4401", "load_slew4440",
           "load_slew4447", "load_slew4456", "load_slew4457", "load_slew4459", "load_slew4460", "load_slew4461", "load_slew4462", "load_slew4463",
           "load_slew4464", "load_slew4465", "load_slew4472", "load_slew4474", "load_slew4475", "load_slew4498", "load_slew4499", "load_slew4502",
