@@ -310,12 +310,18 @@ new loads of a register taken in front of its hold cells gave -0.21 ns on
 the flow's extraction against +0.16 ns without (t46), since the start net
 then runs from the flop itself to loads 600 um away. It was left out.
 
-Skew (t46 to t48). The timing stage takes a fine trim stage out of each
-release 1.1 group whose latest register came past the partitions' earliest
-register plus the target. With a 0.03 ns guard it took stages out of 15
-groups (t46), and the latest register became a new gate's flop,
-``g_oam[3].u_oam.capture_leaf[2]``, at 3.232 ns: 0.283 ns of skew at slow.
-The new gates' groups spread by up to 0.2 ns around their re-trimmed mean,
-since each copy's flops lie apart. Taking stages out of the new gates' own
-chains as well and opening nets within a tenth of the slew limit (t47) took
-the flow's setup to -0.38 ns and was left out.
+Skew (t46, t48, t49 and the final scripts). The timing stage takes a fine
+trim stage out of each release 1.1 group whose latest register came past the
+partitions' earliest register plus the target. With a 0.03 ns guard it took
+stages out of 15 groups (t46), and the latest register became a new gate's
+flop, ``g_oam[3].u_oam.capture_leaf[2]``, at 3.232 ns: 0.283 ns of skew at
+slow. The new gates' groups spread by up to 0.2 ns around their re-trimmed
+mean, since each copy's flops lie apart. Taking stages out of the new gates'
+own chains at the same time and opening nets within a tenth of the slew limit
+(t48) took the flow's setup to -0.38 ns and was left out. Without the guard
+three groups lost a stage (t49, 0.269 ns, the latest again that new flop).
+The final scripts also take further stages out of a new gate's chain where
+its latest register would pass the limit, counting 0.1 ns a stage: the
+development build then gave 0.243 ns at slow, 0.173 ns at typical and
+0.178 ns at fast (``build/flat/pair13``), with setup +0.239 ns and hold
++0.083 ns in the ECO's whole sign-off (record13).
