@@ -966,3 +966,47 @@ names the run record beside this table by its title.
      - 
      - 4e626b9
      - Counter pair ECO
+   * - make-signoff-5
+     - shaper_port, shaper_top, release 1.1
+     - make signoff from a clean checkout of 9b5ab98 on 12 cores: both levels' whole sign-off SIGNOFF PASS (29 and 30 checks), the top's DEF equal to make-signoff-4's, every own check
+     - +0.513
+     - 0
+     - +0.108
+     - 236 tracks (one measure)
+     - 0
+     - 
+     - 9b5ab98
+     - Counter pair ECO
+   * - make-signoff-5 (release 1.2.1 part)
+     - shaper_top, release 1.2.1
+     - the same run: the ECO, its whole sign-off SIGNOFF OPEN (31 passed, setup goal open), every own check but overflow-compare (FAIL)
+     - +0.239
+     - 0
+     - +0.083
+     - 1,039 tracks (one measure)
+     - 0
+     - 367,325
+     - 9b5ab98
+     - Counter pair ECO
+   * - record13
+     - shaper_top, release 1.2.1
+     - the ECO's whole sign-off with --record in the development build of eb332bd's scripts: record renewed, frozen failed on the except list (fixed in 340998a and 9b5ab98)
+     - +0.239
+     - 0
+     - +0.083
+     - 
+     - 0
+     - 367,325
+     - eb332bd
+     - Counter pair ECO
+   * - retry13-port-tool
+     - shaper_port, release 1.1
+     - --only power at full load without the counted SRAM settings, sign-off 1.6d: SRAM access power 0.153 mW against 3.575 mW counted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8c187fa
+     - SRAM power

@@ -17,6 +17,100 @@ partition's, and `doc/images/shaper_top_clock.png` shows the top's clock nets
 alone (`make top-clock-image`). The IR-drop maps of both levels are in the
 floorplan note.
 
+## Release 1.2.1
+
+Release 1.2.1 is the hand-off. It is release 1.2's counter pair change, with
+the same function, pins and partition, closed as far as it would go against
+the ECO's own targets. Release 1.1 stays buildable and signed off by the same
+`make signoff`, and release 1.2 from its commit (1de7e8f).
+
+Against release 1.2 it changes:
+
+* **Clock skew.** The ECO's new wires couple to the strips' clock nets and
+  made some of release 1.1's register groups up to 0.15 ns later on sign-off's
+  extraction (run record of the counter pair ECO, "Diagnosis"). The ECO's
+  timing stage now takes a fine trim stage out of each release 1.1 group whose
+  latest register passed the partitions' earliest register plus the skew
+  target, where the group's setup and hold allow it, and takes further stages
+  out of a new gate's own chain where its latest register would pass it.
+  Three trim stages of release 1.1 come out, excepted in `[frozen]` with
+  their groups' roots.
+* **Goals.** `signoff/shaper_top_eco.toml` holds the ECO's own targets: setup
+  at least +0.463 ns and hold at least +0.058 ns (release 1.1's make-signoff-4
+  figures less 0.05 ns), and no shifted cell of release 1.1.
+* **Tests.** Byte reads and counter writes of the eight leaves one bit away
+  from a captured leaf on ports 0 and 3, frame reads against the last cycle of
+  a strip's BIST hold on ports 0 and 1, and three more planted faults (seven
+  bit compares in the read and in the write release, the capture's load in the
+  hold), eight in all (run record "Bench of the counter pair change").
+* **Measures.** `make overflow-compare` routes release 1.1's and the ECO'd top
+  from scratch in one way and runs in `make signoff`. `make eco-diagnosis`
+  reads both tops' paths, clock nets and free sites.
+
+![Release 1.2.1's routed top](doc/images/shaper_top_eco_routed.png)
+
+The picture is drawn by `make eco-pair` from make-signoff-5's ECO'd top.
+
+**Status: SIGNOFF OPEN, with the setup goal and the overflow target open.**
+make-signoff-5 ran `make signoff` from a clean checkout of commit 9b5ab98
+with `build/` empty, on 12 cores, in 130 minutes. It gave SIGNOFF PASS for
+the partition (29 checks) and for release 1.1's top (30 checks), whose final
+DEF has the same checksum as make-signoff-4's, so release 1.1 stays signed
+off. The ECO'd top's sign-off (`signoff/shaper_top_eco.toml`) passed 31
+checks, `frozen`, `record` and the eight planted faults among them, and reads
+SIGNOFF OPEN: its only miss is the setup goal, listed in `signoff/pending`.
+Every own check of both releases passed but `make overflow-compare`: hand-off
+views (`build/views_1.2`) and their Liberty check, floorplan, gated flops
+(97.2%), scan shift through every chain (26,302 flops), four-state reset,
+SRAM power settings, power ratios, flat timing in 9 sessions, the clock tree
+at every corner and the IR maps. The commits after 9b5ab98 change documents,
+records and the picture only.
+
+| figure | release 1.1 | release 1.2 (make-signoff-4) | release 1.2.1 (make-signoff-5) |
+|---|---|---|---|
+| setup, top, slow (goal at least +0.463 ns) | +0.513 ns | +0.241 ns | +0.239 ns, **missed** |
+| hold, top, fast (goal at least +0.058 ns) | +0.108 ns | +0.083 ns | +0.083 ns |
+| setup / hold, flat, worst session | +0.511 / +0.082 ns | +0.240 / +0.082 ns | +0.238 / +0.082 ns |
+| clock skew, all registers, slow / typical / fast (0.25 ns) | 0.195 / 0.146 / 0.147 ns | 0.270 / 0.188 / 0.178 ns | 0.243 / 0.173 / 0.178 ns |
+| clock skew, top's registers, slow | 0.168 ns | 0.237 ns | 0.209 ns |
+| cells added / removed / resized / moved | | 1,415 / 97 / 0 / 0 | 1,413 / 100 / 0 / 0 |
+| nets routed again | | 2,870 | 2,874 |
+| global route overflow, one measure (not above release 1.1) | 236 tracks, 215 edges | 1,029 tracks, 880 edges | 1,039 tracks, 887 edges, **missed** |
+| detailed route violations | 0 | 0 | 0 |
+| wire length | 2.516 m | 2.836 m | 2.836 m |
+| power at full load, top | 78.71 mW | 79.06 mW | 79.05 mW |
+| clock power, top | 6.558 mW | 6.810 mW | 6.797 mW |
+| idle / one-port ratio (15% / 40%) | 8.2% / 31.0% | 8.3% / 31.1% | 8.3% / 31.1% |
+| static IR drop, worst rail (0.8%) | 0.484% | 0.486% | 0.486% |
+| planted faults caught | | 5 of 5 | 8 of 8 |
+| kit's extra DRC rules on the released GDS | | not run (trial GDS) | DRC_EXTRA |
+
+Release 1.1's figures are make-signoff-4's, release 1.2's its release 1.2
+part at 37cb99a, and the overflow figures of both come from `make
+overflow-compare` on make-signoff-4's tops (run record "Global route overflow
+of both releases").
+
+Open in release 1.2.1, each in `signoff/pending` with its figure and cause:
+
+* Setup at the top stays at release 1.2's +0.24 ns against the goal of
+  +0.463 ns. The path runs from `g_oam[0].u_oam.leaf3[7]` through the leaf
+  compare and the reply select to `access_read_data`, on cells that stand up
+  to 800 um from both ends, since the band beside the leaf registers of strips
+  0 and 3 has 301 and 167 free sites within 20 um. Room by bounded shifts
+  (best +0.084 ns), the compare moved into the address cycle (its first stage
+  missed by 1.2 to 2.7 ns) and the new loads taken in front of release 1.1's
+  hold cells (-0.21 ns on the flow's extraction) were tried and left out
+  (integration notes, "Result of release 1.2.1").
+* Global route overflow by one measure is 236 tracks on release 1.1's top and
+  1,039 on the ECO'd top (make-signoff-5), mostly in front of and over port 2's byte memory
+  in the north strip, where the ECO's new wires cross the band.
+* A frame read whose first stage falls in the last two cycles of a strip's
+  BIST hold takes a capture of stale data (design review, row X1). The
+  documented BIST sequence clears it with its core reset.
+* The SRAM access power of sign-off's power check stays a `tool:` row
+  (retried on release 1.1's partition, retry13-port-tool).
+* Three of release 1.1's mutant survivors stand.
+
 ## Release 1.2
 
 Release 1.2 lets OAM software read a leaf's frame and byte counters as one
@@ -69,11 +163,8 @@ timing in 9 sessions (setup +0.240 ns, hold +0.082 ns) and the IR maps
 | static IR drop, worst rail | 0.484% | 0.486% |
 | coverage of the patched RTL, lines and branches | | 100% and 99.8%, no patched line uncovered |
 
-Open in release 1.2, each listed in `signoff/pending` with its figure:
-the setup miss as a goal of the ECO's configuration (at least +0.463 ns,
-release 1.1's +0.513 ns less 0.05 ns), which that configuration now holds
-with the hold goal (at least +0.058 ns), and the skew as an own row. With
-the goals in, release 1.2's commit would read SIGNOFF OPEN, not PASS.
+Open in release 1.2 (release 1.2.1 above closes the skew and holds the
+setup target as a goal of the ECO's configuration):
 
 * Setup at the top lost 0.272 ns, more than the 0.05 ns allowed. The path
   runs from `g_oam[0].u_oam.leaf3` through the capture's leaf compare and the
