@@ -1010,3 +1010,25 @@ names the run record beside this table by its title.
      - 
      - 8c187fa
      - SRAM power
+   * - drc-extra-13
+     - shaper_top, release 1.2.1
+     - make drc-extra-top in make-signoff-5's build on its ECO'd GDS (sha256 488b6a2e...cc8be8, the signed-off file): PASS, 65 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 9b5ab98
+     - Counter pair ECO
+   * - ci-13
+     - all
+     - make ci on a fresh clone of a3685f8 with an empty HOME: pass, 15 min on 12 cores, 226 tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a3685f8
+     - 

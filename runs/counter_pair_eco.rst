@@ -325,3 +325,50 @@ its latest register would pass the limit, counting 0.1 ns a stage: the
 development build then gave 0.243 ns at slow, 0.173 ns at typical and
 0.178 ns at fast (``build/flat/pair13``), with setup +0.239 ns and hold
 +0.083 ns in the ECO's whole sign-off (record13).
+
+Release run of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make-signoff-5 is ``make signoff`` of commit 9b5ab98 from a clean checkout
+with ``build/`` empty, on 12 cores (130 minutes). Release 1.1's part rebuilt
+the top's final DEF with make-signoff-4's checksum and passed both levels'
+sign-off (29 and 30 checks) and every own check. The ECO's timing stage took
+out the three trim stages of the development build (``clk_trim_142_2``,
+``clk_trim_182_2``, ``clk_trim_206_1``), and its result equals the
+development build's figure for figure.
+
+.. code-block:: text
+
+   SIGNOFF OPEN shaper_top_eco (not signed off): 31 passed; open: goals; not applicable: lock, rebuilt
+   OPEN  goals  9 of 10 items passed: setup_slack_ns 0.23904 (at least 0.463)
+   PASS  frozen 7 of 7    PASS  record 21 of 21    PASS  faults 8 of 8
+   slow_1p08V_125C  clk  flat  26213  2.949  3.058  3.191  0.243  met
+   PASS clock tree: skew and insertion delay within their targets at 3 corners
+   FAIL overflow: 1,039 tracks after, above the 236 before
+
+=================================  ==============  ==============
+figure                             release 1.2     release 1.2.1
+=================================  ==============  ==============
+setup, top, slow                   +0.241 ns       +0.239 ns
+hold, top, fast                    +0.083 ns       +0.083 ns
+all-register skew, slow            0.270 ns        0.243 ns
+top registers' skew, slow          0.237 ns        0.209 ns
+cells added / removed              1,415 / 97      1,413 / 100
+nets routed again                  2,870           2,874
+overflow, one measure              1,029 tracks    1,039 tracks
+power at full load, top            79.06 mW        79.05 mW
+clock power, top                   6.810 mW        6.797 mW
+=================================  ==============  ==============
+
+The kit's extra DRC rules ran on the release build's ECO'd GDS (sha256
+488b6a2e...cc8be8), started once ``make eco-pair`` had written it, beside the
+ECO's sign-off on other cores: PASS, 3 of 3 items, in 65 minutes. The
+sign-off's own input list names the same checksum for that GDS, and the file
+was unchanged after ``make signoff`` ended.
+
+Not checked or open: the setup goal (+0.239 against +0.463 ns), the overflow
+target (1,039 against 236 tracks), review row X1 (a frame read in the last
+two cycles of the BIST hold), equivalence of attempt 2's RTL with release
+1.2's (not needed, since it did not ship), and the strict antenna deck on the
+released GDS (not run; no cell of release 1.1 moved, and ``antenna`` of the
+sign-off passed).

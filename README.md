@@ -43,6 +43,7 @@ Against release 1.2 it changes:
   a strip's BIST hold on ports 0 and 1, and three more planted faults (seven
   bit compares in the read and in the write release, the capture's load in the
   hold), eight in all (run record "Bench of the counter pair change").
+* **Extra DRC.** The kit's extra DRC rules passed on the release run's own GDS.
 * **Measures.** `make overflow-compare` routes release 1.1's and the ECO'd top
   from scratch in one way and runs in `make signoff`. `make eco-diagnosis`
   reads both tops' paths, clock nets and free sites.
@@ -83,7 +84,7 @@ records and the picture only.
 | idle / one-port ratio (15% / 40%) | 8.2% / 31.0% | 8.3% / 31.1% | 8.3% / 31.1% |
 | static IR drop, worst rail (0.8%) | 0.484% | 0.486% | 0.486% |
 | planted faults caught | | 5 of 5 | 8 of 8 |
-| kit's extra DRC rules on the released GDS | | not run (trial GDS) | DRC_EXTRA |
+| kit's extra DRC rules on the released GDS | | not run (trial GDS) | PASS (`make drc-extra-top` in make-signoff-5's build, 65 min), on the signed-off GDS (sha256 488b6a2e...cc8be8) |
 
 Release 1.1's figures are make-signoff-4's, release 1.2's its release 1.2
 part at 37cb99a, and the overflow figures of both come from `make
