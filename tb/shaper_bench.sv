@@ -33,6 +33,8 @@ class shaper_bench;
   bit        init_seen = 1;
   longint    init_cycle = 0;
   bit        expect_bist_idle = 1;
+  int        core_resets = 0;
+  bit        counters_in_bist = 0;        // counter accesses have no determined outcome
 
   // time base: base(c) = c + offset for c >= start of the latest segment
   longint    segment_start[$];
@@ -132,15 +134,21 @@ class shaper_bench;
   endfunction
 
   // MODEL REGISTER VIEW
+  function bit counter_space(int unsigned address);
+    return address >= 32'h4000 && address < 32'h4800;
+  endfunction
+
+  function bit frame_counter(int unsigned address);
+    return counter_space(address) && ((address >> 8) & 1) == 0;
+  endfunction
+
   function int unsigned model_value(int unsigned address);
-    int port;
     if (address >= 32'h8000)
       return model[(address >> 13) & 3].read(address & 32'h1FFF);
     if (address >= 32'h4000) begin
-      port = (address >> 9) & 3;
       if (address >= 32'h4800)
         return 0;
-      return ((address >> 8) & 1) ? model[port].oam_bytes[address & 255] : model[port].oam_frames[address & 255];
+      return model[(address >> 9) & 3].counter_read((address >> 8) & 1, address & 255);
     end
     case (address)
       0: return BLOCK_ID;
@@ -166,25 +174,59 @@ class shaper_bench;
     int port;
     if (address >= 32'h8000) begin
       model[(address >> 13) & 3].write(address & 32'h1FFF, data);
-    end else if (address >= 32'h4000) begin
-      if (address < 32'h4800) begin
-        port = (address >> 9) & 3;
-        if ((address >> 8) & 1)
-          model[port].oam_bytes[address & 255] = data;
-        else
-          model[port].oam_frames[address & 255] = data;
-      end
+    end else if (counter_space(address)) begin
+      port = (address >> 9) & 3;
+      model[port].counter_write((address >> 8) & 1, address & 255, data);
     end else if (address == 2) begin
       model_age_interval = data & 32'hFFFF;
     end
   endfunction
 
+  // Byte count of the leaf beside a frame counter's value, from which a frame counter read takes its capture
+  function int unsigned pair_bytes(int unsigned address);
+    if (!frame_counter(address))
+      return 0;
+    return model[(address >> 9) & 3].oam_bytes[address & 255];
+  endfunction
+
+  function void add_watch_value(read_watch watch);
+    watch.values.push_back(model_value(watch.address));
+    watch.pair.push_back(pair_bytes(watch.address));
+    watch.resets.push_back(core_resets);
+  endfunction
+
   function void update_watches();
     foreach (watches[i]) begin
-      int unsigned value = model_value(watches[i].address);
-      if (value != watches[i].values[$])
-        watches[i].values.push_back(value);
+      if (watches[i].closed)
+        continue;
+      if (model_value(watches[i].address) != watches[i].values[$] ||
+          pair_bytes(watches[i].address) != watches[i].pair[$] || core_resets != watches[i].resets[$])
+        add_watch_value(watches[i]);
     end
+  endfunction
+
+  // The frame count that a read returned places its split among the model's values, and the byte count
+  // beside it becomes the port's capture. A read answered from before a core reset lost its capture to it.
+  function void take_capture(read_watch watch);
+    int p = (watch.address >> 9) & 3;
+    if (counters_in_bist)
+      return;
+    for (int i = watch.values.size() - 1; i >= 0; i--) begin
+      if (watch.values[i] == watch.read_data) begin
+        if (watch.resets[i] == core_resets)
+          model[p].take_capture(watch.address & 255, watch.pair[i]);
+        return;
+      end
+    end
+  endfunction
+
+  // MEMORY BIST
+  // The strip's hold releases every capture, from the cycle before BIST_EN rises to the cycle after it falls.
+  function void counters_bist(bit active);
+    counters_in_bist = active;
+    foreach (model[p])
+      model[p].release_capture();
+    update_watches();
   endfunction
 
   // RECORD PROCESSING
@@ -531,6 +573,8 @@ class shaper_bench;
   bit     register_abandoned = 0;
   longint request_cycle = 0;
   longint ack_cycle = 0;
+  longint management_reset_cycle = 0;
+  int unsigned last_read = 0;
 
   task register_access(input bit write, input int unsigned address, input int unsigned data,
                                  output int unsigned read_data);
@@ -564,6 +608,9 @@ class shaper_bench;
       register_busy = 0;
       return;
     end
+    foreach (watches[i])
+      if (!watches[i].answered && counter_space(watches[i].address))
+        watches[i].closed = 1;
     vif.reg_req <= 0;
     guard = 0;
     do begin
@@ -581,6 +628,8 @@ class shaper_bench;
       return;
     if (read_data != 0)
       fail($sformatf("write of 0x%04h returned read data 0x%08h", address, read_data));
+    if (counters_in_bist && counter_space(address))
+      return;
     model_write(address, data);
     update_watches();
     if (address >= 32'h4000 && address < 32'h4800)
@@ -604,14 +653,17 @@ class shaper_bench;
     watch.address  = address;
     watch.label    = label;
     watch.answered = 0;
-    watch.values.push_back(model_value(address));
+    add_watch_value(watch);
     watches.push_back(watch);
     register_access(0, address, 0, read_data);
+    last_read       = read_data;
     watch.read_data = read_data;
     watch.deadline  = ack_cycle + (address >= 32'h8000 ? 10 : 0);
     watch.answered  = 1;
     if (register_abandoned)
       watches.delete(watches.size() - 1);
+    else if (frame_counter(address))
+      take_capture(watch);
   endtask
 
   task register_read(input int unsigned address, output int unsigned read_data);
@@ -717,6 +769,7 @@ class shaper_bench;
   // RESETS
   function void core_reset_state();
     process_records();
+    core_resets++;
     for (int p = 0; p < 4; p++) begin
       expected[p].delete();
       model[p].reset();

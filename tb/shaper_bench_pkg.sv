@@ -33,9 +33,12 @@ package shaper_bench_pkg;
   class read_watch;
     int unsigned address;
     int unsigned values[$];
+    int unsigned pair[$];     // byte count of the leaf beside each frame count
+    int resets[$];            // core resets before each value
     int unsigned read_data;
     longint deadline;
     bit answered;
+    bit closed;               // a counter read takes no value after its acknowledge
     string label;
   endclass
 

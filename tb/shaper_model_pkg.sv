@@ -61,6 +61,11 @@ package shaper_model_pkg;
     int unsigned oam_frames[LEAVES];
     int unsigned oam_bytes[LEAVES];
 
+    // pair capture: a frame counter read's leaf and its byte count
+    bit          capture_valid;
+    int          capture_leaf;
+    int unsigned capture_bytes;
+
     // path of the last evaluation, level 0 leaf to 3 port
     int path_node[4];
     int path_committed[4];
@@ -91,6 +96,7 @@ package shaper_model_pkg;
         node_time[n]      = 0;
       end
       check_interval = 256;
+      release_capture();
     endfunction
 
     // LEAF FIELDS
@@ -216,6 +222,38 @@ package shaper_model_pkg;
     function bit recovered(int leaf, int unsigned t);
       evaluate(leaf, t);
       return !path_any_deficit;
+    endfunction
+
+    // OAM COUNTERS
+    // A frame counter read takes the byte count of its leaf from the same split, and byte counter reads of
+    // that leaf return it until a write of the leaf's counters, a core reset or memory BIST releases it.
+    function int unsigned counter_read(bit kind, int leaf);
+      if (!kind)
+        return oam_frames[leaf];
+      if (capture_valid && capture_leaf == leaf)
+        return capture_bytes;
+      return oam_bytes[leaf];
+    endfunction
+
+    function void take_capture(int leaf, int unsigned bytes);
+      capture_valid = 1;
+      capture_leaf  = leaf;
+      capture_bytes = bytes;
+    endfunction
+
+    function void release_capture();
+      capture_valid = 0;
+      capture_leaf  = 0;
+      capture_bytes = 0;
+    endfunction
+
+    function void counter_write(bit kind, int leaf, int unsigned data);
+      if (kind)
+        oam_bytes[leaf] = data;
+      else
+        oam_frames[leaf] = data;
+      if (capture_valid && capture_leaf == leaf)
+        release_capture();
     endfunction
 
     // REGISTERS

@@ -67,6 +67,7 @@ module oam_port (
   logic        stage2_clk;
   logic        valid2;
   logic        is_access2;
+  logic        held2;                // the strip held its memories in stage 1
   logic [7:0]  leaf2;
   logic [13:0] len2;
 
@@ -74,6 +75,7 @@ module oam_port (
   logic        stage3_clk;
   logic        valid3;
   logic        is_access3;
+  logic        held3;
   logic        write3;               // the access's kind, held by the requester
   logic        kind3;                // until done, taken here beside the gates
   logic [7:0]  leaf3;
@@ -195,9 +197,10 @@ module oam_port (
   end
 
   // STAGE 1: READ
-  // A counter write needs no read, and a counter read only its own memory.
+  // A counter write needs no read. A frame counter read also reads the byte
+  // counter, for the pair capture.
   assign frames_read1 = valid1 & (~is_access1 | (~access_write & ~access_kind));
-  assign bytes_read1  = valid1 & (~is_access1 | (~access_write & access_kind));
+  assign bytes_read1  = valid1 & (~is_access1 | ~access_write);
 
   // STAGE 2
   clock_gate u_stage2_gate (
@@ -210,10 +213,12 @@ module oam_port (
   always_ff @(posedge stage2_clk or negedge rst_n[1]) begin
     if (!rst_n[1]) begin
       is_access2 <= 1'b0;
+      held2      <= 1'b0;
       leaf2      <= 8'd0;
       len2       <= 14'd0;
     end else begin
       is_access2 <= is_access1;
+      held2      <= bist_hold;
       leaf2      <= leaf1;
       len2       <= len1;
     end
@@ -244,6 +249,7 @@ module oam_port (
   always_ff @(posedge stage3_clk or negedge rst_n[1]) begin
     if (!rst_n[1]) begin
       is_access3     <= 1'b0;
+      held3          <= 1'b0;
       write3         <= 1'b0;
       kind3          <= 1'b0;
       leaf3          <= 8'd0;
@@ -254,6 +260,7 @@ module oam_port (
       bytes_select5  <= 4'd0;
     end else begin
       is_access3     <= is_access2;
+      held3          <= held2;
       write3         <= access_write;
       kind3          <= access_kind;
       leaf3          <= leaf2;
@@ -331,11 +338,57 @@ module oam_port (
   assign frames_write3 = valid3 & (~is_access3 | (write3 & ~kind3));
   assign bytes_write3  = valid3 & (~is_access3 | (write3 & kind3));
 
+  // PAIR CAPTURE
+  // A frame counter read takes its leaf's byte count from the same split, with
+  // the bypass. Byte counter reads of that leaf return it until the next frame
+  // counter read of the port, a write of either counter of the leaf, a core
+  // reset or BIST, so that a read launched again after a management reset
+  // returns the same sample.
+  logic        capture_load;
+  logic        capture_clear;
+  logic        capture_enable;
+  logic        capture_clk;
+  logic        capture_valid;
+  logic [7:0]  capture_leaf;
+  logic [31:0] capture_bytes;
+  logic        capture_hit;
+
+  // A frame read whose first stage fell in the hold read no memory, so its
+  // byte count is stale: it takes no capture, even once the hold has ended
+  // by its third stage (held3 is the hold as stage 1 saw it).
+  assign capture_load   = valid3 & is_access3 & ~write3 & ~kind3 & ~bist_hold & ~held3;
+  assign capture_clear  = bist_hold | (valid3 & is_access3 & write3 & (leaf3 == capture_leaf));
+  assign capture_enable = capture_load | capture_clear;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n[1]) begin
+    if (!rst_n[1]) begin
+      capture_valid <= 1'b0;
+      capture_leaf  <= 8'd0;
+      capture_bytes <= 32'd0;
+    end else begin
+      capture_valid <= capture_load;
+      capture_leaf  <= leaf3;
+      capture_bytes <= bytes_base;
+    end
+  end
+
+  assign capture_hit = capture_valid & (capture_leaf == leaf3);
+
   // REPLY REGISTER
   // The reply crosses the die to the register block, so it leaves the strip
-  // from flops, one cycle after the access.
+  // from flops, one cycle after the access. The live count is kept as a net
+  // of its own, so that the captured count is selected after it.
   logic reply_enable;
   logic reply_clk;
+  logic reply_captured;
+  (* keep *) logic [31:0] reply_live;
 
   assign reply_enable = valid3 & is_access3;
 
@@ -354,8 +407,11 @@ module oam_port (
     end
   end
 
+  assign reply_live     = access_kind ? bytes_base : frames_base;
+  assign reply_captured = access_kind & capture_hit;
+
   always_ff @(posedge reply_clk) begin
-    access_read_data <= access_kind ? bytes_base : frames_base;
+    access_read_data <= reply_captured ? capture_bytes : reply_live;
   end
 
   // STAGE 4 AND 5: WRITE HISTORY
