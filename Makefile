@@ -30,6 +30,7 @@ include tools/synth.mk
 -include tools/flow.mk
 include scripts/power.mk
 include scripts/checks.mk
+include scripts/density.mk
 include scripts/eco_diagnosis.mk
 include scripts/overflow.mk
 

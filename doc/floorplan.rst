@@ -989,3 +989,101 @@ of these does not hold.
 that meets all of these, with a block of plain cells for the area, then
 nineteen copies with one fault each, and expects the check to pass the first
 and fail each of the others.
+
+Release 1.3
+-----------
+
+Release 1.3 lays the top out again from synthesis, with the counter pair
+change and the fix of review row X1 in the RTL (integration notes, "Release
+1.3"). The outline, the partitions, the SRAMs, the channels and the clock
+distribution of release 1.1 stay as they are. What changes is the room in the
+OAM strips and the spare cells.
+
+Density in the strips
+~~~~~~~~~~~~~~~~~~~~~
+
+Each port's OAM registers lie along its strip, from the frame memory's pins to
+the byte memory's and the partition's pins, so a strip's leaf, reply and
+stage 3 registers span up to 2.3 mm. ``make strip-density`` measures, on a
+placed top, the cell area over the row area of each group's band (its
+registers' bounding box plus 20 um), and the density of a 50 um square
+centred on each register. On release 1.1's placed top (run r11-place) it
+gives:
+
+=====  ===============  ============  =========================  ==========================
+strip  band (um)        band density  50 um squares, mean / max  band density, release 1.3
+                                                                 (derived)
+=====  ===============  ============  =========================  ==========================
+0      2,337 x 194      0.592         0.668 / 0.868              0.619
+1      1,756 x 119      0.629         0.631 / 0.800              0.680
+2      668 x 221        0.524         0.616 / 0.843              0.581
+3      1,696 x 142      0.639         0.643 / 0.807              0.690
+=====  ===============  ============  =========================  ==========================
+
+Release 1.3's netlist has 756 more cells (16,647 um2, 172 of them flops) than
+release 1.1's, 189 cells and 4,162 um2 a strip, all in the strips' OAM
+logic. The last column adds that area to the same bands. The spare groups add
+about 700 um2 a strip. The global placer places the new cells with the rest,
+so the bands will widen a little instead of filling to these figures, but
+they show that the strips reach about 0.69 against the target density of
+0.60, which is where release 1.2's ECO found no room.
+
+Room beside the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The target density stays at 0.60. A lower global target would spread the
+  partitions' neighbours as well and lengthen the channel nets, and the
+  placer has no density of its own for a region.
+- The leaf, reply, stage 3 and capture registers of every strip get a
+  keep-out of two sites on each side in detailed placement
+  (``set_placement_padding -instances``, set before the placed stage is
+  legalized). That leaves up to four free sites beside each of about 220
+  registers a strip, about 880 sites, against the 167 and 301 free sites
+  that release 1.2.1 found within 20 um of the leaf registers of strips 3
+  and 0. Later stages place their buffers into free sites, so the count
+  that is left is measured on the final top.
+- No region or fence is used. The strip logic has to follow its SRAM pins,
+  and release 1.1's bounded regions of the ECO trials (run record of the
+  counter pair ECO) pushed the isolation buffers to far gaps.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group is placed beside each named register group, on the free sites
+nearest to the median of its registers, after global placement:
+
+=============================  ======================================================  ======
+register group                 registers                                               groups
+=============================  ======================================================  ======
+OAM strip, leaf                ``g_oam[p].u_oam.leaf1`` to ``leaf4``                   4
+OAM strip, reply               ``access_read_data``, ``capture_*``                     4
+OAM strip, stage 3             ``*_data3``, ``is_access3``, ``write3``, ``kind3``,     4
+                               ``leaf3``, ``len3``, ``held3``, the bypass selects
+register port                  ``u_reg_front_end``, ``u_reg_core``                     1
+time base                      ``u_time_base``                                         1
+input stage                    ``g_input[*]``                                          1
+output stage                   the flops behind ``u_output_gate``                      1
+=============================  ======================================================  ======
+
+Three groups a strip are needed because one strip's registers span up to
+2.3 mm. The places are found by query on the placed database, never typed
+in. The mix of each group and its tie-offs are in the integration notes. The
+spare check in ``make signoff`` reports, for each register group, the
+largest distance from one of its registers to the nearest spare group, and
+fails above 600 um. At 600 um a ``sg13g2_buf_2`` drives about 0.1 pF and
+adds about 0.3 ns at slow, which a fix on the strips' paths (2 ns or more of
+slack in release 1.1) can afford.
+
+Clock nets
+~~~~~~~~~~
+
+The clock nets get no wider spacing or shield in release 1.3. Review row V2
+and release 1.2's skew diagnosis found up to 26 fF a net from the ECO's new
+wires, which were routed after the trims had been set against release 1.1's
+wires. Here every net is routed in one pass after the trims, and sign-off's
+extraction, which ``make clock-tree`` reads, holds the coupling of every
+neighbour. Release 1.1 met the skew target this way (0.195 ns at slow in
+make-signoff-3). A double-spacing rule on the trunk and tap nets would take
+routing tracks from the north strip, where the overflow target is tight, and
+would change release 1.1's distribution. The skew is judged on the final top
+at every corner.

@@ -811,3 +811,105 @@ more out of the new gates' own chains, which brings the all-register skew at
 slow to 0.243 ns in the development build. No cell of release 1.1 is shifted.
 The overflow stays as release 1.2's, measured one way against release 1.1's
 in ``make signoff``.
+
+Release 1.3: the counter pair in the RTL
+----------------------------------------
+
+Release 1.3 changes frozen RTL for two reasons:
+
+- Release 1.2's function, the counter pair capture, could not be closed as an
+  ECO of release 1.1's routed top. Release 1.2.1 left setup at +0.239 ns
+  against its goal of +0.463 ns, because the band in front of the strips had
+  no room beside the leaf and reply registers, and its global route overflow
+  measured 1,039 tracks against release 1.1's 236.
+- Review row X1: a frame read whose first stage falls in one of the last two
+  cycles of a strip's BIST hold reaches stage 3 after the hold and takes a
+  capture of the byte memory's output from a read that the hold suppressed.
+  The interface note says that a counter access in mbist takes no capture.
+
+The counter pair change goes into ``rtl/``, ``model/`` and ``tb/`` as release
+1.2 patched them. The partition's RTL does not change.
+
+Fix of X1
+~~~~~~~~~
+
+Each strip carries the hold as its first stage saw it down the pipeline, in
+``held2`` (stage 2) and ``held3`` (stage 3, beside ``is_access3``), and
+``capture_load`` also needs ``held3`` low. A frame read whose first stage
+falls in the hold therefore takes no capture, even when the hold has ended
+by its third stage. A read whose first stage comes in the cycle after the
+hold reads the memories and takes its capture, as before. The fix costs two
+flops and one more input on the capture's load term in each strip.
+
+Plan of the layout
+~~~~~~~~~~~~~~~~~~
+
+The top runs the layout flow from synthesis, with release 1.1's clock
+distribution: the H of ``sg13g2_buf_16``, the taps and the trims. The capture
+flops are ordinary sinks of their strip's clock gate and join the groups
+below the taps. No step of release 1.2's functional ECO is used. The room in
+the strips and the places of the spare groups are in the floorplan note,
+"Release 1.3". Each trial is judged at placement and global route on three
+figures, before any detailed routing:
+
+- the strips' local density (``make strip-density``);
+- setup of the read compare and reply select path, from ``leaf3`` and
+  ``capture_leaf`` to ``access_read_data``;
+- global route overflow, by the method of ``make overflow-compare``.
+
+Detailed routing starts only with overflow near release 1.1's and timing
+nearly met. The setup ECO of release 1.1 (``make eco-top``) then runs on the
+routed top as in release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+X1's fix needs two flops and one gate with one more input in one strip. A
+spare group holds that twice over, with the common small gates of a second
+fix:
+
+==================  =====  ===================================================
+cell                count  use
+==================  =====  ===================================================
+``sg13g2_sdfrbp_1``  2     the design's own flop, for a carried bit
+``sg13g2_nand2_1``   2     logic of a fix
+``sg13g2_nor2_1``    2
+``sg13g2_and3_1``    1     one more input on a term
+``sg13g2_a21oi_1``   1
+``sg13g2_o21ai_1``   1
+``sg13g2_inv_1``     2
+``sg13g2_mux2_1``    1     a select
+``sg13g2_xor2_1``    1     a compare bit
+``sg13g2_buf_2``     1     a longer wire
+==================  =====  ===================================================
+
+That is 15 cells a group and 240 in the 16 groups, with one tie-low and one
+tie-high cell a group. The rules:
+
+- Every input of a spare gate is tied. A spare flop has its data, scan data
+  and scan enable tied low and its reset tied high (inactive).
+- A spare flop's clock pin is joined to ``clk`` when it is created, so that
+  the clock plan hangs it from a leaf net of the nearest tap's tree like any
+  other sink. An unclocked register pin would fail sign-off's
+  ``constrained`` check.
+- The spares are created after the scan chains are stitched, so no chain
+  holds them, and the shift check and the spare check both trace the chains.
+- Spare gates and tie cells carry ``dont_touch``. Spare flops do not, since a
+  ``dont_touch`` flop stops the tree builder.
+- Spare flops are ungated, so the gated-flop figure is given with and
+  without them.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+- Setup of the read compare and reply select path about +2 ns at slow. The
+  same endpoint had +3.871 ns in release 1.1, and the compare and select
+  add about 1.5 ns when their cells sit beside the reply register.
+- The top's worst setup near release 1.1's +0.513 ns, whose worst paths the
+  change does not touch, against the goal of +0.463 ns. Hold near +0.108 ns
+  against +0.058 ns.
+- About 1,000 cells more than release 1.1's top (756 from synthesis, their
+  repair and clock buffers) and 272 spare and tie cells.
+- Global route overflow near release 1.1's 236 tracks, since the strips
+  gain about 4% of their band's area and the channels carry the same nets.
+  The target is 236 tracks at most.
