@@ -59,6 +59,10 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(common_dir)/check_placed.tcl
+# Keep-outs beside the OAM strips' leaf, reply, stage 3 and capture registers in
+# detailed placement (floorplan note, "Release 1.3")
+export PRE_DETAIL_PLACE_TCL   = $(flow_dir)/strip_padding.tcl
+export STRIP_PADDING_SITES    = 2
 export SLEW_MARGIN            = 20
 
 # SCAN
