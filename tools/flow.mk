@@ -63,7 +63,7 @@ define placed_reports
 	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_9_image
 endef
 
-.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top top-clock-image \
+.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top grt-top top-clock-image \
   route-port views-port route-top FORCE
 
 # CTS_ARGS replaces the config's cluster size and buffer distance, so both are
@@ -175,6 +175,12 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 place-top: top-inputs
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) place
 	$(call placed_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC))
+
+# Trials are judged at global route, before detailed routing.
+grt-top: top-inputs
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) grt $(TOP_ROUTE_HOOKS)
+	$(call placed_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC))
+	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),4_cts)
 
 # The partitions enter as the views in PORT_RESULTS, and their GDS is merged in.
 route-top: top-inputs
