@@ -940,7 +940,7 @@ figure             registers                                    corners       ta
 =================  ===========================================  ============  ===============
 skew, each clock   of each partition copy, of the top, and all  every corner  at most 0.25 ns
                    of them together
-insertion delay    of each partition copy, from its clock pin   slow          1.67 to 2.03 ns
+insertion delay    of each partition copy, from its clock pin   slow          1.76 to 2.03 ns
 =================  ===========================================  ============  ===============
 
 An arrival is that of the clock's rising edge at a register's clock pin,
