@@ -32,18 +32,6 @@ $(TOP_NETLIST): tools/synth.tcl constraints/shaper_top.sdc $(TOP_RTL) $(wildcard
 	    sdc=constraints/shaper_top.sdc files="$(TOP_RTL)" > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
 
-# The patched top of release 1.2, with the same script, constraints and partition view as release 1.1's
-ECO_TOP_NETLIST := build/synth/shaper_top_eco/shaper_top.v
-
-synth-top-eco: $(ECO_TOP_NETLIST)
-
-$(ECO_TOP_NETLIST): tools/synth.tcl constraints/shaper_top.sdc $(ECO_SRC)/.patched $(wildcard $(PORT_VIEW))
-	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl top=shaper_top out=$(@D) resets="rst_n mrst_n" threads=$(THREADS) late_derate=1.10 \
-	    blackbox=shaper_port $(if $(wildcard $(PORT_VIEW)),view=$(PORT_VIEW)) \
-	    sdc=constraints/shaper_top.sdc files="$(ECO_TOP_RTL)" > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
-
 # EQUIVALENCE
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the real
 # folder behind build/ with every input copied one folder below.
