@@ -63,7 +63,7 @@ define placed_reports
 	  RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_9_image
 endef
 
-.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top grt-top top-clock-image \
+.PHONY: port-inputs gpl-port place-port floorplan-check floorplan-check-test top-inputs place-top grt-top trial-report top-clock-image \
   route-port views-port route-top FORCE
 
 # CTS_ARGS replaces the config's cluster size and buffer distance, so both are
@@ -181,6 +181,14 @@ grt-top: top-inputs
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) grt $(TOP_ROUTE_HOOKS)
 	$(call placed_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC))
 	$(call stage_reports,shaper_top,$(TOP_NETLIST),$(TOP_SDC),4_cts)
+
+# Func-mode slack of a trial's stage, with its read compare and reply select path, at slow and fast
+TRIAL_STAGE ?= 5_1_grt
+trial-report:
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run CORNERS=slow TRIAL_STAGE=$(TRIAL_STAGE) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/report_trial.tcl RUN_LOG_NAME_STEM=$(TRIAL_STAGE)_trial_slow
+	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run CORNERS=fast TRIAL_STAGE=$(TRIAL_STAGE) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/report_trial.tcl RUN_LOG_NAME_STEM=$(TRIAL_STAGE)_trial_fast
 
 # The partitions enter as the views in PORT_RESULTS, and their GDS is merged in.
 route-top: top-inputs
