@@ -173,40 +173,73 @@ def compare(before, after, worst_count):
     return lines
 
 
+def measured(report):
+    rows = [["figure", "value"], ["overflow (tracks)", f"{report['overflow']:,}"],
+            ["gcell edges over capacity", f"{report['edge_count']:,}"]]
+    for name, layer in report["layers"].items():
+        rows.append([f"{name} overflow (edges)", f"{layer['overflow']:,} ({layer['edges']:,})"])
+    rows += [["wire length (um)", f"{report['wire_length']:,}"], ["vias", f"{report['vias']:,}"],
+             ["nets routed", f"{report['nets']:,}"], ["route time (s)", f"{report['route_time']:.1f}"]]
+    return [f"database: {report['database']}", ""] + table(rows)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Global route overflow of two final databases")
-    parser.add_argument("before", help="overflow.rpt of the earlier database")
-    parser.add_argument("after", help="overflow.rpt of the later database")
+    parser = argparse.ArgumentParser(description="Global route overflow of two final databases, or of one "
+                                     "against a recorded figure")
+    parser.add_argument("reports", nargs="+", help="overflow.rpt of the earlier and the later database, or of "
+                        "one database with --limit")
+    parser.add_argument("--limit", type=int, help="most tracks allowed, a figure recorded from another run")
+    parser.add_argument("--limit-route-args", help="route options of the run that gave the limit")
     parser.add_argument("--worst", type=int, default=20, help="edges and gcells to list")
     parser.add_argument("--out", help="comparison to write")
     arguments = parser.parse_args()
+    if (arguments.limit is None) != (len(arguments.reports) == 2) or len(arguments.reports) > 2:
+        parser.error("give two reports, or one report with --limit")
+    if arguments.limit is not None and arguments.limit_route_args is None:
+        parser.error("--limit needs --limit-route-args")
 
     status = 0
     try:
-        before = parse(arguments.before)
-        after = parse(arguments.after)
+        reports = [parse(path) for path in arguments.reports]
         # Routes with other options or over other capacities don't measure the same thing.
-        if before["route_args"] != after["route_args"]:
-            raise ReportError(f"the routes ran with other options: '{before['route_args']}' and "
-                              f"'{after['route_args']}'")
-        capacities = [{name: (layer["direction"], layer["capacity"]) for name, layer in report["layers"].items()}
-                      for report in (before, after)]
-        if capacities[0] != capacities[1]:
-            raise ReportError("the routes had other gcell capacities: "
-                              + ", ".join(f"{name} {capacities[0].get(name)} and {capacities[1].get(name)}"
-                                          for name in sorted(set(capacities[0]) | set(capacities[1]))
-                                          if capacities[0].get(name) != capacities[1].get(name)))
+        if arguments.limit is not None:
+            if reports[0]["route_args"] != arguments.limit_route_args.strip():
+                raise ReportError(f"the route ran with '{reports[0]['route_args']}', the limit's with "
+                                  f"'{arguments.limit_route_args.strip()}'")
+        else:
+            before, after = reports
+            if before["route_args"] != after["route_args"]:
+                raise ReportError(f"the routes ran with other options: '{before['route_args']}' and "
+                                  f"'{after['route_args']}'")
+            capacities = [{name: (layer["direction"], layer["capacity"]) for name, layer in report["layers"].items()}
+                          for report in (before, after)]
+            if capacities[0] != capacities[1]:
+                raise ReportError("the routes had other gcell capacities: "
+                                  + ", ".join(f"{name} {capacities[0].get(name)} and {capacities[1].get(name)}"
+                                              for name in sorted(set(capacities[0]) | set(capacities[1]))
+                                              if capacities[0].get(name) != capacities[1].get(name)))
     except ReportError as error:
         lines = [f"fault: {error}", "FAIL overflow: the reports can't be compared"]
         status = 2
     else:
-        lines = compare(before, after, arguments.worst)
-        if after["overflow"] > before["overflow"]:
-            lines.append(f"FAIL overflow: {after['overflow']:,} tracks after, above the {before['overflow']:,} before")
-            status = 1
+        if arguments.limit is not None:
+            after = reports[0]
+            lines = measured(after)
+            if after["overflow"] > arguments.limit:
+                lines.append(f"FAIL overflow: {after['overflow']:,} tracks, above the limit of "
+                             f"{arguments.limit:,}")
+                status = 1
+            else:
+                lines.append(f"PASS overflow: {after['overflow']:,} tracks, not above the limit of "
+                             f"{arguments.limit:,}")
         else:
-            lines.append(f"PASS overflow: {after['overflow']:,} tracks after, not above the "
-                         f"{before['overflow']:,} before")
+            lines = compare(before, after, arguments.worst)
+            if after["overflow"] > before["overflow"]:
+                lines.append(f"FAIL overflow: {after['overflow']:,} tracks after, above the {before['overflow']:,} before")
+                status = 1
+            else:
+                lines.append(f"PASS overflow: {after['overflow']:,} tracks after, not above the "
+                             f"{before['overflow']:,} before")
 
     text = "\n".join(lines)
     print(text)

@@ -153,3 +153,38 @@ def test_other_route_options_fail(tmp_path):
     status, output = run(tmp_path, report(BEFORE), report(BEFORE, args=ARGS + " -critical_nets_percentage 0"))
     assert status == 2, output
     assert "the routes ran with other options" in output
+
+
+def run_limit(tmp_path, text, limit, args=ARGS):
+    path = tmp_path / "final.rpt"
+    path.write_text(text)
+    result = subprocess.run([sys.executable, COMPARE, str(path), "--limit", str(limit), "--limit-route-args", args],
+                            capture_output=True, text=True, timeout=60)
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+    assert len(verdicts) == 1, result.stdout + result.stderr
+    return result.returncode, result.stdout
+
+
+def test_limit_met_passes(tmp_path):
+    status, output = run_limit(tmp_path, report(BEFORE), 4)
+    assert status == 0, output
+    assert "PASS overflow: 4 tracks, not above the limit of 4" in output
+
+
+def test_limit_exceeded_fails(tmp_path):
+    status, output = run_limit(tmp_path, report(BEFORE), 3)
+    assert status == 1, output
+    assert "FAIL overflow: 4 tracks, above the limit of 3" in output
+
+
+def test_limit_of_other_route_options_fails(tmp_path):
+    status, output = run_limit(tmp_path, report(BEFORE), 236, args=ARGS + " -critical_nets_percentage 0")
+    assert status == 2, output
+    assert "the limit's with" in output
+
+
+def test_limit_on_broken_report_fails(tmp_path):
+    text = report(BEFORE).replace("end\n", "")
+    status, output = run_limit(tmp_path, text, 236)
+    assert status == 2, output
+    assert "no end line" in output
