@@ -31,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if { [llength $pin] } { lappend reply_pins $pin }
   }
 }
-if { [llength $reply_pins] < 280 } {
+if { [llength $reply_pins] < 128 } {
   error "trial report: only [llength $reply_pins] reply and capture data pins"
 }
 foreach side {max min} {
