@@ -1049,30 +1049,38 @@ Room beside the registers
 Spare cells
 ~~~~~~~~~~~
 
-A spare group is placed beside each named register group, on the free sites
-nearest to the median of its registers, after global placement:
+Spare groups are placed beside named register groups, after global
+placement, on the free sites nearest to a median of their registers:
 
-=============================  ======================================================  ======
-register group                 registers                                               groups
-=============================  ======================================================  ======
-OAM strip, leaf                ``g_oam[p].u_oam.leaf1`` to ``leaf4``                   4
-OAM strip, reply               ``access_read_data``, ``capture_*``                     4
-OAM strip, stage 3             ``*_data3``, ``is_access3``, ``write3``, ``kind3``,     4
+=============================  ======================================================
+register group                 registers
+=============================  ======================================================
+OAM strip, leaf                ``g_oam[p].u_oam.leaf1`` to ``leaf4``
+OAM strip, reply               ``access_read_data``, ``capture_*``
+OAM strip, stage 3             ``*_data3``, ``is_access3``, ``write3``, ``kind3``,
                                ``leaf3``, ``len3``, ``held3``, the bypass selects
-register port                  ``u_reg_front_end``, ``u_reg_core``                     1
-time base                      ``u_time_base``                                         1
-input stage                    ``g_input[*]``                                          1
-output stage                   the flops behind ``u_output_gate``                      1
-=============================  ======================================================  ======
+register port                  ``u_reg_front_end``, ``u_reg_core``
+time base                      ``u_time_base``
+input stage                    the descriptor registers of the west strip
+output stage                   the flops behind ``u_output_gate``
+=============================  ======================================================
 
-Three groups a strip are needed because one strip's registers span up to
-2.3 mm. The places are found by query on the placed database, never typed
-in. The mix of each group and its tie-offs are in the integration notes. The
-spare check in ``make signoff`` reports, for each register group, the
-largest distance from one of its registers to the nearest spare group, and
-fails above 600 um. At 600 um a ``sg13g2_buf_2`` drives about 0.1 pF and
-adds about 0.3 ns at slow, which a fix on the strips' paths (2 ns or more of
-slack in release 1.1) can afford.
+One strip's registers of one group span up to 1.5 mm along the strip (1,541
+um for strip 3's stage 3 registers in trial t1), so a group's registers are
+sorted along the strip and cut into runs of at most 1,000 um, and each run
+gets a spare group at its median. The count of spare groups follows from the
+placed registers, between one and two a group in t1. The places are found by
+query on the placed database, never typed in. The mix of each group and its
+tie-offs are in the integration notes.
+
+The spare check in ``make signoff`` reports, for each register group, the
+largest distance (along x plus along y) from one of its registers to the
+nearest spare group, and fails above 700 um: half a run plus the height of a
+strip band. A fix through a spare at that distance costs two legs of about
+0.14 pF each, near 1 ns a leg for a size-1 spare gate at slow. That suits
+the strips' register paths with 2 ns or more of slack. A fix on the reply
+path (+1.4 ns at global route in t1) must use the spare group of the reply
+registers' own run, whose cells lie within about 500 um.
 
 Clock nets
 ~~~~~~~~~~
@@ -1080,9 +1088,10 @@ Clock nets
 The clock nets get no wider spacing or shield in release 1.3. Review row V2
 and release 1.2's skew diagnosis found up to 26 fF a net from the ECO's new
 wires, which were routed after the trims had been set against release 1.1's
-wires. Here every net is routed in one pass after the trims, and sign-off's
-extraction, which ``make clock-tree`` reads, holds the coupling of every
-neighbour. Release 1.1 met the skew target this way (0.195 ns at slow in
+wires. Here every net is routed in one pass after the trims, and the setup ECO
+then re-trims the groups on sign-off's extraction of the routed top, which
+holds the coupling of every neighbour. ``make clock-tree`` reads the same
+extraction of the final top. Release 1.1 met the skew target this way (0.195 ns at slow in
 make-signoff-3). A double-spacing rule on the trunk and tap nets would take
 routing tracks from the north strip, where the overflow target is tight, and
 would change release 1.1's distribution. The skew is judged on the final top

@@ -841,6 +841,12 @@ by its third stage. A read whose first stage comes in the cycle after the
 hold reads the memories and takes its capture, as before. The fix costs two
 flops and one more input on the capture's load term in each strip.
 
+``capture_load`` also needs the current hold low, and the hold's release
+(``capture_clear``) opens the capture's clock gate in every cycle of the
+hold, so a frame read whose third stage falls in the hold takes no capture
+either, and no capture survives the hold. The strip's clock gates are held
+open while ``bist_mode`` is high, as the architecture gives.
+
 Plan of the layout
 ~~~~~~~~~~~~~~~~~~
 
@@ -852,21 +858,32 @@ the strips and the places of the spare groups are in the floorplan note,
 "Release 1.3". Each trial is judged at placement and global route on three
 figures, before any detailed routing:
 
-- the strips' local density (``make strip-density``);
+- the strips' local density (``make strip-density``), no band above the
+  derived 0.69 of the floorplan note;
 - setup of the read compare and reply select path, from ``leaf3`` and
-  ``capture_leaf`` to ``access_read_data``;
-- global route overflow, by the method of ``make overflow-compare``.
+  ``capture_leaf`` to ``access_read_data``, at least +1.0 ns at slow on
+  global route estimates (``make trial-report``), with the top's worst
+  func-mode setup at slow and hold at fast beside it. Release 1.1's top read
+  +0.338 ns and +0.078 ns there (run r11-grt) and was signed off at
+  +0.513 ns and +0.108 ns, so a trial must read at least +0.30 ns and
+  +0.05 ns;
+- global route overflow, by the method of ``make overflow-compare`` on the
+  globally routed database, at most 220 tracks. Release 1.1's read 246
+  tracks there (r11-grt) and 236 on its final top.
 
-Detailed routing starts only with overflow near release 1.1's and timing
-nearly met. The setup ECO of release 1.1 (``make eco-top``) then runs on the
-routed top as in release 1.1.
+Detailed routing starts only with all three met. The setup ECO of release
+1.1 (``make eco-top``) then runs on the routed top as in release 1.1. It
+finds its paths by query on the database that it is given and re-trims the
+clock groups on sign-off's extraction of that database, so the trims end up
+set against release 1.3's own wires. If the final overflow is above 236
+tracks, the cause is read from the measure's worst edges and the
+placement is changed; the target stays.
 
 Spare cells
 ~~~~~~~~~~~
 
 X1's fix needs two flops and one gate with one more input in one strip. A
-spare group holds that twice over, with the common small gates of a second
-fix:
+spare group holds that once, with the common small gates of a second fix:
 
 ==================  =====  ===================================================
 cell                count  use
@@ -883,8 +900,10 @@ cell                count  use
 ``sg13g2_buf_2``     1     a longer wire
 ==================  =====  ===================================================
 
-That is 15 cells a group and 240 in the 16 groups, with one tie-low and one
-tie-high cell a group. The rules:
+That is 14 cells a group, with one tie-low and one tie-high cell a group.
+The number of groups follows from the placed registers (floorplan note,
+"Release 1.3"), about 20, so about 280 spare cells and 40 tie cells. The
+rules:
 
 - Every input of a spare gate is tied. A spare flop has its data, scan data
   and scan enable tied low and its reset tied high (inactive).
@@ -897,7 +916,11 @@ tie-high cell a group. The rules:
 - Spare gates and tie cells carry ``dont_touch``. Spare flops do not, since a
   ``dont_touch`` flop stops the tree builder.
 - Spare flops are ungated, so the gated-flop figure is given with and
-  without them.
+  without them. The target of at least 90% holds with them.
+- The spare check counts each group's cells on the final top against the
+  mix, so a group that lost a cell fails.
+- Sign-off's equivalence check compares the final netlist, spares included,
+  with the RTL. The spares drive nothing, so no output depends on them.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -909,7 +932,10 @@ Expected figures
   change does not touch, against the goal of +0.463 ns. Hold near +0.108 ns
   against +0.058 ns.
 - About 1,000 cells more than release 1.1's top (756 from synthesis, their
-  repair and clock buffers) and 272 spare and tie cells.
+  repair and clock buffers) and about 320 spare and tie cells.
+- Full-load power near release 1.1's 78 mW, since the 172 new flops sit
+  behind their strips' clock gates and the spares' clock pins add little, and the idle
+  and one-port ratios and IR drop near release 1.1's figures.
 - Global route overflow near release 1.1's 236 tracks, since the strips
   gain about 4% of their band's area and the channels carry the same nets.
   The target is 236 tracks at most.
