@@ -17,7 +17,11 @@ note and that plan alone. Rows F1 to F5 come from the review of the release
 (integration notes, "Release 1.2.1: closing the ECO"), given the same three
 documents alone. The plan was reviewed after its first trials had run. Row X1 was found
 while the bench cases of release 1.2.1 were written. The plan's scripts had already been tried on a copy
-of release 1.1's top when the plan was written and reviewed. The last column
+of release 1.1's top when the plan was written and reviewed. Rows G1 to G5
+come from the review of the release 1.3 request, and rows Y1 to Y15 from the
+review of release 1.3's plan (floorplan note and integration notes, "Release
+1.3"), given the requirements, the interface note and that plan alone. That
+review ran while the plan's first trial (t1) was being laid out. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
 A fault is rated high when it gives wrong results, a hang or a missed
@@ -661,6 +665,174 @@ sequence to show.
      - medium
      - Not fixed in release 1.2.1, whose function is release 1.2's. The
        documented BIST sequence (register port stopped, core reset after
-       the test) clears the capture. A fix holds ``capture_load`` with the
-       hold value that the first stage saw.
-     - open; ``+test=mbist`` leaves those two cycles out
+       the test) clears the capture. Release 1.3 fixes it in the RTL:
+       ``held2`` and ``held3`` carry the hold that the first stage saw, and
+       ``capture_load`` needs ``held3`` low.
+     - ``+test=mbist`` (frame reads in each of the hold's last two cycles,
+       north and south), which fails on release 1.2's RTL; the planted
+       fault that undoes the fix
+   * - G1
+     - The request's first X1 test expected the live count after a frame
+       read in the first cycle after the BIST hold. The interface note
+       releases the capture only until the cycle after ``BIST_EN`` falls,
+       so that read takes a capture, and a correct fix would fail the
+       test.
+     - high
+     - The live count is expected only for frame reads in the hold's last
+       two cycles. A read in the first cycle after the hold takes its
+       capture, with frames of the leaf in between so that the capture
+       and the live count differ.
+     - ``+test=mbist``, whose two hold-cycle cases fail on release 1.2's
+       RTL; the planted fault that undoes the fix
+   * - G2
+     - Spare flops with tied clock pins are unclocked register pins,
+       which the timer reports and sign-off's ``constrained`` check
+       fails.
+     - high
+     - Spare flops hang their clock pins from a leaf net of the nearest
+       tap's tree. Only their data, reset and scan inputs are tied, and
+       they carry no ``dont_touch``.
+     - sign-off ``constrained`` of release 1.3's top
+   * - G3
+     - ``make overflow-compare`` compared release 1.1's top with release
+       1.2's. Once main builds only release 1.3, there is no release 1.1
+       top to compare with.
+     - medium
+     - ``make overflow-check`` measures release 1.3's final top by the
+       same method in ``make signoff`` and holds it to release 1.1's 236
+       tracks of make-signoff-4, with that run's route options.
+     - ``make overflow-check`` in the release run
+   * - G4
+     - CI places only the partition, so a spare check of the top in CI
+       would have no placed top to read, and a check that can't run
+       fails.
+     - medium
+     - The spare check runs in ``make signoff`` on the final top, and its
+       tests show it failing on bad inputs.
+     - ``make spare-check`` in the release run; its tests
+   * - G5
+     - No checksum of the partition's GDS was recorded for make-
+       signoff-5, and the GDS writer stamps times into the file. The
+       partition's extra DRC ran on make-signoff-3's GDS.
+     - medium
+     - The partition's final DEF is compared with make-signoff-3's, and
+       both checksums are recorded. The extra DRC result stands only on a
+       byte-for-byte match, or ``make drc-extra-port`` runs in the
+       release build.
+     - the release run's record; ``make drc-extra-port``
+   * - Y1
+     - Release 1.3 changes frozen RTL and lays the top out again, so main
+       no longer rebuilds release 1.1's signed-off top, and release 1.2's
+       patches would apply to sources that already hold them.
+     - high
+     - Release 1.3 is a new revision of the top, asked for as such and
+       not as an ECO. Release 1.1 and release 1.2.1 build from their
+       commits (ed2d8aa and 7f28868), and the patches leave main.
+     - ``make signoff`` of release 1.3; the release notes
+   * - Y2
+     - If the capture's clock gate stayed closed through a BIST hold with
+       no traffic, the hold would not release the capture, and a later
+       byte read would return the old sample.
+     - high
+     - The hold's release is part of the capture gate's enable
+       (``capture_clear`` includes ``bist_hold``), and the strip gates
+       are held open while ``bist_mode`` is high. The plan now says so.
+     - ``+test=mbist``; the planted fault that keeps the capture in BIST
+   * - Y3
+     - A frame read whose third stage falls inside the hold could load
+       the capture while the hold releases it.
+     - medium
+     - ``capture_load`` needs the current hold low as well as ``held3``,
+       so the release wins in every cycle of the hold. The plan now says
+       so.
+     - ``+test=mbist``; the planted fault that lets the load through in
+       BIST
+   * - Y4
+     - Random traffic rarely places a frame read's first stage in the
+       hold's last two cycles, so X1's fix would go untested.
+     - medium
+     - Directed cases in ``+test=mbist`` on a north and a south port,
+       with the model updated.
+     - ``+test=mbist``, seen to fail on release 1.2's RTL
+   * - Y5
+     - A frame read whose request spans the fall of ``bist_mode`` may see
+       its first stage in the hold's tail and take no capture, which a
+       checker written from the pins alone could flag.
+     - low
+     - The interface note states that a frame read whose first stage
+       falls while the strip holds its memories takes no capture.
+     - ``+test=mbist``
+   * - Y6
+     - Trims set before routing are set against estimated wires, which
+       was V2's mechanism, and the setup ECO changes the routed top after
+       them.
+     - medium
+     - The setup ECO re-trims the groups on sign-off's extraction of the
+       routed top, and ``make clock-tree`` judges the final top at every
+       corner. The plan now says so.
+     - ``make clock-tree`` in the release run
+   * - Y7
+     - Release 1.1's setup ECO might be tied to release 1.1's database
+       and paths.
+     - medium
+     - It finds its paths by query on the routed database that it is
+       given and runs on release 1.3's own top, with sign-off's
+       parasitics of it.
+     - sign-off of release 1.3's final top
+   * - Y8
+     - The trial gate watched only the reply path, so a trial could pass
+       it and miss the top's setup or hold elsewhere.
+     - medium
+     - Trials are also judged on the top's worst func-mode setup at slow
+       and hold at fast at global route, at least +0.30 ns and +0.05 ns,
+       from release 1.1's figures at that stage.
+     - ``make trial-report`` of each trial; sign-off goals
+   * - Y9
+     - The gate let a trial near 236 tracks go to detailed routing, and
+       density and free sites had no threshold.
+     - medium
+     - A trial needs at most 220 tracks by the measure at global route,
+       and no strip band above 0.69.
+     - ``make overflow-check`` and ``make strip-density`` of each trial
+   * - Y10
+     - One spare group at the median of a group that spans more than 1.2
+       mm leaves its end registers more than 600 um away, so the check
+       would fail by construction.
+     - medium
+     - Each group's registers are cut into runs of at most 1,000 um, each
+       with a spare group at its median, and the reach limit is 700 um
+       along x plus y, with the delay of both legs stated.
+     - ``make spare-check`` in the release run
+   * - Y11
+     - The spare table held 14 cells, not 15, and held X1's fix once, not
+       twice.
+     - low
+     - The counts in the plan are corrected.
+     - ``make spare-check``
+   * - Y12
+     - Ungated spare flops lower the gated-flop figure.
+     - medium
+     - The spares' clock pins hang from a leaf net of the nearest tap's
+       tree, as asked. The figure is given with and without them, and the
+       target holds with them.
+     - ``make checks`` (gated flops) in the release run
+   * - Y13
+     - Nothing stops a later step from removing a spare, and a distance
+       check alone would not see it.
+     - low
+     - The spare check counts every group's cells against the mix on the
+       final top.
+     - ``make spare-check``
+   * - Y14
+     - The plan gave no expected power or IR figures.
+     - medium
+     - Expected figures are given, and the power, ratio and IR checks run
+       on the final top.
+     - ``make power-ratios`` and ``make ir-map`` in the release run;
+       sign-off ``power`` and ``ir``
+   * - Y15
+     - The plan did not say how equivalence sees the spares.
+     - low
+     - Sign-off's equivalence compares the final netlist, spares
+       included, with the RTL. The spares drive nothing.
+     - sign-off ``equiv``
