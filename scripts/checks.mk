@@ -1,5 +1,6 @@
 # SIGN-OFF CHECKS
-.PHONY: checks sram-model-compare gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist flat-timing clock-tree
+.PHONY: checks sram-model-compare gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist flat-timing \
+  clock-tree spare-check
 
 include tools/checks.mk
 
@@ -14,6 +15,7 @@ CHECK_PORT_CHAINS  ?= $(CHECK_FLOW)/shaper_port/reports/ihp-sg13g2/shaper_port/$
 CHECK_TOP_VARIANT ?= $(or $(VARIANT),base)
 CHECK_TOP_NETLIST ?= $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/6_final.v
 CHECK_TOP_CHAINS  ?= $(CHECK_FLOW)/shaper_top/reports/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/scan_chains.txt
+CHECK_TOP_DEF     ?= $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/6_final.def
 
 CHECK_MODELS ?= $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -55,6 +57,20 @@ scan-shift-top:
 	python3 scripts/scan_shift.py --top shaper_top --netlist $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) \
 	  --chains $(CHECK_TOP_CHAINS) --port-chains $(CHECK_PORT_CHAINS) --models $(CHECK_MODELS) \
 	  --out $(CHECKS_BUILD)/scan_shift/shaper_top --simulate "$(SIMULATE)"
+
+# SPARE CELLS
+# Mix and tie-offs of every spare group, no spare on a chain, and the reach: the largest distance
+# from a register of a named group to every cell of its nearest spare group. One group is meant to
+# serve registers over about 300 um, and the reach is half of that.
+SPARE_REACH_UM ?= 150
+SPARE_CONFIG   ?= flow/shaper_top/config.mk
+CHECK_TOP_LEFS ?= $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(CHECK_FLOW)/shaper_port/results/ihp-sg13g2/shaper_port/$(CHECK_PORT_VARIANT)/shaper_port.lef
+
+spare-check:
+	python3 scripts/check_spares.py $(CHECK_TOP_DEF) --config $(SPARE_CONFIG) \
+	  --lef $(CHECK_TOP_LEFS) --reach-um $(SPARE_REACH_UM)
 
 # RESET FROM X
 reset-x:
