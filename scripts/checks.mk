@@ -17,6 +17,9 @@ CHECK_TOP_NETLIST ?= $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/$(CH
 CHECK_TOP_CHAINS  ?= $(CHECK_FLOW)/shaper_top/reports/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/scan_chains.txt
 CHECK_TOP_DEF     ?= $(CHECK_FLOW)/shaper_top/results/ihp-sg13g2/shaper_top/$(CHECK_TOP_VARIANT)/6_final.def
 
+# Spare flops of the top, by instance name
+CHECK_SPARES ?= spare_*
+
 CHECK_MODELS ?= $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -43,7 +46,7 @@ sram-model-compare:
 
 # GATED FLOPS
 gated-flops:
-	python3 scripts/gated_flops.py --port $(CHECK_PORT_NETLIST) --top $(CHECK_TOP_NETLIST)
+	python3 scripts/gated_flops.py --port $(CHECK_PORT_NETLIST) --top $(CHECK_TOP_NETLIST) --spares '$(CHECK_SPARES)'
 
 # SCAN SHIFT
 scan-shift: scan-shift-port scan-shift-top

@@ -273,11 +273,13 @@ class ClockTracer:
         return found
 
 
-def count_level(module, modules):
+def count_level(module, modules, spare=None):
+    """Flops and gated flops of a level, with spare flops counted apart."""
     tracer = ClockTracer(module, modules)
     flops = gated = 0
     ungated = []
     partitions = {}
+    spares = [0, 0]
     for cell, instance, pins in module.instances:
         if cell in modules:
             partitions.setdefault(cell, []).append(instance)
@@ -287,13 +289,17 @@ def count_level(module, modules):
         clock = pins.get("CLK", [])
         if len(clock) != 1:
             raise NetlistError(f"{module.name}: flop {instance} has no clock pin")
-        flops += 1
         kind, where = tracer.source(clock[0])
+        if spare and spare.match(instance):
+            spares[0] += 1
+            spares[1] += kind == "gate"
+            continue
+        flops += 1
         if kind == "gate":
             gated += 1
         else:
             ungated.append((instance, kind, where))
-    return flops, gated, ungated, partitions
+    return flops, gated, ungated, partitions, tuple(spares)
 
 
 def share(gated, flops):
@@ -307,7 +313,12 @@ def main():
     parser.add_argument("--port-module", default="shaper_port")
     parser.add_argument("--target", type=float, default=TARGET_PERCENT, help="percent, per level and in total")
     parser.add_argument("--list", type=int, default=10, help="ungated flops to list per level")
+    parser.add_argument("--spares", help="instance names of spare flops, with * as wildcard; "
+                        "they are counted apart, and the total is given with and without them")
     args = parser.parse_args()
+    spare = None
+    if args.spares:
+        spare = re.compile("^" + ".*".join(re.escape(piece) for piece in args.spares.split("*")) + "$")
 
     try:
         port_modules = read_netlist(args.port)
@@ -326,12 +337,15 @@ def main():
 
         rows = []
         failed = []
+        spare_flops = spare_gated = 0
         for name, module, modules in levels:
-            flops, gated, ungated, partitions = count_level(module, modules)
+            flops, gated, ungated, partitions, spares = count_level(module, modules, spare)
             if flops == 0:
                 raise NetlistError(f"{name}: no flops found")
             copies.update({cell: len(instances) for cell, instances in partitions.items()})
             rows.append((name, flops, gated))
+            spare_flops += spares[0]
+            spare_gated += spares[1]
             if ungated:
                 print(f"{name}: {len(ungated)} flops not behind a clock gate, the first by clock source:")
                 for instance, kind, where in ungated[:args.list]:
@@ -359,9 +373,19 @@ def main():
     total_share = share(total_gated, total_flops)
     if total_share < args.target:
         failed.append("total")
+    with_spares = ""
+    if spare:
+        # Spare flops are placed once, in the top, and clocked straight from the tree.
+        all_flops = total_flops + spare_flops
+        all_share = share(total_gated + spare_gated, all_flops)
+        print(f"{'spares':<16}{'':>8}{spare_flops:>10}{spare_gated:>10}{share(spare_gated, spare_flops):>8.1f}%")
+        print(f"{'with spares':<16}{'':>8}{all_flops:>10}{total_gated + spare_gated:>10}{all_share:>8.1f}%")
+        if all_share < args.target:
+            failed.append("total with spares")
+        with_spares = f", {all_share:.1f}% with the {spare_flops} spare flops"
     levels_text = ", ".join(f"{name} {share(gated, flops):.1f}%" for name, flops, gated in rows)
     verdict = "FAIL" if failed else "PASS"
-    print(f"{verdict} gated flops: {total_share:.1f}% of {total_flops} in total ({levels_text}), "
+    print(f"{verdict} gated flops: {total_share:.1f}% of {total_flops} in total ({levels_text}){with_spares}, "
           f"target {args.target:g}%" + (f", short: {', '.join(failed)}" if failed else ""))
     return 1 if failed else 0
 

@@ -111,3 +111,30 @@ def test_top_without_partition_fails(tmp_path):
     status, verdict, _ = run(tmp_path, partition(10, 0), top(10, 0, copies=0))
     assert status != 0
     assert "places no shaper_port" in verdict
+
+
+def with_spares(text, count):
+    lines = [" sg13g2_tielo spare_north_tielo1 (.L_LO(spare_low));"]
+    for i in range(count):
+        lines.append(f" sg13g2_sdfrbp_1 spare_north_{i + 1} (.CLK(clk), .D(spare_low), .SCD(spare_low), "
+                     f".SCE(spare_low), .Q());")
+    return text.replace("endmodule", "\n".join(lines) + "\nendmodule")
+
+
+def test_spare_flops_are_counted_apart(tmp_path):
+    text = with_spares(top(9, 1), 2)
+    status, verdict, output = run(tmp_path, partition(19, 1), text, "--spares", "spare_*")
+    assert status == 0, output
+    assert ("PASS gated flops: 94.0% of 50 in total (shaper_port 95.0%, shaper_top 90.0%), "
+            "90.4% with the 2 spare flops") in verdict
+    assert "spare_north_1" not in output
+    # Without the pattern they count as free flops of the top.
+    status, verdict, output = run(tmp_path, partition(19, 1), text)
+    assert status != 0
+    assert "shaper_top 75.0%" in verdict and "spare_north_1  <- port clk" in output
+
+
+def test_spares_may_take_the_total_below_the_target(tmp_path):
+    status, verdict, _ = run(tmp_path, partition(19, 1), with_spares(top(9, 1), 5), "--spares", "spare_*")
+    assert status != 0
+    assert "85.5% with the 5 spare flops" in verdict and "short: total with spares" in verdict
