@@ -59,7 +59,7 @@ scan-shift-port:
 scan-shift-top:
 	python3 scripts/scan_shift.py --top shaper_top --netlist $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) \
 	  --chains $(CHECK_TOP_CHAINS) --port-chains $(CHECK_PORT_CHAINS) --models $(CHECK_MODELS) \
-	  --out $(CHECKS_BUILD)/scan_shift/shaper_top --simulate "$(SIMULATE)"
+	  --spares '$(CHECK_SPARES)' --out $(CHECKS_BUILD)/scan_shift/shaper_top --simulate "$(SIMULATE)"
 
 # SPARE CELLS
 # Mix and tie-offs of every spare group, no spare on a chain, and the reach: the largest distance

@@ -8,7 +8,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gated_flops import FLOP, NetlistError, output_pins, read_netlist
+from gated_flops import FLOP, NetlistError, drivers, output_pins, read_netlist
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 BENCH_TEMPLATE = os.path.join(HERE, "scan_shift", "scan_shift_tb.sv")
@@ -185,9 +185,34 @@ def check_structure(args, modules):
     total_flops = sum(1 for cell, _, _ in top.instances if FLOP.match(cell))
     if total_flops == 0:
         raise CheckError(f"{args.top}: no flops")
-    if own_flops != total_flops:
-        problems.append(f"{total_flops - own_flops} of {total_flops} flops of {args.top} are on no chain")
-    return rows, problems
+    spares = spare_flops(args, modules, top, tracer, chains, problems)
+    if own_flops != total_flops - len(spares):
+        problems.append(f"{total_flops - len(spares) - own_flops} of {total_flops - len(spares)} flops of {args.top} "
+                        f"are on no chain")
+    return rows, problems, spares
+
+
+def spare_flops(args, modules, top, tracer, chains, problems):
+    """Spare flops, which must be out of every chain with their scan enable tied low."""
+    if not args.spares:
+        return []
+    pattern = re.compile("^" + ".*".join(re.escape(piece) for piece in args.spares.split("*")) + "$")
+    driven = drivers(top, modules)
+    spares = []
+    for cell, instance, pins in top.instances:
+        if not FLOP.match(cell) or not pattern.match(instance):
+            continue
+        spares.append(instance)
+        enable = pins.get("SCE", [])
+        source = driven.get(enable[0]) if len(enable) == 1 else None
+        if enable != ["1'b0"] and (source is None or source[0] != "sg13g2_tielo"):
+            problems.append(f"spare flop {instance} has its scan enable on {enable or 'nothing'}, not tied low")
+    for index in chains:
+        flops = tracer.trace(args.top, f"{args.scan_out}[{index}]")[0]
+        for instance in flops:
+            if pattern.match(instance):
+                problems.append(f"chain {index}: spare flop {instance} is on it")
+    return spares
 
 
 def write_bench(args, modules, rows):
@@ -264,6 +289,8 @@ def main():
     parser.add_argument("--high", nargs="+", default=["rst_n", "mrst_n", "test_mode", "scan_en"])
     parser.add_argument("--scan-in", dest="scan_in", default="scan_in")
     parser.add_argument("--scan-out", dest="scan_out", default="scan_out")
+    parser.add_argument("--spares", help="instance names of spare flops, with * as wildcard, which stay out of the "
+                        "chains with their scan enable tied low and are not counted as flops missing from them")
     args = parser.parse_args()
     started = time.time()
     label = f"scan shift {args.top}"
@@ -281,7 +308,7 @@ def main():
         args.high = [p for p in args.high if p in modules[args.top].ports]
         if not args.clock:
             raise CheckError(f"{args.top} has none of the clock ports")
-        rows, problems = check_structure(args, modules)
+        rows, problems, spares = check_structure(args, modules)
         os.makedirs(args.out, exist_ok=True)
         files = write_bench(args, modules, rows)
         status, results, log = simulate(args, files)
@@ -312,7 +339,8 @@ def main():
     lengths = sorted({expected for _, expected, _ in rows})
     span = f"{lengths[0]}" if len(lengths) == 1 else f"{lengths[0]} to {lengths[-1]}"
     verdict = "FAIL" if problems else "PASS"
-    print(f"{verdict} {label}: {len(rows)} chains, {flops} flops, scan_out against scan_in "
+    left_out = f", {len(spares)} spare flops left out" if spares else ""
+    print(f"{verdict} {label}: {len(rows)} chains, {flops} flops{left_out}, scan_out against scan_in "
           f"{span} cycles late, {len(problems)} problems, {time.time() - started:.0f} s")
     return 1 if problems else 0
 

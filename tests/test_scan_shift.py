@@ -80,11 +80,11 @@ chain 1 clock clk flops 1 from scan_in[1] to u_port0/scan_in[1]
 """
 
 
-def run(tmp_path, target, port_text, port_chains=PARTITION_CHAINS, top_text=None, top_chains=TOP_CHAINS):
+def run(tmp_path, target, port_text, port_chains=PARTITION_CHAINS, top_text=None, top_chains=TOP_CHAINS, settings=()):
     (tmp_path / "port.v").write_text(port_text)
     (tmp_path / "port_chains.txt").write_text(port_chains)
     settings = [f"CHECK_PORT_NETLIST={tmp_path / 'port.v'}", f"CHECK_PORT_CHAINS={tmp_path / 'port_chains.txt'}",
-                f"CHECKS_BUILD={tmp_path / 'build'}"]
+                f"CHECKS_BUILD={tmp_path / 'build'}"] + list(settings)
     if top_text is not None:
         (tmp_path / "top.v").write_text(top_text)
         (tmp_path / "top_chains.txt").write_text(top_chains)
@@ -163,3 +163,30 @@ def test_unreadable_report_fails(tmp_path, line):
     status, verdict, output = run(tmp_path, "scan-shift-port", partition(), port_chains=PARTITION_CHAINS + line + "\n")
     assert status != 0
     assert "can't read" in verdict
+
+
+# Spare flops of the top, with their inputs tied and their clock on clk
+TOP_SPARES = [("endmodule", " sg13g2_tielo spare_north_tielo1 (.L_LO(spare_low));\n"
+               " sg13g2_tiehi spare_north_tiehi1 (.L_HI(spare_high));\n"
+               " sg13g2_sdfrbp_1 spare_north_1 (.CLK(clk), .D(spare_low), .RESET_B(spare_high), .SCD(spare_low),"
+               " .SCE(spare_low), .Q());\nendmodule")]
+
+
+def test_top_spare_flops_are_left_out(tmp_path):
+    status, verdict, output = run(tmp_path, "scan-shift-top", partition(), top_text=top(TOP_SPARES))
+    assert status == 0, output
+    assert "2 chains, 20 flops, 1 spare flops left out" in verdict
+
+
+def test_top_spare_flops_count_as_missing_without_the_pattern(tmp_path):
+    status, verdict, output = run(tmp_path, "scan-shift-top", partition(), top_text=top(TOP_SPARES),
+                                  settings=["CHECK_SPARES="])
+    assert status != 0
+    assert "1 of 3 flops of shaper_top are on no chain" in output
+
+
+def test_top_spare_flop_in_shift_fails(tmp_path):
+    spares = [(TOP_SPARES[0][0], TOP_SPARES[0][1].replace(".SCE(spare_low)", ".SCE(scan_en)"))]
+    status, verdict, output = run(tmp_path, "scan-shift-top", partition(), top_text=top(spares))
+    assert status != 0
+    assert "spare flop spare_north_1 has its scan enable on ['scan_en'], not tied low" in output
