@@ -337,39 +337,41 @@ def check(args):
     layout = read_def(args.layout)
     problems = []
 
-    # Spares by group, by name
-    spares = {group: {} for group in groups}
-    ties = {group: {} for group in groups}
+    # Spares by cluster: spare_<group>_r<run>_<number> or _tie<kind><number>. The flow cuts each
+    # register group into runs along its longer side and gives every run a cluster of its own.
+    clusters = {}
     for name in layout.components:
         if not name.startswith("spare_"):
             continue
-        for group in sorted(groups, key=len, reverse=True):
-            rest = name[len(f"spare_{group}_"):] if name.startswith(f"spare_{group}_") else None
-            if rest is not None and re.match(r"^\d+$", rest):
-                spares[group][name] = layout.components[name][0]
-                break
-            if rest is not None and re.match(r"^tie\w+$", rest):
-                ties[group][name] = layout.components[name][0]
-                break
-        else:
+        match = re.match(r"^spare_(.+)_r(\d+)_(\d+|tie\w+)$", name)
+        if not match or match.group(1) not in groups:
             problems.append(f"{name} belongs to no spare group")
+            continue
+        cluster = clusters.setdefault(f"{match.group(1)}_r{match.group(2)}",
+                                      {"group": match.group(1), "spares": {}, "ties": {}})
+        kind = "ties" if match.group(3).startswith("tie") else "spares"
+        cluster[kind][name] = layout.components[name][0]
 
     rows = {}
     for group in groups:
-        row = rows[group] = {"spares": len(spares[group]), "ties": len(ties[group]), "untied": 0,
-                             "registers": 0, "anchor": None, "spread": None, "reach": None, "over": 0}
-        found = Counter(spares[group].values())
+        if not any(cluster["group"] == group for cluster in clusters.values()):
+            problems.append(f"group {group}: no spare cluster")
+    for cluster_name in sorted(clusters):
+        cluster = clusters[cluster_name]
+        row = rows[cluster_name] = {"spares": len(cluster["spares"]), "ties": len(cluster["ties"]), "untied": 0,
+                                    "spread": None}
+        found = Counter(cluster["spares"].values())
         if found != Counter(mix):
             extra = found - Counter(mix)
             short = Counter(mix) - found
-            problems.append(f"group {group}: mix differs from SPARE_CELLS"
+            problems.append(f"cluster {cluster_name}: mix differs from SPARE_CELLS"
                             + (f", short {dict(short)}" if short else "") + (f", extra {dict(extra)}" if extra else ""))
-        for name, master in ties[group].items():
+        for name, master in cluster["ties"].items():
             if master not in TIE:
                 problems.append(f"{name} is {master}, no tie cell")
 
         # Tie-offs, clock and outputs
-        for name, master in sorted(spares[group].items()):
+        for name, master in sorted(cluster["spares"].items()):
             if master not in masters:
                 raise CheckError(f"no LEF for {master}, the master of {name}")
             if layout.components[name][1] is None:
@@ -404,24 +406,26 @@ def check(args):
                     problems.append(f"{name} {pin} is tied {level}, not {wanted}")
                     row["untied"] += 1
 
-        # Where the cells landed, from the median of their group's registers
+        cells = [centre(layout, masters, n) for n in list(cluster["spares"]) + list(cluster["ties"])
+                 if layout.components[n][1] is not None]
+        cluster["cells"] = cells
+        if cells:
+            middle = (statistics.median(c[0] for c in cells), statistics.median(c[1] for c in cells))
+            row["spread"] = max(manhattan(middle, c) for c in cells)
+
+    # Registers of every named group
+    reach_rows = {}
+    for group in groups:
         expressions = [pattern_regexp(pattern) for pattern in groups[group]]
         points = []
         for name, (master, x, y, _) in layout.components.items():
             if FLOP.match(master) and not name.startswith("spare_") and x is not None \
                     and any(e.match(register_name(name)) for e in expressions):
                 points.append(centre(layout, masters, name))
-        row["registers"] = len(points)
-        row["points"] = points
+        reach_rows[group] = {"registers": len(points), "points": points, "reach": None, "over": 0,
+                             "clusters": sum(1 for cluster in clusters.values() if cluster["group"] == group)}
         if not points:
             problems.append(f"group {group}: no registers match {' '.join(groups[group])}")
-            continue
-        anchor = (statistics.median(p[0] for p in points), statistics.median(p[1] for p in points))
-        row["anchor"] = anchor
-        cells = [centre(layout, masters, n) for n in list(spares[group]) + list(ties[group])
-                 if layout.components[n][1] is not None]
-        if cells:
-            row["spread"] = max(manhattan(anchor, c) for c in cells)
 
     # Scan chains
     outputs = sorted({pin for pins in layout.nets.values() for owner, pin in pins
@@ -430,7 +434,7 @@ def check(args):
     if not outputs:
         problems.append(f"no {args.scan_out} ports in the layout")
     chain_rows = []
-    every_spare = {n for group in groups for n in list(spares[group]) + list(ties[group])}
+    every_spare = {n for cluster in clusters.values() for n in list(cluster["spares"]) + list(cluster["ties"])}
     for output in outputs:
         try:
             flops, partitions, start = trace_chain(layout, masters, output)
@@ -445,27 +449,22 @@ def check(args):
             problems.append(f"chain of {output} starts at port {start}")
         chain_rows.append((output, len(flops), len(partitions), len(on_chain)))
 
-    # Reach of the spare groups from every group's registers
-    placed = {}
-    for group in groups:
-        cells = [centre(layout, masters, n) for n in list(spares[group]) + list(ties[group])
-                 if layout.components[n][1] is not None]
-        if cells:
-            placed[group] = cells
-    for group, row in rows.items():
-        if not row.get("points") or not placed:
+    # Reach of the spare clusters from every group's registers
+    placed = [cluster["cells"] for cluster in clusters.values() if cluster.get("cells")]
+    for group, row in reach_rows.items():
+        if not row["points"] or not placed:
             continue
         worst = 0.0
         for point in row["points"]:
-            reach = min(max(manhattan(point, c) for c in cells) for cells in placed.values())
+            reach = min(max(manhattan(point, c) for c in cells) for cells in placed)
             worst = max(worst, reach)
             if reach > args.reach_um:
                 row["over"] += 1
         row["reach"] = worst
         if row["over"]:
             problems.append(f"group {group}: {row['over']} of {row['registers']} registers lie over "
-                            f"{args.reach_um:g} um from every spare group, the farthest {worst:.1f} um")
-    return rows, chain_rows, problems
+                            f"{args.reach_um:g} um from every spare cluster, the farthest {worst:.1f} um")
+    return rows, reach_rows, chain_rows, problems
 
 
 def main():
@@ -481,7 +480,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        rows, chain_rows, problems = check(args)
+        rows, reach_rows, chain_rows, problems = check(args)
     except CheckError as error:
         print(f"FAIL spare cells: {error}")
         return 1
@@ -489,13 +488,13 @@ def main():
     def number(value, digits=1):
         return "-" if value is None else f"{value:.{digits}f}"
 
-    print(f"{'group':<12}{'spares':>7}{'ties':>6}{'untied':>8}{'registers':>11}{'anchor x':>10}{'anchor y':>10}"
-          f"{'spread':>8}{'reach':>8}{'over':>6}")
-    for group, row in rows.items():
-        anchor = row["anchor"] or (None, None)
-        print(f"{group:<12}{row['spares']:>7}{row['ties']:>6}{row['untied']:>8}{row['registers']:>11}"
-              f"{number(anchor[0]):>10}{number(anchor[1]):>10}{number(row['spread']):>8}{number(row['reach']):>8}"
-              f"{row['over']:>6}")
+    print(f"{'cluster':<16}{'spares':>7}{'ties':>6}{'untied':>8}{'spread':>8}")
+    for cluster, row in rows.items():
+        print(f"{cluster:<16}{row['spares']:>7}{row['ties']:>6}{row['untied']:>8}{number(row['spread']):>8}")
+    print()
+    print(f"{'group':<16}{'registers':>10}{'clusters':>10}{'reach':>8}{'over':>6}")
+    for group, row in reach_rows.items():
+        print(f"{group:<16}{row['registers']:>10}{row['clusters']:>10}{number(row['reach']):>8}{row['over']:>6}")
     print()
     print(f"{'chain':<14}{'flops':>7}{'partitions':>12}{'spares':>8}")
     for output, flops, partitions, on_chain in chain_rows:
@@ -506,7 +505,7 @@ def main():
     spares = sum(row["spares"] for row in rows.values())
     ties = sum(row["ties"] for row in rows.values())
     verdict = "FAIL" if problems else "PASS"
-    print(f"{verdict} spare cells: {len(rows)} groups, {spares} spares, {ties} tie cells, {len(chain_rows)} chains, "
+    print(f"{verdict} spare cells: {len(reach_rows)} groups in {len(rows)} clusters, {spares} spares, {ties} tie cells, {len(chain_rows)} chains, "
           f"reach limit {args.reach_um:g} um, {len(problems)} problems")
     return 1 if problems else 0
 

@@ -63,9 +63,10 @@ scan-shift-top:
 
 # SPARE CELLS
 # Mix and tie-offs of every spare group, no spare on a chain, and the reach: the largest distance
-# from a register of a named group to every cell of its nearest spare group. One group is meant to
-# serve registers over about 300 um, and the reach is half of that.
-SPARE_REACH_UM ?= 150
+# from a register of a named group to every cell of its nearest spare cluster. A cluster serves a run
+# of at most 1,000 um of its group's registers (SPARE_RUN_UM), and the reach is half a run plus the
+# height of a strip band (floorplan note, "Release 1.3").
+SPARE_REACH_UM ?= 700
 SPARE_CONFIG   ?= flow/shaper_top/config.mk
 CHECK_TOP_LEFS ?= $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \

@@ -48,9 +48,9 @@ def layout(edits=(), south_at=(150, 100)):
         for i in range(3):
             components.append((f"u_{group}.value\\[{i}\\]$_DFF_P_", "sg13g2_sdfrbp_1", x + 20 * i, y))
     for group, (x, y) in (("north", (150, 520)), ("south", (south_at[0], south_at[1] + 20))):
-        components += [(f"spare_{group}_1", "sg13g2_sdfrbp_1", x, y), (f"spare_{group}_2", "sg13g2_nand2_1", x + 20, y),
-                       (f"spare_{group}_tielo1", "sg13g2_tielo", x + 24, y),
-                       (f"spare_{group}_tiehi1", "sg13g2_tiehi", x + 28, y)]
+        components += [(f"spare_{group}_r1_1", "sg13g2_sdfrbp_1", x, y), (f"spare_{group}_r1_2", "sg13g2_nand2_1", x + 20, y),
+                       (f"spare_{group}_r1_tielo1", "sg13g2_tielo", x + 24, y),
+                       (f"spare_{group}_r1_tiehi1", "sg13g2_tiehi", x + 28, y)]
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN shaper_top ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 1000000 1000000 ) ;", "",
              f"COMPONENTS {len(components)} ;"]
@@ -67,7 +67,7 @@ def layout(edits=(), south_at=(150, 100)):
     nets = [("clk", ["( PIN clk )", "( clk_tap A )"]),
             ("clk_tap_net", ["( clk_tap X )"] + [f"( u_{g}.value\\[{i}\\]$_DFF_P_ CLK )" for g in ("north", "south")
                                                  for i in range(3)]
-             + [f"( spare_{g}_1 CLK )" for g in ("north", "south")])]
+             + [f"( spare_{g}_r1_1 CLK )" for g in ("north", "south")])]
     previous = "( PIN scan_in[0] )"
     chain = [f"u_north.value\\[{i}\\]$_DFF_P_" for i in range(3)]
     for name in chain:
@@ -81,9 +81,9 @@ def layout(edits=(), south_at=(150, 100)):
         previous = f"( {name} Q )"
     nets.append(("scan_out[0]", [previous, "( PIN scan_out[0] )"]))
     for g in ("north", "south"):
-        nets.append((f"spare_{g}_tielo1_net", [f"( spare_{g}_tielo1 L_LO )", f"( spare_{g}_1 D )", f"( spare_{g}_1 SCD )",
-                                               f"( spare_{g}_1 SCE )", f"( spare_{g}_2 A )", f"( spare_{g}_2 B )"]))
-        nets.append((f"spare_{g}_tiehi1_net", [f"( spare_{g}_tiehi1 L_HI )", f"( spare_{g}_1 RESET_B )"]))
+        nets.append((f"spare_{g}_r1_tielo1_net", [f"( spare_{g}_r1_tielo1 L_LO )", f"( spare_{g}_r1_1 D )", f"( spare_{g}_r1_1 SCD )",
+                                               f"( spare_{g}_r1_1 SCE )", f"( spare_{g}_r1_2 A )", f"( spare_{g}_r1_2 B )"]))
+        nets.append((f"spare_{g}_r1_tiehi1_net", [f"( spare_{g}_r1_tiehi1 L_HI )", f"( spare_{g}_r1_1 RESET_B )"]))
     lines.append(f"NETS {len(nets)} ;")
     for name, pins in nets:
         lines.append(f"    - {name} " + " ".join(pins[:3]))
@@ -114,68 +114,68 @@ def run(tmp_path, def_text, config=CONFIG, reach=150, lef=LEF):
 def test_good_layout_passes(tmp_path):
     status, verdict, output = run(tmp_path, layout())
     assert status == 0, output
-    assert verdict.startswith("PASS spare cells: 2 groups, 4 spares, 4 tie cells, 1 chains")
+    assert verdict.startswith("PASS spare cells: 2 groups in 2 clusters, 4 spares, 4 tie cells, 1 chains")
     assert "scan_out[0]         6           1       0" in output
 
 
 def test_untied_input_fails(tmp_path):
-    status, verdict, output = run(tmp_path, layout([("( spare_north_2 B )", "")]))
+    status, verdict, output = run(tmp_path, layout([("( spare_north_r1_2 B )", "")]))
     assert status != 0
-    assert "spare_north_2 B is open" in output
+    assert "spare_north_r1_2 B is open" in output
 
 
 def test_input_on_logic_fails(tmp_path):
-    text = layout([("( spare_south_2 A ) ( spare_south_2 B )", "( spare_south_2 A )"),
-                   ("( u_south.value\\[0\\]$_DFF_P_ Q )", "( u_south.value\\[0\\]$_DFF_P_ Q ) ( spare_south_2 B )")])
+    text = layout([("( spare_south_r1_2 A ) ( spare_south_r1_2 B )", "( spare_south_r1_2 A )"),
+                   ("( u_south.value\\[0\\]$_DFF_P_ Q )", "( u_south.value\\[0\\]$_DFF_P_ Q ) ( spare_south_r1_2 B )")])
     status, verdict, output = run(tmp_path, text)
     assert status != 0
-    assert "spare_south_2 B is on u_south.value[1]$_DFF_P__scan, which no tie cell drives" in output
+    assert "spare_south_r1_2 B is on u_south.value[1]$_DFF_P__scan, which no tie cell drives" in output
 
 
 def test_reset_tied_low_fails(tmp_path):
-    text = layout([("( spare_north_1 SCE )", "( spare_north_1 SCE ) ( spare_north_1 RESET_B )"),
-                   ("( spare_north_tiehi1 L_HI ) ( spare_north_1 RESET_B )", "( spare_north_tiehi1 L_HI )")])
+    text = layout([("( spare_north_r1_1 SCE )", "( spare_north_r1_1 SCE ) ( spare_north_r1_1 RESET_B )"),
+                   ("( spare_north_r1_tiehi1 L_HI ) ( spare_north_r1_1 RESET_B )", "( spare_north_r1_tiehi1 L_HI )")])
     status, verdict, output = run(tmp_path, text)
     assert status != 0
-    assert "spare_north_1 RESET_B is tied low, not high" in output
+    assert "spare_north_r1_1 RESET_B is tied low, not high" in output
 
 
 def test_clock_off_the_tree_fails(tmp_path):
-    text = layout([("( spare_north_1 CLK ) ", ""),
-                   ("( spare_north_2 A ) ( spare_north_2 B )", "( spare_north_2 A ) ( spare_north_2 B ) ;\n"
-                    "    - gate_clock ( spare_north_2 Y ) ( spare_north_1 CLK )")])
+    text = layout([("( spare_north_r1_1 CLK ) ", ""),
+                   ("( spare_north_r1_2 A ) ( spare_north_r1_2 B )", "( spare_north_r1_2 A ) ( spare_north_r1_2 B ) ;\n"
+                    "    - gate_clock ( spare_north_r1_2 Y ) ( spare_north_r1_1 CLK )")])
     status, verdict, output = run(tmp_path, text)
     assert status != 0
-    assert "spare_north_1 CLK reaches spare_north_2 (sg13g2_nand2_1), not port clk" in output
+    assert "spare_north_r1_1 CLK reaches spare_north_r1_2 (sg13g2_nand2_1), not port clk" in output
 
 
 def test_spare_in_chain_fails(tmp_path):
     # The chain runs from the north group's last register through the spare flop into the partition.
-    text = layout([("( spare_north_1 D ) ( spare_north_1 SCD )", "( spare_north_1 D )"),
+    text = layout([("( spare_north_r1_1 D ) ( spare_north_r1_1 SCD )", "( spare_north_r1_1 D )"),
                    ("( u_north.value\\[2\\]$_DFF_P_ Q ) ( u_port0 scan_in[0] )",
-                    "( u_north.value\\[2\\]$_DFF_P_ Q ) ( spare_north_1 SCD ) ;\n"
-                    "    - spare_out ( spare_north_1 Q ) ( u_port0 scan_in[0] )")])
+                    "( u_north.value\\[2\\]$_DFF_P_ Q ) ( spare_north_r1_1 SCD ) ;\n"
+                    "    - spare_out ( spare_north_r1_1 Q ) ( u_port0 scan_in[0] )")])
     status, verdict, output = run(tmp_path, text)
     assert status != 0
-    assert "spare_north_1 is on the chain of scan_out[0]" in output
+    assert "spare_north_r1_1 is on the chain of scan_out[0]" in output
 
 
 def test_spare_group_too_far_fails(tmp_path):
     status, verdict, output = run(tmp_path, layout(south_at=(800, 100)))
     assert status != 0
-    assert "group south: 3 of 3 registers lie over 150 um from every spare group" in output
+    assert "group south: 3 of 3 registers lie over 150 um from every spare cluster" in output
     status, verdict, output = run(tmp_path, layout(south_at=(800, 100)), reach=1000)
     assert status == 0, output
 
 
 @pytest.mark.parametrize("edits, message", [
-    ([("    - spare_north_2 sg13g2_nand2_1 + PLACED ( 170000 520000 ) N ;\n", ""),
-      ("( spare_north_2 A ) ( spare_north_2 B )", "")],
-     "group north: mix differs from SPARE_CELLS, short {'sg13g2_nand2_1': 1}"),
-    ([("END COMPONENTS", "    - spare_north_3 sg13g2_tielo + PLACED ( 190000 520000 ) N ;\nEND COMPONENTS")],
-     "group north: mix differs from SPARE_CELLS, extra {'sg13g2_tielo': 1}"),
-    ([("END COMPONENTS", "    - spare_south_3 sg13g2_nand2_1 + PLACED ( 190000 120000 ) N ;\nEND COMPONENTS")],
-     "group south: mix differs from SPARE_CELLS, extra {'sg13g2_nand2_1': 1}"),
+    ([("    - spare_north_r1_2 sg13g2_nand2_1 + PLACED ( 170000 520000 ) N ;\n", ""),
+      ("( spare_north_r1_2 A ) ( spare_north_r1_2 B )", "")],
+     "cluster north_r1: mix differs from SPARE_CELLS, short {'sg13g2_nand2_1': 1}"),
+    ([("END COMPONENTS", "    - spare_north_r1_3 sg13g2_tielo + PLACED ( 190000 520000 ) N ;\nEND COMPONENTS")],
+     "cluster north_r1: mix differs from SPARE_CELLS, extra {'sg13g2_tielo': 1}"),
+    ([("END COMPONENTS", "    - spare_south_r1_3 sg13g2_nand2_1 + PLACED ( 190000 120000 ) N ;\nEND COMPONENTS")],
+     "cluster south_r1: mix differs from SPARE_CELLS, extra {'sg13g2_nand2_1': 1}"),
     ([("END COMPONENTS", "    - spare_west_1 sg13g2_nand2_1 + PLACED ( 10000 120000 ) N ;\nEND COMPONENTS")],
      "spare_west_1 belongs to no spare group"),
 ])
@@ -186,15 +186,15 @@ def test_wrong_count_fails(tmp_path, edits, message):
 
 
 def test_used_spare_fails(tmp_path):
-    text = layout([("( spare_south_2 A ) ( spare_south_2 B )", "( spare_south_2 A ) ( spare_south_2 B ) ;\n"
-                    "    - used ( spare_south_2 Y ) ( u_south.value\\[0\\]$_DFF_P_ D )")])
+    text = layout([("( spare_south_r1_2 A ) ( spare_south_r1_2 B )", "( spare_south_r1_2 A ) ( spare_south_r1_2 B ) ;\n"
+                    "    - used ( spare_south_r1_2 Y ) ( u_south.value\\[0\\]$_DFF_P_ D )")])
     status, verdict, output = run(tmp_path, text)
     assert status != 0
-    assert "spare_south_2 Y drives 1 pins" in output
+    assert "spare_south_r1_2 Y drives 1 pins" in output
 
 
 @pytest.mark.parametrize("edits, message", [
-    ([("END COMPONENTS", "    spare_south_3 sg13g2_nand2_1 ;\nEND COMPONENTS")], "can't read"),
+    ([("END COMPONENTS", "    spare_south_r1_3 sg13g2_nand2_1 ;\nEND COMPONENTS")], "can't read"),
     ([("    - clk_tap_net ( clk_tap X )", "    - clk_tap_net ( clk_tap X ) junk")], "can't read 'junk'"),
     ([("END NETS", "")], "expected END NETS"),
     ([("UNITS DISTANCE MICRONS 1000 ;", "")], "no UNITS line"),

@@ -67,26 +67,32 @@ export SLEW_MARGIN            = 20
 
 # SPARE CELLS
 # Placed after global placement by spare_cells.tcl, which then runs the
-# placement checks. Each group takes the mix below at the median place of the
-# registers that its patterns name. A pattern matches a register name, that
-# is an instance name without its bit index, and only '*' is a wildcard. The
-# input group names the T1 registers alone, because release 1.1 placed the
-# hold_open copies of ports 2 and 3 at the east edge.
+# placement checks. A group's registers are cut into runs of at most
+# SPARE_RUN_UM along its longer side, and each run takes the mix below at the
+# median place of its registers. A pattern matches a register name, that is an
+# instance name without its bit index, and only '*' is a wildcard. The input
+# group names the T1 registers alone, because the hold_open copies of ports 2
+# and 3 sit at the east edge.
 export SPARE_CELLS  = sg13g2_sdfrbp_1:2 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_and3_1:1 \
                       sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_inv_1:2 sg13g2_mux2_1:1 \
                       sg13g2_xor2_1:1 sg13g2_buf_2:1
-export SPARE_GROUPS = {oam0 g_oam[0].u_oam.leaf1 g_oam[0].u_oam.leaf2 g_oam[0].u_oam.*3 \
-                       g_oam[0].u_oam.access_read_data g_oam[0].u_oam.capture_*} \
-                      {oam1 g_oam[1].u_oam.leaf1 g_oam[1].u_oam.leaf2 g_oam[1].u_oam.*3 \
-                       g_oam[1].u_oam.access_read_data g_oam[1].u_oam.capture_*} \
-                      {oam2 g_oam[2].u_oam.leaf1 g_oam[2].u_oam.leaf2 g_oam[2].u_oam.*3 \
-                       g_oam[2].u_oam.access_read_data g_oam[2].u_oam.capture_*} \
-                      {oam3 g_oam[3].u_oam.leaf1 g_oam[3].u_oam.leaf2 g_oam[3].u_oam.*3 \
-                       g_oam[3].u_oam.access_read_data g_oam[3].u_oam.capture_*} \
+export SPARE_GROUPS = {leaf0 g_oam[0].u_oam.leaf*} \
+                      {reply0 g_oam[0].u_oam.access_read_data g_oam[0].u_oam.capture_*} \
+                      {stage0 g_oam[0].u_oam.*3 g_oam[0].u_oam.*_select*} \
+                      {leaf1 g_oam[1].u_oam.leaf*} \
+                      {reply1 g_oam[1].u_oam.access_read_data g_oam[1].u_oam.capture_*} \
+                      {stage1 g_oam[1].u_oam.*3 g_oam[1].u_oam.*_select*} \
+                      {leaf2 g_oam[2].u_oam.leaf*} \
+                      {reply2 g_oam[2].u_oam.access_read_data g_oam[2].u_oam.capture_*} \
+                      {stage2 g_oam[2].u_oam.*3 g_oam[2].u_oam.*_select*} \
+                      {leaf3 g_oam[3].u_oam.leaf*} \
+                      {reply3 g_oam[3].u_oam.access_read_data g_oam[3].u_oam.capture_*} \
+                      {stage3 g_oam[3].u_oam.*3 g_oam[3].u_oam.*_select*} \
                       {registers u_reg_front_end.* u_reg_core.*} \
                       {time_base u_time_base.*} \
                       {input t1_* desc_ready_pin} \
                       {output res_* east_hold}
+export SPARE_RUN_UM     = 1000
 # Liberty's default fanout limit
 export SPARE_TIE_FANOUT = 8
 

@@ -1,6 +1,6 @@
 # SPARE CELLS
-# Each group of SPARE_GROUPS gets the mix of SPARE_CELLS on the free sites
-# nearest the median place of its registers. The chains were stitched before
+# Each run of a group of SPARE_GROUPS gets the mix of SPARE_CELLS on the free
+# sites nearest the median place of its registers. The chains were stitched before
 # global placement and no spare joins one. Detailed placement legalizes the
 # spares with the rest.
 set block [ord::get_db_block]
@@ -96,7 +96,30 @@ foreach group $::env(SPARE_GROUPS) {
   if { [llength $xs] == 0 } {
     utl::error FLW 544 "No registers match spare group $name ([lrange $group 1 end])."
   }
-  lappend groups [list $name [spare::median $xs] [spare::median $ys] [llength $xs]]
+
+  # A group's registers are cut into runs of at most SPARE_RUN_UM along its
+  # longer side, and each run gets a cluster at its median, so that no
+  # register of a long strip is far from a spare.
+  set points [lmap x $xs y $ys { list $x $y }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set run_length [expr {$::env(SPARE_RUN_UM) * [$block getDbUnitsPerMicron]}]
+  set runs {}
+  set run {}
+  foreach point [lsort -real -index $axis $points] {
+    if { [llength $run] && [lindex $point $axis] - [lindex $run 0 $axis] > $run_length } {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $point
+  }
+  lappend runs $run
+  set number 0
+  foreach run $runs {
+    lappend groups [list ${name}_r[incr number] [spare::median [lmap point $run { lindex $point 0 }]] \
+      [spare::median [lmap point $run { lindex $point 1 }]] [llength $run]]
+  }
 }
 
 # ROW OCCUPANCY
