@@ -254,8 +254,9 @@ def test_top_settings_are_read():
     mix = check_spares.parse_mix(settings["SPARE_CELLS"])
     groups = check_spares.parse_groups(settings["SPARE_GROUPS"])
     assert mix["sg13g2_sdfrbp_1"] == 2 and sum(mix.values()) == 14
-    assert list(groups) == ["oam0", "oam1", "oam2", "oam3", "registers", "time_base", "input", "output"]
-    assert "g_oam[2].u_oam.*3" in groups["oam2"]
+    assert list(groups) == [f"{kind}{strip}" for strip in range(4) for kind in ("leaf", "reply", "stage")] \
+        + ["registers", "time_base", "input", "output"]
+    assert "g_oam[2].u_oam.*3" in groups["stage2"]
 
 
 def test_patterns_take_brackets_literally():
