@@ -209,12 +209,10 @@ class shaper_bench;
   // beside it becomes the port's capture. A read answered from before a core reset lost its capture to it.
   function void take_capture(read_watch watch);
     int p = (watch.address >> 9) & 3;
-    if (counters_in_bist)
-      return;
     for (int i = watch.values.size() - 1; i >= 0; i--) begin
       if (watch.values[i] == watch.read_data) begin
         if (watch.resets[i] == core_resets)
-          model[p].take_capture(watch.address & 255, watch.pair[i]);
+          model[p].frame_read(watch.address & 255, watch.pair[i]);
         return;
       end
     end
@@ -225,7 +223,7 @@ class shaper_bench;
   function void counters_bist(bit active);
     counters_in_bist = active;
     foreach (model[p])
-      model[p].release_capture();
+      model[p].set_hold(active);
     update_watches();
   endfunction
 

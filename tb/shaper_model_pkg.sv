@@ -65,6 +65,7 @@ package shaper_model_pkg;
     bit          capture_valid;
     int          capture_leaf;
     int unsigned capture_bytes;
+    bit          counters_held;      // the strip's BIST hold, as a read's first stage sees it
 
     // path of the last evaluation, level 0 leaf to 3 port
     int path_node[4];
@@ -245,6 +246,18 @@ package shaper_model_pkg;
       capture_valid = 0;
       capture_leaf  = 0;
       capture_bytes = 0;
+    endfunction
+
+    // A frame read whose first stage falls in the hold reads no memory and takes no capture, also where its
+    // third stage and its reply come after the hold.
+    function void frame_read(int leaf, int unsigned bytes);
+      if (!counters_held)
+        take_capture(leaf, bytes);
+    endfunction
+
+    function void set_hold(bit active);
+      counters_held = active;
+      release_capture();
     endfunction
 
     function void counter_write(bit kind, int leaf, int unsigned data);

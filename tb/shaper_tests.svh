@@ -702,8 +702,8 @@
       check_leaf_state(p, traffic_leaves[p][1]);
 
     // frame reads against the end of the strip's hold, on a north and a south port
-    pair_bist_hold(0, 30, 10);
-    pair_bist_hold(1, 30, 20);
+    pair_bist_hold(0, 30, 8);
+    pair_bist_hold(1, 30, 18);
   endtask
 
   // TIMESTAMP WRAP
@@ -1407,19 +1407,20 @@
   // Frame reads against the end of the strip's hold. bist_mode is raised and lowered without a test, so the
   // counter words stay. The hold's last cycle is the fourth after the one in which bist_mode falls: the engine's
   // synchronizer takes two cycles, BIST_EN falls two cycles later, and the hold lasts through the first cycle
-  // with BIST_EN low. A read started on the aligned mclk phase reaches its third stage third_stage cycles later,
-  // 10 on the north strip and 20 on the south one. The first read has its first stage in the cycle after the
-  // hold and must take its capture. The second has its third stage in the hold's last cycle, where a capture
-  // would be kept because no hold cycle follows to clear it, and must take none. The two cycles between are
-  // left out: a read there has its memory read held at the first stage but not its load at the third, and
-  // captures the memory's held output.
-  task pair_bist_hold(input int p, input int leaf, input int third_stage);
+  // with BIST_EN low. A read started on the aligned mclk phase reaches its first stage first_stage cycles later,
+  // 8 on the north strip and 18 on the south one. The hold's last cycle is placed one cycle before that first
+  // stage, in it, one cycle after it and two cycles after it (the third stage). The first read must take its
+  // capture. The other three read no memory and must take none, although the third stage of the middle two
+  // comes after the hold, so their byte reads return the live count. Their frame counts are not determined.
+  task pair_bist_hold(input int p, input int leaf, input int first_stage);
     int unsigned value;
     int unsigned highest;
+    string place[4] = '{"in the first cycle after the BIST hold", "in the hold's last cycle",
+                        "in the hold's second last cycle", "in the hold's third last cycle"};
     open_pair_leaf(p, leaf);
     register_write(counter_address(p, 1, leaf), 32'h4000_0000);
-    for (int in_hold = 0; in_hold < 2; in_hold++) begin
-      int last_hold = in_hold ? third_stage : third_stage - 3;
+    for (int shift = -1; shift <= 2; shift++) begin
+      int last_hold = first_stage + shift;
       pair_frames(p, leaf, 2);
       highest = 0;
       for (int k = 0; k < LEAVES; k++)
@@ -1434,27 +1435,35 @@
       do
         @(negedge vif.clk);
       while (cycle % 8 != 0);
+
+      // The model's hold ends where the read's first stage sees it end.
       fork
-        if (in_hold)
+        if (shift < 0) begin
+          register_check(counter_address(p, 0, leaf), $sformatf(" (frame read with its first stage %s)", place[0]));
+        end else begin
           register_read(counter_address(p, 0, leaf), value);
-        else
-          register_check(counter_address(p, 0, leaf), " (frame read one cycle after the BIST hold)");
+          model[p].frame_read(leaf, model[p].oam_bytes[leaf]);
+        end
         begin
           wait_cycles(last_hold - 4);
           vif.bist_mode = 0;
           wait_cycles(5);
-          counters_bist(0);
+          if (shift < 0)
+            counters_bist(0);
         end
       join
+      if (shift >= 0)
+        counters_bist(0);
       wait_cycles(12);
 
       // Every count that the byte memory gave out before the hold lies below this one.
       pair_frames(p, leaf, 2);
+      if (shift < 0)
+        capture_behind(p, leaf);
       if (model[p].oam_bytes[leaf] <= highest)
         fail($sformatf("port %0d leaf %0d: byte count 0x%08h not above the port's counts before the hold",
                        p, leaf, model[p].oam_bytes[leaf]));
       register_check(counter_address(p, 1, leaf),
-                     in_hold ? " (byte read after a frame read in the hold's last cycle)"
-                             : " (byte read after a frame read one cycle after the BIST hold)");
+                     $sformatf(" (byte read after a frame read with its first stage %s)", place[shift + 1]));
     end
   endtask
