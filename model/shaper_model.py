@@ -501,7 +501,9 @@ class Top:
 
     def set_bist_mode(self, active):
         """Enter or leave mbist. The memories' hold releases every capture on the way in and out. What the
-        March test leaves in the counters is not modelled."""
+        March test leaves in the counters is not modelled. Here mbist lasts to the end of the strips' hold,
+        a few cycles after bist_mode falls, so a read whose first stage falls in the hold is a read in mbist,
+        even where its reply comes after the hold."""
         self.bist_mode = active
         self.capture = [None] * PORTS
 
@@ -521,7 +523,8 @@ class Top:
             if decoded is None:
                 return 0
             port, kind, leaf = decoded
-            # A counter read in mbist returns no determined value and takes no capture.
+            # A counter read in mbist returns no determined value and takes no capture, since its memory
+            # read is held.
             if self.bist_mode:
                 return None
             if not kind:

@@ -529,6 +529,162 @@ def test_core_reset():
     assert [top.read(a) for a in (0x0001, 0x0002, 0x4205, 0x0003)] == [0, 1800, 0, 1]
 
 
+# COUNTER PAIRS
+def frames(port, leaf):
+    return 0x4000 + 0x200 * port + leaf
+
+
+def bytes_(port, leaf):
+    return 0x4000 + 0x200 * port + 0x100 + leaf
+
+
+@pytest.fixture
+def top():
+    top = m.Top()
+    for partition in top.ports:
+        open_upper_nodes(partition)
+        for leaf in range(8):
+            leaf_setup(partition, leaf, FASTEST, FASTEST, 0xFF, 0xFF)
+    top.t = 100
+    return top
+
+
+def send(top, port, leaf, length):
+    top.t += 3
+    assert not top.descriptor(port, leaf, length, 0, top.t).held
+
+
+def test_byte_read_returns_the_frame_reads_sample(top):
+    send(top, 1, 3, 100)
+    send(top, 1, 3, 40)
+    assert top.read(frames(1, 3)) == 2
+    send(top, 1, 3, 7)
+    assert top.byte_count[1][3] == 147
+    assert top.read(bytes_(1, 3)) == 140
+    send(top, 1, 3, 9)
+    assert top.read(bytes_(1, 3)) == 140
+    assert top.read(frames(1, 3)) == 4
+    assert top.read(bytes_(1, 3)) == 156
+
+
+def test_byte_read_without_capture_is_live(top):
+    send(top, 0, 2, 64)
+    assert top.read(bytes_(0, 2)) == 64
+    send(top, 0, 2, 64)
+    assert top.read(bytes_(0, 2)) == 128
+
+
+@pytest.mark.parametrize("kind", [0, 1], ids=["frames", "bytes"])
+def test_write_of_the_leaf_releases(top, kind):
+    send(top, 2, 5, 300)
+    top.read(frames(2, 5))
+    send(top, 2, 5, 20)
+    address = bytes_(2, 5) if kind else frames(2, 5)
+    top.write(address, 0x1000)
+    send(top, 2, 5, 1)
+    assert top.read(bytes_(2, 5)) == (0x1001 if kind else 321)
+
+
+def test_other_leaves_and_ports_keep_the_capture(top):
+    for port, leaf in ((0, 4), (0, 5), (3, 4)):
+        send(top, port, leaf, 50 + leaf)
+    top.read(frames(0, 4))
+    send(top, 0, 4, 10)
+
+    assert top.read(bytes_(0, 5)) == 55
+    top.write(frames(0, 5), 7)
+    top.write(bytes_(0, 5), 8)
+    assert top.read(frames(3, 4)) == 1
+    assert top.read(bytes_(3, 4)) == 54
+    top.write(bytes_(3, 4), 9)
+    assert top.read(bytes_(0, 4)) == 54
+    assert top.byte_count[0][4] == 64
+
+
+def test_frame_read_of_another_leaf_replaces(top):
+    send(top, 1, 0, 70)
+    top.read(frames(1, 0))
+    send(top, 1, 0, 30)
+    send(top, 1, 1, 5)
+    top.read(frames(1, 1))
+    send(top, 1, 1, 6)
+    assert top.read(bytes_(1, 0)) == 100
+    assert top.read(bytes_(1, 1)) == 5
+
+
+def test_refused_frames_and_releases_leave_the_sample(top):
+    send(top, 0, 6, 80)
+    top.read(frames(0, 6))
+    top.ports[0].hold[6] = m.HELD
+    assert top.descriptor(0, 6, 500, 0, top.t + 1).held
+    assert top.check(0, 6, top.t + 2).kind == "release"
+    assert top.read(bytes_(0, 6)) == 80
+    assert top.byte_count[0][6] == 80
+
+
+def test_core_reset_releases_the_capture(top):
+    send(top, 2, 1, 90)
+    top.read(frames(2, 1))
+    top.reset()
+    assert top.capture == [None] * 4
+    top.byte_count[2][1] = 33
+    assert top.read(bytes_(2, 1)) == 33
+
+
+def test_mbist_releases_and_takes_nothing(top):
+    send(top, 3, 2, 120)
+    send(top, 3, 7, 11)
+    top.read(frames(3, 2))
+    send(top, 3, 2, 5)
+
+    top.set_bist_mode(True)
+    assert top.read(frames(3, 7)) is None
+    assert top.read(bytes_(3, 2)) is None
+    top.write(bytes_(3, 2), 0xABCD)
+    top.set_bist_mode(False)
+
+    assert top.read(bytes_(3, 2)) == 125
+    assert top.read(bytes_(3, 7)) == 11
+    assert top.read(0x0000) == 0x53485001
+
+
+@pytest.mark.parametrize("port", [0, 1], ids=["north", "south"])
+def test_frame_read_split_in_the_hold_takes_no_capture(top, port):
+    # The read's split falls in the hold's last cycles and its reply comes after the hold, and frames of the
+    # leaf are counted before the byte read, which must return the live count.
+    send(top, port, 4, 200)
+    top.set_bist_mode(True)
+    assert top.read(frames(port, 4)) is None
+    top.set_bist_mode(False)
+    assert top.capture[port] is None
+    send(top, port, 4, 33)
+    send(top, port, 4, 44)
+    assert top.read(bytes_(port, 4)) == 277
+    assert top.read(bytes_(port, 4)) == 277
+
+
+@pytest.mark.parametrize("port", [2, 3], ids=["north", "south"])
+def test_frame_read_after_the_hold_takes_its_capture(top, port):
+    send(top, port, 4, 200)
+    top.set_bist_mode(True)
+    top.set_bist_mode(False)
+    assert top.read(frames(port, 4)) == 1
+    send(top, port, 4, 33)
+    assert top.read(bytes_(port, 4)) == 200
+    assert top.byte_count[port][4] == 233
+
+
+def test_other_registers_keep_the_capture(top):
+    send(top, 2, 3, 70)
+    top.read(frames(2, 3))
+    top.write(0x8000 | 2 << 13 | 0x0700, 77)
+    assert top.read(0x8000 | 2 << 13 | 0x0700) == 77
+    assert top.read(0x4800) == 0
+    top.write(0x4800, 5)
+    top.write(0x0002, 9)
+    assert top.capture == [None, None, (3, 70), None]
+
+
 # TRACE REPLAY
 def run_replay(path):
     return subprocess.run([sys.executable, str(REPLAY), str(path)], capture_output=True, text=True, timeout=60)
