@@ -134,3 +134,41 @@ max = 3875.04
 [[goal]]
 figure = "die_height_um"
 max = 2582.00
+
+# FAULTS
+# Bugs of the counter pair capture in the OAM strip, each planted in rtl/.
+[[fault]]
+patch = "tests/faults/capture_unforwarded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capture_kept_on_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capture_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_11_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capture_kept_in_bist.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_compare_7bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_release_7bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/load_in_bist.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/load_after_hold.patch"
+fails = "bench"

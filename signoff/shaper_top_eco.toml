@@ -180,45 +180,3 @@ min = 0.058
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-# FAULTS
-# Bugs of the counter pair change, planted in its RTL patch; make eco-src then patches the copy again.
-[[fault]]
-patch = "tests/faults/eco_capture_unforwarded.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_capture_kept_on_write.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_capture_no_reset.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_release_11_read.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_capture_kept_in_bist.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_read_compare_7bits.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_write_release_7bits.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_load_in_bist.patch"
-build = "make eco-src"
-fails = "bench"
