@@ -17,14 +17,7 @@ TOP_NETLIST := build/synth/shaper_top/shaper_top.v
 # The placed partition, once the layout flow has written it; until then the netlist stands in.
 PORT_PLACED_DEF ?= build/flow/shaper_port/results/ihp-sg13g2/shaper_port/base/3_place.def
 
-.PHONY: eco-src synth-port synth-top synth-port-sweep equiv-port early early-port early-top bench mutants coverage
-
-# RELEASE 1.2
-# The counter pair change is kept as patches in eco/, applied to a copy of the
-# sources under build/, so that release 1.1's sources stay as they were signed off.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TOP_RTL = $(call design_files,eco/design.json)
+.PHONY: synth-port synth-top synth-port-sweep equiv-port early early-port early-top bench mutants coverage
 
 include tools/synth.mk
 -include tools/flow.mk
@@ -79,11 +72,9 @@ test-python:
 	python3 -m pytest -q tests
 
 # What CI runs on every landing: model and script tests, the bench's SRAM model against the kit's,
-# release 1.1's bench, release 1.2's bench, coverage (every patched line too) and mutants, the SRAM power
-# settings against the bench, the partition through placement with its floorplan check and equivalence,
-# and the early sign-off of both levels. Release 1.1's coverage and mutants run in make coverage and
-# make mutants, since release 1.2 ships the patched design.
-ci: test-python sram-model-compare bench eco-function sram-power-check place-port floorplan-check equiv-placed-port early
+# the top's bench, coverage and mutants, the SRAM power settings against the bench, the partition through
+# placement with its floorplan check and equivalence, and the early sign-off of both levels.
+ci: test-python sram-model-compare bench coverage mutants sram-power-check place-port floorplan-check equiv-placed-port early
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and their views, the sign-off command on each, and the
@@ -118,16 +109,6 @@ signoff: layout
 	done; \
 	$(MAKE) --no-print-directory overflow-compare || { echo "FAIL make overflow-compare (release 1.2.1)"; status=1; }; \
 	exit $$status
-
-# PATCHED SOURCES
-eco-src: $(ECO_SRC)/.patched
-
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv model/*.py)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	touch $@
 
 # KIT'S EXTRA DRC RULES
 # Left out of both levels' sign-off above 10,000 cells, as a release run leaves them out. They run once

@@ -114,21 +114,3 @@ ir-map:
 	python3 scripts/ir_map.py $(IR_PORT_RUN) --out $(IR_BUILD)/shaper_port_ir.png --limit-pct $(IR_LIMIT_PCT)
 	python3 scripts/ir_map.py $(IR_TOP_RUN) --out $(IR_BUILD)/shaper_top_ir.png --limit-pct $(IR_LIMIT_PCT) \
 	  --taps signoff/shaper_top.toml
-
-# RELEASE 1.2 COVERAGE
-# The coverage check on the patched sources, and then every line that eco/rtl.patch adds or changes must
-# be missing from its list of uncovered lines and branches.
-.PHONY: eco-coverage eco-function
-ECO_COVERAGE_OUT ?= build/signoff/eco.coverage
-ECO_FUNCTION_OUT ?= build/signoff/eco.function
-
-# Release 1.2's function checks in one run, as CI runs them, then the patched lines' coverage.
-eco-function: eco-src
-	$(SIGNOFF) run signoff/shaper_top_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_FUNCTION_OUT) -j $(SIGNOFF_JOBS)
-	python3 scripts/eco_coverage.py --uncovered $(ECO_FUNCTION_OUT)/coverage/uncovered.txt --patch eco/rtl.patch \
-	  --root $(ECO_SRC)
-
-eco-coverage: eco-src
-	$(SIGNOFF) run signoff/shaper_top_eco.toml --only lock,design,coverage --out $(ECO_COVERAGE_OUT) -j $(SIGNOFF_JOBS)
-	python3 scripts/eco_coverage.py --uncovered $(ECO_COVERAGE_OUT)/coverage/uncovered.txt --patch eco/rtl.patch \
-	  --root $(ECO_SRC)
