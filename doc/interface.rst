@@ -360,16 +360,16 @@ eligible result of port ``p`` at the east pins adds 1 to the frame counter
 and its ``desc_len`` to the byte counter of its leaf. Refused frames and
 release records are not counted.
 
-From release 1.2 (release 1.1's sources with the counter pair change) a frame
-counter read and a later byte counter read of the same leaf give one sample.
-Each port has a capture for this. A frame counter read of leaf ``i`` in func
-also takes the byte count of leaf ``i`` at its own split (see "OAM counters"
-under "Where requests meet") and keeps it in the port's capture, marked with
-``i``. That byte count holds exactly the results that the frame count holds,
-including those still in the strip's add pipeline. A byte counter read of
-leaf ``i`` returns the captured value while the capture holds leaf ``i``, and
-the live count otherwise. A byte read does not release the capture, so every
-byte read of the leaf returns the same sample until one of these events:
+A frame counter read and a later byte counter read of the same leaf give one
+sample. Each port has a capture for this. A frame counter read of leaf ``i``
+in func also takes the byte count of leaf ``i`` at its own split (see "OAM
+counters" under "Where requests meet") and keeps it in the port's capture,
+marked with ``i``. That byte count holds exactly the results that the frame
+count holds, including those still in the strip's add pipeline. A byte counter
+read of leaf ``i`` returns the captured value while the capture holds leaf
+``i``, and the live count otherwise. A byte read does not release the capture,
+so every byte read of the leaf returns the same sample until one of these
+events, in which a read's first stage is the cycle after its split:
 
 =================================================  ==============================================
 event                                              capture of the port
@@ -382,16 +382,19 @@ memory BIST mode                                   released while the strip hold
                                                    synchronizer, is high, and until the cycle
                                                    after ``BIST_EN`` falls
 counter access in mbist                            takes no capture
+frame counter read, first stage in the hold        takes no capture, also in the hold's last two
+                                                   cycles, although the read ends after the hold
+frame counter read, first stage after the hold     replaced by that leaf and its byte count, from
+                                                   the first cycle after the hold on
 management reset                                   kept
 byte read, or write of another leaf's counters     kept
 access of another port, or of no counter           kept
 =================================================  ==============================================
 
-Every other access keeps its release 1.1 outcome, and no pin changes.
-Release 1.1 (the sources as signed off) has no capture, and there a byte
-counter read always returns the live count. Note that software which polls a
-byte counter alone keeps reading the captured sample of its leaf after a
-pair. A frame counter read of the leaf first takes a new sample.
+Every other access has the outcome that it would have with no capture, and
+no pin changes. Note that software which polls a byte counter alone keeps
+reading the captured sample of its leaf after a pair. A frame counter read of
+the leaf first takes a new sample.
 
 Partition registers (local address)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,11 +549,10 @@ request and the acknowledge, and the pins do not show it.
        which costs that port one slot. The counter access is taken in the gap
        that this leaves in the results, and the read's reply is dropped.
    * - a read of the frame and then the byte counter of one leaf
-     - From release 1.2 the byte read returns the byte count at the frame
-       read's split, so the pair agrees whatever results come between the two
-       reads, and a second byte read returns the same value. In release 1.1
-       these are two accesses with two splits, and results between them make
-       the pair disagree.
+     - The byte read returns the byte count at the frame read's split, so the
+       pair agrees whatever results come between the two reads, and a second
+       byte read returns the same value. Release 1.1 had no capture, and
+       there results between the two reads made the pair disagree.
    * - results of the leaf in the three cycles before the frame read's split,
        in its cycle and in the three after it
      - The results before the split are in both counts of the pair, also
@@ -562,7 +564,8 @@ request and the acknowledge, and the pins do not show it.
        written value and the results after it.
    * - a byte read or counter write of another leaf of the port, or any
        counter access of another port, between the two reads
-     - The capture stays, and the other access has its release 1.1 outcome.
+     - The capture stays, and the other access has the outcome given for it
+       above.
    * - a frame read of another leaf of the port between the two reads
      - It replaces the capture, and the byte read returns the live count.
    * - a core reset between the two reads
@@ -593,8 +596,16 @@ request and the acknowledge, and the pins do not show it.
        leaf, the live count otherwise).
    * - a counter access in mbist
      - It takes no capture, its read data is not determined and a write is
-       lost, as in release 1.1. The hold of memory BIST has already
-       released the capture that the port held before.
+       lost. The hold of memory BIST has already released the capture that
+       the port held before.
+   * - a frame read whose first stage, the cycle after its split, falls in
+       the strip's hold, its last two cycles included
+     - As a counter access in mbist. It takes no capture, also where its
+       reply comes after the hold, so the next byte read of the leaf returns
+       the live count.
+   * - a frame read whose first stage falls in the first cycle after the
+       hold
+     - It takes its capture, as in func.
    * - the first counter access after a reset ends
      - After a core reset no port holds a capture, so byte reads return the
        live count until the port's next frame read. After a management
@@ -679,7 +690,9 @@ Descriptors are still taken in mbist.
      - It waits until ``bist_mode`` has fallen and is then carried out.
    * - a counter access in mbist
      - It is acknowledged, but its read data is not determined and a write is
-       lost. From release 1.2 a frame counter read there takes no capture.
+       lost. A frame counter read there takes no capture, nor does one whose
+       first stage falls in the hold after ``bist_mode`` has fallen ("OAM
+       counters" under "Where requests meet").
    * - a top register access in mbist
      - As in func.
    * - a second rise of ``bist_start``
@@ -700,8 +713,8 @@ checker must accept every outcome that the tables above allow:
 - the slot of a register access against the descriptors, aging and checks
   of its port, and the split of a counter access against the results of its
   port,
-- whether a write abandoned by a management reset took effect, and from
-  release 1.2 whether a frame counter read abandoned by it took its capture,
+- whether a write abandoned by a management reset took effect, and whether
+  a frame counter read abandoned by it took its capture,
 - whether an access caught by a core reset is acknowledged from before the
   reset or carried out again after initialisation,
 - the record fields and the state left by descriptors taken in mbist or in

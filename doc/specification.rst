@@ -256,14 +256,13 @@ flight, so results of one leaf in consecutive cycles are all counted. A
 register access to a counter enters that pipeline in a cycle in which no
 counted result waits, and that cycle is the access's split.
 
-From release 1.2 each port also has a pair capture. A frame counter read
-takes the byte count of its leaf at the same split, with the forwarding, and
-byte counter reads of that leaf return it, so the frame read and the byte
-reads after it give one sample. The next frame counter read of the port
-replaces the capture. A write of either counter of the leaf, a core reset and
-memory BIST release it, and a management reset leaves it. Release 1.1 has no
-capture. Each case is listed in the Skikda-SHP interface note ("OAM counters"
-under "Where requests meet").
+Each port also has a pair capture. A frame counter read takes the byte
+count of its leaf at the same split, with the forwarding, and byte counter
+reads of that leaf return it, so the frame read and the byte reads after it
+give one sample. The next frame counter read of the port replaces the
+capture. A write of either counter of the leaf, a core reset and memory BIST
+release it, and a management reset leaves it. Each case is listed in the
+Skikda-SHP interface note ("OAM counters" under "Where requests meet").
 
 Size
 ----
@@ -301,7 +300,7 @@ A core reset alone:
   word to 0 over 256 cycles, then raises ``desc_ready``. Upper nodes, hold
   states, the scanner, the aging counter, ``CHECK_INTERVAL``,
   ``AGE_INTERVAL`` and the time base return to their reset values at once,
-  and from release 1.2 every port's pair capture is released,
+  and every port's pair capture is released,
 - leaves the register port front end alone. An access that was waiting is
   carried out after initialisation, and ``STATUS`` bit 0 reads 1 from then on.
 
@@ -359,8 +358,10 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0), with
 all-zero and all-one data. The SRAMs' ``BIST_EN`` follows ``bist_mode``
 through a synchronizer, and every memory enable is held low in the cycle
 before and the cycle after it changes, as the macro's datasheet requires.
-From release 1.2 the counters' pair captures are released for as long as the
-enables are held, and a counter read in mbist takes none.
+The counters' pair captures are released for as long as the enables are
+held. A frame counter read whose first stage falls in that hold reads no
+memory and takes no capture, even when its later stages and its reply come
+after the hold. One whose first stage follows the hold takes its capture.
 ``bist_done`` rises when all eight engines are done. ``bist_fail`` rises a few
 cycles after the first read that differs and stays high, so it can rise
 before ``bist_done``. It is valid while ``bist_done`` is high. Both are
