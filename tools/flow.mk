@@ -281,6 +281,7 @@ handoff-top: handoff-port
 ECO_FROM         ?= base
 ECO_VARIANT      ?= eco
 ECO_SETUP_MARGIN ?= 0.05
+ECO_SETUP_MOVES  ?= size
 ECO_PARASITICS   ?= $(ROOT)/build/signoff/shaper_top.pre_eco
 ECO_PORT_PARASITICS ?= $(ROOT)/build/signoff/shaper_port.pre_eco
 ECO_FROM_RESULTS := $(FLOW_BUILD)/shaper_top/results/ihp-sg13g2/shaper_top/$(ECO_FROM)
@@ -305,7 +306,7 @@ eco-top:
 	  CLOCK_REPORT=$(ECO_RESULTS)/shaper_port_clock_signoff.txt \
 	  RUN_SCRIPT=$(ROOT)/flow/common/write_clock_report.tcl RUN_LOG_NAME_STEM=7_clock_signoff
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) run \
-	  ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" \
 	  CLOCK_PORT_REPORT=$(ECO_RESULTS)/shaper_port_clock_signoff.txt \
 	  RUN_SCRIPT=$(ROOT)/flow/shaper_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs,shaper_top,$(TOP_NETLIST),$(TOP_SDC)) do-6_final.sdc do-6_report do-gds
