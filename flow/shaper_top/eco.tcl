@@ -32,7 +32,7 @@ set held [get_ports $::env(CASE_ANALYSIS_PORTS)]
 unset_case_analysis $held
 repair_design -slew_margin 5
 set_case_analysis 0 $held
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES)
 detailed_placement
 check_placement
 
