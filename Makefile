@@ -24,7 +24,6 @@ include tools/synth.mk
 include scripts/power.mk
 include scripts/checks.mk
 include scripts/density.mk
-include scripts/eco_diagnosis.mk
 include scripts/overflow.mk
 
 # SIGN-OFF
@@ -87,14 +86,8 @@ ci: test-python sram-model-compare bench coverage mutants sram-power-check place
 layout: route-port views-port synth-top route-top
 	$(MAKE) --no-print-directory eco-top ECO_FROM=base ECO_VARIANT=eco PORT_VARIANT=base
 
-SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat-timing clock-tree ir-map
-
-# Release 1.2's own checks run on the ECO'd top, with the patched RTL, into folders of their own.
-ECO_CHECK_VARS = VARIANT=pair PORT_VARIANT=base HANDOFF_DIR=$(CURDIR)/build/views_1.2 CHECKS_BUILD=build/checks/pair \
-  CHECK_RTL="$(ECO_TOP_RTL)" FLAT_TOP_RUN=build/signoff/shaper_top_eco FLAT_BUILD=build/flat/pair \
-  IR_TOP_RUN=build/signoff/shaper_top_eco IR_BUILD=build/ir_map/pair POWER_BUILD=build/power/pair \
-  POWER_RUNS=build/signoff/pair POWER_PORT_RUN=build/signoff/shaper_port POWER_TOP_WINDOW=signoff/power/shaper_top_eco_window.toml \
-  SRAM_POWER_SETTINGS=signoff/power/eco SRAM_POWER_DESIGN=eco/design.json SRAM_POWER_TB=$(ECO_SRC)/tb/sram_models.sv
+SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat-timing clock-tree ir-map spare-check \
+  overflow-check
 
 signoff: layout
 	@status=0; \
@@ -103,22 +96,16 @@ signoff: layout
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check VARIANT=eco PORT_VARIANT=base THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-src synth-top-eco eco-pair || { echo "FAIL make eco-pair"; status=1; }; \
-	$(SIGNOFF) run signoff/shaper_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check (release 1.2.1)"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory overflow-compare || { echo "FAIL make overflow-compare (release 1.2.1)"; status=1; }; \
+	$(MAKE) --no-print-directory strip-density strip-free-sites VARIANT=eco THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make strip-density strip-free-sites"; status=1; }; \
 	exit $$status
 
 # KIT'S EXTRA DRC RULES
 # Left out of both levels' sign-off above 10,000 cells, as a release run leaves them out. They run once
-# before hand-off on the partition and on release 1.2's top, each in a run of its own (hours, mostly on
-# one core).
+# before hand-off on the partition and on the top, each in a run of its own (hours, mostly on one core).
 .PHONY: drc-extra-port drc-extra-top
 
 drc-extra-port:
 	$(SIGNOFF) run signoff/shaper_port_drc.toml --only drc --out build/signoff/shaper_port.drc_extra -j $(THREADS)
 
 drc-extra-top:
-	$(SIGNOFF) run signoff/shaper_top_eco_drc.toml --only drc --out build/signoff/shaper_top_eco.drc_extra -j $(THREADS)
+	$(SIGNOFF) run signoff/shaper_top_drc.toml --only drc --out build/signoff/shaper_top.drc_extra -j $(THREADS)

@@ -135,6 +135,17 @@ max = 3875.04
 figure = "die_height_um"
 max = 2582.00
 
+# Release 1.3 is laid out anew and may cost the top 0.05 ns of setup and of hold against release 1.1's
+# signed-off top: make-signoff-4 gave setup +0.513 ns and hold +0.108 ns as sign-off's setup_slack_ns
+# and hold_slack_ns (run table, make-signoff-4).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.463
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.058
+
 # FAULTS
 # Bugs of the counter pair capture in the OAM strip, each planted in rtl/.
 [[fault]]

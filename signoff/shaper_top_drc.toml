@@ -1,14 +1,14 @@
-include = ["signoff/shaper_top.limits.toml", "signoff/power/eco/shaper_top_srams_$workload.toml"]
-design = "eco/design.json"          # the patched copy of release 1.1 (make eco-src)
+include = ["signoff/shaper_top.limits.toml", "signoff/power/shaper_top_srams_$workload.toml"]
+design = "design.json"
 patience = 3                       # the top is 166,000 cells flat: every tool gets three times its time-out
 
 [vars]
-variant = "pair"                   # release 1.1's routed top after the counter pair ECO (make eco-pair)
+variant = "eco"                    # the top after its setup ECO (make eco-top)
 port = "base"                      # and of the partition whose views it used
 workload = "workload"               # the bench run that gives power
 
 [files]
-synth = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/1_2_yosys.v"   # the patched RTL, synthesized again
+synth = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/1_2_yosys.v"   # the netlist that the layout was made from
 def = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/6_final.def"
 gds = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/$variant/6_final.gds"
 
@@ -41,11 +41,11 @@ load_ff = 20
 # and lets a bench run make a memory faulty, count accesses and check the enables around BIST_EN.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = "build/eco/src/tb/sram_models.sv"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = "build/eco/src/tb/sram_models.sv"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "shaper_port"
@@ -120,10 +120,10 @@ sources.VSS = [["TopMetal2", 683.60, 2542.82], ["TopMetal2", 1933.76, 2542.82], 
                ["TopMetal2", 683.60, 38.92], ["TopMetal2", 1933.76, 38.92], ["TopMetal2", 3262.16, 38.92]]
 
 # DECKS
-# Over 10,000 cells the kit's extra DRC rules are left out, as a release run leaves them out; they
-# run on one core and took most of the partition's first whole run (2 h 29 min).
+# This configuration runs the kit's extra DRC rules, which the top's own leaves out, once before
+# hand-off: make drc-extra-top.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # OUTLINE
 # Fixed at RTL freeze, at the 1.50:1 that the floorplan note derives.
@@ -135,38 +135,9 @@ max = 3875.04
 figure = "die_height_um"
 max = 2582.00
 
-# ECO
-# Release 1.1's routed top is the start. Its ports, pins, outline, placement and clock tree stay,
-# apart from what the change needs.
-[frozen]
-start = "build/flow/shaper_top/results/ihp-sg13g2/shaper_top/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The removed cells drove only the changed pins of the reply registers and the byte memories' read
-# enables, or were fine trim stages of release 1.1 groups that the ECO's coupling made late. The list
-# is written by scripts/eco_except.py from the layout's eco_removed.txt and eco_group_trims.txt.
-except = ["g_oam*.u_oam.capture_*", "g_oam*.u_oam.u_capture_gate.u_cell*", "clk_trim_eco_*", "_07248_", "_07250_", "_08044_", "_08880_", "_08882_",
-          "_09590_", "_10042_", "_10048_", "_10087_", "_10093_", "clk_trim_142_2", "clk_trim_182_2", "clk_trim_206_1",
-          "g_oam*0*.u_oam.u_stage4_gate.u_cell", "g_oam*1*.u_oam.u_stage5_gate.u_cell_south_west_inner", "g_oam*3*.u_oam.u_stage5_gate.u_cell", "hold8283", "load_slew3936", "load_slew3937", "load_slew4254", "load_slew4258",
-          "load_slew4294", "load_slew4323", "load_slew4356", "load_slew4397", "load_slew4398", "load_slew4399", "load_slew4401", "load_slew4440",
-          "load_slew4447", "load_slew4456", "load_slew4457", "load_slew4459", "load_slew4460", "load_slew4461", "load_slew4462", "load_slew4463",
-          "load_slew4464", "load_slew4465", "load_slew4472", "load_slew4474", "load_slew4475", "load_slew4498", "load_slew4499", "load_slew4502",
-          "load_slew4503", "load_slew4504", "load_slew4505", "load_slew4506", "load_slew4507", "load_slew4509", "load_slew4510", "load_slew4511",
-          "load_slew4512", "load_slew4513", "load_slew4514", "load_slew4515", "load_slew4516", "load_slew4518", "load_slew4519", "load_slew4520",
-          "load_slew4521", "load_slew4522", "load_slew4523", "load_slew4524", "load_slew4525", "load_slew4526", "load_slew4527", "load_slew4528",
-          "load_slew4529", "load_slew4530", "rebuffer5713", "rebuffer6374", "rebuffer6375", "rebuffer6379", "rebuffer6380", "rebuffer6420",
-          "rebuffer6421", "rebuffer6495", "rebuffer6548", "rebuffer6549", "rebuffer6566", "rebuffer6567", "rebuffer6568", "rebuffer6569",
-          "rebuffer6570", "rebuffer6571", "rebuffer6572", "rebuffer6575", "rebuffer6590", "rebuffer6591", "rebuffer6592", "rebuffer6597",
-          "rebuffer7127", "rebuffer7142", "rebuffer7147", "rebuffer7148", "rebuffer7152", "rebuffer7153", "rebuffer7228", "rebuffer7229",
-          "remap6888", "remap6889",
-          ]
-reason = "the capture flops are new sinks of the clock, behind new clock gates (one for every eight flops, each with a clock buffer) and their trim chains; the removed cells drove only the changed pins, whose cones are copied from the patched netlist, or were fine trim stages taken out of release 1.1 groups whose latest register the new wires' coupling pushed past the skew target"
-
-[[goal]]
-figure = "cells_added"
-max = 2600
-
-# The change may cost the top 0.05 ns of setup and of hold against release 1.1's signed-off top
-# (make-signoff-4: setup +0.513 ns, hold +0.108 ns, sign-off's setup_slack_ns and hold_slack_ns).
+# Release 1.3 is laid out anew and may cost the top 0.05 ns of setup and of hold against release 1.1's
+# signed-off top: make-signoff-4 gave setup +0.513 ns and hold +0.108 ns as sign-off's setup_slack_ns
+# and hold_slack_ns (run table, make-signoff-4).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.463
@@ -174,9 +145,3 @@ min = 0.463
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.058
-
-# Release 1.2.1 shifts no cell of release 1.1: the room placement of the trials did not reach the
-# setup goal and was left out.
-[[goal]]
-figure = "cells_moved"
-max = 0
