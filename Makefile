@@ -82,9 +82,16 @@ ci: test-python sram-model-compare bench coverage mutants sram-power-check place
 .PHONY: signoff layout
 
 # The top is routed as variant base, and its setup ECO against sign-off's
-# parasitics gives variant eco, which is the one signed off.
+# parasitics gives variant eco, which is the one signed off. The goal is +0.463 ns
+# of setup on sign-off's figure, and the ECO aims at 0.65 ns in its own timing of
+# sign-off's parasitics, by sizing and by taking out buffers: at 0.6 ns the core
+# reset's recovery ended at +0.465 ns, at 0.65 ns at +0.558 ns (trial t1).
+TOP_ECO_SETUP_MARGIN ?= 0.65
+TOP_ECO_SETUP_MOVES  ?= size,unbuffer
+
 layout: route-port views-port synth-top route-top
-	$(MAKE) --no-print-directory eco-top ECO_FROM=base ECO_VARIANT=eco PORT_VARIANT=base
+	$(MAKE) --no-print-directory eco-top ECO_FROM=base ECO_VARIANT=eco PORT_VARIANT=base \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_MOVES=$(TOP_ECO_SETUP_MOVES)
 
 SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat-timing clock-tree ir-map spare-check \
   overflow-check
