@@ -799,9 +799,10 @@ sequence to show.
        mm leaves its end registers more than 600 um away, so the check
        would fail by construction.
      - medium
-     - Each group's registers are cut into runs of at most 1,000 um, each
-       with a spare group at its median, and the reach limit is 700 um
-       along x plus y, with the delay of both legs stated.
+     - Each group's registers are cut at the middle of their longer side
+       until every register of a run lies within 500 um of the run's
+       median, each run with a spare cluster there, and the reach limit is
+       700 um along x plus y, with the delay of both legs stated.
      - ``make spare-check`` in the release run
    * - Y11
      - The spare table held 14 cells, not 15, and held X1's fix once, not

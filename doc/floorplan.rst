@@ -1066,21 +1066,23 @@ output stage                   the flops behind ``u_output_gate``
 =============================  ======================================================
 
 One strip's registers of one group span up to 1.5 mm along the strip (1,541
-um for strip 3's stage 3 registers in trial t1), so a group's registers are
-sorted along the strip and cut into runs of at most 1,000 um, and each run
-gets a spare group at its median. The count of spare groups follows from the
-placed registers, between one and two a group in t1. The places are found by
-query on the placed database, never typed in. The mix of each group and its
+um for strip 3's stage 3 registers in trial t1). A group's registers are
+therefore cut in two at the middle of their longer side, and each half again,
+until every register of a run lies within 500 um (along x plus along y) of
+the run's median, and each run gets a spare cluster at its median. The count
+of clusters follows from the placed registers. The places are found by query
+on the placed database, never typed in. The mix of each cluster and its
 tie-offs are in the integration notes.
 
 The spare check in ``make signoff`` reports, for each register group, the
 largest distance (along x plus along y) from one of its registers to the
-nearest spare group, and fails above 700 um: half a run plus the height of a
-strip band. A fix through a spare at that distance costs two legs of about
+farthest cell of the nearest spare cluster, and fails above 700 um: the
+500 um of a run plus the cluster's own spread and its distance from the
+median, which free sites decide. A fix through a spare at that distance costs two legs of about
 0.14 pF each, near 1 ns a leg for a size-1 spare gate at slow. That suits
 the strips' register paths with 2 ns or more of slack. A fix on the reply
-path (+1.4 ns at global route in t1) must use the spare group of the reply
-registers' own run, whose cells lie within about 500 um.
+path (+1.4 ns at global route in t1) must use the spare cluster of the reply
+registers' own run.
 
 Clock nets
 ~~~~~~~~~~

@@ -63,9 +63,9 @@ scan-shift-top:
 
 # SPARE CELLS
 # Mix and tie-offs of every spare group, no spare on a chain, and the reach: the largest distance
-# from a register of a named group to every cell of its nearest spare cluster. A cluster serves a run
-# of at most 1,000 um of its group's registers (SPARE_RUN_UM), and the reach is half a run plus the
-# height of a strip band (floorplan note, "Release 1.3").
+# from a register of a named group to every cell of its nearest spare cluster. The flow places a
+# cluster at the median of each run of a group's registers that lie within 500 um of it
+# (SPARE_RUN_REACH_UM), and the reach allows for the cluster's own spread (floorplan note, "Release 1.3").
 SPARE_REACH_UM ?= 700
 SPARE_CONFIG   ?= flow/shaper_top/config.mk
 CHECK_TOP_LEFS ?= $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \

@@ -67,9 +67,9 @@ export SLEW_MARGIN            = 20
 
 # SPARE CELLS
 # Placed after global placement by spare_cells.tcl, which then runs the
-# placement checks. A group's registers are cut into runs of at most
-# SPARE_RUN_UM along its longer side, and each run takes the mix below at the
-# median place of its registers. A pattern matches a register name, that is an
+# placement checks. A group's registers are cut at the median of the longer
+# side until each run's registers lie within SPARE_RUN_REACH_UM of its median,
+# and each run takes the mix below at that median. A pattern matches a register name, that is an
 # instance name without its bit index, and only '*' is a wildcard. The input
 # group names the T1 registers alone, because the hold_open copies of ports 2
 # and 3 sit at the east edge.
@@ -92,7 +92,7 @@ export SPARE_GROUPS = {leaf0 g_oam[0].u_oam.leaf*} \
                       {time_base u_time_base.*} \
                       {input t1_* desc_ready_pin} \
                       {output res_* east_hold}
-export SPARE_RUN_UM     = 1000
+export SPARE_RUN_REACH_UM = 500
 # Liberty's default fanout limit
 export SPARE_TIE_FANOUT = 8
 

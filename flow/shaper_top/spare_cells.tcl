@@ -97,24 +97,42 @@ foreach group $::env(SPARE_GROUPS) {
     utl::error FLW 544 "No registers match spare group $name ([lrange $group 1 end])."
   }
 
-  # A group's registers are cut into runs of at most SPARE_RUN_UM along its
-  # longer side, and each run gets a cluster at its median, so that no
-  # register of a long strip is far from a spare.
-  set points [lmap x $xs y $ys { list $x $y }]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
-  set run_length [expr {$::env(SPARE_RUN_UM) * [$block getDbUnitsPerMicron]}]
+  # A group's registers are cut in two at the middle of its longer side, and
+  # each half again, until every register of a run lies within
+  # SPARE_RUN_REACH_UM of the run's median. Each run gets a cluster there, so
+  # that no register of a long strip is far from a spare.
+  set reach [expr {$::env(SPARE_RUN_REACH_UM) * [$block getDbUnitsPerMicron]}]
+  set pending [list [lmap x $xs y $ys { list $x $y }]]
   set runs {}
-  set run {}
-  foreach point [lsort -real -index $axis $points] {
-    if { [llength $run] && [lindex $point $axis] - [lindex $run 0 $axis] > $run_length } {
-      lappend runs $run
-      set run {}
+  while { [llength $pending] } {
+    set pending [lassign $pending run]
+    set middle_x [spare::median [lmap point $run { lindex $point 0 }]]
+    set middle_y [spare::median [lmap point $run { lindex $point 1 }]]
+    set farthest 0
+    foreach point $run {
+      lassign $point x y
+      set farthest [expr {max($farthest, abs($x - $middle_x) + abs($y - $middle_y))}]
     }
-    lappend run $point
+    if { $farthest <= $reach || [llength $run] < 2 } {
+      lappend runs $run
+      continue
+    }
+    set run_xs [lmap point $run { lindex $point 0 }]
+    set run_ys [lmap point $run { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$run_xs] - [tcl::mathfunc::min {*}$run_xs] >=
+                    [tcl::mathfunc::max {*}$run_ys] - [tcl::mathfunc::min {*}$run_ys] ? 0 : 1}]
+    set values [lmap point $run { lindex $point $axis }]
+    set cut [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    set low {}
+    set high {}
+    foreach point $run {
+      if { [lindex $point $axis] <= $cut } { lappend low $point } else { lappend high $point }
+    }
+    lappend pending $low $high
   }
-  lappend runs $run
+  set runs [lsort -real -command { apply {{a b} {
+    expr {[lindex $a 0 0] + [lindex $a 0 1] < [lindex $b 0 0] + [lindex $b 0 1] ? -1 : 1}
+  }} } [lmap run $runs { lsort -real -index 0 $run }]]
   set number 0
   foreach run $runs {
     lappend groups [list ${name}_r[incr number] [spare::median [lmap point $run { lindex $point 0 }]] \
