@@ -858,8 +858,9 @@ the strips and the places of the spare groups are in the floorplan note,
 "Release 1.3". Each trial is judged at placement and global route on three
 figures, before any detailed routing:
 
-- the strips' local density (``make strip-density``), no band above the
-  derived 0.69 of the floorplan note;
+- the strips' local density (``make strip-density``), no strip's band of
+  the three register groups together above the derived 0.69 of the
+  floorplan note;
 - setup of the read compare and reply select path, from ``leaf3`` and
   ``capture_leaf`` to ``access_read_data``, at least +1.0 ns at slow on
   global route estimates (``make trial-report``), with the top's worst
