@@ -1436,10 +1436,12 @@
         @(negedge vif.clk);
       while (cycle % 8 != 0);
 
-      // The model's hold ends where the read's first stage sees it end.
+      // The model's hold ends as the read's first stage sees it: before that stage for the first read, and only
+      // after the reply for the others.
       fork
         if (shift < 0) begin
-          register_check(counter_address(p, 0, leaf), $sformatf(" (frame read with its first stage %s)", place[0]));
+          register_check(counter_address(p, 0, leaf),
+                         $sformatf(" (frame read with its first stage %s)", place[0]));
         end else begin
           register_read(counter_address(p, 0, leaf), value);
           model[p].frame_read(leaf, model[p].oam_bytes[leaf]);
