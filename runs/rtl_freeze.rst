@@ -57,3 +57,24 @@ lock,design,coverage``, 62 s on four cores):
    lines_percent 99.87, branches_percent 99.65 (limits 90 and 90)
 
 From freeze on, ``make ci`` runs this coverage check on every landing.
+
+Release 1.3
+-----------
+
+Release 1.3 changes frozen RTL once, for the reasons that the integration
+notes give ("Release 1.3: the counter pair in the RTL"): the counter pair
+capture of release 1.2 goes into ``rtl/top/oam_port.sv``, and design review
+row X1 is fixed there (``held2`` and ``held3``). Commit 13a806d holds the
+whole change, and no RTL file has changed since.
+
+The freeze is declared again at commit c2a9cee, where these passed on that
+RTL (run record "Release 1.3's RTL"):
+
+- the bench, 16 of 16, with the X1 cases of ``+test=mbist`` that fail on
+  release 1.2's RTL (bench14, bench14-x1-fail);
+- the nine planted faults of the top's configuration, 9 of 9 (faults14);
+- coverage and mutants of both levels (coverage14-top, mutants14-top,
+  coverage14-port, mutants14-port).
+
+The partition's RTL is release 1.1's. From c2a9cee on, the freeze rule of the
+requirements holds again for both levels.
