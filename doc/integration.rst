@@ -901,10 +901,10 @@ cell                count  use
 ``sg13g2_buf_2``     1     a longer wire
 ==================  =====  ===================================================
 
-That is 14 cells a group, with one tie-low and one tie-high cell a group.
-The number of groups follows from the placed registers (floorplan note,
-"Release 1.3"), about 20, so about 280 spare cells and 40 tie cells. The
-rules:
+That is 14 cells a cluster, with tie cells of at most eight loads each (four
+tie-low and one tie-high a cluster). The number of clusters follows from the
+placed registers (floorplan note, "Release 1.3"): 34 in trial t3, so 476
+spare cells and 170 tie cells. The rules:
 
 - Every input of a spare gate is tied. A spare flop has its data, scan data
   and scan enable tied low and its reset tied high (inactive).
@@ -933,7 +933,7 @@ Expected figures
   change does not touch, against the goal of +0.463 ns. Hold near +0.108 ns
   against +0.058 ns.
 - About 1,000 cells more than release 1.1's top (756 from synthesis, their
-  repair and clock buffers) and about 320 spare and tie cells.
+  repair and clock buffers) and the spare and tie cells.
 - Full-load power near release 1.1's 78 mW, since the 172 new flops sit
   behind their strips' clock gates and the spares' clock pins add little, and the idle
   and one-port ratios and IR drop near release 1.1's figures.

@@ -1,0 +1,84 @@
+Release 1.3 layout
+==================
+
+Release 1.3's top is laid out again from synthesis, with the counter pair
+capture and the fix of review row X1 in the RTL, release 1.1's clock
+distribution, keep-outs beside the strip registers and spare cells. The
+partition is release 1.1's. The plan is in the floorplan note and the
+integration notes ("Release 1.3"), and its review is rows Y1 to Y15 of the
+design review. Every run below used four threads in the development build.
+
+References
+----------
+
+Release 1.1 was rebuilt in this session from its commit 66388fe (the commit
+of make-signoff-3) in a clone of its own, so that the strips' density and the
+trial figures have a reference from the same tools:
+
+- **ms3-port-rebuild**: the partition through GDS. Its final DEF has sha256
+  ``29c370ef8c83bd2729d17807ce9ca29315fc340dc1c06dd1085e753334b79c98``, the
+  same as main's partition. make-signoff-3's own DEF checksum was not
+  recorded when it ran, so this rebuild stands for it.
+- **r11-place**: release 1.1's top through placement. ``make
+  strip-density`` on it gave the figures of the floorplan note.
+- **r11-grt**: the same top through global route. ``make trial-report``
+  gave setup +0.338 ns at slow and hold +0.078 ns at fast in func mode, and
+  +1.526 ns on the reply path. The overflow measure on its globally routed
+  database gave 246 tracks (236 on its final top in make-signoff-4).
+
+One placement of release 1.3's top, **p0**, ran before the plan was written:
+the reference build above was first started in main's own build folder
+while the RTL fold was being applied, so its top read the folded RTL. Its
+figures were not used for the plan, and the plan's figures come from r11-place.
+
+Trials
+------
+
+Each trial ran ``make grt-top trial-report``, ``make strip-density`` and the
+overflow measure on its globally routed database (``make overflow-final``
+with ``OVERFLOW_DB`` set), and was judged against the plan's gates before any
+detailed routing.
+
+=========================  =============  =============  =============  =============  ============
+figure (global route)      gate           r11-grt        t1             t2             t3
+=========================  =============  =============  =============  =============  ============
+setup at slow, func (ns)   +0.30          +0.338         +0.426         +0.488         +0.505
+hold at fast, func (ns)    +0.05          +0.078         +0.057         +0.078         +0.061
+reply path at slow (ns)    +1.0           +1.526         +1.409         +0.835         +1.001
+overflow (tracks)          220            246            154            134            129
+densest strip band         0.69           0.639          0.616          0.648          0.649
+spare cells                              none           none           475 in 25      646 in 34
+=========================  =============  =============  =============  =============  ============
+
+- **t1** (commit ad5016b): the keep-outs, no spares. Every gate met. Routed
+  with release 1.1's setup ECO (aim 0.05 ns, sizing), it read +0.117 ns of
+  setup at sign-off's slow corner (``--only slack``), on the enable of the
+  root gate ``u_init_gate`` from ``init_active``, whose net reaches every
+  clock gate of the die through a chain of 20 repair buffers (5.9 ns). The
+  next paths were a strip gate's enable from ``bist_enable`` (+0.211 ns)
+  and the core reset's recovery at ``g_oam[0].counter_released[1]``
+  (+0.472 ns, 48 buffers in series across the north strip). Hold was
+  +0.090 ns and the final overflow 134 tracks.
+- **t1 ECO trials** on t1's routed top, read by ``--only slack``:
+
+  =========  ======================  =========  =========  ==============================
+  trial      aim and moves           setup      hold       worst path
+  =========  ======================  =========  =========  ==============================
+  eco2       0.6 ns, sizing          +0.465     +0.094     reset recovery
+  eco3       0.65 ns, sizing,        +0.328     +0.101     byte memory read of strip 2,
+             buffers, swaps                                after 192 new buffers
+  eco4       0.65 ns, sizing,        +0.558     +0.096     reset recovery
+             buffer removal
+  =========  ======================  =========  =========  ==============================
+
+  Sizing alone reaches the goal, and the higher aim gives the reset tree's
+  chain the margin. New buffers on the routed top lost more on the rerouted
+  nets than they gained. eco4's settings went into ``make layout``.
+- **t2** (commit 1715a10): spare clusters on runs of at most 1,000 um. The
+  reply path fell to +0.835 ns on the access kind from ``u_reg_core`` to
+  strip 2 through 13 repair buffers, below its gate. The spare check on its
+  routed top failed: 8 output stage registers lay up to 1,113 um from every
+  cluster, since that group spreads in both directions.
+- **t3** (commit 3ba191b): runs cut at the middle of their longer side until
+  every register lies within 500 um of its median. Every gate met, and t3
+  went on to detailed routing and the whole development sign-off.

@@ -27,8 +27,8 @@ Release 1.1 (commit ed2d8aa) is signed off, from make-signoff-4. Release
 routed top, is SIGNOFF OPEN on its setup goal and misses its overflow target
 (make-signoff-5). Their history and figures are in the release notes.
 
-The RTL has been frozen since commit c944b8f. A change needs a reason from a
-report, a review case or a failing test.
+Release 1.3's RTL was frozen again at commit c2a9cee. A change needs a
+reason from a report, a review case or a failing test.
 
 ## Targets
 
