@@ -181,7 +181,13 @@ foreach inst [$block getInsts] {
     spare::cover [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+# The channels' soft blockages keep global placement out, but not the spares:
+# output stage registers are legalized into the channels, up to 1.2 mm from
+# any strip (trial t3), and the channels had 5,300 um of free row width there.
 foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
   set box [$blockage getBBox]
   spare::cover [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
