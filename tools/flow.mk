@@ -165,8 +165,7 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(ROOT)/flow/shaper_top/supply_buses.tcl \
 	  $(ROOT)/flow/shaper_top/pdn.tcl)
 	$(call restart,$(TOP_RESULTS)/3_5_place_dp.odb,$(ROOT)/flow/shaper_top/strip_padding.tcl)
-	$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(ROOT)/flow/shaper_top/spare_cells.tcl \
-	  $(ROOT)/flow/shaper_top/memory_registers.tcl $(ROOT)/flow/shaper_top/post_global_place.tcl)
+	$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(ROOT)/flow/shaper_top/spare_cells.tcl)
 	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(ROOT)/flow/shaper_top/balance_ports.tcl \
 	  $(ROOT)/flow/common/place_clock_gates.tcl $(ROOT)/flow/shaper_top/clock_plan.tcl \
 	  $(ROOT)/flow/shaper_top/clock_trim.tcl $(PORT_RESULTS)/shaper_port_clock.txt)
