@@ -58,10 +58,7 @@ export POST_PDN_TCL = $(flow_dir)/supply_buses.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# The SRAM read registers go beside their output pins, then the spare cells.
-export POST_GLOBAL_PLACE_TCL  = $(flow_dir)/post_global_place.tcl
-# The SRAMs' halo is 20 um deep on the pin side.
-export MEMORY_REGISTER_CLEARANCE = 21
+export POST_GLOBAL_PLACE_TCL  = $(flow_dir)/spare_cells.tcl
 # Keep-outs beside the OAM strips' leaf, reply, stage 3 and capture registers in
 # detailed placement (floorplan note, "Release 1.3")
 export PRE_DETAIL_PLACE_TCL   = $(flow_dir)/strip_padding.tcl
