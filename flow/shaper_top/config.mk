@@ -140,8 +140,11 @@ export PORT_SKEW_TARGET       = 0.07
 export PORT_SKEW_BUFFER       = sg13g2_buf_4
 export PORT_SKEW_STATIC       = test_mode scan_en bist_mode
 # Sign-off's extraction reads slow paths over long wires later, and fast hold
-# up to 0.1 ns shorter, than the flow's.
-export SETUP_SLACK_MARGIN     = 0.2
+# up to 0.1 ns shorter, than the flow's. Release 1.3 has a setup goal of
+# +0.463 ns on sign-off's figure, so the repairs before detailed routing aim
+# at 0.55 ns: with 0.2 ns, trial t3 left a frame memory read at +0.420 ns,
+# which sizing on the routed top could not mend.
+export SETUP_SLACK_MARGIN     = 0.55
 export HOLD_SLACK_MARGIN      = 0.15
 
 # GLOBAL ROUTE
