@@ -70,6 +70,10 @@ foreach inst [$block getInsts] {
 }
 
 # ANCHORS
+# Global placement leaves some registers over a partition, and detailed
+# placement later puts them into a channel up to 820 um away (trial t5), so the
+# anchors and free sites are taken from a legalized placement.
+detailed_placement
 set groups {}
 foreach group $::env(SPARE_GROUPS) {
   set name [lindex $group 0]
@@ -141,8 +145,8 @@ foreach group $::env(SPARE_GROUPS) {
 }
 
 # ROW OCCUPANCY
-# Global placement leaves cells overlapping and off the rows, so a site counts
-# as taken where any cell, macro or placement blockage covers part of it.
+# A site counts as taken where any cell, macro or hard placement blockage
+# covers part of it.
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend spare::rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
