@@ -34,12 +34,20 @@ proc arrival { iterm } {
 }
 
 # A group's target: the partitions' registers for clk, and the latest group of
-# mclk for the management clock, which has no partition to meet.
-proc group_target { tap target } {
+# mclk for the management clock, which has no partition to meet. A group of
+# SRAM read clocks comes SRAM_READ_CLOCK_ADVANCE earlier, since the read data
+# leaves the macro 5.6 ns after its clock at slow.
+proc group_target { tap target sinks } {
   if { $tap == "management" } {
     return $::clock_management_target
   }
-  return $target
+  set advance [expr {[info exists ::env(SRAM_READ_CLOCK_ADVANCE)] ? $::env(SRAM_READ_CLOCK_ADVANCE) : 0.0}]
+  foreach iterm $sinks {
+    if { [[[$iterm getInst] getMaster] getType] != "BLOCK" || [[$iterm getMTerm] getName] != "B_CLK" } {
+      return $target
+    }
+  }
+  return [expr {$target - $advance}]
 }
 
 proc management_target { roots } {

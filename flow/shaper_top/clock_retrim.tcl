@@ -38,7 +38,7 @@ set removed 0
 set worst 0.0
 foreach root $roots {
   lassign $root inst tap sinks
-  set miss [expr {[mean_arrival $sinks] - [group_target $tap $target]}]
+  set miss [expr {[mean_arrival $sinks] - [group_target $tap $target $sinks]}]
   if { abs($miss) > abs($worst) } {
     set worst $miss
   }

@@ -39,7 +39,7 @@ utl::info FLW 597 [format "Target %.3f ns, latest top group untrimmed %.3f ns." 
 set least [dict create]
 foreach root $roots {
   lassign $root inst tap sinks
-  set need [expr {[group_target $tap $target] - [mean_arrival $sinks]}]
+  set need [expr {[group_target $tap $target $sinks] - [mean_arrival $sinks]}]
   if { ![dict exists $least $tap] || $need < [dict get $least $tap] } {
     dict set least $tap $need
   }
@@ -73,7 +73,7 @@ for { set level 0 } { $level < 3 } { incr level } {
     if { $gate == {} } {
       continue
     }
-    set need [expr {[group_target $tap $target] - [mean_arrival $sinks]}]
+    set need [expr {[group_target $tap $target $sinks] - [mean_arrival $sinks]}]
     set name [$gate getName]
     if { ![dict exists $gate_least $name] || $need < [lindex [dict get $gate_least $name] 1] } {
       dict set gate_least $name [list $gate $need]
@@ -101,7 +101,7 @@ foreach round {coarse fine fine} {
   estimate_parasitics -placement
   foreach root $roots {
     lassign $root inst tap sinks
-    set need [expr {[group_target $tap $target] - [mean_arrival $sinks]}]
+    set need [expr {[group_target $tap $target $sinks] - [mean_arrival $sinks]}]
     if { $round == "coarse" } {
       set cells [chain_cells $need]
     } else {
@@ -119,7 +119,7 @@ estimate_parasitics -placement
 set worst 0.0
 foreach root $roots {
   lassign $root inst tap sinks
-  set miss [expr {[mean_arrival $sinks] - [group_target $tap $target]}]
+  set miss [expr {[mean_arrival $sinks] - [group_target $tap $target $sinks]}]
   if { abs($miss) > abs($worst) } {
     set worst $miss
     set worst_root [$inst getName]

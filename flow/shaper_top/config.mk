@@ -126,6 +126,11 @@ export CLOCK_TRIM_CELLS       = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2
 export CLOCK_TRIM_DELAYS      = 0.72 0.34 0.14
 export CLOCK_TRIM_CORNER      = slow
 export CLOCK_ROOT_DEPTH       = 30
+# The groups of SRAM read clocks come 0.3 ns ahead of the others, since the
+# memories' read paths bind: trial t6 left port 2's frame memory read at
+# +0.407 ns against the setup goal, while the read ports' own inputs had more
+# than 0.9 ns of setup to spare and hold of only 0.067 ns at fast.
+export SRAM_READ_CLOCK_ADVANCE = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
 export CASE_ANALYSIS_PORTS    = test_mode
