@@ -168,7 +168,8 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(ROOT)/flow/shaper_top/spare_cells.tcl)
 	$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(ROOT)/flow/shaper_top/balance_ports.tcl \
 	  $(ROOT)/flow/common/place_clock_gates.tcl $(ROOT)/flow/shaper_top/clock_plan.tcl \
-	  $(ROOT)/flow/shaper_top/clock_trim.tcl $(PORT_RESULTS)/shaper_port_clock.txt)
+	  $(ROOT)/flow/shaper_top/clock_trim.tcl $(ROOT)/flow/shaper_top/clock_groups.tcl \
+	  $(PORT_RESULTS)/shaper_port_clock.txt)
 	$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(ROOT)/flow/common/pre_global_route.tcl \
 	  $(ROOT)/flow/shaper_top/pre_global_route.tcl)
 	$(call restart,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/tools/post_detail_route_top.tcl)
