@@ -43,7 +43,7 @@ proc group_target { tap target sinks } {
   }
   set advance [expr {[info exists ::env(SRAM_READ_CLOCK_ADVANCE)] ? $::env(SRAM_READ_CLOCK_ADVANCE) : 0.0}]
   foreach iterm $sinks {
-    if { [[[$iterm getInst] getMaster] getType] != "BLOCK" || [[$iterm getMTerm] getName] != "B_CLK" } {
+    if { [[[$iterm getInst] getMaster] getType] != "BLOCK" || [[$iterm getMTerm] getName] ni {B_CLK B_BIST_CLK} } {
       return $target
     }
   }
