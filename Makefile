@@ -103,7 +103,8 @@ signoff: layout
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check VARIANT=eco PORT_VARIANT=base THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory strip-density strip-free-sites VARIANT=eco THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make strip-density strip-free-sites"; status=1; }; \
+	$(MAKE) --no-print-directory strip-density VARIANT=base THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make strip-density"; status=1; }; \
+	$(MAKE) --no-print-directory strip-free-sites VARIANT=eco THREADS=$(SIGNOFF_JOBS) || { echo "FAIL make strip-free-sites"; status=1; }; \
 	exit $$status
 
 # KIT'S EXTRA DRC RULES
