@@ -1098,3 +1098,22 @@ make-signoff-3). A double-spacing rule on the trunk and tap nets would take
 routing tracks from the north strip, where the overflow target is tight, and
 would change release 1.1's distribution. The skew is judged on the final top
 at every corner.
+
+Changes from the plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The trials (run record "Release 1.3 layout") changed three things:
+
+- The SRAM read clocks come 0.3 ns ahead of the partitions' mean register
+  arrival (``SRAM_READ_CLOCK_ADVANCE``), in the trims and in the routed top's
+  re-trim. The memories' read data leaves the macro 5.6 ns after its clock
+  at slow, and with every group at one target port 2's frame memory read
+  into registers up to 1.6 mm away missed the setup goal (t3, t6). The read
+  ports' own inputs gain hold from it. Moving the read registers beside the
+  pins instead doubled the overflow in the north strip (t4).
+- The flow's repairs before detailed routing aim at 0.55 ns of setup, and
+  the routed top's ECO at 0.65 ns by sizing, for the goal of +0.463 ns.
+- Spare clusters take their anchors from a legalized placement and may use
+  the channels under their soft blockages, since output stage registers are
+  legalized into the channels.
+

@@ -1032,3 +1032,278 @@ names the run record beside this table by its title.
      - 
      - a3685f8
      - 
+   * - ms3-port-rebuild
+     - shaper_port, release 1.1
+     - route-port in a clean clone of 66388fe (make-signoff-3's commit): final DEF sha256 29c370ef...4b79c98, equal to release 1.3's partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 66388fe
+     - Release 1.3 layout
+   * - r11-place
+     - shaper_top, release 1.1
+     - placement in the clone of 66388fe; strip density of the floorplan note
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 66388fe
+     - Release 1.3 layout
+   * - r11-grt
+     - shaper_top, release 1.1
+     - global route in the clone of 66388fe; trial report in func mode, overflow measure
+     - +0.338
+     - 
+     - +0.078
+     - 246 tracks (one measure)
+     - 
+     - 
+     - 66388fe
+     - Release 1.3 layout
+   * - p0
+     - shaper_top, release 1.3
+     - placement of the folded RTL, started ahead of the plan by mistake; not used
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13a806d
+     - Release 1.3 layout
+   * - t1
+     - shaper_top, release 1.3
+     - keep-outs, no spares: global route, then route and release 1.1's ECO; sign-off --only slack
+     - +0.117 (sign-off)
+     - 
+     - +0.090
+     - 154 at global route, 134 final
+     - 0
+     - 
+     - ad5016b
+     - Release 1.3 layout
+   * - t1-eco2
+     - shaper_top, release 1.3
+     - ECO of t1 aiming at 0.6 ns by sizing; sign-off --only slack
+     - +0.465
+     - 
+     - +0.094
+     - 
+     - 
+     - 
+     - 2025201
+     - Release 1.3 layout
+   * - t1-eco3
+     - shaper_top, release 1.3
+     - ECO of t1 aiming at 0.65 ns with sizing, buffers and swaps; sign-off --only slack
+     - +0.328
+     - 
+     - +0.101
+     - 
+     - 
+     - 
+     - 2025201
+     - Release 1.3 layout
+   * - t1-eco4
+     - shaper_top, release 1.3
+     - ECO of t1 aiming at 0.65 ns with sizing and buffer removal; sign-off --only slack
+     - +0.558
+     - 
+     - +0.096
+     - 
+     - 
+     - 
+     - 2025201
+     - Release 1.3 layout
+   * - t2
+     - shaper_top, release 1.3
+     - spare clusters on runs of 1,000 um: global route, route; spare check failed (1,113 um)
+     - +0.488 (global route)
+     - 
+     - +0.078
+     - 134 at global route
+     - 
+     - 
+     - 1715a10
+     - Release 1.3 layout
+   * - t3
+     - shaper_top, release 1.3
+     - spare runs within 500 um of their median: global route
+     - +0.505 (global route)
+     - 
+     - +0.061
+     - 129 at global route
+     - 
+     - 
+     - 3ba191b
+     - Release 1.3 layout
+   * - dev-t3
+     - shaper_port, shaper_top, release 1.3
+     - make signoff on t3 in the development build, 86 min on 8 cores: partition SIGNOFF PASS; top failed goals (setup +0.420) and record; own checks pass but spare-check and strip-density
+     - +0.420
+     - 
+     - +0.107
+     - 135 final
+     - 0
+     - 
+     - 3ba191b
+     - Release 1.3 layout
+   * - t4
+     - shaper_top, release 1.3
+     - SRAM read registers beside their pins: global route; reverted
+     - +0.708 (global route)
+     - 
+     - +0.054
+     - 261 at global route
+     - 
+     - 
+     - a8baf79
+     - Release 1.3 layout
+   * - t5
+     - shaper_top, release 1.3
+     - repairs aim at 0.55 ns, clusters in channels: route and ECO; sign-off --only slack; spare check failed (820 um)
+     - +0.511
+     - 
+     - +0.108
+     - 154 at global route, 164 final
+     - 
+     - 
+     - 8340fb6
+     - Release 1.3 layout
+   * - t6
+     - shaper_top, release 1.3
+     - cluster anchors from a legalized placement: route and ECO; sign-off --only slack; spare check passed
+     - +0.407
+     - 
+     - +0.067
+     - 131 at global route
+     - 
+     - 
+     - f4d3f2d
+     - Release 1.3 layout
+   * - t7
+     - shaper_top, release 1.3
+     - SRAM read clocks 0.3 ns ahead, no group found; stopped
+     - +0.479 (global route)
+     - 
+     - +0.079
+     - 
+     - 
+     - 
+     - b207072
+     - Release 1.3 layout
+   * - t8
+     - shaper_top, release 1.3
+     - SRAM read clocks 0.3 ns ahead: route and ECO; sign-off --only slack; spare check passed
+     - +0.671
+     - 
+     - +0.082
+     - 139 at global route
+     - 
+     - 
+     - 666533f
+     - Release 1.3 layout
+   * - bench14
+     - shaper_top, release 1.3
+     - make bench: 16 of 16, mbist 20,595 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e34358f
+     - Release 1.3 RTL, bench and faults
+   * - bench14-x1-fail
+     - shaper_top, release 1.2 RTL
+     - --only design,bench with release 1.2's oam_port.sv: mbist fails with 4 errors (the X1 cases), 15 of 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e34358f
+     - Release 1.3 RTL, bench and faults
+   * - faults14
+     - shaper_top, release 1.3
+     - --only lock,design,faults: 9 of 9 planted faults fail the bench, 486 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c8d2e04
+     - Release 1.3 RTL, bench and faults
+   * - coverage14-top
+     - shaper_top, release 1.3
+     - make coverage: lines 100% (1,554), branches 99.83% (572 of 573)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c8d2e04
+     - Release 1.3 RTL, bench and faults
+   * - mutants14-top
+     - shaper_top, release 1.3
+     - make mutants: 30 of 30 and 19 of 20, survivor 90 (release 1.1's)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c8d2e04
+     - Release 1.3 RTL, bench and faults
+   * - coverage14-port
+     - shaper_port
+     - --only lock,design,coverage: lines 100% (996), branches 99.71% (347 of 348)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c8d2e04
+     - Release 1.3 RTL, bench and faults
+   * - mutants14-port
+     - shaper_port
+     - --only mutants: 29 of 30 and 18 of 20, survivors 16, 100 and 104 (release 1.1's)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c8d2e04
+     - Release 1.3 RTL, bench and faults
+   * - hold-load-probe14
+     - shaper_top, release 1.3
+     - seven bench runs without ~bist_hold in capture_load: all pass (probe, not kept)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7bdd490
+     - Release 1.3 RTL, bench and faults
+   * - ci14
+     - all
+     - make ci on cores 8 to 11 of the development build: pass, 21 min 25 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7bdd490
+     - Release 1.3 RTL, bench and faults

@@ -39,16 +39,16 @@ overflow measure on its globally routed database (``make overflow-final``
 with ``OVERFLOW_DB`` set), and was judged against the plan's gates before any
 detailed routing.
 
-=========================  =============  =============  =============  =============  ============
-figure (global route)      gate           r11-grt        t1             t2             t3
-=========================  =============  =============  =============  =============  ============
-setup at slow, func (ns)   +0.30          +0.338         +0.426         +0.488         +0.505
-hold at fast, func (ns)    +0.05          +0.078         +0.057         +0.078         +0.061
-reply path at slow (ns)    +1.0           +1.526         +1.409         +0.835         +1.001
-overflow (tracks)          220            246            154            134            129
-densest strip band         0.69           0.639          0.616          0.648          0.649
-spare cells                              none           none           475 in 25      646 in 34
-=========================  =============  =============  =============  =============  ============
+========================  =====  =======  ======  ======  ======  ========  ======  ======  ======
+figure (global route)     gate   r11-grt  t1      t2      t3      t4        t5      t6      t8
+========================  =====  =======  ======  ======  ======  ========  ======  ======  ======
+setup at slow, func (ns)  +0.30  +0.338   +0.426  +0.488  +0.505  +0.708    +0.520  +0.479  +0.591
+hold at fast, func (ns)   +0.05  +0.078   +0.057  +0.078  +0.061  +0.054    +0.072  +0.079  +0.070
+reply path at slow (ns)   +1.0   +1.526   +1.409  +0.835  +1.001  +1.381    +1.885  +1.453  +1.403
+overflow (tracks)         220    246      154     134     129     261       154     131     139
+densest strip band        0.69   0.639    0.616   0.648   0.649   not read  0.645   0.644   0.644
+spare and tie cells              none     none    475     646     646       646     646     646
+========================  =====  =======  ======  ======  ======  ========  ======  ======  ======
 
 - **t1** (commit ad5016b): the keep-outs, no spares. Every gate met. Routed
   with release 1.1's setup ECO (aim 0.05 ns, sizing), it read +0.117 ns of
@@ -81,4 +81,34 @@ spare cells                              none           none           475 in 25
   cluster, since that group spreads in both directions.
 - **t3** (commit 3ba191b): runs cut at the middle of their longer side until
   every register lies within 500 um of its median. Every gate met, and t3
-  went on to detailed routing and the whole development sign-off.
+  went on to detailed routing and ``make signoff`` in the development build
+  (**dev-t3**, 86 min on 8 cores). The partition read SIGNOFF PASS. The top
+  failed only its setup goal (+0.420 ns, port 2's frame memory read into a
+  register 1.2 mm from its pin) and its record, which the new layout moves.
+  Every own check passed but the spare check (8 output stage registers in
+  the vertical channel up to 1,187 um from every cluster, since the channels'
+  soft blockages kept the clusters out) and the strip density, which read a
+  database that the final variant lacks.
+- **t4** (commit a8baf79): the SRAM read registers moved beside their
+  output pins after global placement. Setup at global route rose to
+  +0.708 ns, but the overflow to 261 tracks over and in front of port 2's
+  memories, where the moved registers' loads lay 1.2 mm away. It was stopped
+  at its setup ECO and reverted.
+- **t5** (commit 8340fb6): the flow's repairs aim at 0.55 ns of setup, and
+  the clusters may use the channels. Sign-off setup +0.511 ns and hold
+  +0.108 ns, but the spare check failed on one output register
+  (``res_index[4]``, 820 um), which global placement had left over a
+  partition.
+- **t6** (commit f4d3f2d): the clusters' anchors from a legalized
+  placement. The spare check passed, but setup read +0.407 ns on one bit of
+  port 2's frame memory read, whose last inverter drives 179 fF of wire.
+  The SRAM's read clock came 0.46 ns after the capturing registers' clock,
+  since the trims bring every group, the read clocks' too, to the
+  partitions' mean register arrival.
+- **t7** (commit b207072): read clock groups 0.3 ns ahead of the target. No
+  group was taken for a read clock, since the read port's BIST clock pin
+  shares its net, and the trims came out as t6's. Stopped.
+- **t8** (commit 666533f): the same with both pins of the read port. Setup
+  +0.671 ns (the core reset's recovery; the frame memory read +0.816 ns) and
+  hold +0.082 ns at sign-off's corners (``--only slack``), and the spare
+  check passed. t8's scripts are release 1.3's.

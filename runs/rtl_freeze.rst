@@ -68,7 +68,7 @@ row X1 is fixed there (``held2`` and ``held3``). Commit 13a806d holds the
 whole change, and no RTL file has changed since.
 
 The freeze is declared again at commit c2a9cee, where these passed on that
-RTL (run record "Release 1.3's RTL"):
+RTL (run record "Release 1.3 RTL, bench and faults"):
 
 - the bench, 16 of 16, with the X1 cases of ``+test=mbist`` that fail on
   release 1.2's RTL (bench14, bench14-x1-fail);
