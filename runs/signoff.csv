@@ -21,36 +21,17 @@ shaper_top,bench_latency_min_cycles,10
 shaper_top,bench_port_desc_per_kcycle,1000
 shaper_top,bench_power_window_end_ns,575310
 shaper_top,bench_power_window_start_ns,530310
-shaper_top,cell_area_um2,337965
+shaper_top,cell_area_um2,379672
 shaper_top,core_area_um2,9.5443e+06
 shaper_top,die_area_um2,1.00054e+07
-shaper_top,excepted_endpoints,1716
+shaper_top,excepted_endpoints,1710
 shaper_top,exceptions,15
-shaper_top,hold_slack_ns,0.127625
+shaper_top,hold_slack_ns,0.081597
 shaper_top,latency_spread_cycles,0
 shaper_top,max_delays_ns,7.5
 shaper_top,period_ns,7.5
-shaper_top,power_mw,77.9193
-shaper_top,setup_slack_ns,0.501501
-shaper_top,synth_cells,8993
-shaper_top,timed_endpoints,24034
-shaper_top,wire_length_um,2.51574e+06
-shaper_top_eco,bench_latency_max_cycles,10
-shaper_top_eco,bench_latency_min_cycles,10
-shaper_top_eco,bench_port_desc_per_kcycle,1000
-shaper_top_eco,bench_power_window_end_ns,575310
-shaper_top_eco,bench_power_window_start_ns,530310
-shaper_top_eco,cell_area_um2,367325
-shaper_top_eco,core_area_um2,9.5443e+06
-shaper_top_eco,die_area_um2,1.00054e+07
-shaper_top_eco,excepted_endpoints,1716
-shaper_top_eco,exceptions,15
-shaper_top_eco,hold_slack_ns,0.083299
-shaper_top_eco,latency_spread_cycles,0
-shaper_top_eco,max_delays_ns,7.5
-shaper_top_eco,period_ns,7.5
-shaper_top_eco,power_mw,79.0469
-shaper_top_eco,setup_slack_ns,0.239036
-shaper_top_eco,synth_cells,9529
-shaper_top_eco,timed_endpoints,25418
-shaper_top_eco,wire_length_um,2.83553e+06
+shaper_top,power_mw,79.8796
+shaper_top,setup_slack_ns,0.670846
+shaper_top,synth_cells,9738
+shaper_top,timed_endpoints,25440
+shaper_top,wire_length_um,2.7078e+06
