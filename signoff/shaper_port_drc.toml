@@ -1,5 +1,8 @@
 include = ["signoff/shaper_port.limits.toml", "signoff/power/shaper_port_srams_$workload.toml"]
 design = "designs/shaper_port.json"
+# The extra rules run on one core: 2 h 24 min in make-signoff-3, and over the 180 minutes of the default
+# patience on a loaded machine (drc-extra-14).
+patience = 5
 
 [vars]
 variant = "base"                   # the layout flow's variant to judge
