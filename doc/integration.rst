@@ -940,3 +940,25 @@ Expected figures
 - Global route overflow near release 1.1's 236 tracks, since the strips
   gain about 4% of their band's area and the channels carry the same nets.
   The target is 236 tracks at most.
+
+Result of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+The release run is make-signoff-6, ``make signoff`` from a clean checkout
+of 5d98f32 (run table). Its top has the same final DEF as trial t8, whose
+scripts the release keeps. Against the plan:
+
+- Setup at the top reads +0.671 ns at sign-off's slow corner, on the core
+  reset's recovery, and +0.816 ns on the slowest register path, a frame
+  memory read of port 2. The read compare and reply select path has more
+  than +1.4 ns at global route. Hold reads +0.082 ns at fast.
+- The SRAM read clocks come 0.3 ns ahead of the other groups (floorplan
+  note, "Changes from the plan"), and the flow's repairs aim at 0.55 ns.
+  Without both, the frame memory read of port 2 missed the goal by up to
+  0.06 ns.
+- The spares form 34 clusters of 14 cells, with 170 tie cells. Every
+  register of the sixteen named groups lies within 700 um of a cluster.
+- The keep-outs leave fewer free sites than planned near some registers,
+  since later stages put their buffers into them. The free sites within
+  20 um of the leaf3 registers are given per strip in the release notes.
+
