@@ -886,20 +886,20 @@ Spare cells
 X1's fix needs two flops and one gate with one more input in one strip. A
 spare group holds that once, with the common small gates of a second fix:
 
-==================  =====  ===================================================
-cell                count  use
-==================  =====  ===================================================
-``sg13g2_sdfrbp_1``  2     the design's own flop, for a carried bit
-``sg13g2_nand2_1``   2     logic of a fix
+===================  =====  ========================================
+cell                 count  use
+===================  =====  ========================================
+``sg13g2_sdfrbp_1``  2      the design's own flop, for a carried bit
+``sg13g2_nand2_1``   2      logic of a fix
 ``sg13g2_nor2_1``    2
-``sg13g2_and3_1``    1     one more input on a term
+``sg13g2_and3_1``    1      one more input on a term
 ``sg13g2_a21oi_1``   1
 ``sg13g2_o21ai_1``   1
 ``sg13g2_inv_1``     2
-``sg13g2_mux2_1``    1     a select
-``sg13g2_xor2_1``    1     a compare bit
-``sg13g2_buf_2``     1     a longer wire
-==================  =====  ===================================================
+``sg13g2_mux2_1``    1      a select
+``sg13g2_xor2_1``    1      a compare bit
+``sg13g2_buf_2``     1      a longer wire
+===================  =====  ========================================
 
 That is 14 cells a cluster, with tie cells of at most eight loads each (four
 tie-low and one tie-high a cluster). The number of clusters follows from the

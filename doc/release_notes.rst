@@ -9,28 +9,52 @@ release comes first.
 Release 1.3
 -----------
 
-Release 1.3 folds the counter pair change of release 1.2 into the RTL
-(from commit 13a806d), with its model and testbench. A frame read captures
-its leaf's byte count, and byte reads of that leaf are served from the
-capture. Design review row X1 is fixed, so a frame read whose first stage
-falls in a strip's BIST hold takes no capture. The hold is carried down the
-pipeline with the read. The top is laid out anew from synthesis, with spare
-cells and with room beside the OAM strips for their logic.
+Commit 5d98f32. Release 1.3 folds the counter pair change of release 1.2
+into the RTL (13a806d), with its model and testbench, and fixes design review
+row X1: a frame read whose first stage falls in a strip's BIST hold takes no
+capture, from the hold carried down the pipeline with the read. The partition
+is release 1.1's, with the same final DEF. The top is laid out anew from
+synthesis with release 1.1's clock distribution, keep-outs beside the strip
+registers, 34 spare clusters for metal-only fixes, SRAM read clocks 0.3 ns
+ahead of the other groups, and repairs aimed at the setup goal.
 
-The commit is TBD. The status is TBD, from run TBD.
+Status: signed off, SIGNOFF PASS at both levels (29 and 31 checks) with every own check, from make-signoff-6 (``make signoff`` from a clean checkout
+of 5d98f32).
 
-==========================================  ======================  ========  ======
-figure                                      target                  measured  run
-==========================================  ======================  ========  ======
-setup, top, slow                            at least +0.463 ns      TBD       TBD
-hold, top, fast                             at least +0.058 ns      TBD       TBD
-clock skew, all registers, each corner      at most 0.25 ns         TBD       TBD
-global route overflow, one measure          at most 236 tracks      TBD       TBD
-static IR drop, worst rail                  0.8%                    TBD       TBD
-spare cells                                 TBD                     TBD       TBD
-==========================================  ======================  ========  ======
+========================================  ==================  =========================  ================
+figure                                    target              measured                   run
+========================================  ==================  =========================  ================
+setup, top, slow                          at least +0.463 ns  +0.671 ns                  make-signoff-6
+hold, top, fast                           at least +0.058 ns  +0.082 ns                  make-signoff-6
+setup, read compare and reply select      none                +1.403 ns at global route  t8
+clock skew, all registers, slow/typ/fast  at most 0.25 ns     0.191 / 0.119 / 0.138 ns   make-signoff-6
+global route overflow, one measure        at most 236 tracks  179 tracks                 make-signoff-6
+power at full load, top                   none                79.88 mW                   make-signoff-6
+spare cells, farthest register            at most 700 um      426 um, 34 clusters        make-signoff-6
+cells of the top after synthesis          24,000              9,738 (8,993 in 1.1)       make-signoff-6
+extra DRC rules, top GDS                  PASS                PASS, 69 min               drc-extra-top-14
+========================================  ==================  =========================  ================
 
-Open items are TBD.
+Against release 1.1 (make-signoff-4) setup went from +0.513 to +0.671 ns,
+hold from +0.108 to +0.082 ns, the overflow from 236 to 179 tracks, and
+the top's wire from 2.516 to 2.708 m. Against release 1.2.1 (make-signoff-5)
+setup went from +0.239 ns and the overflow from 1,039 tracks. The trials
+are in the run record "Release 1.3 layout".
+
+Left open:
+
+- The keep-outs do not survive to the final top everywhere: within 20 um of
+  the leaf3 registers, 821, 931, 5,091 and 50 in strips 0 to 3, against 301 and 167 for strips 0 and 3 in release 1.2.1 free sites.
+- Release 1.1's four mutant survivors stand (partition 16, 100 and 104, top
+  90). ``~bist_hold`` in the capture's load can no longer be seen at the
+  pins once ``held3`` is there, so a mutant of it would survive
+  (hold-load-probe14).
+- The SRAM access power ``tool:`` row stands.
+- The partition's extra DRC rules ran in this session's development build
+  and stopped at the time-out (drc-extra-14). Its PASS stands from
+  make-signoff-3's GDS, since the partition's final DEF is byte for byte that
+  of a rebuild of make-signoff-3's commit (ms3-port-rebuild), whose own
+  checksum was not recorded.
 
 Release 1.2.1
 -------------

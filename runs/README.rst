@@ -1307,3 +1307,58 @@ names the run record beside this table by its title.
      - 
      - 7bdd490
      - Release 1.3 RTL, bench and faults
+   * - record14
+     - shaper_top, release 1.3
+     - --record on t8's layout in the development build with the partition's passing run (bench, size, placement, routing, slack, power, constrained, exceptions, levels, goals)
+     - +0.671
+     - 
+     - +0.082
+     - 
+     - 
+     - 379,672
+     - 666533f
+     - Release 1.3 layout
+   * - drc-extra-14
+     - shaper_port
+     - make drc-extra-port in the development build on one loaded core: the extra rules had not finished after 180 minutes, error (time-out)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2025201
+     - Release 1.3 layout
+   * - make-signoff-6
+     - shaper_port, shaper_top, release 1.3
+     - make signoff from a clean clone of 5d98f32 with build/ empty, 91 min on 10 cores: SIGNOFF PASS at both levels (29 and 31 checks, goals, faults and record included), every own check passed; partition DEF 29c370ef...4b79c98, top DEF equal to t8's
+     - +0.671
+     - 0
+     - +0.082
+     - 179 tracks (one measure)
+     - 0
+     - 379,672
+     - 5d98f32
+     - Release 1.3 layout
+   * - ci-14
+     - all
+     - .ci/run on a fresh clone of 5d98f32 with an empty HOME: pass, 21 min 45 s on 3 cores, 242 tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5d98f32
+     - 
+   * - drc-extra-top-14
+     - shaper_top, release 1.3
+     - make drc-extra-top in make-signoff-6's build on its own top GDS (sha256 cd234cc6...10555f7d57, the file signed off): PASS, 69 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 5d98f32
+     - Release 1.3 layout

@@ -112,3 +112,47 @@ spare and tie cells              none     none    475     646     646       646 
   +0.671 ns (the core reset's recovery; the frame memory read +0.816 ns) and
   hold +0.082 ns at sign-off's corners (``--only slack``), and the spare
   check passed. t8's scripts are release 1.3's.
+
+Release run
+-----------
+
+make-signoff-6 ran ``make signoff CPUS=0-9 THREADS=4 SIGNOFF_JOBS=10`` from a
+clean clone of 5d98f32 with ``build/`` empty, in 91 minutes. Its top's final
+DEF (sha256 ``21e6b461...75893bd``) and netlist equal t8's, from which the
+record was renewed (record14). The partition's final DEF has sha256
+``29c370ef...4b79c98``, the same as ms3-port-rebuild.
+
+.. code-block:: text
+
+   SIGNOFF PASS shaper_port: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  goals        8 of 8 items passed
+   PASS  faults       9 of 9 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS shaper_top: 31 passed; not applicable: lock, frozen, rebuilt
+   PASS gated flops: 97.2% of 26310 in total (shaper_port 97.4%, shaper_top 95.2%), 96.9% with the 68 spare flops
+   PASS clock tree: skew and insertion delay within their targets at 3 corners
+   PASS spare cells: 16 groups in 34 clusters, 476 spares, 170 tie cells, 5 chains, reach limit 700 um, 0 problems
+   PASS overflow: 179 tracks, not above the limit of 236
+
+``lock`` is not applicable in a clone that has no lock folder beside it.
+
+=====================================  ================  ================  ================
+figure                                 release 1.1       release 1.2.1     release 1.3
+                                       (make-signoff-4)  (make-signoff-5)  (make-signoff-6)
+=====================================  ================  ================  ================
+setup, top, slow (ns)                  +0.513            +0.239            +0.671
+hold, top, fast (ns)                   +0.108            +0.083            +0.082
+all-register skew, slow (ns)           0.195             0.243             0.191
+global route overflow (tracks)         236               1,039             179
+power at full load (mW)                77.92             79.05             79.88
+top wire length (m)                    2.516             2.836             2.708
+top cells after synthesis              8,993             not recorded      9,738
+free sites within 20 um of leaf3,      301 / 167         301 / 167         821 / 50
+strips 0 / 3
+=====================================  ================  ================  ================
+
+The kit's extra rules passed on the top's own GDS in the release build (drc-extra-top-14, 69 min).
+
+Not checked here: the partition's extra DRC rules in the release build (see
+drc-extra-14 and the release notes), and the stricter antenna deck of the
+tools note on the released GDS.

@@ -13,67 +13,67 @@ return.
 
 ![Release 1.3's routed top](doc/images/shaper_top_routed_small.png)
 
-The picture shows release 1.3's routed top from run TBD.
+Release 1.3's routed top from make-signoff-6: the four partitions, the OAM
+strips with their SRAMs along the north and south edges, and the channels.
 
 ## Status
 
-Release 1.3 is the only release that `make signoff` builds here. It folds
-the counter pair change into the RTL, fixes design review row X1 and lays the
-top out anew from synthesis with spare cells. Its status is TBD, from run
-TBD.
+Release 1.3 (this branch) is the only release that `make signoff` builds
+here. It folds the counter pair change into the RTL, fixes design review
+row X1, and lays the top out anew from synthesis with spare cells.
+
+**Status: signed off.** make-signoff-6 ran `make signoff` from a clean
+checkout of 5d98f32 with `build/` empty. It gave SIGNOFF PASS for the partition (29 checks) and for the top with its four partition copies (31 checks), goals, planted faults and `record` included, and every own check passed. The commits after
+5d98f32 change only documents, records and the picture.
 
 Release 1.1 (commit ed2d8aa) is signed off, from make-signoff-4. Release
-1.2.1 (commit 7f28868), the counter pair change as an ECO on release 1.1's
-routed top, is SIGNOFF OPEN on its setup goal and misses its overflow target
-(make-signoff-5). Their history and figures are in the release notes.
+1.2.1 (commit 7f28868) is SIGNOFF OPEN on its setup goal and misses its
+overflow target (make-signoff-5). Their history is in the release notes.
 
 Release 1.3's RTL was frozen again at commit c2a9cee. A change needs a
 reason from a report, a review case or a failing test.
 
 ## Targets
 
+Figures are release 1.3's, from make-signoff-6 unless the run says
+otherwise.
+
 | target | limit | release 1.3 | run |
 |---|---|---|---|
-| setup of `clk`, partition, top and flat | 7.5 ns in func and mbist, 50 ns in shift | TBD | TBD |
-| setup of `mclk`, top | 20 ns in func and mbist, 50 ns in shift | TBD | TBD |
-| hold, all corners | slack at least 0 | TBD | TBD |
-| setup goal, top, slow | at least +0.463 ns | TBD | TBD |
-| hold goal, top, fast | at least +0.058 ns | TBD | TBD |
-| sign-off, all checks | SIGNOFF PASS at both levels | TBD | TBD |
-| slews and fanout | 0.75 ns data, 0.15 ns clock, fanout 8 | TBD | TBD |
-| west-to-east latency | at most 11 cycles, the same for all descriptors | TBD | TBD |
-| throughput per partition | one descriptor per cycle | TBD | TBD |
-| cells after synthesis | partition 34,000, top 24,000 | TBD | TBD |
-| partition utilization | 54% | TBD | TBD |
-| die area, frozen at RTL freeze | partition 1,896,847 um2, top 10,005,354 um2 | TBD | TBD |
-| top aspect ratio | about 1.5:1, wider west to east | TBD | TBD |
-| channels between partitions | at most 40 um | TBD | TBD |
-| routing layers | partition Metal1 to TopMetal1, top up to TopMetal2 | TBD | TBD |
-| floorplan check (`make floorplan-check`) | PASS | TBD | TBD |
-| flops behind clock gates (`make gated-flops`) | at least 90% | TBD | TBD |
-| idle standard-cell power (`make power-ratios`) | within 15% of full load | TBD | TBD |
-| one port loaded, cells and SRAMs (`make power-ratios`) | within 40% of full load | TBD | TBD |
-| SRAM power settings (`make sram-power-check`) | equal to a fresh count | TBD | TBD |
-| static IR drop per rail at full load (`make ir-map`) | 0.8% at each level | TBD | TBD |
-| clock skew at the registers (`make clock-tree`) | at most 0.25 ns at each corner | TBD | TBD |
-| partition clock insertion delay (`make clock-tree`) | 1.76 to 2.03 ns at slow | TBD | TBD |
-| flat timing (`make flat-timing`) | setup and hold met in 9 sessions | TBD | TBD |
-| scan shift through all chains (`make scan-shift`) | no problem at either level | TBD | TBD |
-| four-state reset, RTL and final netlist (`make reset-x`, `make reset-x-netlist`) | no X or Z on a control output | TBD | TBD |
-| hand-off views and Liberty check (`make views`) | all views listed, Liberty within 15 ps of the timer | TBD | TBD |
-| global route overflow, one measure (`make overflow-compare`) | at most 236 tracks | TBD | TBD |
-| spare cells check | TBD | TBD | TBD |
-| coverage of the RTL | 90% of lines and branches | TBD | TBD |
-| kit's extra DRC rules on the released GDS | PASS | TBD | TBD |
+| sign-off, all checks | SIGNOFF PASS at both levels | SIGNOFF PASS, 29 and 31 checks | make-signoff-6 |
+| setup of `clk` and `mclk`, every mode and corner | slack at least 0 | partition +0.868 ns, top +0.671 ns | make-signoff-6 |
+| hold, every corner | slack at least 0 | partition +0.081 ns, top +0.082 ns | make-signoff-6 |
+| setup goal, top, slow | at least +0.463 ns | +0.671 ns | make-signoff-6 |
+| hold goal, top, fast | at least +0.058 ns | +0.082 ns | make-signoff-6 |
+| slews, capacitance and fanout | 0.75 ns data, 0.15 ns clock, fanout 8 | met (`electrical`) | make-signoff-6 |
+| west-to-east latency | at most 11 cycles, the same for all | 10 cycles, all | make-signoff-6 |
+| throughput per partition | one descriptor per cycle | 1,000 a kcycle | make-signoff-6 |
+| cells after synthesis | partition 34,000, top 24,000 | 31,751 and 9,738 | make-signoff-6 |
+| die area, frozen at RTL freeze | partition 1,896,847 um2, top 10,005,354 um2 | 1,896,847 and 10,005,354 um2 | make-signoff-6 |
+| floorplan check (`make floorplan-check`) | PASS | PASS | make-signoff-6 |
+| flops behind clock gates (`make gated-flops`) | at least 90% | 97.2%, 96.9% with the 68 spare flops | make-signoff-6 |
+| idle and one-port power (`make power-ratios`) | within 15% and 40% of full load | idle 9.8%, one port 31.9% | make-signoff-6 |
+| full-load power, both levels | budget of the specification | partition 15.70 mW, top 79.88 mW with four copies | make-signoff-6 |
+| SRAM power settings (`make sram-power-check`) | equal to a fresh count | PASS | make-signoff-6 |
+| static IR drop per rail (`make ir-map`) | 0.8% at each level | partition 0.021%, top 0.497% (VDD) and 0.365% (VSS) | make-signoff-6 |
+| clock skew at the registers (`make clock-tree`) | at most 0.25 ns at each corner | all registers 0.191 / 0.119 / 0.138 ns, top 0.172 / 0.119 / 0.138 ns (slow / typ / fast) | make-signoff-6 |
+| partition clock insertion delay (`make clock-tree`) | 1.76 to 2.03 ns at slow | 1.786 to 1.950 ns | make-signoff-6 |
+| flat timing (`make flat-timing`) | setup and hold met in 9 sessions | met in 9 sessions | make-signoff-6 |
+| scan shift through all chains (`make scan-shift`) | no problem at either level | PASS, 5 chains at the top, 68 spare flops on none | make-signoff-6 |
+| four-state reset, RTL and final netlist (`make reset-x`) | no X or Z on a control output | PASS, RTL and final netlist | make-signoff-6 |
+| hand-off views and Liberty check (`make views`) | all views listed, within 15 ps | PASS, 26 files | make-signoff-6 |
+| global route overflow, one measure (`make overflow-check`) | at most 236 tracks (release 1.1, make-signoff-4) | 179 tracks | make-signoff-6 |
+| spare cells (`make spare-check`) | mix, ties, no chain, every register within 700 um | PASS, 34 clusters, 476 spares, 170 ties, farthest register 426 um | make-signoff-6 |
+| coverage of the RTL | 90% of lines and branches | top 100% and 99.83%, partition 100% and 99.71% | coverage14-top, coverage14-port |
+| planted faults | each fails the bench | 9 of 9 | make-signoff-6 |
+| kit's extra DRC rules on the released GDS | PASS | PASS on the top's GDS (sha256 cd234cc6...10555f7d57, the signed-off file), 69 min | drc-extra-top-14 |
 
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, 0.24 ns setup
-uncertainty and 0.05 ns hold uncertainty, and hold also at fast. Figures from
-the layout flow are at slow with nominal RC, and the sign-off command's are
-with its maximum RC at slow and minimum at fast. The setup and hold goals are
-release 1.1's slacks at the top (+0.513 and +0.108 ns in make-signoff-4) less
-0.05 ns. The overflow ceiling is release 1.1's final top measured the same
-way (overflow-1, make-signoff-5). The clock tree targets and the insertion window
-are the floorplan note's, and the other limits the specification's.
+uncertainty and 0.05 ns hold uncertainty, and hold also at fast. The setup
+and hold goals are release 1.1's slacks at the top (+0.513 and +0.108 ns in
+make-signoff-4) less 0.05 ns. The overflow limit is release 1.1's final top
+measured the same way. The clock tree targets and the insertion window are
+the floorplan note's, and the other limits the specification's.
 
 ## Building
 
@@ -145,8 +145,17 @@ The notes are in `doc/`, and the run table and run records in `runs/`.
 Open items stand in `signoff/pending` with their figures and causes.
 
 - The SRAM access power of sign-off's power check is a `tool:` row. Sign-off
-  1.6d counts a few percent of the accesses (0.153 mW against 3.575 mW
-  counted for a partition's three SRAMs, retry13-port-tool). The power
-  figures therefore take the access power counted from the SRAMs' clock
-  edges in the testbench (`make sram-power`) through `power.macro_mw`.
-- Release 1.3's open items are TBD.
+  1.6d still counts a few percent of the accesses (0.153 mW for a
+  partition's three SRAMs in dev-t3 and make-signoff-6, against 3.575 mW
+  counted from the SRAMs' clock edges). The power figures take the counted
+  access power (`make sram-power`) through `power.macro_mw`.
+- The keep-outs beside the strip registers do not survive to the final top
+  everywhere: 50 free sites lie within 20 um of strip 3's leaf3 registers
+  (821, 931 and 5,091 in strips 0 to 2), against 167 in release 1.2.1.
+  Room for a later metal-only fix is in the spare clusters.
+- Release 1.1's mutant survivors stand (partition 16, 100 and 104, top 90),
+  and a mutant of the redundant `~bist_hold` term of the capture's load
+  would survive (hold-load-probe14).
+- The partition's extra DRC rules did not run in the release build. Its
+  final DEF equals that of a rebuild of make-signoff-3's commit, whose GDS
+  passed them; this session's run timed out (drc-extra-14).
