@@ -136,6 +136,9 @@ module mbist_march #(
   end
 
   // READ CHECK PIPELINE
+  // Cleared while the synchronized mode is low: a test stopped after a read
+  // would otherwise leave that read's compare pending, and functional reads
+  // reload the compared registers before the next entry to mbist.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage    <= 1'b0;
@@ -144,12 +147,19 @@ module mbist_march #(
       expect_data   <= 1'b0;
       finish_stage1 <= 1'b0;
       finish_stage2 <= 1'b0;
+    end else if (!mode_seen) begin
+      read_stage    <= 1'b0;
+      expect_stage  <= 1'b0;
+      expect_valid  <= 1'b0;
+      expect_data   <= 1'b0;
+      finish_stage1 <= 1'b0;
+      finish_stage2 <= finish_stage1;
     end else begin
       read_stage    <= mem_read;
       expect_stage  <= op_data;
       expect_valid  <= read_stage;
       expect_data   <= expect_stage;
-      finish_stage1 <= running & last_op & mode_seen;
+      finish_stage1 <= running & last_op;
       finish_stage2 <= finish_stage1;
     end
   end

@@ -106,7 +106,9 @@ module leaf_state (
 
   // HISTORY OF WRITTEN WORDS
   // Four entries shifted on every write cover the writes of the last four
-  // cycles, which is the window in which an SRAM read can be stale.
+  // cycles, which is the window in which an SRAM read can be stale. While
+  // the memories are held for BIST the history is emptied: the engines
+  // rewrite the words behind it, and the hold drops functional writes.
   logic              history_clk;
   logic [3:0]        history_valid;
   logic [3:0][7:0]   history_leaf;
@@ -115,13 +117,15 @@ module leaf_state (
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (write_valid),
+    .enable      (write_valid | (memory_hold & (|history_valid))),
     .test_enable (test_enable),
     .gated_clk   (history_clk)
   );
 
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n)
+      history_valid <= '0;
+    else if (memory_hold)
       history_valid <= '0;
     else
       history_valid <= {history_valid[2:0], 1'b1};
@@ -241,7 +245,7 @@ module leaf_state (
   // LEAF TIMESTAMP SELECT AT P1
   // The forwarding compares are made one cycle early against what P3 to P5,
   // the P6 register and the history will hold when this leaf is at P2. The
-  // history only shifts on a write.
+  // history only shifts on a write, and is empty after a cycle of the hold.
   logic [2:0]  next_ahead_hit;    // P3, P4, P5 in the next cycle
   logic        next_write_hit;
   logic [3:0]  history_hit;
@@ -259,7 +263,7 @@ module leaf_state (
     for (int h = 0; h < 4; h++)
       history_hit[h] = history_valid[h] && history_leaf[h] == stage1_leaf;
     write_hit        = write_valid && write_leaf == stage1_leaf;
-    next_history_hit = write_valid ? {history_hit[2:0], write_hit} : history_hit;
+    next_history_hit = memory_hold ? 4'd0 : write_valid ? {history_hit[2:0], write_hit} : history_hit;
   end
 
   always_comb begin

@@ -190,6 +190,7 @@ module shaper_port #(
   logic       take_aging;
   logic       take_check;
   logic       check_waiting;
+  logic       sweep_active;
   logic [7:0] check_leaf;
   logic [1:0] age_level;
   logic [7:0] age_index;
@@ -208,6 +209,7 @@ module shaper_port #(
     .access_waiting  (access_waiting),
     .age_tick        (age_pin),
     .check_waiting   (check_waiting),
+    .sweep_active    (sweep_active),
     .take_descriptor (take_descriptor),
     .take_access     (take_access),
     .take_aging      (take_aging),
@@ -1048,7 +1050,6 @@ module shaper_port #(
   end
 
   // SCANNER AND HOLD STATE
-  logic        sweep_active;
   logic        any_held;
   logic [31:0] held_word;
   logic [31:0] await_word;

@@ -12,6 +12,7 @@ module slot_arbiter #(
   input  logic       access_waiting,
   input  logic       age_tick,
   input  logic       check_waiting,
+  input  logic       sweep_active,
 
   // SLOT
   output logic       take_descriptor,
@@ -115,6 +116,33 @@ module slot_arbiter #(
     end
   end
 
+  // CHECKS THAT WAIT
+  // The checks of a sweep take free slots. Once they have waited 4,096
+  // cycles in all without one, every later check of the same sweep asks
+  // for a forced slot, so that a port kept full still releases its leaves.
+  // The count starts again with each sweep.
+  logic [11:0] check_wait;
+  logic        check_clk;
+  logic        check_starved;
+
+  assign check_starved = &check_wait;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      ((check_waiting & ~take_check & ~check_starved) | (~sweep_active & (check_wait != 12'd0))),
+    .test_enable (test_enable),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n)
+      check_wait <= '0;
+    else if (!sweep_active)
+      check_wait <= '0;
+    else
+      check_wait <= check_wait + 12'd1;
+  end
+
   // FORCED SLOTS
   // A low desc_ready in cycle c leaves P0 free in cycle c + 3. No new
   // request is made until that slot has been used, so one low cycle is
@@ -141,7 +169,8 @@ module slot_arbiter #(
   end
 
   assign force_slot = (forced == 4'd0) & ~init_active &
-                      ((access_waiting & (access_wait == 6'd32)) | (pending >= 4'd8));
+                      ((access_waiting & (access_wait == 6'd32)) | (pending >= 4'd8) |
+                       (check_waiting & check_starved));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
