@@ -117,7 +117,7 @@ module slot_arbiter #(
   end
 
   // CHECKS THAT WAIT
-  // The checks of a sweep take free slots. Once they have waited 4,096
+  // The checks of a sweep take free slots. Once they have waited 4,095
   // cycles in all without one, every later check of the same sweep asks
   // for a forced slot, so that a port kept full still releases its leaves.
   // The count starts again with each sweep.
