@@ -72,7 +72,8 @@ Both resets are active low and can be asserted at any time, without a clock.
 Each is released through a two-flop synchronizer inside the block, so the
 chip may release them on any edge, but the matching clock must run for the
 release to take effect. While ``test_mode`` is high both internal resets are
-held inactive.
+held inactive. The reset pins still clear their own synchronizers, which are
+on the scan chains, so they must be high in shift ("Test modes").
 
 - ``rst_n`` resets the core. Descriptors in flight are dropped without
   results, and ``desc_ready`` and every result pin go low at once. After the
@@ -347,7 +348,8 @@ pins the chip must provide the following.
      - stopped
    * - shift
      - tester clock on both
-     - ``scan_in`` and ``scan_out`` to the tester, ``bist_start`` low
+     - ``scan_in`` and ``scan_out`` to the tester, ``bist_start`` low,
+       ``rst_n`` and ``mrst_n`` high
      - ignored, since every flop shifts
 
 Memory BIST

@@ -165,10 +165,17 @@ pin                        func                             mbist               
 ``bist_start``             ignored                          a rise starts the test           ignored
 ``bist_done``              0                                test result, see below           chain data
 ``bist_fail``              0                                test result, see below           chain data
+``rst_n``                  core reset                       core reset                       high
+``mrst_n``                 management reset                 management reset                 high
 =========================  ===============================  ===============================  ====================
 
 In shift every registered output, ``desc_ready``, ``res_*`` and ``reg_ack``
-included, carries whatever the chains shift through its flop.
+included, carries whatever the chains shift through its flop. The two flops
+of each reset synchronizer are scan flops, those of ``u_core_reset_sync`` on
+one of chains 0 to 3 and those of ``u_management_reset_sync`` on chain 4.
+Their clear pins are driven by ``rst_n`` and ``mrst_n`` themselves, which
+``test_mode`` does not override, so a reset pin held low in shift makes the
+chain that holds its synchronizer shift zeros.
 
 In mbist a rise of ``bist_start`` starts the test only once the engines have
 taken up the mode, which they do through synchronizers of ``bist_mode``. A
@@ -198,7 +205,7 @@ output                           ``rst_n`` low                   ``mrst_n`` low
 After the release of ``rst_n``, ``desc_ready`` rises on every port 260
 cycles later: two synchronizer stages, one release register, 256 cycles of
 initialisation and the pin register. ``test_mode`` holds both internal
-resets inactive.
+resets inactive, but the pins must still be high in shift ("Modes").
 
 Partition ports
 ---------------
@@ -228,9 +235,21 @@ signal              dir    edge      meaning
 ``cfg_data[7:0]``   in     north
 ``cfg_rvalid``      out    north     configuration reply beat
 ``cfg_rdata[7:0]``  out    north
-``time_now[19:0]``  in     north     time base, Gray code
+``time_now[19:0]``  in     north     time base, Gray code. An operation in P0 in
+                                     cycle ``s`` takes the value of cycle ``s - 1``,
+                                     which for a descriptor is the cycle in which it
+                                     is at the partition's pins.
 ``time_age``        in     north     one aging tick (one-cycle pulse)
-``busy``            out    north     the partition has work, keeps its clock on
+``busy``            out    north     the partition has work. The clock must run in
+                                     the cycle of each ``desc_valid``, ``cfg_valid``
+                                     and ``time_age`` and in the cycle after it, and
+                                     while ``busy`` is high. After a rise of
+                                     ``bist_mode`` it must also run until ``busy``
+                                     rises, and after a fall up to the third cycle
+                                     after ``bist_mode`` is first sampled low. The top's
+                                     root gate runs it from the fourth cycle after
+                                     ``bist_mode`` is first sampled high to the third
+                                     after it is first sampled low.
 ``test_mode``       in     north
 ``scan_en``         in     north
 ``scan_in[3:0]``    in     north
@@ -298,8 +317,10 @@ in every cycle except these:
   free slot,
 - one cycle when eight aging ticks of that port are pending.
 
-A low ``desc_ready`` in one cycle leaves the P0 slot free three cycles later,
-and the waiting register access or aging operation takes it. No second low
+A low ``desc_ready`` at the top pins in cycle ``c`` leaves the P0 slot free
+in cycle ``c + 2``. The partition's own ``desc_ready`` is low in cycle
+``c - 1``, and its ``desc_valid`` must be low in cycle ``c + 1``. The
+waiting register access or aging operation takes that slot. No second low
 cycle is asked for until that slot has passed. A queue manager that offers a
 descriptor in every cycle loses no slot to aging until it has kept the port
 full for more than about 14,000 cycles at the default aging interval.
@@ -508,7 +529,9 @@ Inside a partition
      - Slot order. A check changes only the hold state, from HELD to AWAIT
        with a release record.
    * - aging against a descriptor
-     - Slot order. Aging changes no later result.
+     - Slot order. While the node's rates and bursts stay the same, aging
+       changes no later result. A rate or burst written since then applies
+       from the node's last operation, which can be aging.
    * - a register access, aging and a check waiting for the same free slot
      - The access goes first, then aging, then the check.
    * - a register access that finds no free slot
@@ -659,8 +682,10 @@ Register port and resets
    * - ``reg_req`` held high across a management reset
      - The request is launched again after the release, as a new access.
    * - ``reg_req`` lowered before ``reg_ack`` (a protocol error)
-     - The access is still carried out. ``reg_ack`` then rises for one cycle,
-       or answers the next request if ``reg_req`` is high again by then.
+     - An access that the front end has launched is still carried out, and
+       ``reg_ack`` then rises for one cycle, or answers the next request if
+       ``reg_req`` is high again by then. One that it has not launched yet
+       (see "Register port") is dropped and gets no ``reg_ack``.
    * - a core reset during traffic
      - Descriptors and operations in flight are dropped without results, and
        ``desc_ready`` falls at once.
@@ -671,8 +696,12 @@ Memory BIST
 ~~~~~~~~~~~
 
 While the engines own the memories, every functional memory enable is held
-low, from the cycle before ``BIST_EN`` rises to the cycle after it falls.
-Descriptors are still taken in mbist.
+low. We call ``r`` the cycle at whose end ``bist_mode`` is first sampled
+high, and ``f`` the cycle at whose end it is first sampled low. The OAM
+strips hold their memories in cycles ``r + 2`` to ``f + 4``, which includes
+the cycle before ``BIST_EN`` rises and the cycle after it falls. A partition
+does the same, except that its hold starts up to four cycles later when its
+clock was stopped at the rise. Descriptors are still taken in mbist.
 
 .. list-table::
    :header-rows: 1
@@ -682,8 +711,14 @@ Descriptors are still taken in mbist.
      - outcome
    * - descriptors taken in mbist, or in the cycles around a change of
        ``bist_mode``
-     - Each gets its record 10 cycles later, but its fields and the state
-       that it leaves are not determined. Eligible results are not counted.
+     - Each gets its record 10 cycles later. A descriptor taken in cycle
+       ``a`` uses its partition's memories in cycles ``a + 2`` to ``a + 8``
+       and its port's counters in cycles ``a + 12`` (read) and ``a + 14``
+       (write). The record fields and the state left by descriptors taken in
+       cycles ``r - 6`` to ``f + 2`` are therefore not determined. Whether
+       eligible results of descriptors taken in cycles ``r - 12`` to
+       ``f + 2`` are counted is not determined either (from ``r - 13`` where
+       a counter access delays a result by a cycle).
    * - traffic during the test
      - ``bist_done`` and ``bist_fail`` are the same as without it.
    * - a partition register access in mbist
@@ -703,6 +738,11 @@ Descriptors are still taken in mbist.
    * - a core reset during the test
      - The test stops. A ``bist_start`` held high is not taken again, so it
        must fall and rise once more.
+   * - a core reset while ``bist_mode`` is high
+     - Initialisation does not clear the memories, which the engines hold,
+       apart from the words that it writes before the synchronizers have
+       seen ``bist_mode`` again. A core reset in func must follow before
+       traffic.
 
 Not determined by the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -717,7 +757,9 @@ checker must accept every outcome that the tables above allow:
   a frame counter read abandoned by it took its capture,
 - whether an access caught by a core reset is acknowledged from before the
   reset or carried out again after initialisation,
-- the record fields and the state left by descriptors taken in mbist or in
-  the cycles around a change of ``bist_mode``,
+- the record fields and the state left by descriptors taken in cycles
+  ``r - 6`` to ``f + 2`` around memory BIST, and whether eligible results of
+  descriptors taken in cycles ``r - 12`` to ``f + 2`` are counted ("Memory
+  BIST"),
 - the values of aged state (word A, word B, node fields 2 to 4) while aging
   runs.

@@ -141,12 +141,14 @@ leaf is ``HELD`` and no node on the path is in deficit, the leaf becomes
 slot. A check of a leaf that is ``OPEN`` or ``AWAIT``, or that still finds a
 deficit, has no effect and leaves no record.
 
-The scanner runs sweeps. A sweep starts when none is running and at least
-``CHECK_INTERVAL`` cycles have passed since the last sweep started. It walks
-the leaves from 0 to 255, one leaf a cycle. At a leaf that is ``HELD`` it
-waits until it gets a slot, sends a check, and moves on. A leaf is therefore
-checked at most once per sweep, and so at most once per ``CHECK_INTERVAL``
-cycles. A sweep starts only when some leaf is ``HELD``.
+The scanner runs sweeps. A sweep starts when none is running, some leaf is
+``HELD`` and at least ``CHECK_INTERVAL`` cycles have passed since the last
+sweep started. It walks the leaves from 0 to 255, one leaf a cycle. At a leaf
+that is ``HELD`` it waits until it gets a slot, sends a check, and moves on.
+A leaf is therefore checked at most once per sweep. A sweep visits leaf 0 in
+the cycle after its start, and the next one starts at the earliest in the
+cycle after leaf 255, so sweeps start at least ``CHECK_INTERVAL`` and at
+least 257 cycles apart.
 
 Aging
 ~~~~~
