@@ -245,9 +245,11 @@ must meet these rules:
 - A descriptor offered while ``desc_ready`` is low is not taken. It must be
   offered again, and it may be changed or withdrawn in the meantime.
 - ``desc_ready`` is low during a core reset and its initialisation, and
-  otherwise only for single cycles in which the partition makes a slot for a
-  register access or an aging operation (Skikda-SHP interface note, "Slots
-  and desc_ready").
+  otherwise only for single cycles in which the partition makes a slot: for
+  a register access that has waited 32 cycles, when eight aging ticks are
+  pending, and for a scanner check once the checks of its sweep have waited
+  4,095 cycles in all. In mbist, once one of them waits, they come in one
+  cycle of every five (Skikda-SHP interface note, "Slots and desc_ready").
 - Every descriptor taken in cycle ``a`` has its result at the east pins in
   cycle ``a + 10``, and results of one port come in the order in which the
   descriptors were taken. The queue manager therefore needs ``res_valid``,

@@ -315,19 +315,27 @@ in every cycle except these:
   (see "Outputs in reset"),
 - one cycle when a register access to that port has waited 32 cycles for a
   free slot,
-- one cycle when eight aging ticks of that port are pending.
+- one cycle when eight aging ticks of that port are pending,
+- one cycle when a scanner check waits and the checks of its sweep have
+  already waited 4,095 cycles in all for a free slot. A 12-bit counter adds
+  up these cycles and restarts with each sweep, so every held leaf that the
+  sweep reaches after that asks for a slot of its own.
 
 A low ``desc_ready`` at the top pins in cycle ``c`` leaves the P0 slot free
 in cycle ``c + 2``. The partition's own ``desc_ready`` is low in cycle
-``c - 1``, and its ``desc_valid`` must be low in cycle ``c + 1``. The
-waiting register access or aging operation takes that slot. No second low
-cycle is asked for until that slot has passed. A queue manager that offers a
-descriptor in every cycle loses no slot to aging until it has kept the port
-full for more than about 14,000 cycles at the default aging interval.
+``c - 1``, and its ``desc_valid`` must be low in cycle ``c + 1``. The slot
+goes to the waiting register access, aging operation or check in that order
+of priority, so a slot asked for by one of them can be taken by another. Only
+one slot is asked for at a time, and no second low cycle comes until that
+slot has passed. A queue manager that offers a descriptor in every cycle
+loses no slot to aging until it has kept the port full for more than about
+14,000 cycles at the default aging interval, and none to checks until the
+checks of a sweep have waited 4,095 cycles.
 
-In mbist neither a register access nor an aging operation can take a slot, so
-once either has been waiting long enough ``desc_ready`` is low in one cycle
-of every five until ``bist_mode`` falls.
+In mbist no register access, aging operation or check can take a slot, so
+once one of them has waited as long as given above, ``desc_ready`` is low in
+one cycle of every five until the memories are released a few cycles after
+``bist_mode`` falls.
 
 Register map
 ------------
@@ -537,6 +545,9 @@ Inside a partition
    * - a register access that finds no free slot
      - It lowers ``desc_ready`` once, as "Slots and desc_ready" describes,
        and takes the slot that this frees.
+   * - a check once the checks of its sweep have waited 4,095 cycles
+     - It lowers ``desc_ready`` once in the same way, and takes the slot that
+       this frees unless a register access or aging operation is waiting.
    * - a write of ``CHECK_INTERVAL`` during a sweep
      - The running sweep goes on, and the new interval decides when the next
        one starts.

@@ -150,6 +150,18 @@ the cycle after its start, and the next one starts at the earliest in the
 cycle after leaf 255, so sweeps start at least ``CHECK_INTERVAL`` and at
 least 257 cycles apart.
 
+A check takes a free slot, one that no descriptor, register access or aging
+operation takes. A 12-bit counter adds up the cycles in which the checks of a
+sweep wait without a slot, and it restarts with each sweep. Once it has
+reached 4,095, every check of that sweep that waits asks for a forced slot.
+The partition then lowers ``desc_ready`` for one cycle, as it does for a
+register access that has waited 32 cycles and for eight pending aging ticks,
+and it asks for one such slot at a time. A register access or aging operation
+that waits takes the slot first. A queue manager that keeps the port full
+therefore loses no slot to checks until the checks of a sweep have waited
+4,095 cycles, and the held leaves that the sweep reaches after that are each
+checked a few cycles later.
+
 Aging
 ~~~~~
 
