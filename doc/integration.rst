@@ -72,7 +72,8 @@ Both resets are active low and can be asserted at any time, without a clock.
 Each is released through a two-flop synchronizer inside the block, so the
 chip may release them on any edge, but the matching clock must run for the
 release to take effect. While ``test_mode`` is high both internal resets are
-held inactive.
+held inactive. The reset pins still clear their own synchronizers, which are
+on the scan chains, so they must be high in shift ("Test modes").
 
 - ``rst_n`` resets the core. Descriptors in flight are dropped without
   results, and ``desc_ready`` and every result pin go low at once. After the
@@ -244,9 +245,11 @@ must meet these rules:
 - A descriptor offered while ``desc_ready`` is low is not taken. It must be
   offered again, and it may be changed or withdrawn in the meantime.
 - ``desc_ready`` is low during a core reset and its initialisation, and
-  otherwise only for single cycles in which the partition makes a slot for a
-  register access or an aging operation (Skikda-SHP interface note, "Slots
-  and desc_ready").
+  otherwise only for single cycles in which the partition makes a slot: for
+  a register access that has waited 32 cycles, when eight aging ticks are
+  pending, and for a scanner check once the checks of its sweep have waited
+  4,095 cycles in all. In mbist, once one of them waits, they come in one
+  cycle of every five (Skikda-SHP interface note, "Slots and desc_ready").
 - Every descriptor taken in cycle ``a`` has its result at the east pins in
   cycle ``a + 10``, and results of one port come in the order in which the
   descriptors were taken. The queue manager therefore needs ``res_valid``,
@@ -347,7 +350,8 @@ pins the chip must provide the following.
      - stopped
    * - shift
      - tester clock on both
-     - ``scan_in`` and ``scan_out`` to the tester, ``bist_start`` low
+     - ``scan_in`` and ``scan_out`` to the tester, ``bist_start`` low,
+       ``rst_n`` and ``mrst_n`` high
      - ignored, since every flop shifts
 
 Memory BIST
