@@ -369,6 +369,13 @@ class Partition:
         self.hold[leaf] = AWAIT
         return Result("release", leaf)
 
+    def memory_test(self):
+        """A whole memory BIST: 0 in every word of the three SRAMs. The upper nodes, hold states and
+        CHECK_INTERVAL are flops and keep their values."""
+        self.profile = [0] * LEAVES
+        self.word_a = [0] * LEAVES
+        self.word_b = [0] * LEAVES
+
     def aging_nodes(self):
         return LEAVES + self.subscribers + CLASSES + 1
 
@@ -500,11 +507,20 @@ class Top:
         self.time_base = (self.time_base + cycles) & WORD_MASK
 
     def set_bist_mode(self, active):
-        """Enter or leave mbist. The memories' hold releases every capture on the way in and out. What the
-        March test leaves in the counters is not modelled. Here mbist lasts to the end of the strips' hold,
-        a few cycles after bist_mode falls, so a read whose first stage falls in the hold is a read in mbist,
-        even where its reply comes after the hold."""
+        """Enter or leave mbist. The memories' hold releases every capture on the way in and out. A whole
+        test is memory_test(), and what a stopped one leaves is not modelled. Here mbist lasts to the end
+        of the strips' hold, a few cycles after bist_mode falls, so a read whose first stage falls in the
+        hold is a read in mbist, even where its reply comes after the hold."""
         self.bist_mode = active
+        self.capture = [None] * PORTS
+
+    def memory_test(self):
+        """A whole memory BIST of every partition and counter SRAM, which leaves 0 in every word. The
+        hold releases the captures."""
+        for partition in self.ports:
+            partition.memory_test()
+        self.frame_count = [[0] * LEAVES for _ in range(PORTS)]
+        self.byte_count = [[0] * LEAVES for _ in range(PORTS)]
         self.capture = [None] * PORTS
 
     # REGISTERS

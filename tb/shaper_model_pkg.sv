@@ -269,6 +269,21 @@ package shaper_model_pkg;
         release_capture();
     endfunction
 
+    // MEMORY BIST
+    // A whole test leaves 0 in every word of the profile, leaf state and counter SRAMs. Hold states, upper
+    // nodes and CHECK_INTERVAL are flops and keep their values.
+    function void memory_test();
+      for (int i = 0; i < LEAVES; i++) begin
+        profile_low[i]  = 0;
+        profile_high[i] = 0;
+        word_a[i]       = 0;
+        word_b[i]       = 0;
+        oam_frames[i]   = 0;
+        oam_bytes[i]    = 0;
+      end
+      release_capture();
+    endfunction
+
     // REGISTERS
     function int unsigned node_field(int n, int field, bit subscriber);
       case (field)

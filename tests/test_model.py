@@ -737,3 +737,41 @@ def test_replay_reads_standard_input():
 def test_replay_fails_on_missing_file(tmp_path):
     outcome = run_replay(tmp_path / "missing.txt")
     assert outcome.returncode == 1
+
+
+# MEMORY BIST
+def test_whole_memory_test_leaves_zero_words(top):
+    partition = top.ports[2]
+    send(top, 2, 5, 300)
+    partition.write(0x0200 + 6, 0x003E007D)
+    partition.write(0x0300 + 6, 0x002BD000)
+    partition.write(0x0700, 40)
+    partition.hold[6] = m.HELD
+    top.read(frames(2, 5))
+    nodes = [(n.committed, n.excess, n.timestamp) for n in partition.subscriber_nodes + [partition.port_node]]
+
+    top.set_bist_mode(True)
+    top.memory_test()
+    top.set_bist_mode(False)
+
+    assert top.capture == [None] * m.PORTS
+    for leaf in (5, 6):
+        assert [partition.read(region + leaf) for region in (0x0000, 0x0100, 0x0200, 0x0300)] == [0, 0, 0, 0]
+        assert [top.read(frames(2, leaf)), top.read(bytes_(2, leaf))] == [0, 0]
+    assert partition.hold[6] == m.HELD
+    assert partition.read(0x0700) == 40
+    assert [(n.committed, n.excess, n.timestamp)
+            for n in partition.subscriber_nodes + [partition.port_node]] == nodes
+
+
+def test_operations_after_memory_test_use_zero_words(top):
+    partition = top.ports[0]
+    leaf_setup(partition, 3, FASTEST, 0, 8)
+    partition.set_leaf_credits(3, -200000, -16, 90)
+    assert top.descriptor(0, 3, 64, 0, 100).held
+    top.memory_test()
+
+    # the zero words hold no deficit, so the check releases and the retry frame is debited from credit 0
+    assert top.check(0, 3, 120) == m.Result("release", 3)
+    assert not top.descriptor(0, 3, 64, 1, 130).held
+    assert partition.leaf_credits(3) == (-1024, 0, 130)
