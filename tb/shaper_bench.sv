@@ -35,6 +35,7 @@ class shaper_bench;
   bit        expect_bist_idle = 1;
   int        core_resets = 0;
   bit        counters_in_bist = 0;        // counter accesses have no determined outcome
+  bit        memory_unknown = 0;          // a stopped memory BIST left words that the model does not follow
 
   // time base: base(c) = c + offset for c >= start of the latest segment
   longint    segment_start[$];
@@ -55,6 +56,7 @@ class shaper_bench;
   int        await_refused = 0;
   int        retry_taken = 0;
   int        green_count[4][256];
+  longint    retry_sent[4][256];      // last eligible retry frame
   longint    recovery_seen[4][256];   // last liveness sample with the path out of deficit
 
   // release liveness: first sample at which a HELD leaf's path had no deficit
@@ -62,6 +64,10 @@ class shaper_bench;
   longint    recovered_cycle[4][256];
   longint    recovered_free[4][256];
   bit        liveness_reported[4][256];
+
+  // forced slots: cycles with desc_ready low after initialisation
+  longint    ready_low_count[4] = '{0, 0, 0, 0};
+  longint    first_ready_low[4] = '{-1, -1, -1, -1};
 
   // queue manager view per leaf
   bit        qm_blocked[4][256];
@@ -73,6 +79,7 @@ class shaper_bench;
   localparam int TRAFFIC_RANDOM    = 1;
   localparam int TRAFFIC_WORKLOAD  = 2;
   localparam int TRAFFIC_SATURATE  = 3;
+  localparam int TRAFFIC_ROTATE    = 4;
 
   int        traffic_mode[4] = '{0, 0, 0, 0};
   int        traffic_leaves[4][$];
@@ -83,6 +90,7 @@ class shaper_bench;
   int        retry_percent[4] = '{0, 0, 0, 0};
   bit        skip_blocked[4] = '{1, 1, 1, 1};
   int        pattern_distance[4] = '{1, 1, 1, 1};
+  int        rotation[4] = '{0, 0, 0, 0};
 
   // REPORTING
   function void fail(string message);
@@ -240,6 +248,10 @@ class shaper_bench;
     result_t expected_result;
     int unsigned t;
     int p = record.port;
+    if (memory_unknown) begin
+      recovered_cycle[p][record.index] = -1;
+      return;
+    end
     if (record.kind == 0) begin
       t = operation_time(record.taken);
       expected_result = model[p].descriptor(record.index, record.length, record.retry, t);
@@ -262,8 +274,10 @@ class shaper_bench;
         green_count[p][record.index]++;
       if (expected_result.hold_before == AWAIT && !record.retry && record.held)
         await_refused++;
-      if (expected_result.hold_before == AWAIT && record.retry && !record.held)
+      if (expected_result.hold_before == AWAIT && record.retry && !record.held) begin
         retry_taken++;
+        retry_sent[p][record.index] = record.taken;
+      end
     end else begin
       t = operation_time(record.cycle - 10);
       if (trace_on)
@@ -277,7 +291,11 @@ class shaper_bench;
       model[p].hold[record.index] = AWAIT;
       releases_seen++;
     end
-    recovered_cycle[p][record.index] = -1;
+
+    // A frame refused to a leaf that stays HELD leaves its wait running: a port kept full of such frames must
+    // still release it.
+    if (record.kind != 0 || expected_result.hold_before != HELD || expected_result.hold_after != HELD)
+      recovered_cycle[p][record.index] = -1;
     update_watches();
   endfunction
 
@@ -329,6 +347,16 @@ class shaper_bench;
           offers[p].push_back(offer);
         end
       end
+      TRAFFIC_ROTATE: begin
+        // every leaf in turn in every cycle, refused frames included
+        offer.leaf = traffic_leaves[p][rotation[p] % traffic_leaves[p].size()];
+        rotation[p]++;
+        offer.gap = 0;
+        offer.length = random_range(length_low[p], length_high[p]);
+        offer.retry = qm_retry[p][offer.leaf];
+        qm_retry[p][offer.leaf] = 0;
+        offers[p].push_back(offer);
+      end
       default: ;
     endcase
   endfunction
@@ -359,6 +387,11 @@ class shaper_bench;
           void'(offers[p].pop_front());
       end else begin
         free_slots[p]++;
+      end
+      if (init_seen && !in_reset && vif.desc_ready[p] === 1'b0) begin
+        ready_low_count[p]++;
+        if (first_ready_low[p] < 0)
+          first_ready_low[p] = cycle;
       end
       if (offers[p].size() == 0 && !in_reset)
         generate_offer(p);
@@ -451,15 +484,30 @@ class shaper_bench;
   endfunction
 
   // RELEASE LIVENESS
-  // A sweep may have just passed the leaf, so allow the interval, two whole sweeps and the sampling step.
+  // A sweep may have just passed the leaf when its path recovers, so a release can wait for the rest of that
+  // sweep, the next start (CHECK_INTERVAL after the last one, or its end if later) and the next sweep up to the
+  // leaf, with the 32-cycle sampling step on top. A sweep steps over one leaf per cycle. Checks that find a free
+  // slot take it at once, so an idle port releases within CHECK_INTERVAL + 2 x 256 + 96 free slots. In a port
+  // kept full a sweep's checks wait 4,096 cycles in all, and then each asks for a forced slot, which comes
+  // 5 cycles after the last one; a register access that has waited 32 cycles or a pending aging tick goes
+  // first, and we allow one of those per check. A full sweep thus lasts at most 256 + 4,096 + 10 x 256 cycles.
+  localparam int FULL_SWEEP = 256 + 4096 + 10 * 256;
+
+  function longint free_bound(int p);
+    return model[p].check_interval + 2 * 256 + 96;
+  endfunction
+
+  function longint full_port_bound(int p);
+    longint interval = model[p].check_interval;
+    return (interval > FULL_SWEEP ? interval : FULL_SWEEP) + FULL_SWEEP + 96;
+  endfunction
+
   function void sample_liveness();
     int unsigned t;
-    longint bound;
-    if (!time_known || !liveness_on || in_reset || !checks_on)
+    if (!time_known || !liveness_on || in_reset || !checks_on || memory_unknown)
       return;
     t = operation_time(cycle - 10);
     for (int p = 0; p < 4; p++) begin
-      bound = model[p].check_interval + 2 * 256 + 96;
       for (int leaf = 0; leaf < 256; leaf++) begin
         if (model[p].hold[leaf] != HELD) begin
           recovered_cycle[p][leaf] = -1;
@@ -471,12 +519,12 @@ class shaper_bench;
           recovered_cycle[p][leaf] = cycle;
           recovery_seen[p][leaf] = cycle;
           recovered_free[p][leaf] = free_slots[p];
-        end else if (cycle - recovered_cycle[p][leaf] > bound && free_slots[p] - recovered_free[p][leaf] > bound &&
-                     !liveness_reported[p][leaf]) begin
+        end else if ((free_slots[p] - recovered_free[p][leaf] > free_bound(p) ||
+                      cycle - recovered_cycle[p][leaf] > full_port_bound(p)) && !liveness_reported[p][leaf]) begin
           liveness_reported[p][leaf] = 1;
-          fail($sformatf("%s port %0d leaf %0d still HELD %0d cycles after its path recovered (time %0d)",
+          fail($sformatf("%s port %0d leaf %0d still HELD %0d cycles (%0d free slots) after its path recovered (time %0d)",
                          test_name, p, leaf, cycle - recovered_cycle[p][leaf],
-                         operation_time(recovered_cycle[p][leaf] - 10)));
+                         free_slots[p] - recovered_free[p][leaf], operation_time(recovered_cycle[p][leaf] - 10)));
         end
       end
     end
@@ -959,6 +1007,7 @@ class shaper_bench;
         qm_retry[p][leaf] = 0;
         qm_release_cycle[p][leaf] = 0;
         green_count[p][leaf] = 0;
+        retry_sent[p][leaf] = -1;
         recovery_seen[p][leaf] = -1;
       end
     end

@@ -575,10 +575,12 @@
     longint accesses;
     start_run();
     wait_cycles(300);
+    stopped_tests();
 
     // a capture on a north and a south port, each behind the live count
     for (int p = 0; p < 2; p++)
       pair_capture(p, 20);
+    words_before_bist();
 
     expect_bist_idle = 0;
     vif.bist_mode = 1;
@@ -598,6 +600,8 @@
       fail($sformatf("bist_done rose %0d cycles after bist_start, expected %0d", waited, BIST_CYCLES));
     if (vif.bist_fail !== 1'b0)
       fail("bist_fail set by memory BIST of fault-free memories");
+    foreach (model[p])
+      model[p].memory_test();
 
     // The engines stop at their last operation, so a fault that appears after bist_done is never read.
     accesses = sram_check_pkg::accesses;
@@ -619,6 +623,7 @@
     if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)
       fail("bist_done or bist_fail still high after bist_mode fell");
     pair_after_bist();
+    words_after_bist();
 
     // A rise of bist_start while the test runs, or after it is done, is ignored. Port 0's counter SRAMs read
     // address 5 wrong until just before the second rise, and the fail that their engine saw must still stand.
@@ -659,13 +664,17 @@
     if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)
       fail("bist_done or bist_fail still high after bist_mode fell");
     expect_bist_idle = 1;
+    foreach (model[p])
+      model[p].memory_test();
 
     // An engine that took the ignored start would have written ones from its second element on, 256 cycles in.
+    // Port 2's leaves 1 to 4 were the last written before this test.
     for (int p = 0; p < 4; p++)
       check_march_words(p, 0, 0, "after a whole test and an ignored start");
+    for (int leaf = 1; leaf <= 4; leaf++)
+      check_march_words(2, leaf, 0, "after a whole test and an ignored start");
 
-    // Test stopped halfway through up(r1, w0): zeros below the engine's address, ones above it. Leaf 255 is left
-    // out, because port 0 still keeps the calibration's words for it and a read takes those over the SRAM's.
+    // Test stopped halfway through up(r1, w0): zeros below the engine's address, ones above it.
     vif.bist_mode = 1;
     wait_cycles(12);
     vif.bist_start = 1;
@@ -676,6 +685,7 @@
     for (int p = 0; p < 4; p++) begin
       check_march_words(p, 0, 0, "after a test stopped in its third element");
       check_march_words(p, 200, 1, "after a test stopped in its third element");
+      check_march_words(p, 255, 1, "after a test stopped in its third element");
     end
 
     // the test overwrote the memories, so a core reset comes before traffic
@@ -704,6 +714,136 @@
     // frame reads against the end of the strip's hold, on a north and a south port
     pair_bist_hold(0, 30, 8);
     pair_bist_hold(1, 30, 18);
+  endtask
+
+  // WORDS AFTER A WHOLE TEST
+  // Port 2 sends on leaves 1 to 4, of which leaf 2 has no rate and stays HELD, and port 3 writes word A of leaf 7
+  // and both counters of leaf 8. With the captures of ports 0 and 1 just before, these are the last writes of each
+  // port's leaf words and counters before the test, which starts after 60 idle cycles.
+  task words_before_bist();
+    open_pair_leaf(2, 1);
+    for (int leaf = 3; leaf <= 4; leaf++)
+      configure_leaf(2, leaf, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 0));
+    configure_leaf(2, 2, 0, 0);
+    set_leaf_credit(2, 2, -500000, -16, operation_time(cycle));
+    for (int leaf = 1; leaf <= 4; leaf++)
+      send(2, leaf, 64 * leaf, 0, 2);
+    wait_port_idle(2);
+    if (model[2].hold[2] != HELD)
+      fail("port 2 leaf 2 with no rate and no credit not held before memory BIST");
+    register_write(partition_address(3, 32'h0200 + 7), 32'h003E_007D);
+    register_write(counter_address(3, 0, 8), 32'h0000_0123);
+    register_write(counter_address(3, 1, 8), 32'h0004_5678);
+    wait_cycles(60);
+  endtask
+
+  // Every word reads 0 after the test, and a check and descriptors before any core reset find credit 0 there.
+  task words_after_bist();
+    int leaves[6] = '{20, 255, 20, 1, 7, 8};
+    int ports[6]  = '{0, 0, 1, 2, 3, 3};
+    for (int i = 0; i < 6; i++) begin
+      check_leaf_state(ports[i], leaves[i]);
+      register_check(partition_address(ports[i], leaves[i]), $sformatf(" (port %0d leaf %0d profile)", ports[i], leaves[i]));
+    end
+    for (int leaf = 2; leaf <= 4; leaf++)
+      check_leaf_state(2, leaf);
+    for (int p = 0; p < 4; p++)
+      check_counters(p, p < 2 ? 20 : 8);
+    wait_for_releases(2, 1000);
+    if (model[2].hold[2] == HELD)
+      fail("port 2 leaf 2 still HELD after memory BIST left it credit 0");
+    for (int leaf = 1; leaf <= 4; leaf++)
+      send(2, leaf, 100, leaf == 2, 3);
+    send(3, 7, 100, 0, 3);
+    wait_port_idle(2);
+    wait_port_idle(3);
+    for (int leaf = 1; leaf <= 4; leaf++)
+      check_leaf_state(2, leaf);
+    check_leaf_state(3, 7);
+    check_counters(2, 3);
+  endtask
+
+  // STOPPED TESTS
+  // Each test is stopped by a fall of bist_mode, at odd and even offsets from the rise of bist_start, and is
+  // followed by 40 cycles of func in which ports 0 and 1 take a descriptor in every cycle, port 2 checks three
+  // HELD leaves and port 3 reads OAM counters. bist_mode then stays high for 100 cycles without bist_start, in
+  // which bist_fail must stay 0, and the next test starts from there. A whole test must then pass.
+  task stopped_tests();
+    int waited;
+    configure_node(2, 9, 0, 0);
+    set_node_credit(2, 9, -16, -16, operation_time(cycle));
+    for (int leaf = 70; leaf < 73; leaf++) begin
+      configure_leaf(2, leaf, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 9));
+      send(2, leaf, 64);
+    end
+    register_write(partition_address(2, 32'h0700), 16);
+    wait_port_idle(2);
+    for (int p = 0; p < 2; p++) begin
+      length_low[p] = 64;
+      length_high[p] = 200;
+    end
+    expect_bist_idle = 0;
+    vif.bist_mode = 1;
+    counters_bist(1);
+    wait_cycles(12);
+    for (int stop = 0; stop < 6; stop++) begin
+      int offset = 643 + 269 * stop;
+      vif.bist_start = 1;
+      wait_cycles(offset);
+      vif.bist_mode = 0;
+      vif.bist_start = 0;
+      memory_unknown = 1;
+      liveness_on = 0;
+      wait_cycles(5);
+      counters_bist(0);
+      for (int p = 0; p < 2; p++)
+        traffic_mode[p] = TRAFFIC_ROTATE;
+      fork
+        begin
+          int unsigned ignored;
+          register_read(counter_address(3, stop % 2, 20 + stop), ignored);
+        end
+        wait_cycles(35);
+      join
+      stop_traffic();
+      if (vif.bist_done !== 1'b0 || vif.bist_fail !== 1'b0)
+        fail($sformatf("bist_done %b bist_fail %b in func after a test stopped %0d cycles after bist_start",
+                       vif.bist_done, vif.bist_fail, offset));
+      vif.bist_mode = 1;
+      counters_bist(1);
+      for (int i = 0; i < 100; i++) begin
+        wait_cycles(1);
+        if (vif.bist_fail !== 1'b0 || vif.bist_done !== 1'b0) begin
+          fail($sformatf("bist_fail %b bist_done %b %0d cycles into mbist without bist_start, after a test stopped %0d cycles after bist_start",
+                         vif.bist_fail, vif.bist_done, i + 1, offset));
+          break;
+        end
+      end
+    end
+    vif.bist_start = 1;
+    waited = 0;
+    while (vif.bist_done !== 1'b1 && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited != BIST_CYCLES || vif.bist_fail !== 1'b0)
+      fail($sformatf("whole test after six stopped ones: bist_done after %0d cycles, bist_fail %b", waited, vif.bist_fail));
+    vif.bist_start = 0;
+    vif.bist_mode = 0;
+    wait_cycles(12);
+    counters_bist(0);
+    expect_bist_idle = 1;
+
+    // hold states and counters followed the unknown words, so a core reset comes before the end
+    #2.3;
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    memory_unknown = 0;
+    liveness_on = 1;
+    register_write(2, 0);
+    wait_init();
+    calibrate(1, reset_release_cycle - 2, reset_release_cycle + 8, 0);
   endtask
 
   // TIMESTAMP WRAP
@@ -1023,6 +1163,105 @@
     register_write(2, 0);
   endtask
 
+  // HELD LEAVES IN A FULL PORT
+  // The port is offered a descriptor in every cycle from the first held frame on, with aging stopped and no
+  // register access, so the first low desc_ready can only be a forced check slot after 4,096 cycles of waiting.
+  // Every leaf of the case must then be released and send its retry frame.
+  task full_port_release(input int p, input int held_leaves[$], input string label);
+    longint start;
+    longint limit;
+    int waiting;
+    if (model_age_interval != 0)
+      fail("bench keeps a port full with aging running");
+    wait_port_idle(p);
+    first_ready_low[p] = -1;
+    ready_low_count[p] = 0;
+    rotation[p] = 0;
+    start = cycle;
+    limit = 1000 + full_port_bound(p);
+    traffic_mode[p] = TRAFFIC_ROTATE;
+    do begin
+      wait_cycles(32);
+      waiting = 0;
+      foreach (held_leaves[i])
+        if (retry_sent[p][held_leaves[i]] < start)
+          waiting++;
+    end while (waiting > 0 && cycle - start < limit);
+    if (waiting > 0)
+      fail($sformatf("%s: %0d leaves of port %0d not released and sent again %0d cycles into a full port, %0d forced slots",
+                     label, waiting, p, cycle - start, ready_low_count[p]));
+    else if (first_ready_low[p] >= 0 && first_ready_low[p] - start < 4096)
+      fail($sformatf("%s: port %0d desc_ready low %0d cycles into a full port, before its checks waited 4,096 cycles",
+                     label, p, first_ready_low[p] - start));
+    else
+      $display("INFO %s: port %0d leaves released and sent again within %0d cycles, first forced slot after %0d, %0d in all",
+               label, p, cycle - start, first_ready_low[p] - start, ready_low_count[p]);
+
+    // a register access shares the forced slots with the checks
+    register_check(partition_address(p, 32'h0600 + held_leaves[0] / 32), $sformatf(" (%s, HELD bits)", label));
+    register_check(partition_address(p, 32'h0608 + held_leaves[0] / 32), $sformatf(" (%s, AWAIT bits)", label));
+    traffic_mode[p] = TRAFFIC_OFF;
+    wait_port_idle(p);
+  endtask
+
+  // Four leaves of port 0 in deficit for about 800 cycles, every node on their path with credit 0, and a
+  // descriptor of 64 bytes on each in turn in every cycle.
+  task full_port_leaves_port0();
+    int unsigned now;
+    configure_node(0, PORT_NODE, node_rates(12'hFFF, 0), node_bursts(255, 0, 0));
+    configure_node(0, SUBSCRIBERS, node_rates(12'hFFF, 0), node_bursts(255, 0, 0));
+    configure_node(0, 2, node_rates(12'hFFF, 0), node_bursts(255, 0, 0));
+    traffic_leaves[0].delete();
+    for (int leaf = 120; leaf < 124; leaf++) begin
+      traffic_leaves[0].push_back(leaf);
+      configure_leaf(0, leaf, leaf_low(12'hFFF, 0, 8), leaf_high(0, 0, 2));
+    end
+    now = operation_time(cycle);
+    set_node_credit(0, PORT_NODE, 0, 0, now);
+    set_node_credit(0, SUBSCRIBERS, 0, 0, now);
+    set_node_credit(0, 2, 0, 0, now);
+    for (int leaf = 120; leaf < 124; leaf++)
+      set_leaf_credit(0, leaf, -200000, -16, operation_time(cycle));
+    length_low[0] = 64;
+    length_high[0] = 64;
+    full_port_release(0, traffic_leaves[0], "four held leaves");
+  endtask
+
+  // The port node of port 1 in deficit for about 800 cycles holds all sixteen leaves with traffic, which are
+  // offered again at their next turn.
+  task full_port_node_port1();
+    configure_node(1, PORT_NODE, node_rates(12'hFFF, 0), node_bursts(255, 0, 0));
+    traffic_leaves[1].delete();
+    for (int leaf = 130; leaf < 146; leaf++) begin
+      traffic_leaves[1].push_back(leaf);
+      configure_leaf(1, leaf, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 6));
+    end
+    set_node_credit(1, PORT_NODE, -200000, -16, operation_time(cycle));
+    length_low[1] = 40;
+    length_high[1] = 100;
+    full_port_release(1, traffic_leaves[1], "port node in deficit");
+  endtask
+
+  // An open leaf of port 3 sends eligible frames in every other cycle, between those of three held leaves.
+  task full_port_mix_port3();
+    int held_leaves[$];
+    int green = green_count[3][60];
+    configure_leaf(3, 60, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 10));
+    traffic_leaves[3].delete();
+    for (int leaf = 61; leaf < 64; leaf++) begin
+      traffic_leaves[3].push_back(60);
+      traffic_leaves[3].push_back(leaf);
+      held_leaves.push_back(leaf);
+      configure_leaf(3, leaf, leaf_low(12'hFFF, 0, 8), leaf_high(0, 0, 10));
+      set_leaf_credit(3, leaf, -200000, -16, operation_time(cycle));
+    end
+    length_low[3] = 8;
+    length_high[3] = 24;
+    full_port_release(3, held_leaves, "held leaves beside an open one");
+    if (green_count[3][60] - green < 2000)
+      fail($sformatf("port 3 leaf 60 sent %0d green frames beside the held leaves", green_count[3][60] - green));
+  endtask
+
   task run_hold();
     start_run();
     fork
@@ -1030,14 +1269,21 @@
         hold_levels_port0();
         subscriber_stamps_port0();
         subscriber_remainder_port0();
+        full_port_leaves_port0();
       end
-      hold_order_port1();
+      begin
+        hold_order_port1();
+        full_port_node_port1();
+      end
       begin
         hold_low_rate_port2();
         subscriber_stamps_port2();
         sweep_interval_port2();
       end
-      committed_share_port3();
+      begin
+        committed_share_port3();
+        full_port_mix_port3();
+      end
     join
     for (int p = 0; p < 3; p++)
       wait_for_releases(p, 3000);
@@ -1393,11 +1639,6 @@
   // The whole test left zeros in every counter word, and its hold released both captures.
   task pair_after_bist();
     counters_bist(0);
-    foreach (model[p])
-      for (int leaf = 0; leaf < 256; leaf++) begin
-        model[p].oam_frames[leaf] = 0;
-        model[p].oam_bytes[leaf]  = 0;
-      end
     for (int p = 0; p < 2; p++) begin
       register_check(counter_address(p, 1, 20), " (byte read after memory BIST)");
       register_check(counter_address(p, 1, 21), " (byte read after a frame read in mbist)");
