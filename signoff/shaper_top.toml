@@ -183,3 +183,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/load_after_hold.patch"
 fails = "bench"
+
+# The three faults of release 1.3, each with its mend taken out again.
+[[fault]]
+patch = "tests/faults/check_open_slot_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/history_kept_in_bist.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compare_kept_on_stop.patch"
+fails = "bench"
