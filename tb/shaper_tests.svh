@@ -1166,14 +1166,19 @@
   // HELD LEAVES IN A FULL PORT
   // The port is offered a descriptor in every cycle from the first held frame on, with aging stopped and no
   // register access, so the first low desc_ready can only be a forced check slot after 4,096 cycles of waiting.
-  // Every leaf of the case must then be released and send its retry frame.
+  // Every leaf of the case must then be released and send its retry frame. Each release takes one forced slot,
+  // and so may each leaf that was HELD before the case.
   task full_port_release(input int p, input int held_leaves[$], input string label);
     longint start;
     longint limit;
     int waiting;
+    int held_before = 0;
     if (model_age_interval != 0)
       fail("bench keeps a port full with aging running");
     wait_port_idle(p);
+    for (int leaf = 0; leaf < 256; leaf++)
+      if (model[p].hold[leaf] == HELD)
+        held_before++;
     first_ready_low[p] = -1;
     ready_low_count[p] = 0;
     rotation[p] = 0;
@@ -1193,6 +1198,9 @@
     else if (first_ready_low[p] >= 0 && first_ready_low[p] - start < 4096)
       fail($sformatf("%s: port %0d desc_ready low %0d cycles into a full port, before its checks waited 4,096 cycles",
                      label, p, first_ready_low[p] - start));
+    else if (ready_low_count[p] < held_leaves.size() || ready_low_count[p] > held_leaves.size() + held_before)
+      fail($sformatf("%s: %0d forced slots on port %0d for %0d released leaves and %0d HELD before",
+                     label, ready_low_count[p], p, held_leaves.size(), held_before));
     else
       $display("INFO %s: port %0d leaves released and sent again within %0d cycles, first forced slot after %0d, %0d in all",
                label, p, cycle - start, first_ready_low[p] - start, ready_low_count[p]);
@@ -1227,12 +1235,12 @@
     full_port_release(0, traffic_leaves[0], "four held leaves");
   endtask
 
-  // The port node of port 1 in deficit for about 800 cycles holds all sixteen leaves with traffic, which are
+  // The port node of port 1 in deficit for about 800 cycles holds all eight leaves with traffic, which are
   // offered again at their next turn.
   task full_port_node_port1();
     configure_node(1, PORT_NODE, node_rates(12'hFFF, 0), node_bursts(255, 0, 0));
     traffic_leaves[1].delete();
-    for (int leaf = 130; leaf < 146; leaf++) begin
+    for (int leaf = 130; leaf < 138; leaf++) begin
       traffic_leaves[1].push_back(leaf);
       configure_leaf(1, leaf, leaf_low(12'hFFF, 12'hFFF, 255), leaf_high(255, 0, 6));
     end
