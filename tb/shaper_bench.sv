@@ -484,13 +484,13 @@ class shaper_bench;
   endfunction
 
   // RELEASE LIVENESS
-  // A sweep may have just passed the leaf when its path recovers, so a release can wait for the rest of that
-  // sweep, the next start (CHECK_INTERVAL after the last one, or its end if later) and the next sweep up to the
-  // leaf, with the 32-cycle sampling step on top. A sweep steps over one leaf per cycle. Checks that find a free
-  // slot take it at once, so an idle port releases within CHECK_INTERVAL + 2 x 256 + 96 free slots. In a port
-  // kept full a sweep's checks wait 4,096 cycles in all, and then each asks for a forced slot, which comes
-  // 5 cycles after the last one; a register access that has waited 32 cycles or a pending aging tick goes
-  // first, and we allow one of those per check. A full sweep thus lasts at most 256 + 4,096 + 10 x 256 cycles.
+  // A sweep may have just passed the leaf when its path recovers. The release then waits for the rest of that
+  // sweep, the next start (CHECK_INTERVAL after the last one, or that sweep's end if later), the next sweep up to
+  // the leaf and the 32-cycle sampling step. A sweep steps over one leaf per cycle. A check that finds a free
+  // slot takes it at once, so an idle port releases within CHECK_INTERVAL + 2 x 256 + 96 free slots. In a full
+  // port the checks of a sweep wait 4,096 cycles in all before each asks for a forced slot. These come 5 cycles
+  // apart, and a register access that has waited 32 cycles or a pending aging tick may take one before each
+  // check. A full sweep therefore lasts at most 256 + 4,096 + 10 x 256 cycles.
   localparam int FULL_SWEEP = 256 + 4096 + 10 * 256;
 
   function longint free_bound(int p);
