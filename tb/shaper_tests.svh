@@ -1164,17 +1164,18 @@
   endtask
 
   // HELD LEAVES IN A FULL PORT
-  // The port is offered a descriptor in every cycle from the first held frame on, with aging stopped and no
-  // register access, so the first low desc_ready can only be a forced check slot after 4,096 cycles of waiting.
-  // Every leaf of the case must then be released and send its retry frame. Each release takes one forced slot,
-  // and so may each leaf that was HELD before the case.
-  task full_port_release(input int p, input int held_leaves[$], input string label);
+  // The port is offered a descriptor in every cycle from the first held frame on, with no register access. With
+  // aging stopped the first low desc_ready can only be a forced check slot after 4,096 cycles of waiting. Every
+  // leaf of the case must then be released and send its retry frame. Each release takes one forced slot, and so
+  // may each leaf that was HELD before the case. With aging running, its ticks take forced slots of their own
+  // and go before the checks.
+  task full_port_release(input int p, input int held_leaves[$], input string label, input bit aging = 0);
     longint start;
     longint limit;
     int waiting;
     int held_before = 0;
-    if (model_age_interval != 0)
-      fail("bench keeps a port full with aging running");
+    if ((model_age_interval != 0) != aging)
+      fail($sformatf("%s: AGE_INTERVAL %0d", label, model_age_interval));
     wait_port_idle(p);
     for (int leaf = 0; leaf < 256; leaf++)
       if (model[p].hold[leaf] == HELD)
@@ -1195,10 +1196,12 @@
     if (waiting > 0)
       fail($sformatf("%s: %0d leaves of port %0d not released and sent again %0d cycles into a full port, %0d forced slots",
                      label, waiting, p, cycle - start, ready_low_count[p]));
-    else if (first_ready_low[p] >= 0 && first_ready_low[p] - start < 4096)
+    else if (aging && ready_low_count[p] < held_leaves.size() + (cycle - start) / (8 * model_age_interval))
+      fail($sformatf("%s: %0d forced slots on port %0d in %0d cycles", label, ready_low_count[p], p, cycle - start));
+    else if (!aging && first_ready_low[p] >= 0 && first_ready_low[p] - start < 4096)
       fail($sformatf("%s: port %0d desc_ready low %0d cycles into a full port, before its checks waited 4,096 cycles",
                      label, p, first_ready_low[p] - start));
-    else if (ready_low_count[p] < held_leaves.size() || ready_low_count[p] > held_leaves.size() + held_before)
+    else if (!aging && (ready_low_count[p] < held_leaves.size() || ready_low_count[p] > held_leaves.size() + held_before))
       fail($sformatf("%s: %0d forced slots on port %0d for %0d released leaves and %0d HELD before",
                      label, ready_low_count[p], p, held_leaves.size(), held_before));
     else
@@ -1248,6 +1251,26 @@
     length_low[1] = 40;
     length_high[1] = 100;
     full_port_release(1, traffic_leaves[1], "port node in deficit");
+  endtask
+
+  // Four leaves of port 1 held as on port 0, with an aging tick every 16 cycles.
+  task full_port_aging_port1();
+    int unsigned now = operation_time(cycle);
+    traffic_leaves[1].delete();
+    for (int leaf = 150; leaf < 154; leaf++) begin
+      traffic_leaves[1].push_back(leaf);
+      configure_leaf(1, leaf, leaf_low(12'hFFF, 0, 8), leaf_high(0, 0, 6));
+    end
+    set_node_credit(1, PORT_NODE, 0, 0, now);
+    set_node_credit(1, 6, 0, 0, now);
+    set_node_credit(1, SUBSCRIBERS + 2, 0, 0, now);
+    for (int leaf = 150; leaf < 154; leaf++)
+      set_leaf_credit(1, leaf, -200000, -16, operation_time(cycle));
+    length_low[1] = 64;
+    length_high[1] = 64;
+    register_write(2, 16);
+    full_port_release(1, traffic_leaves[1], "held leaves with aging", 1);
+    register_write(2, 0);
   endtask
 
   // An open leaf of port 3 sends eligible frames in every other cycle, between those of three held leaves.
@@ -1306,6 +1329,7 @@
       fail($sformatf("hold run saw %0d frames refused while waiting for their retry and %0d retries taken",
                      await_refused, retry_taken));
     aging_under_checks_port3();
+    full_port_aging_port1();
   endtask
 
   // WAKE FROM IDLE
