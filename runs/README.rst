@@ -1375,80 +1375,80 @@ names the run record beside this table by its title.
      - Release 1.4 RTL, bench and faults
    * - bench15
      - shaper_top, release 1.4
-     - make bench: 16 of 16, hold 86,384 and mbist 36,963 cycles, port_desc_per_kcycle 1000, latency 10 to 10
+     - make bench: 16 of 16, hold 92,155 and mbist 36,963 cycles, port_desc_per_kcycle 1000, latency 10 to 10, runs 40 s in all
      - 
      - 
      - 
      - 
      - 
      - 
-     - 9ba2608
+     - dd4070f
      - Release 1.4 RTL, bench and faults
    * - bench15-fail
      - shaper_top, release 1.3 RTL
-     - --only lock,design,bench on eff311e's RTL with the bench of 9ba2608: hold fails with 19 errors (fault 1), mbist with 20 (faults 3 and 2), 14 of 16
+     - --only lock,design,bench on eff311e's RTL with the bench of dd4070f: hold fails with 20 errors (fault 1), mbist with 20 (faults 3 and 2), 14 of 16
      - 
      - 
      - 
      - 
      - 
      - 
-     - 9ba2608
+     - dd4070f
      - Release 1.4 RTL, bench and faults
    * - faults15
      - shaper_top, release 1.4
-     - --only faults: 12 of 12 planted faults fail the bench, 390 s
+     - --only faults: 12 of 12 planted faults fail the bench, 386 s
      - 
      - 
      - 
      - 
      - 
      - 
-     - 9ba2608
+     - dd4070f
      - Release 1.4 RTL, bench and faults
    * - coverage15-top
      - shaper_top, release 1.4
-     - make coverage: lines 100% (1,569), branches 99.83% (579 of 580)
+     - make coverage: lines 100% (1,569), branches 100% (580)
      - 
      - 
      - 
      - 
      - 
      - 
-     - 81f9f63
+     - dd4070f
      - Release 1.4 RTL, bench and faults
    * - coverage15-port
      - shaper_port, release 1.4
-     - --only lock,design,coverage: lines 100% (1,011), branches 99.72% (354 of 355)
+     - --only lock,design,coverage: lines 100% (1,011), branches 100% (355)
      - 
      - 
      - 
      - 
      - 
      - 
-     - 81f9f63
+     - dd4070f
      - Release 1.4 RTL, bench and faults
    * - mutants15-top
      - shaper_top, release 1.4
-     - make mutants: 30 of 30 and 19 of 20, survivor 90 (release 1.1's), 500 s
+     - make mutants: 30 of 30 and 19 of 20, survivor 90 (release 1.1's), 513 s
      - 
      - 
      - 
      - 
      - 
      - 
-     - 81f9f63
+     - dd4070f
      - Release 1.4 RTL, bench and faults
    * - mutants15-port
      - shaper_port, release 1.4
-     - --only mutants: 29 of 30 and 18 of 20, survivors 16, 101 and 105 (release 1.1's), 288 s
+     - --only mutants: 29 of 30 and 18 of 20, survivors 16, 101 and 105 (release 1.1's), 245 s
      - 
      - 
      - 
      - 
      - 
      - 
-     - 81f9f63
+     - dd4070f
      - Release 1.4 RTL, bench and faults
    * - pytest15
      - model and scripts
@@ -1460,4 +1460,15 @@ names the run record beside this table by its title.
      - 
      - 
      - 9ba2608
+     - Release 1.4 RTL, bench and faults
+   * - age-probe15
+     - shaper_top, release 1.4
+     - hold's aging case at AGE_INTERVAL 4, 5 and 8 in a scratch copy: no release in 14,944 cycles at 4 and 5 (every forced slot to aging), released within 4,448 cycles at 8 (probe, not kept)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dd4070f
      - Release 1.4 RTL, bench and faults

@@ -5,7 +5,7 @@ Release 1.4 is the RTL of 424890a. It mends three faults of release 1.3, two
 in the partition and one in the March engine that the partitions and the OAM
 strips share. This record gives the bench cases that show each fault, the
 planted faults, and coverage and mutants at both levels. Every run below was
-made on six cores, on the sources of 9ba2608 unless a run names another commit.
+made on six cores, on the sources of dd4070f unless a run names another commit.
 The runs on release 1.3's RTL used a scratch copy of eff311e with the bench of
 this record in ``tb/``.
 
@@ -28,7 +28,8 @@ sweep's held leaves are checked one forced slot apart. In a forced slot an
 access goes first, then aging, then the check.
 
 ``+test=hold`` now keeps three ports full once their own cases are done, while
-port 2 runs its 65,536-cycle sweep case, so the run grows by only 992 cycles:
+port 2 runs its 65,536-cycle sweep case, and a fourth case follows the run's
+aging case. The run grows from 85,392 to 92,155 cycles:
 
 - port 0, four leaves (120 to 123) with committed rate m = 255, e = 15,
   committed burst 8, committed credit -200,000 units and excess credit -16,
@@ -38,14 +39,18 @@ port 2 runs its 65,536-cycle sweep case, so the run grows by only 992 cycles:
   -200,000 units, no excess rate) and eight leaves with traffic, each refused
   frame offered again at its leaf's next turn,
 - port 3, an open leaf whose eligible frames of 8 to 24 bytes take every other
-  cycle, between those of three leaves held as on port 0.
+  cycle, between those of three leaves held as on port 0,
+- port 1 again, four leaves held as on port 0, with an aging tick every 16
+  cycles.
 
 In each case every held leaf must be released and send its retry frame within
 the bound of a full port below plus 1,000 cycles. ``desc_ready`` may fall no
-earlier than 4,096 cycles after the port filled, since aging is stopped and no register
-access is made until the leaves are sent again. Each release must have taken
-a forced slot, and the case may force no more slots than it released leaves
-and found HELD already. Two reads of the ``HELD`` and ``AWAIT`` bits then share
+earlier than 4,096 cycles after the port filled in the first three cases, since aging is
+stopped there and no register access is made until the leaves are sent again.
+Each release must have taken a forced slot, and such a case may force no more
+slots than it released leaves and found HELD already. In the fourth case the
+aging ticks take forced slots of their own from about 130 cycles on, and go
+before the checks. Two reads of the ``HELD`` and ``AWAIT`` bits then share
 the forced slots with the checks.
 
 Release liveness
@@ -73,20 +78,24 @@ The bound is max(``CHECK_INTERVAL``, 6,912) + 6,912 + 96 cycles, which is
 the pipeline, as in the free-slot bound (``CHECK_INTERVAL`` + 2 x 256 + 96 free
 slots), which stays.
 
-On release 1.4 the three cases passed (bench15):
+On release 1.4 the four cases passed (bench15):
 
 .. code-block:: text
 
    INFO port node in deficit: port 1 leaves released and sent again within 4320 cycles, first forced slot after 4253, 8 in all
    INFO held leaves beside an open one: port 3 leaves released and sent again within 4224 cycles, first forced slot after 4185, 3 in all
    INFO four held leaves: port 0 leaves released and sent again within 4448 cycles, first forced slot after 4232, 16 in all
+   INFO held leaves with aging: port 1 leaves released and sent again within 4384 cycles, first forced slot after 132, 274 in all
 
 Port 0 forced 16 slots, because leaves of its earlier level case were still
 HELD when the port filled, and they were checked in the starved sweep too.
 
-On release 1.3's RTL (bench15-fail) ``hold`` failed with 19 errors. Every
-leaf of the three cases, and leaf 8 of port 0's earlier case, stayed HELD
-13,952 cycles after its path recovered, and no slot was forced:
+On release 1.3's RTL (bench15-fail) ``hold`` failed with 20 errors. Every
+leaf of the first three cases, and leaf 8 of port 0's earlier case, stayed
+HELD 13,952 cycles after its path recovered, and no slot was forced. In the
+aging case the free-slot bound (``CHECK_INTERVAL`` 64 on port 1) caught the
+first leaf, since every forced slot went to aging, and the run then reached
+the error limit:
 
 .. code-block:: text
 
@@ -96,7 +105,8 @@ leaf of the three cases, and leaf 8 of port 0's earlier case, stayed HELD
    ERROR cycle 26581: held leaves beside an open one: 3 leaves of port 3 not released and sent again 14944 cycles into a full port, 0 forced slots
    ERROR cycle 27648: hold port 0 leaf 120 still HELD 13952 cycles (0 free slots) after its path recovered (time 13666)
    ERROR cycle 28213: four held leaves: 4 leaves of port 0 not released and sent again 14944 cycles into a full port, 0 forced slots
-   BENCH FAIL hold: 19 errors, first: hold port 1 leaf 130 still HELD 13952 cycles (0 free slots) after its path recovered (time 10082)
+   ERROR cycle 98784: hold port 1 leaf 150 still HELD 10784 cycles (674 free slots) after its path recovered (time 87970)
+   BENCH FAIL hold: 20 errors, first: hold port 1 leaf 130 still HELD 13952 cycles (0 free slots) after its path recovered (time 10082)
 
 Throughput
 ~~~~~~~~~~
@@ -199,7 +209,8 @@ states and ``CHECK_INTERVAL`` keep their values. The bench calls it at each
 whole test's ``bist_done``, which replaces the counter reset that the pair
 cases made by hand. ``tests/test_model.py`` reads zero words and counters
 after it, and a check and a retry frame on a leaf held before it find credit
-0. ``python3 -m pytest -q tests`` passes 244 tests (pytest15).
+0. ``python3 -m pytest -q tests`` passes 244 tests (pytest15, at 9ba2608, whose
+model and tests are those of dd4070f).
 
 Bench runs
 ----------
@@ -211,8 +222,8 @@ Bench runs
      - release 1.3 RTL (bench15-fail)
      - release 1.4 RTL (bench15)
    * - ``hold``
-     - fail, 19 errors (fault 1)
-     - pass, 86,384 cycles (85,392 before)
+     - fail, 20 errors (fault 1)
+     - pass, 92,155 cycles (85,392 before)
    * - ``mbist``
      - fail, 20 errors (faults 3 and 2)
      - pass, 36,963 cycles (20,595 before)
@@ -226,12 +237,12 @@ Bench runs
      - 10 and 10
      - 10 and 10
 
-``make bench`` passed 16 of 16 (bench15, 51 s with the build), and the
-check's note on runs over 40 s in all did not appear. Release 1.3's bench had
-given that note at 41 s on the same cores earlier in the day (bench15-base).
-Both figures depend on the machine's load, so they are no close comparison.
-The twelve runs of bench15 took 37.1 s one after another on one core, of which
-``hold`` took 6.8 s and ``mbist`` 3.7 s.
+``make bench`` passed 16 of 16 (bench15, 52 s with the build). Its note gives
+40 s for the runs in all, which is the figure above which gates and mutants
+are slow. Release 1.3's bench gave 41 s on the same cores earlier in the day
+(bench15-base), and the figure moves with the machine's load. Run one after
+another on one core of the idle machine, bench15's twelve runs took 33.6 s, of
+which ``hold`` took 6.9 s and ``mbist`` 2.8 s.
 
 Faults
 ------
@@ -241,7 +252,7 @@ out of ``rtl/`` again: ``check_open_slot_only`` drops the starved check from
 ``force_slot``, ``history_kept_in_bist`` restores release 1.3's
 ``leaf_state.sv`` and ``compare_kept_on_stop`` restores its
 ``mbist_march.sv``. ``signoff run signoff/shaper_top.toml --only faults``
-passed 12 of 12 (faults15, 390 s):
+passed 12 of 12 (faults15, 386 s):
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +260,7 @@ passed 12 of 12 (faults15, 390 s):
    * - fault
      - runs that failed
    * - ``check_open_slot_only``
-     - ``hold``, 19 errors, as in bench15-fail
+     - ``hold``, 20 errors, as in bench15-fail
    * - ``history_kept_in_bist``
      - ``mbist``, 20 errors, leaf 20's words first
    * - ``compare_kept_on_stop``
@@ -262,8 +273,7 @@ Coverage and mutants
 
 The top's checks ran with ``make coverage`` and ``make mutants``, the
 partition's with ``signoff run signoff/shaper_port.toml --only
-lock,design,coverage`` and ``--only mutants``, all at 81f9f63, whose bench
-differs from 9ba2608's only in a comment.
+lock,design,coverage`` and ``--only mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -276,30 +286,33 @@ differs from 9ba2608's only in a comment.
      - 100% (1,569 of 1,569), coverage15-top
    * - top branches
      - 99.83% (572 of 573)
-     - 99.83% (579 of 580)
+     - 100% (580 of 580)
    * - top mutants, all and control
      - 30 of 30 and 19 of 20
-     - 30 of 30 and 19 of 20, mutants15-top, 500 s
+     - 30 of 30 and 19 of 20, mutants15-top, 513 s
    * - partition lines
      - 100% (996 of 996)
      - 100% (1,011 of 1,011), coverage15-port
    * - partition branches
      - 99.71% (347 of 348)
-     - 99.72% (354 of 355)
+     - 100% (355 of 355)
    * - partition mutants, all and control
      - 29 of 30 and 18 of 20
-     - 29 of 30 and 18 of 20, mutants15-port, 288 s
+     - 29 of 30 and 18 of 20, mutants15-port, 245 s
 
-The branch left at both levels is still release 1.1's, the ``else`` of
-``slot_arbiter.sv`` line 69 (line 68 before the new port). The 15 new
-lines and 7 new branches at each level are the check count, the history's
-clear and the compare pipeline's clear, and the bench reaches all of them.
+The 15 new lines and 7 new branches at each level are the check count, the
+history's clear and the compare pipeline's clear, and the bench reaches all of
+them. The branch that release 1.1 left, the ``else`` of ``slot_arbiter.sv``
+line 69 (line 68 before the new port), is now reached too. It is a cycle in
+which the pending count's gate is open but the count neither rises nor falls
+(a tick together with an aging slot, or a tick at 15 pending), and the aging
+case under a full port reaches it.
 
 .. code-block:: text
 
-   shaper_top   PASS  mutants  2 of 2 items passed, 500 s
+   shaper_top   PASS  mutants  2 of 2 items passed, 513 s
                 note: survivor 90 (control): rtl/port/leaf_state.sv:79: u_port1.u_leaf_state.u_write_gate.enable stuck at 1
-   shaper_port  PASS  mutants  2 of 2 items passed, 288 s
+   shaper_port  PASS  mutants  2 of 2 items passed, 245 s
                 note: survivor 16 (all): rtl/lib/sync_2ff.sv:14: u_bist.u_mode_sync.stage2 is never reset
                 note: survivor 101 (control): rtl/port/port_bist.sv:59: u_bist.bist_fail is never reset
                 note: survivor 105 (control): rtl/lib/cfg_link_target.sv:49: u_config.u_link.beat_count is never reset
@@ -312,10 +325,17 @@ forced-slot counts of the hold cases.
 Left open
 ---------
 
-- The full-port cases run with aging stopped, so the sharing of forced slots
-  with aging ticks, which the bound allows for, is not exercised under a full
-  port. The bound's 10 cycles per check also assume an aging interval of 10
-  cycles or more under a full port, which no run of the bench goes below.
+- The bound's 10 cycles per check assume an aging interval of 10 cycles or
+  more under a full port. Below that aging takes a growing share of the forced
+  slots, because it goes first. In a scratch copy of the bench whose aging case
+  ran at ``AGE_INTERVAL`` 4 and 5 (age-probe15, not kept), no leaf was released
+  in 14,944 cycles, and all of about 2,980 forced slots went to aging. At 8 the
+  leaves were released within 4,448 cycles. The specification gives no lower
+  limit for the interval, so at 5 cycles or less a full port still never
+  releases a held leaf on release 1.4's RTL.
+- The free-slot bound counts the cycles in which ``desc_ready`` is low, and
+  those that aging takes are no free slots for the checks. It holds at an
+  aging interval of 8 or more in the runs above.
 - The bench is built with 16 subscribers only. The first fault was also seen
   with 32, and nothing in its mend depends on the count.
 - Not run: gate-level runs, and any layout or sign-off of release 1.4.
