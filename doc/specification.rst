@@ -175,7 +175,9 @@ writes no hold state and leaves no record.
 
 Aging outranks checks for a free slot, so a port full of held leaves can't
 stop it. When eight ticks are pending the partition lowers ``desc_ready``
-for one cycle to make a slot. With 277 nodes at 1,800 cycles, a round takes
+for one cycle to make a slot. Aging also outranks checks for a forced slot,
+so with a full port and an ``AGE_INTERVAL`` of 5 or less, which only a test
+sets, aging takes every forced slot and no check gets one. With 277 nodes at 1,800 cycles, a round takes
 498,600 cycles. With at most 14,400 more cycles of delay, every timestamp is
 less than 2^19 + 2^14 cycles old, which is inside the 2^20 range with room
 to spare. A larger ``AGE_INTERVAL`` than 1,800 gives less margin. The register
@@ -304,7 +306,8 @@ Resets
 
 ``rst_n`` and ``mrst_n`` are asserted asynchronously and released through
 two-flop synchronizers at the top. ``test_mode`` holds both internal resets
-inactive.
+inactive, but the synchronizers are on the scan chains and cleared by the
+pins, so both pins must be high in shift.
 
 A core reset alone:
 
