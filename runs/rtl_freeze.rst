@@ -78,3 +78,27 @@ RTL (run record "Release 1.3 RTL, bench and faults"):
 
 The partition's RTL is release 1.1's. From c2a9cee on, the freeze rule of the
 requirements holds again for both levels.
+
+Release 1.4
+-----------
+
+Release 1.4 changes frozen RTL for three faults of release 1.3, each shown
+by a failing bench case (integration notes, "Release 1.4: three RTL
+faults"). Commit 424890a holds the change to ``rtl/port/slot_arbiter.sv``,
+``rtl/port/leaf_state.sv``, ``rtl/port/shaper_port.sv`` and
+``rtl/lib/mbist_march.sv``, and 57d3126 corrects one comment of the slot
+arbiter, after which synthesis gives the same partition netlist.
+
+The freeze is declared again at commit 57d3126. These passed on the RTL of
+424890a, which differs from it in that comment alone, with the bench of
+dd4070f (run record "Release 1.4 RTL, bench and faults"), and the bench,
+faults, coverage and mutants passed again in the release run make-signoff-7:
+
+- the bench, 16 of 16, with the cases of ``+test=hold`` and ``+test=mbist``
+  that fail on release 1.3's RTL (bench15, bench15-fail);
+- the twelve planted faults of the top's configuration, 12 of 12 (faults15);
+- coverage and mutants of both levels (coverage15-top, coverage15-port,
+  mutants15-top, mutants15-port).
+
+From 57d3126 on, the freeze rule of the requirements holds again for both
+levels.
