@@ -21,7 +21,9 @@ of release 1.1's top when the plan was written and reviewed. Rows G1 to G5
 come from the review of the release 1.3 request, and rows Y1 to Y15 from the
 review of release 1.3's plan (floorplan note and integration notes, "Release
 1.3"), given the requirements, the interface note and that plan alone. That
-review ran while the plan's first trial (t1) was being laid out. The last column
+review ran while the plan's first trial (t1) was being laid out. Rows Z1 to Z3
+are release 1.3's faults that release 1.4 mends, and rows Z4 and Z5 were found
+while release 1.4's cases and documents were written. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
 A fault is rated high when it gives wrong results, a hang or a missed
@@ -837,3 +839,60 @@ sequence to show.
      - Sign-off's equivalence compares the final netlist, spares
        included, with the RTL. The spares drive nothing.
      - sign-off ``equiv``
+   * - Z1
+     - A port offered a descriptor in every cycle never released a held
+       leaf. A check took only a free slot, so the scanner waited at the
+       first held leaf for as long as descriptors came, long after every
+       credit on its path had recovered. The same held for a whole port
+       whose port node had been in deficit, with refused frames offered
+       again at once.
+     - high
+     - Release 1.4: once the checks of a sweep have waited 4,095 cycles,
+       every later check of that sweep asks for a forced slot. The bench's
+       release liveness check now also bounds a full port in cycles.
+     - ``+test=hold`` (four full-port cases), which fails on release 1.3's
+       RTL; the planted fault ``check_open_slot_only``
+   * - Z2
+     - After a whole memory BIST, reads of ``LEAF_WORD_A`` and
+       ``LEAF_WORD_B`` of the last leaves written before the test returned
+       their old words, not 0, and checks and descriptors before the next
+       core reset used them. The leaf word history outlived the test.
+     - high
+     - Release 1.4 empties the history in every cycle of the memory hold,
+       and the early timestamp select agrees. The OAM strips' bypass covers
+       only the two writes ahead of a read, and their counters read 0 after
+       the test on release 1.3 too.
+     - ``+test=mbist`` (leaf words, profiles and counters after a whole
+       test), which fails on release 1.3's RTL; the planted fault
+       ``history_kept_in_bist``
+   * - Z3
+     - A test stopped by a fall of ``bist_mode`` after a read left the
+       read's compare pending in the March engine, and ``bist_fail`` rose
+       on the next entry to mbist, before any ``bist_start``, once
+       functional reads had reloaded the compared registers.
+     - high
+     - Release 1.4 clears each engine's read compare pipeline while its
+       synchronized mode is low, in the partitions and in the strips.
+     - ``+test=mbist`` (six stops at odd and even offsets with functional
+       reads between), which fails on release 1.3's RTL; the planted fault
+       ``compare_kept_on_stop``
+   * - Z4
+     - With a full port and an ``AGE_INTERVAL`` of 5 or less, aging takes
+       every forced slot, since it outranks checks there, and no held leaf
+       is released. At 8 the leaves were released within 4,448 cycles.
+     - medium
+     - Not changed: such an interval is for tests only. The specification
+       ("Aging") says so.
+     - age-probe15 (a copy of the bench, not kept); open
+   * - Z5
+     - A partition's synchronizer of ``bist_mode`` may see the fall one
+       cycle after the top's, since the pin is asynchronous. The top's root
+       gate then stops that partition's clock one edge before its
+       ``BIST_EN`` clears, and the hold stays on until the partition's
+       clock runs again, so the first operation after it reads with the
+       hold on. The core reset that the integration notes ask for after
+       mbist clears it.
+     - medium
+     - Found by reading the RTL for release 1.4's documents. Not changed
+       in release 1.4 and not simulated.
+     - open
