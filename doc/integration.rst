@@ -966,3 +966,56 @@ scripts the release keeps. Against the plan:
   since later stages put their buffers into them. The free sites within
   20 um of the leaf3 registers are given per strip in the release notes.
 
+
+Release 1.4: three RTL faults
+-----------------------------
+
+Release 1.4 changes frozen RTL for three faults of release 1.3, each shown
+in simulation at the pins:
+
+- A port offered a descriptor in every cycle never released a held leaf. A
+  check took only a free slot, and the scanner waited at the first held leaf
+  for as long as descriptors came, also once every credit on its path had
+  recovered.
+- After a whole memory BIST, reads of ``LEAF_WORD_A`` and ``LEAF_WORD_B`` of
+  the last two to four leaves written before the test returned their old
+  words, not 0. The leaf word history outlived the test that rewrote the
+  memories behind it, and it also kept writes that the hold had dropped.
+- A test stopped by a fall of ``bist_mode`` after a read left that read's
+  compare pending in the engine, and ``bist_fail`` rose on the next entry to
+  mbist once functional reads had reloaded the compared registers.
+
+The changes
+~~~~~~~~~~~
+
+- The slot arbiter counts the cycles in which the checks of a sweep wait
+  without a slot, in 12 bits that restart with each sweep. Once they have
+  waited 4,095 cycles, every later check of the sweep asks for a forced
+  slot, as a register access does after 32 cycles. The figure keeps the
+  saturated run's full throughput (1,000 descriptors a kcycle over about
+  3,060 cycles of full port). Under a full port a sweep then lasts at most
+  6,912 cycles, and a recovered leaf is released within 13,920 cycles at
+  the reset interval of 256, which the testbench checks (run record
+  "Release 1.4 RTL, bench and faults").
+- The leaf word history of each partition is emptied in every cycle of the
+  memory hold, and the early timestamp select at P1 predicts the empty
+  history. The OAM strips' bypass covers only the two writes ahead of a
+  read, which the hold leaves no time to outlive.
+- Each March engine, in the partitions and in the strips, clears its read
+  compare pipeline while its synchronized mode is low.
+
+The partition gains 12 flops, a clock gate and a few gates, and the
+strips none. The top's planted faults gain one for each mend, and each
+fails the testbench.
+
+Plan of the layout
+~~~~~~~~~~~~~~~~~~
+
+Both levels run the layout flow again from synthesis, with release 1.3's
+scripts and settings unchanged: the partition as in release 1.1, the top with
+release 1.1's clock distribution, the spare clusters, the keep-outs beside
+the strip registers, the SRAM read clocks 0.3 ns ahead and the setup ECO on
+sign-off's extraction. No ECO of an earlier release is used, and release
+1.2's scripts stay in ``archive/eco_release_12`` for commit 7f28868 only. The
+goals stay release 1.3's (setup at least +0.463 ns, hold at least +0.058 ns
+at the top), and the overflow target stays 236 tracks.
