@@ -24,13 +24,18 @@ foreach inst [$block getInsts] {
 # Long nets that the router led round crowded spots can still pass the slew
 # limit on sign-off's parasitics. They are buffered first, with the case
 # analysis of the static test pins lifted, which would keep their nets whole.
+# The hold repair before it takes the wires off every net that it changes, and
+# such a net is then timed on its global route. At a margin of 5% one of them,
+# a partition output whose load that repair had resized, passed here and read
+# 0.81 ns on sign-off's extraction of the routed top (layout15b), so the slews
+# are repaired with the flow's own margin.
 remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_retrim.tcl]
 repair_timing -hold -hold_margin 0.05
 set held [get_ports $::env(CASE_ANALYSIS_PORTS)]
 unset_case_analysis $held
-repair_design -slew_margin 5
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 $held
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES)
 detailed_placement
