@@ -153,8 +153,12 @@ export SETUP_SLACK_MARGIN     = 0.55
 export HOLD_SLACK_MARGIN      = 0.15
 
 # GLOBAL ROUTE
-# Antenna diodes at the partitions' pins, then the layer adjustments
+# Buffers at far partition outputs, antenna diodes at the partitions' pins,
+# then the layer adjustments. A partition's output buffer meets the slew limit
+# at slow up to about 0.1 pF, and 200 um of top wire is less than half of that.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
+export PORT_OUTPUT_REACH_UM = 200
+export PORT_OUTPUT_BUFFER   = sg13g2_buf_4
 export CHANNEL_METAL2_ADJUSTMENT = 0.2
 export STRIP_METAL3_ADJUSTMENT   = 0.35
 # The router's stock 30 rounds against overflow ended release 1.0's route with

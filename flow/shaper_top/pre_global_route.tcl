@@ -1,9 +1,46 @@
+# OUTPUT BUFFERS AT THE PARTITIONS
+# A partition's outputs leave through small buffers sized for its sign-off
+# load of 20 fF, and the repairs leave the net at the block's pin alone. An
+# output whose nearest load lies farther than PORT_OUTPUT_REACH_UM from its pin
+# gets a buffer beside the pin. Without it, one output with its load 445 um
+# away read 0.84 ns of slew against 0.75 ns at sign-off (layout15c).
+set block [ord::get_db_block]
+set reach [expr {$::env(PORT_OUTPUT_REACH_UM) * [$block getDbUnitsPerMicron]}]
+set buffered 0
+foreach port [$block getInsts] {
+  if { [[$port getMaster] getName] != "shaper_port" } {
+    continue
+  }
+  foreach iterm [$port getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$iterm isOutputSignal] || [$iterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach load [$net getITerms] {
+      if { [$load getInst] != $port && [$load isInputSignal] } {
+        lassign [[$load getInst] getLocation] x y
+        lappend nearest [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      }
+    }
+    if { [llength $nearest] && [tcl::mathfunc::min {*}$nearest] > $reach } {
+      insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $::env(PORT_OUTPUT_BUFFER) \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name port_output -net_name port_output
+      incr buffered
+    }
+  }
+}
+utl::info FLW 573 "Buffered $buffered partition outputs beside their pins."
+
 # ANTENNA DIODES AT THE PARTITIONS
 # The router judges antennas at a partition by its abstract alone, and a long
 # top net into a partition input, or out of a partition output to a gate, can
 # still break the rule in the merged layout. One diode goes beside each
 # partition input and beside each gate that a partition drives.
-set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 
