@@ -25,10 +25,8 @@ foreach inst [$block getInsts] {
 # limit on sign-off's parasitics. They are buffered first, with the case
 # analysis of the static test pins lifted, which would keep their nets whole.
 # The hold repair before it takes the wires off every net that it changes, and
-# such a net is then timed on its global route. At a margin of 5% one of them,
-# a partition output whose load that repair had resized, passed here and read
-# 0.81 ns on sign-off's extraction of the routed top (layout15b), so the slews
-# are repaired with the flow's own margin.
+# such a net is then timed on its global route, so the slews are repaired with
+# the flow's own margin.
 remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_retrim.tcl]
@@ -38,6 +36,14 @@ unset_case_analysis $held
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 $held
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES)
+
+# The setup repair sizes a side load down to speed a critical net, which can
+# leave that load's own net over the slew limit: an inverter on the time
+# base's aging tick, sized from inv_4 to inv_1, drove 865 um at 1.20 ns
+# (layout15d). Slews are repaired once more after it.
+unset_case_analysis $held
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 $held
 detailed_placement
 check_placement
 
