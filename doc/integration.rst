@@ -1019,3 +1019,22 @@ sign-off's extraction. No ECO of an earlier release is used, and release
 1.2's scripts stay in ``archive/eco_release_12`` for commit 7f28868 only. The
 goals stay release 1.3's (setup at least +0.463 ns, hold at least +0.058 ns
 at the top), and the overflow target stays 236 tracks.
+
+Result of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Two of release 1.3's settings did not carry over (run record "Release 1.4
+layout"):
+
+- The new partition tree put its earliest register 12 ps before the
+  insertion window. One ``sg13g2_buf_8`` at the partition's clock root moves
+  every register about 0.12 ns later.
+- Partition outputs whose load lay far from the pin broke the slew limit at
+  the top, since the partitions' output buffers are sized for 20 fF. Each
+  output whose nearest load lies over 200 um away gets a buffer beside its
+  pin (50 of 180), and the ECO repairs slews again after its setup repair,
+  which had sized a side load down on a long net.
+
+On the final layout the partition's sign-off passed, and the top read setup
++0.821 ns and hold +0.109 ns, against goals of +0.463 ns and +0.058 ns. The
+release's whole sign-off has not run yet.

@@ -1,10 +1,49 @@
 Skikda-SHP release notes
 ========================
 
-The main branch builds release 1.3 alone. Releases 1.1 and 1.2.1 are
+The main branch builds release 1.4 alone. Releases 1.1 and 1.2.1 are
 rebuilt from their own commits by ``make signoff`` there. Each figure below
 names the run that gave it, as the run table lists it, and the newest
 release comes first.
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3's RTL (design review rows Z1
+to Z3): a check that has waited long enough in a full port now forces a
+slot, the leaf word history is emptied while the memories are held for
+BIST, and each March engine clears its read compare while its synchronized
+mode is low. Both levels are laid out again from synthesis. The partition
+gets a buffer at its clock root, and the top gets buffers beside far
+partition outputs and a second slew repair after its setup ECO (run record
+"Release 1.4 layout").
+
+Status: not signed off. ``make signoff`` of release 1.4 from a clean
+checkout has not run.
+
+============================================  ==================  ===================  ==============
+figure                                        target              measured             run
+============================================  ==================  ===================  ==============
+bench, with the cases of the three faults     every test passes   16 of 16             bench15
+planted faults                                each fails a test   12 of 12             faults15
+coverage, top lines and branches              90%                 100% and 100%        coverage15-top
+coverage, partition lines and branches        90%                 100% and 100%        coverage15-port
+throughput, saturated run                     1,000 a kcycle      1,000                bench15
+partition sign-off, final layout              SIGNOFF PASS        PASS, 28 checks      record15e
+setup, top, slow                              at least +0.463 ns  +0.821 ns            record15e
+hold, top, fast                               at least +0.058 ns  +0.109 ns            record15e
+top electrical and slack, final layout        PASS                PASS                 layout15e
+power at full load, top                       none                78.54 mW             record15e
+============================================  ==================  ===================  ==============
+
+Left open:
+
+- The whole sign-off of the top, the own checks and the kit's extra DRC
+  rules on release 1.4's final layout. The top's whole sign-off last passed
+  on layout15, before the clock root buffer and the output buffers.
+- Design review rows Z4 and Z5.
+- Release 1.1's four mutant survivors (the partition's renumbered 16, 101
+  and 105, top 90), and the SRAM access power ``tool:`` row.
 
 Release 1.3
 -----------

@@ -1472,3 +1472,91 @@ names the run record beside this table by its title.
      - 
      - dd4070f
      - Release 1.4 RTL, bench and faults
+   * - layout15
+     - shaper_port, shaper_top, release 1.4
+     - make layout in a clean clone, 17.6 min on 8 cores; flow: partition +1.010/+0.069, top +1.005/+0.112
+     - +1.005
+     - 
+     - +0.112
+     - 
+     - 
+     - 
+     - 424890a
+     - Release 1.4 layout
+   * - record15
+     - shaper_port, shaper_top, release 1.4
+     - both sign-offs with --record on layout15: SIGNOFF PASS (28 and 30 checks)
+     - +0.978
+     - 0
+     - +0.105
+     - 
+     - 0
+     - 374,135
+     - 57d3126
+     - Release 1.4 layout
+   * - checks15
+     - shaper_port, shaper_top, release 1.4
+     - own checks on layout15: all PASS but the clock tree (partition insertion 1.748 ns, window 1.76 to 2.03); overflow 137 tracks; spares 32 clusters
+     - 
+     - 
+     - 
+     - 137 tracks
+     - 
+     - 
+     - 57d3126
+     - Release 1.4 layout
+   * - layout15b
+     - shaper_port, shaper_top, release 1.4
+     - clock root buffer in the partition: partition sign-off PASS (+0.733/+0.054); top electrical FAIL, 0.806 ns slew on a partition output net
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 94a460e
+     - Release 1.4 layout
+   * - layout15c
+     - shaper_top, release 1.4
+     - ECO slew margin 20%: the same net 0.841 ns (sign-off electrical FAIL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - d51ade7
+     - Release 1.4 layout
+   * - layout15d
+     - shaper_top, release 1.4
+     - buffers beside 50 far partition outputs: electrical FAIL, 1.204 ns behind an inverter the setup ECO sized down
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2887e84
+     - Release 1.4 layout
+   * - layout15e
+     - shaper_top, release 1.4
+     - second slew repair after the setup ECO: sign-off electrical and slack PASS (--only)
+     - +0.821
+     - 0
+     - +0.109
+     - 
+     - 
+     - 
+     - 4a1c6bc
+     - Release 1.4 layout
+   * - record15e
+     - shaper_port, shaper_top, release 1.4
+     - partition sign-off with --record on layout15e: SIGNOFF PASS (28); top --record --only size, slack, routing, constrained, exceptions, power and their inputs: 78.54 mW
+     - +0.821
+     - 0
+     - +0.109
+     - 
+     - 
+     - 
+     - 4a1c6bc
+     - Release 1.4 layout

@@ -68,3 +68,16 @@ Layouts
   (the partition of layout15b), then the top's with ``--record --only`` the
   checks whose figures moved (size, slack, routing, constrained, exceptions,
   power, with design, bench, parasitics and levels).
+
+Not run
+-------
+
+No ``make signoff`` of the final commit from a clean checkout has run. A
+release run was started on it and stopped in the partition's layout, since
+it could not end within the session. On layout15e the top's whole sign-off
+(LVS, DRC, gate-level runs, mutants, faults, IR, goals) and the own checks
+(views, floorplan, gated flops, scan shift, reset, SRAM power, power
+ratios, flat timing, clock tree, IR maps, spares, overflow, strip density)
+did not run. The kit's extra DRC rules were started on layout15b's
+partition GDS and layout15e's top GDS and had not ended when the session
+stopped.

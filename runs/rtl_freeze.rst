@@ -91,8 +91,7 @@ arbiter, after which synthesis gives the same partition netlist.
 
 The freeze is declared again at commit 57d3126. These passed on the RTL of
 424890a, which differs from it in that comment alone, with the bench of
-dd4070f (run record "Release 1.4 RTL, bench and faults"), and the bench,
-faults, coverage and mutants passed again in the release run make-signoff-7:
+dd4070f (run record "Release 1.4 RTL, bench and faults"):
 
 - the bench, 16 of 16, with the cases of ``+test=hold`` and ``+test=mbist``
   that fail on release 1.3's RTL (bench15, bench15-fail);

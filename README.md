@@ -11,32 +11,40 @@ register port and the per-leaf OAM counters in eight SRAMs. A frame counter
 read also captures its leaf's byte count, which later byte reads of that leaf
 return.
 
-![Release 1.3's routed top](doc/images/shaper_top_routed_small.png)
+![Release 1.4's routed top](doc/images/shaper_top_routed_14_small.png)
 
-Release 1.3's routed top from make-signoff-6: the four partitions, the OAM
-strips with their SRAMs along the north and south edges, and the channels.
+Release 1.4's routed top from layout15e (a development build, written by
+the layout flow's picture stage): the four partitions, the OAM strips with
+their SRAMs along the north and south edges, and the channels.
 
 ## Status
 
-Release 1.3 (this branch) is the only release that `make signoff` builds
-here. It folds the counter pair change into the RTL, fixes design review
-row X1, and lays the top out anew from synthesis with spare cells.
+Main holds release 1.4, which mends three RTL faults of release 1.3: a
+port kept full by refused frames never released a held leaf, leaf words
+read after a whole memory BIST returned their old values, and a BIST stopped
+by a fall of `bist_mode` set `bist_fail` on the next entry to mbist. Both
+levels are laid out again from synthesis (run record "Release 1.4 layout").
 
-**Status: signed off.** make-signoff-6 ran `make signoff` from a clean
-checkout of 5d98f32 with `build/` empty. It gave SIGNOFF PASS for the partition (29 checks) and for the top with its four partition copies (31 checks), goals, planted faults and `record` included, and every own check passed. The commits after
-5d98f32 change only documents, records and the picture.
+**Status: not signed off.** No `make signoff` of release 1.4 from a clean
+checkout has run. On its final layout (layout15e) the partition's sign-off
+gave SIGNOFF PASS (28 checks) and the top's `electrical`, `slack` and the
+checks behind its record passed. The top's whole sign-off and the own checks
+last ran on layout15, where the top read SIGNOFF PASS and every own check
+passed but the clock tree's insertion window; layouts 15b to 15e changed
+the partition's clock root and the top's output buffers and slew repairs.
 
-Release 1.1 (commit ed2d8aa) is signed off, from make-signoff-4. Release
-1.2.1 (commit 7f28868) is SIGNOFF OPEN on its setup goal and misses its
-overflow target (make-signoff-5). Their history is in the release notes.
+Release 1.3 (commit 5d98f32) is the last signed-off release, from
+make-signoff-6, and its figures stand in the table below. Release 1.1
+(ed2d8aa) is signed off from make-signoff-4. Release 1.2.1 (7f28868) is
+SIGNOFF OPEN on its setup goal. Their history is in the release notes.
 
-Release 1.3's RTL was frozen again at commit c2a9cee. A change needs a
+Release 1.4's RTL was frozen again at commit 57d3126. A change needs a
 reason from a report, a review case or a failing test.
 
 ## Targets
 
 Figures are release 1.3's, from make-signoff-6 unless the run says
-otherwise.
+otherwise. Release 1.4's figures so far are in its release notes.
 
 | target | limit | release 1.3 | run |
 |---|---|---|---|
@@ -104,6 +112,10 @@ run that takes hours:
     make drc-extra-port
     make drc-extra-top
 
+The scripts, settings and patches of release 1.2's functional ECO stay in
+`archive/eco_release_12`, outside the build and CI. They run at commit
+7f28868, where they stood.
+
 Older releases are rebuilt from their commits, each with the README and
 targets of its time. Check out ed2d8aa for release 1.1 or 7f28868 for
 release 1.2.1 in a clean clone and run `make signoff` there. At 7f28868 it
@@ -143,6 +155,13 @@ The notes are in `doc/`, and the run table and run records in `runs/`.
 ## Open items
 
 Open items stand in `signoff/pending` with their figures and causes.
+
+- Release 1.4 has no whole sign-off run: `make signoff` from a clean
+  checkout of main, and the kit's extra DRC rules on its partition and top
+  GDS, are still to run.
+- Design review rows Z4 (an aging interval of 5 or less under a full port
+  releases no leaf) and Z5 (a partition that sees the fall of `bist_mode`
+  a cycle after the top keeps its memory hold) are open.
 
 - The SRAM access power of sign-off's power check is a `tool:` row. Sign-off
   1.6d still counts a few percent of the accesses (0.153 mW for a
