@@ -71,13 +71,21 @@ module slot_arbiter #(
   end
 
   // SLOT CHOICE
-  logic open_slot;
+  // A free slot goes to a register access, then to aging, then to a check.
+  // A slot forced for a starved check goes to the check, unless a register
+  // access has waited 32 cycles.
+  logic       open_slot;
+  logic       check_slot;
+  logic       access_due;
+  logic [3:0] forced;
+  logic       check_reserved;
 
   assign open_slot       = ~descriptor & ~init_active & ~memory_hold;
+  assign check_slot      = forced[3] & check_reserved & check_waiting & ~access_due;
   assign take_descriptor = descriptor;
-  assign take_access     = open_slot & access_waiting;
-  assign take_aging      = open_slot & ~access_waiting & (pending != 4'd0);
-  assign take_check      = open_slot & ~access_waiting & (pending == 4'd0) & check_waiting;
+  assign take_access     = open_slot & access_waiting & ~check_slot;
+  assign take_aging      = open_slot & ~access_waiting & (pending != 4'd0) & ~check_slot;
+  assign take_check      = open_slot & check_waiting & (check_slot | (~access_waiting & (pending == 4'd0)));
 
   // AGING WALK
   logic walk_clk;
@@ -146,11 +154,17 @@ module slot_arbiter #(
   // FORCED SLOTS
   // A low desc_ready in cycle c leaves P0 free in cycle c + 3. No new
   // request is made until that slot has been used, so one low cycle is
-  // given per need.
+  // given per need. A request is made for a register access that has
+  // waited 32 cycles first. When eight aging ticks are pending and a
+  // starved check waits as well, the requests alternate between them, so
+  // that neither can take every forced slot.
   logic [5:0] access_wait;
   logic       wait_clk;
-  logic [3:0] forced;
   logic       force_slot;
+  logic       aging_due;
+  logic       check_due;
+  logic       for_check;
+  logic       check_turn;
 
   clock_gate u_wait_gate (
     .clk         (clk),
@@ -168,17 +182,30 @@ module slot_arbiter #(
       access_wait <= access_wait + 6'd1;
   end
 
-  assign force_slot = (forced == 4'd0) & ~init_active &
-                      ((access_waiting & (access_wait == 6'd32)) | (pending >= 4'd8) |
-                       (check_waiting & check_starved));
+  assign access_due = access_waiting & (access_wait == 6'd32);
+  assign aging_due  = pending >= 4'd8;
+  assign check_due  = check_waiting & check_starved;
+  assign force_slot = (forced == 4'd0) & ~init_active & (access_due | aging_due | check_due);
+  assign for_check  = check_due & ~access_due & (~aging_due | check_turn);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forced     <= '0;
-      desc_ready <= 1'b0;
+      forced         <= '0;
+      desc_ready     <= 1'b0;
+      check_turn     <= 1'b0;
+      check_reserved <= 1'b0;
     end else begin
       forced     <= {forced[2:0], force_slot};
       desc_ready <= ~force_slot & ~(init_active & init_address != 8'd255);
+      if (force_slot) begin
+        check_reserved <= for_check;
+        if (for_check)
+          check_turn <= 1'b0;
+        else if (aging_due & ~access_due)
+          check_turn <= 1'b1;
+      end else if (forced[3]) begin
+        check_reserved <= 1'b0;
+      end
     end
   end
 
@@ -200,6 +227,7 @@ module slot_arbiter #(
       assert (!(init_active && descriptor));
       assert (!(take_descriptor && (take_access || take_aging || take_check)));
       assert (!(take_access && (take_aging || take_check)) && !(take_aging && take_check));
+      assert (!(check_slot && open_slot && !take_check));
     end
   end
 
