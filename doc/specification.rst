@@ -153,14 +153,24 @@ least 257 cycles apart.
 A check takes a free slot, one that no descriptor, register access or aging
 operation takes. A 12-bit counter adds up the cycles in which the checks of a
 sweep wait without a slot, and it restarts with each sweep. Once it has
-reached 4,095, every check of that sweep that waits asks for a forced slot.
-The partition then lowers ``desc_ready`` for one cycle, as it does for a
-register access that has waited 32 cycles and for eight pending aging ticks,
-and it asks for one such slot at a time. A register access or aging operation
-that waits takes the slot first. A queue manager that keeps the port full
-therefore loses no slot to checks until the checks of a sweep have waited
-4,095 cycles, and the held leaves that the sweep reaches after that are each
-checked a few cycles later.
+reached 4,095, every check of that sweep that waits asks for a forced slot,
+and we call such a check starved. The partition then lowers ``desc_ready``
+for one cycle, as it does for a register access that has waited 32 cycles
+and for eight pending aging ticks. It asks for one such slot at a time, in
+this order:
+
+- for a register access that has waited 32 cycles first,
+- for aging and for a starved check in turn while both wait, and for either
+  alone otherwise.
+
+The slot asked for a starved check goes to that check, unless a register
+access has waited 32 cycles by then. Any other slot that no descriptor takes
+goes to a waiting register access, then to aging, then to a check. A
+register access can therefore take a slot asked for aging, and that slot
+still counts as aging's turn. A queue manager that keeps the port full loses
+no slot to checks until the checks of a sweep have waited 4,095 cycles, and
+each held leaf that the sweep reaches after that is checked at most 14
+cycles later.
 
 Aging
 ~~~~~
@@ -175,16 +185,24 @@ writes no hold state and leaves no record.
 
 Aging outranks checks for a free slot, so a port full of held leaves can't
 stop it. When eight ticks are pending the partition lowers ``desc_ready``
-for one cycle to make a slot. Aging also outranks checks for a forced slot,
-so with a full port and an ``AGE_INTERVAL`` of 5 or less, which only a test
-sets, aging takes every forced slot and no check gets one. With 277 nodes at 1,800 cycles, a round takes
-498,600 cycles. With at most 14,400 more cycles of delay, every timestamp is
-less than 2^19 + 2^14 cycles old, which is inside the 2^20 range with room
-to spare. A larger ``AGE_INTERVAL`` than 1,800 gives less margin. The register
-allows up to 65,535 for tests, and 0 stops aging (also for tests). In
-service it must stay at or below 3,400. With 32 subscribers a round has 293
-nodes, and with eight more ticks pending a larger interval lets a timestamp go
-out of range, after which refills are wrong.
+for one cycle to make a slot, in turn with a starved check ("Checks and the
+scanner"). The aging operation then starts at most 19 cycles later. In the
+worst case the slot asked for in the first of those cycles goes to a starved
+check, the next one, asked for aging, to a register access that waits, and
+the third to the check again, so aging takes the fourth, 4 + 3 x 5 cycles
+later. An aging operation therefore trails its tick by at most seven
+intervals and 19 cycles. That is less than the eight intervals of delay that
+the range below allows for, both at 1,800 cycles and at the in-service limit
+of 3,400.
+
+With 277 nodes at 1,800 cycles, a round takes 498,600 cycles. With at most
+14,400 more cycles of delay, every timestamp is less than 2^19 + 2^14 cycles
+old, which is inside the 2^20 range with room to spare. A larger
+``AGE_INTERVAL`` than 1,800 gives less margin. The register allows up to
+65,535 for tests, and 0 stops aging (also for tests). In service it must
+stay at or below 3,400. With 32 subscribers a round has 293 nodes, and with
+eight more ticks pending a larger interval lets a timestamp go out of range,
+after which refills are wrong.
 
 A write of ``TIME`` moves the time of every later operation, while stored
 timestamps stay. Refills after it count from those timestamps modulo 2^20, so
