@@ -114,8 +114,8 @@ cycles after the rise of ``reg_req``.
 The time to ``reg_ack`` is not fixed. It contains two synchronizers each way
 (two cycles of ``clk`` in, two of ``mclk`` back) and the access itself. A top
 register is read or written in one cycle of ``clk``. A partition register
-takes seven request beats, a wait for a free slot of at most 40 cycles
-outside memory BIST, the pipeline and four reply beats. A counter takes a few
+takes seven request beats, a wait for a slot (bounded under "Slots and
+desc_ready"), the pipeline and four reply beats. A counter takes a few
 cycles, unless eligible results of its port reach the counters in every
 cycle. It then waits until a read of its own to the same partition makes a
 gap in the results (see "OAM counters" under "Where requests meet"), so under
@@ -307,9 +307,9 @@ Slots and desc_ready
 
 A partition runs one operation a cycle through its pipeline. The P0 slot of a
 cycle goes, in this order of priority, to a descriptor, a register access, an
-aging operation and a scanner check. Initialisation and memory BIST hold
-every slot that no descriptor takes. ``desc_ready`` at the top pins is high
-in every cycle except these:
+aging operation and a scanner check, except a slot freed for a starved check
+(below). Initialisation and memory BIST hold every slot that no descriptor
+takes. ``desc_ready`` at the top pins is high in every cycle except these:
 
 - from the assertion of the core reset until the end of initialisation
   (see "Outputs in reset"),
@@ -319,15 +319,28 @@ in every cycle except these:
 - one cycle when a scanner check waits and the checks of its sweep have
   already waited 4,095 cycles in all for a free slot. A 12-bit counter adds
   up these cycles and restarts with each sweep, so every held leaf that the
-  sweep reaches after that asks for a slot of its own.
+  sweep reaches after that asks for a slot of its own. We call such a check
+  starved.
 
 A low ``desc_ready`` at the top pins in cycle ``c`` leaves the P0 slot free
 in cycle ``c + 2``. The partition's own ``desc_ready`` is low in cycle
-``c - 1``, and its ``desc_valid`` must be low in cycle ``c + 1``. The slot
-goes to the waiting register access, aging operation or check in that order
-of priority, so a slot asked for by one of them can be taken by another. Only
-one slot is asked for at a time, and no second low cycle comes until that
-slot has passed. A queue manager that offers a descriptor in every cycle
+``c - 1``, and its ``desc_valid`` must be low in cycle ``c + 1``. Only one
+slot is asked for at a time, and no second low cycle comes until that slot
+has passed. A register access that has waited 32 cycles is asked for first.
+While eight aging ticks are pending and a starved check waits, the slots are
+asked for aging and for the check in turn.
+
+A slot asked for a starved check goes to that check, unless a register
+access has waited 32 cycles by then. Any other slot goes to the waiting
+register access, aging operation or check in that order of priority, so it
+can be taken by another than the one that asked for it. A slot asked for
+aging still counts as aging's turn when a register access takes it.
+
+Outside initialisation and memory BIST a register access therefore takes a
+slot at most 36 cycles after the partition has assembled it. It asks for one
+once it has waited 32 cycles, and the slot comes 4 cycles later, or sooner
+when one is already on its way, which the access takes even when it was
+asked for a check. A queue manager that offers a descriptor in every cycle
 loses no slot to aging until it has kept the port full for more than about
 14,000 cycles at the default aging interval, and none to checks until the
 checks of a sweep have waited 4,095 cycles.
@@ -541,13 +554,19 @@ Inside a partition
        changes no later result. A rate or burst written since then applies
        from the node's last operation, which can be aging.
    * - a register access, aging and a check waiting for the same free slot
-     - The access goes first, then aging, then the check.
+     - The access goes first, then aging, then the check, unless the slot
+       was freed for a starved check.
    * - a register access that finds no free slot
      - It lowers ``desc_ready`` once, as "Slots and desc_ready" describes,
-       and takes the slot that this frees.
+       and takes the slot that this frees. After 32 cycles it also takes a
+       slot freed for a starved check.
    * - a check once the checks of its sweep have waited 4,095 cycles
      - It lowers ``desc_ready`` once in the same way, and takes the slot that
-       this frees unless a register access or aging operation is waiting.
+       this frees unless a register access has waited 32 cycles by then.
+   * - eight pending aging ticks and a starved check
+     - The slots are asked for aging and for the check in turn, after any
+       register access that has waited 32 cycles. A waiting register access
+       takes a slot asked for aging, and the check has the next turn.
    * - a write of ``CHECK_INTERVAL`` during a sweep
      - The running sweep goes on, and the new interval decides when the next
        one starts.
