@@ -248,8 +248,9 @@ must meet these rules:
   otherwise only for single cycles in which the partition makes a slot: for
   a register access that has waited 32 cycles, when eight aging ticks are
   pending, and for a scanner check once the checks of its sweep have waited
-  4,095 cycles in all. In mbist, once one of them waits, they come in one
-  cycle of every five (Skikda-SHP interface note, "Slots and desc_ready").
+  4,095 cycles in all. In mbist, once one of them has waited that long,
+  they come in one cycle of every five (Skikda-SHP interface note, "Slots
+  and desc_ready").
 - Every descriptor taken in cycle ``a`` has its result at the east pins in
   cycle ``a + 10``, and results of one port come in the order in which the
   descriptors were taken. The queue manager therefore needs ``res_valid``,
@@ -996,7 +997,11 @@ The changes
   3,060 cycles of full port). Under a full port a sweep then lasts at most
   6,912 cycles, and a recovered leaf is released within 13,920 cycles at
   the reset interval of 256, which the testbench checks (run record
-  "Release 1.4 RTL, bench and faults").
+  "Release 1.4 RTL, bench and faults"). Since release 1.5 both figures hold
+  at every aging interval, 5 or less included. A slot asked for a starved
+  check goes to that check, and the requests alternate between aging and
+  the check, so each starved check gets at least every other forced slot
+  apart from those of register accesses, which the top sends one at a time.
 - The leaf word history of each partition is emptied in every cycle of the
   memory hold, and the early timestamp select at P1 predicts the empty
   history. The OAM strips' bypass covers only the two writes ahead of a
