@@ -22,9 +22,10 @@ come from the review of the release 1.3 request, and rows Y1 to Y15 from the
 review of release 1.3's plan (floorplan note and integration notes, "Release
 1.3"), given the requirements, the interface note and that plan alone. That
 review ran while the plan's first trial (t1) was being laid out. Rows Z1 to Z3
-are release 1.3's faults that release 1.4 mends, and rows Z4 and Z5 were found
-while release 1.4's cases and documents were written. The last column
-names the testbench run (``+test=NAME``) or the flow run that covers the case.
+are release 1.3's faults that release 1.4 mends. Rows Z4 and Z5 were found
+while release 1.4's cases and documents were written, and release 1.5 mends
+Z4. The last column names the testbench run (``+test=NAME``) or the flow run
+that covers the case.
 
 A fault is rated high when it gives wrong results, a hang or a missed
 sign-off target, and medium when it puts a budget at risk or needs a rare
@@ -877,13 +878,20 @@ sequence to show.
        reads between), which fails on release 1.3's RTL; the planted fault
        ``compare_kept_on_stop``
    * - Z4
-     - With a full port and an ``AGE_INTERVAL`` of 5 or less, aging takes
-       every forced slot, since it outranks checks there, and no held leaf
-       is released. At 8 the leaves were released within 4,448 cycles.
+     - With a full port and an ``AGE_INTERVAL`` of 5 or less, aging took
+       every forced slot, since it outranked checks there, and no held leaf
+       was released (age-probe15, a copy of the bench, not kept). At 8 the
+       leaves were released within 4,448 cycles.
      - medium
-     - Not changed: such an interval is for tests only. The specification
-       ("Aging") says so.
-     - age-probe15 (a copy of the bench, not kept); open
+     - Release 1.5: a slot forced for a starved check goes to the check
+       unless a register access has waited 32 cycles, and while eight aging
+       ticks are pending the forced requests alternate between aging and
+       the check. Each starved check then gets at least every other forced
+       slot that no register access takes, and aging waits at most 19
+       cycles once eight ticks are pending (Skikda-SHP specification,
+       "Aging").
+     - the full-port case with an aging interval of 5 or less in the
+       testbench
    * - Z5
      - A partition's synchronizer of ``bist_mode`` may see the fall one
        cycle after the top's, since the pin is asynchronous. The top's root
