@@ -71,7 +71,6 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(common_dir)/post_cts.tcl
-export POST_CTS_TREE_TCL      = $(flow_dir)/clock_root.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # GLOBAL ROUTE
