@@ -698,11 +698,7 @@ pins end up on the channel, 948 um either side of its crossing with the
 vertical channel, and the two copies in a column face each other across it.
 
 The tree inside the partition stays the builder's, with release 1.0's
-settings, and from release 1.4 on one ``sg13g2_buf_8`` stands between the
-clock pin and the builder's root inverter. Release 1.4's RTL gave a tree
-whose earliest register came 12 ps before the window below (layout15), and
-the buffer moves every register about 0.12 ns later, into the window with
-room at both ends. Its 5,892 clock pins (155 clock gates) fill the whole block, and the
+settings. Its 5,892 clock pins (155 clock gates) fill the whole block, and the
 builder's tree is balanced by construction from the middle of its sinks. In
 release 1.0 (make-signoff-2) the registers were reached 2.139 to 2.264 ns
 after the first cell behind the pin. Of that, the builder's trunk from the pin
