@@ -489,9 +489,11 @@ class shaper_bench;
   // the leaf and the 32-cycle sampling step. A sweep steps over one leaf per cycle. A check that finds a free
   // slot takes it at once, so an idle port releases within CHECK_INTERVAL + 2 x 256 + 96 free slots. In a full
   // port the checks of a sweep wait 4,096 cycles in all before each asks for a forced slot. These come 5 cycles
-  // apart, and a register access that has waited 32 cycles or a pending aging tick may take one before each
-  // check. A full sweep therefore lasts at most 256 + 4,096 + 10 x 256 cycles.
-  localparam int FULL_SWEEP = 256 + 4096 + 10 * 256;
+  // apart. A slot forced for a starved check is kept for it, but while eight aging ticks are pending the requests
+  // alternate between aging and the check, and a register access that has waited 32 cycles goes before both. The
+  // next access waits 32 cycles again, so a check waits for at most one aging and one access slot, 15 cycles. A
+  // full sweep therefore lasts at most 256 + 4,096 + 15 x 256 cycles.
+  localparam int FULL_SWEEP = 256 + 4096 + 15 * 256;
 
   function longint free_bound(int p);
     return model[p].check_interval + 2 * 256 + 96;

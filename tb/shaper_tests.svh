@@ -1167,8 +1167,8 @@
   // The port is offered a descriptor in every cycle from the first held frame on, with no register access. With
   // aging stopped the first low desc_ready can only be a forced check slot after 4,096 cycles of waiting. Every
   // leaf of the case must then be released and send its retry frame. Each release takes one forced slot, and so
-  // may each leaf that was HELD before the case. With aging running, its ticks take forced slots of their own
-  // and go before the checks.
+  // may each leaf that was HELD before the case. With aging running, its ticks take forced slots of their own,
+  // and a starved check shares them with aging, every other one.
   task full_port_release(input int p, input int held_leaves[$], input string label, input bit aging = 0);
     longint start;
     longint limit;
