@@ -1168,12 +1168,14 @@
   // aging stopped the first low desc_ready can only be a forced check slot after 4,096 cycles of waiting. Every
   // leaf of the case must then be released and send its retry frame. Each release takes one forced slot, and so
   // may each leaf that was HELD before the case. With aging running, its ticks take forced slots of their own,
-  // and a starved check shares them with aging, every other one.
-  task full_port_release(input int p, input int held_leaves[$], input string label, input bit aging = 0);
+  // and a starved check shares them with aging, every other one. A case may give a bound of its own.
+  task full_port_release(input int p, input int held_leaves[$], input string label, input bit aging = 0,
+                                   input longint bound = 0);
     longint start;
     longint limit;
     int waiting;
     int held_before = 0;
+    bit looked = 0;
     if ((model_age_interval != 0) != aging)
       fail($sformatf("%s: AGE_INTERVAL %0d", label, model_age_interval));
     wait_port_idle(p);
@@ -1183,15 +1185,24 @@
     first_ready_low[p] = -1;
     ready_low_count[p] = 0;
     rotation[p] = 0;
+    case_released.delete();
+    foreach (held_leaves[i])
+      case_released.push_back(-1);
     start = cycle;
-    limit = 1000 + full_port_bound(p);
+    limit = bound > 0 ? bound : 1000 + full_port_bound(p);
     traffic_mode[p] = TRAFFIC_ROTATE;
     do begin
       wait_cycles(32);
       waiting = 0;
-      foreach (held_leaves[i])
+      foreach (held_leaves[i]) begin
+        if (!looked && cycle - start >= 96 && model[p].hold[held_leaves[i]] != HELD)
+          fail($sformatf("%s: port %0d leaf %0d not HELD after its first frame", label, p, held_leaves[i]));
         if (retry_sent[p][held_leaves[i]] < start)
           waiting++;
+        else if (case_released[i] < 0)
+          case_released[i] = qm_release_cycle[p][held_leaves[i]];
+      end
+      looked = cycle - start >= 96;
     end while (waiting > 0 && cycle - start < limit);
     if (waiting > 0)
       fail($sformatf("%s: %0d leaves of port %0d not released and sent again %0d cycles into a full port, %0d forced slots",
@@ -1207,6 +1218,12 @@
     else
       $display("INFO %s: port %0d leaves released and sent again within %0d cycles, first forced slot after %0d, %0d in all",
                label, p, cycle - start, first_ready_low[p] - start, ready_low_count[p]);
+
+    // Aging still visits every node of the full port, one in each forced slot or at each tick if that is slower.
+    // Ticks pending, starved checks and the reads add at most 500 cycles.
+    if (aging)
+      check_aged_leaf(p, (held_leaves[0] + 128) % 256,
+                      277 * (model_age_interval > 5 ? model_age_interval : 5) + 8 * model_age_interval + 500);
 
     // a register access shares the forced slots with the checks
     register_check(partition_address(p, 32'h0600 + held_leaves[0] / 32), $sformatf(" (%s, HELD bits)", label));
