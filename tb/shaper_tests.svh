@@ -1290,6 +1290,69 @@
     register_write(2, 0);
   endtask
 
+  // Three leaves of port 0 held as in its case above, with an aging tick every 3, 1 and then 5 cycles. Every
+  // subscriber, class and the port node get the highest committed rate, so that only the three leaves are ever
+  // in deficit.
+  task full_port_fast_aging_port0();
+    int held_leaves[$] = '{160, 161, 162};
+    int intervals[3] = '{3, 1, 5};
+    int subscriber = 6;
+    int unsigned now;
+    longint bound;
+    string label;
+    for (int node = 0; node < NODES; node++)
+      configure_node(0, node, node_rates(12'hFFF, 0), node_bursts(255, 0, node < SUBSCRIBERS ? node % 4 : 0));
+    traffic_leaves[0].delete();
+    foreach (held_leaves[i]) begin
+      traffic_leaves[0].push_back(held_leaves[i]);
+      configure_leaf(0, held_leaves[i], leaf_low(12'hFFF, 0, 8), leaf_high(0, 0, subscriber));
+    end
+    now = operation_time(cycle);
+    set_node_credit(0, PORT_NODE, 0, 0, now);
+    set_node_credit(0, SUBSCRIBERS + subscriber % 4, 0, 0, now);
+    set_node_credit(0, subscriber, 0, 0, now);
+    length_low[0] = 64;
+    length_high[0] = 64;
+
+    // Leaves of the level case are left HELD at rates that take far longer to recover, and their credit is
+    // cleared. CHECK_INTERVAL stays at 65,535 meanwhile, so that no sweep releases one of them before the model
+    // takes the write at its acknowledge.
+    register_write(partition_address(0, 32'h0700), 32'h0000_FFFF);
+    wait_cycles(300);
+    for (int leaf = 0; leaf < 256; leaf++)
+      if (model[0].hold[leaf] == HELD)
+        set_leaf_credit(0, leaf, 0, 0, operation_time(cycle));
+    register_write(partition_address(0, 32'h0700), 256);
+
+    foreach (intervals[k]) begin
+      label = $sformatf("held leaves with an aging tick every %0d cycles", intervals[k]);
+
+      // The bound below holds only for a port whose other leaves are all released.
+      wait_for_releases(0, 3000);
+      for (int leaf = 0; leaf < 256; leaf++)
+        if (model[0].hold[leaf] == HELD)
+          fail($sformatf("%s: port 0 leaf %0d still HELD before the case", label, leaf));
+      foreach (held_leaves[i])
+        set_leaf_credit(0, held_leaves[i], -200000, -16, operation_time(cycle));
+      register_write(2, intervals[k]);
+
+      // next sweep within CHECK_INTERVAL, 256 steps, 4,096 cycles of waiting, 10 cycles a check, 100 for the frames
+      bound = model[0].check_interval + 256 + 4096 + 10 * held_leaves.size() + 100;
+      full_port_release(0, held_leaves, label, 1, bound);
+
+      // At a tick every 4 cycles or less eight ticks stay pending under a full port, so the starved checks of
+      // the adjacent leaves take every other forced slot and aging the slots between.
+      if (intervals[k] < 5)
+        for (int i = 1; i < held_leaves.size(); i++)
+          if (case_released[i - 1] >= 0 && case_released[i] >= 0 && case_released[i] - case_released[i - 1] != 10)
+            fail($sformatf("%s: port 0 leaves %0d and %0d released %0d cycles apart, not every other forced slot",
+                           label, held_leaves[i - 1], held_leaves[i], case_released[i] - case_released[i - 1]));
+      $display("INFO %s: releases %0d and %0d cycles apart", label, case_released[1] - case_released[0],
+               case_released[2] - case_released[1]);
+      register_write(2, 0);
+    end
+  endtask
+
   // An open leaf of port 3 sends eligible frames in every other cycle, between those of three held leaves.
   task full_port_mix_port3();
     int held_leaves[$];
@@ -1347,6 +1410,7 @@
                      await_refused, retry_taken));
     aging_under_checks_port3();
     full_port_aging_port1();
+    full_port_fast_aging_port0();
   endtask
 
   // WAKE FROM IDLE
