@@ -48,6 +48,8 @@ class shaper_bench;
   longint    descriptors_taken[4] = '{0, 0, 0, 0};
   longint    last_taken[4] = '{-1000, -1000, -1000, -1000};
   longint    free_slots[4] = '{0, 0, 0, 0};
+  longint    aging_ticks = 0;         // at the model's AGE_INTERVAL
+  int        tick_phase = 0;
   longint    calibration_taken = -1;
   int        refused_by_level[4] = '{0, 0, 0, 0};
   int        releases_seen = 0;
@@ -478,6 +480,13 @@ class shaper_bench;
     process_records();
     check_watches();
     print_trace_writes();
+    if (model_age_interval != 0) begin
+      tick_phase++;
+      if (tick_phase >= model_age_interval) begin
+        tick_phase = 0;
+        aging_ticks++;
+      end
+    end
     if (cycle % 32 == 0)
       sample_liveness();
     check_reset_outputs();
@@ -488,12 +497,14 @@ class shaper_bench;
   // A sweep may have just passed the leaf when its path recovers. The release then waits for the rest of that
   // sweep, the next start (CHECK_INTERVAL after the last one, or that sweep's end if later), the next sweep up to
   // the leaf and the 32-cycle sampling step. A sweep steps over one leaf per cycle. A check that finds a free
-  // slot takes it at once, so an idle port releases within CHECK_INTERVAL + 2 x 256 + 96 free slots. In a full
-  // port the checks of a sweep wait 4,096 cycles in all before each asks for a forced slot. These come 5 cycles
-  // apart. A slot forced for a starved check is kept for it, but while eight aging ticks are pending the requests
-  // alternate between aging and the check, and a register access that has waited 32 cycles goes before both. The
-  // next access waits 32 cycles again, so a check waits for at most one aging and one access slot, 15 cycles. A
-  // full sweep therefore lasts at most 256 + 4,096 + 15 x 256 cycles.
+  // slot takes it at once, so an idle port releases within CHECK_INTERVAL + 2 x 256 + 96 free slots. Aging goes
+  // before a check in a free slot, so the count leaves out one slot for each aging tick since the path recovered
+  // and 15 more for the ticks that may be pending then. In a full port the checks of a sweep wait 4,096 cycles in
+  // all before each asks for a forced slot. These come 5 cycles apart. A slot forced for a starved check is kept
+  // for it, but while eight aging ticks are pending the requests alternate between aging and the check, and a
+  // register access that has waited 32 cycles goes before both. The next access waits 32 cycles again, so a check
+  // waits for at most one aging and one access slot, 15 cycles. A full sweep therefore lasts at most
+  // 256 + 4,096 + 15 x 256 cycles.
   localparam int FULL_SWEEP = 256 + 4096 + 15 * 256;
 
   function longint free_bound(int p);
@@ -521,13 +532,14 @@ class shaper_bench;
         end else if (recovered_cycle[p][leaf] < 0) begin
           recovered_cycle[p][leaf] = cycle;
           recovery_seen[p][leaf] = cycle;
-          recovered_free[p][leaf] = free_slots[p];
-        end else if ((free_slots[p] - recovered_free[p][leaf] > free_bound(p) ||
+          recovered_free[p][leaf] = free_slots[p] - aging_ticks;
+        end else if ((free_slots[p] - aging_ticks - recovered_free[p][leaf] > free_bound(p) + 15 ||
                       cycle - recovered_cycle[p][leaf] > full_port_bound(p)) && !liveness_reported[p][leaf]) begin
           liveness_reported[p][leaf] = 1;
-          fail($sformatf("%s port %0d leaf %0d still HELD %0d cycles (%0d free slots) after its path recovered (time %0d)",
+          fail($sformatf("%s port %0d leaf %0d still HELD %0d cycles (%0d free slots besides aging's) after its path recovered (time %0d)",
                          test_name, p, leaf, cycle - recovered_cycle[p][leaf],
-                         free_slots[p] - recovered_free[p][leaf], operation_time(recovered_cycle[p][leaf] - 10)));
+                         free_slots[p] - aging_ticks - recovered_free[p][leaf],
+                         operation_time(recovered_cycle[p][leaf] - 10)));
         end
       end
     end
