@@ -1342,13 +1342,16 @@
 
       // At a tick every 4 cycles or less eight ticks stay pending under a full port, so the starved checks of
       // the adjacent leaves take every other forced slot and aging the slots between.
-      if (intervals[k] < 5)
-        for (int i = 1; i < held_leaves.size(); i++)
-          if (case_released[i - 1] >= 0 && case_released[i] >= 0 && case_released[i] - case_released[i - 1] != 10)
-            fail($sformatf("%s: port 0 leaves %0d and %0d released %0d cycles apart, not every other forced slot",
-                           label, held_leaves[i - 1], held_leaves[i], case_released[i] - case_released[i - 1]));
-      $display("INFO %s: releases %0d and %0d cycles apart", label, case_released[1] - case_released[0],
-               case_released[2] - case_released[1]);
+      for (int i = 1; i < held_leaves.size(); i++) begin
+        longint apart = case_released[i] - case_released[i - 1];
+        if (case_released[i - 1] < 0 || case_released[i] < 0)
+          continue;
+        $display("INFO %s: port 0 leaves %0d and %0d released %0d cycles apart", label, held_leaves[i - 1],
+                 held_leaves[i], apart);
+        if (intervals[k] < 5 && apart != 10)
+          fail($sformatf("%s: port 0 leaves %0d and %0d released %0d cycles apart, not every other forced slot",
+                         label, held_leaves[i - 1], held_leaves[i], apart));
+      end
       register_write(2, 0);
     end
   endtask
