@@ -196,3 +196,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/compare_kept_on_stop.patch"
 fails = "bench"
+
+# Release 1.5's mend taken out again: aging takes the slot forced for a starved check whenever a tick is
+# pending, so a full port with an aging tick every 5 cycles or less releases no held leaf.
+[[fault]]
+patch = "tests/faults/forced_check_to_aging.patch"
+fails = "bench"
