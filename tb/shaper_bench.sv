@@ -70,7 +70,8 @@ class shaper_bench;
   // forced slots: cycles with desc_ready low after initialisation
   longint    ready_low_count[4] = '{0, 0, 0, 0};
   longint    first_ready_low[4] = '{-1, -1, -1, -1};
-  longint    case_released[$];        // release records of a full-port case's leaves, in the case's order
+  longint    case_released[4][$];     // release records of a full-port case's leaves, in the case's order
+  int        case_turn = 0;           // port whose case writes its leaves next
 
   // queue manager view per leaf
   bit        qm_blocked[4][256];

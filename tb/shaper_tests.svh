@@ -1126,15 +1126,16 @@
     int unsigned stamp;
     int unsigned now;
     register_read(partition_address(p, 32'h0300 + leaf), first);
+    now = operation_time(cycle);
     register_read(partition_address(p, 32'h0200 + leaf), word_a);
     register_read(partition_address(p, 32'h0300 + leaf), second);
     if (first != second) begin
       first = second;
+      now = operation_time(cycle);
       register_read(partition_address(p, 32'h0200 + leaf), word_a);
       register_read(partition_address(p, 32'h0300 + leaf), second);
     end
     stamp = first >> 12;
-    now = operation_time(cycle);
     if (((now - stamp) & 32'h000F_FFFF) > oldest)
       fail($sformatf("port %0d leaf %0d timestamp %0d is %0d cycles old: aging starved", p, leaf, stamp,
                      (now - stamp) & 32'h000F_FFFF));
@@ -1185,9 +1186,9 @@
     first_ready_low[p] = -1;
     ready_low_count[p] = 0;
     rotation[p] = 0;
-    case_released.delete();
+    case_released[p].delete();
     foreach (held_leaves[i])
-      case_released.push_back(-1);
+      case_released[p].push_back(-1);
     start = cycle;
     limit = bound > 0 ? bound : 1000 + full_port_bound(p);
     traffic_mode[p] = TRAFFIC_ROTATE;
@@ -1199,8 +1200,8 @@
           fail($sformatf("%s: port %0d leaf %0d not HELD after its first frame", label, p, held_leaves[i]));
         if (retry_sent[p][held_leaves[i]] < start)
           waiting++;
-        else if (case_released[i] < 0)
-          case_released[i] = qm_release_cycle[p][held_leaves[i]];
+        else if (case_released[p][i] < 0)
+          case_released[p][i] = qm_release_cycle[p][held_leaves[i]];
       end
       looked = cycle - start >= 96;
     end while (waiting > 0 && cycle - start < limit);
@@ -1220,7 +1221,7 @@
                label, p, cycle - start, first_ready_low[p] - start, ready_low_count[p]);
 
     // Aging still visits every node of the full port, one in each forced slot or at each tick if that is slower.
-    // Ticks pending, starved checks and the reads add at most 500 cycles.
+    // Ticks pending, starved checks and the read add at most 500 cycles.
     if (aging)
       check_aged_leaf(p, (held_leaves[0] + 128) % 256,
                       277 * (model_age_interval > 5 ? model_age_interval : 5) + 8 * model_age_interval + 500);
@@ -1290,68 +1291,95 @@
     register_write(2, 0);
   endtask
 
-  // Three leaves of port 0 held as in its case above, with an aging tick every 3, 1 and then 5 cycles. Every
-  // subscriber, class and the port node get the highest committed rate, so that only the three leaves are ever
-  // in deficit.
-  task full_port_fast_aging_port0();
-    int held_leaves[$] = '{160, 161, 162};
-    int intervals[3] = '{3, 1, 5};
+  // Three leaves of every port held as in port 0's case above, with an aging tick every 3, 1 and then 5 cycles.
+  // Every subscriber, class and port node get the highest committed rate, so that only the three leaves are
+  // ever in deficit.
+  task fast_aging_prepare(input int p, input int held_leaves[$]);
     int subscriber = 6;
     int unsigned now;
-    longint bound;
-    string label;
+
+    // The new rates and cleared credits release leaves that earlier cases left HELD. CHECK_INTERVAL stays at
+    // 65,535 meanwhile, so that no sweep releases one before the model takes the write at its acknowledge, and
+    // the liveness check, which takes the interval as constant, is off.
+    liveness_on = 0;
+    register_write(partition_address(p, 32'h0700), 32'h0000_FFFF);
+    wait_cycles(600);
     for (int node = 0; node < NODES; node++)
-      configure_node(0, node, node_rates(12'hFFF, 0), node_bursts(255, 0, node < SUBSCRIBERS ? node % 4 : 0));
-    traffic_leaves[0].delete();
-    foreach (held_leaves[i]) begin
-      traffic_leaves[0].push_back(held_leaves[i]);
-      configure_leaf(0, held_leaves[i], leaf_low(12'hFFF, 0, 8), leaf_high(0, 0, subscriber));
-    end
+      configure_node(p, node, node_rates(12'hFFF, 0), node_bursts(255, 0, node < SUBSCRIBERS ? node % 4 : 0));
     now = operation_time(cycle);
-    set_node_credit(0, PORT_NODE, 0, 0, now);
-    set_node_credit(0, SUBSCRIBERS + subscriber % 4, 0, 0, now);
-    set_node_credit(0, subscriber, 0, 0, now);
-    length_low[0] = 64;
-    length_high[0] = 64;
+    set_node_credit(p, PORT_NODE, 0, 0, now);
+    set_node_credit(p, SUBSCRIBERS + subscriber % 4, 0, 0, now);
+    set_node_credit(p, subscriber, 0, 0, now);
+    foreach (held_leaves[i])
+      configure_leaf(p, held_leaves[i], leaf_low(12'hFFF, 0, 8), leaf_high(0, 0, subscriber));
+    for (int leaf = 0; leaf < 256; leaf++) begin
+      if (model[p].hold[leaf] != HELD)
+        continue;
+      model[p].evaluate(leaf, operation_time(cycle));
+      if (model[p].path_deficit[0])
+        set_leaf_credit(p, leaf, 0, 0, operation_time(cycle));
+    end
+    register_write(partition_address(p, 32'h0700), 256);
+    liveness_on = 1;
+    traffic_leaves[p] = held_leaves;
+    length_low[p] = 64;
+    length_high[p] = 64;
+  endtask
 
-    // Leaves of the level case are left HELD at rates that take far longer to recover, and their credit is
-    // cleared. CHECK_INTERVAL stays at 65,535 meanwhile, so that no sweep releases one of them before the model
-    // takes the write at its acknowledge.
-    register_write(partition_address(0, 32'h0700), 32'h0000_FFFF);
-    wait_cycles(300);
-    for (int leaf = 0; leaf < 256; leaf++)
-      if (model[0].hold[leaf] == HELD)
-        set_leaf_credit(0, leaf, 0, 0, operation_time(cycle));
-    register_write(partition_address(0, 32'h0700), 256);
+  // The ports write their leaves in turn, each just before it fills, since the leaves stay in deficit for only
+  // about 800 cycles. Aging stops while a port writes them: a visit between the two words of a leaf would refill
+  // it from the old timestamp, which the model does not follow.
+  task fast_aging_port(input int p, input int held_leaves[$], input int interval);
+    string label = $sformatf("held leaves with an aging tick every %0d cycles", interval);
+    longint interval_term = model[p].check_interval > 256 ? model[p].check_interval : 256;
+    longint bound;
+    wait (case_turn == p);
+    register_write(2, 0);
+    foreach (held_leaves[i])
+      set_leaf_credit(p, held_leaves[i], -200000, -16, operation_time(cycle));
+    register_write(2, interval);
+    case_turn++;
 
+    // next sweep within CHECK_INTERVAL or 256, 256 steps, 4,096 cycles of waiting, 10 a check, 100 for the frames
+    bound = interval_term + 256 + 4096 + 10 * held_leaves.size() + 100;
+    full_port_release(p, held_leaves, label, 1, bound);
+
+    // At a tick every 4 cycles or less eight ticks stay pending under a full port, so the starved checks of the
+    // adjacent leaves take every other forced slot and aging the slots between.
+    for (int i = 1; i < held_leaves.size(); i++) begin
+      longint apart = case_released[p][i] - case_released[p][i - 1];
+      if (case_released[p][i - 1] < 0 || case_released[p][i] < 0)
+        continue;
+      $display("INFO %s: port %0d leaves %0d and %0d released %0d cycles apart", label, p, held_leaves[i - 1],
+               held_leaves[i], apart);
+      if (interval < 5 && apart != 10)
+        fail($sformatf("%s: port %0d leaves %0d and %0d released %0d cycles apart, not every other forced slot",
+                       label, p, held_leaves[i - 1], held_leaves[i], apart));
+    end
+  endtask
+
+  task full_port_fast_aging();
+    int held_leaves[$] = '{160, 161, 162};
+    int intervals[3] = '{3, 1, 5};
+    for (int p = 0; p < 4; p++)
+      fast_aging_prepare(p, held_leaves);
     foreach (intervals[k]) begin
-      label = $sformatf("held leaves with an aging tick every %0d cycles", intervals[k]);
 
-      // The bound below holds only for a port whose other leaves are all released.
-      wait_for_releases(0, 3000);
-      for (int leaf = 0; leaf < 256; leaf++)
-        if (model[0].hold[leaf] == HELD)
-          fail($sformatf("%s: port 0 leaf %0d still HELD before the case", label, leaf));
-      foreach (held_leaves[i])
-        set_leaf_credit(0, held_leaves[i], -200000, -16, operation_time(cycle));
-      register_write(2, intervals[k]);
-
-      // next sweep within CHECK_INTERVAL, 256 steps, 4,096 cycles of waiting, 10 cycles a check, 100 for the frames
-      bound = model[0].check_interval + 256 + 4096 + 10 * held_leaves.size() + 100;
-      full_port_release(0, held_leaves, label, 1, bound);
-
-      // At a tick every 4 cycles or less eight ticks stay pending under a full port, so the starved checks of
-      // the adjacent leaves take every other forced slot and aging the slots between.
-      for (int i = 1; i < held_leaves.size(); i++) begin
-        longint apart = case_released[i] - case_released[i - 1];
-        if (case_released[i - 1] < 0 || case_released[i] < 0)
-          continue;
-        $display("INFO %s: port 0 leaves %0d and %0d released %0d cycles apart", label, held_leaves[i - 1],
-                 held_leaves[i], apart);
-        if (intervals[k] < 5 && apart != 10)
-          fail($sformatf("%s: port 0 leaves %0d and %0d released %0d cycles apart, not every other forced slot",
-                         label, held_leaves[i - 1], held_leaves[i], apart));
+      // The bound holds only for a port whose other leaves are all released.
+      for (int p = 0; p < 4; p++) begin
+        wait_for_releases(p, 3000);
+        for (int leaf = 0; leaf < 256; leaf++)
+          if (model[p].hold[leaf] == HELD)
+            fail($sformatf("port %0d leaf %0d still HELD before the case with an aging tick every %0d cycles", p,
+                           leaf, intervals[k]));
       end
+      case_turn = 0;
+      fork
+        fast_aging_port(0, held_leaves, intervals[k]);
+        fast_aging_port(1, held_leaves, intervals[k]);
+        fast_aging_port(2, held_leaves, intervals[k]);
+        fast_aging_port(3, held_leaves, intervals[k]);
+      join
       register_write(2, 0);
     end
   endtask
@@ -1413,7 +1441,7 @@
                      await_refused, retry_taken));
     aging_under_checks_port3();
     full_port_aging_port1();
-    full_port_fast_aging_port0();
+    full_port_fast_aging();
   endtask
 
   // WAKE FROM IDLE
