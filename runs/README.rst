@@ -1560,3 +1560,146 @@ names the run record beside this table by its title.
      - 
      - 4a1c6bc
      - Release 1.4 layout
+   * - bench16-base
+     - shaper_top, release 1.5
+     - make bench with release 1.4's bench on release 1.5's RTL: 16 of 16, hold 92,059 cycles, runs 36 s in all
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9e0836f
+     - Release 1.5 RTL, bench and faults
+   * - coverage16-base
+     - shaper_top, shaper_port, release 1.5
+     - coverage with release 1.4's bench: top lines 100% (1,580), branches 99.83% (585 of 586); partition lines 100% (1,022), branches 99.72% (360 of 361); slot_arbiter.sv:69 else missed at both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9e0836f
+     - Release 1.5 RTL, bench and faults
+   * - bench16
+     - shaper_top, release 1.5
+     - make bench: 16 of 16, hold 124,168 cycles, port_desc_per_kcycle 1000, latency 10 to 10, runs 28 s in all
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - bench16-fail
+     - shaper_top, release 1.4 RTL
+     - --only lock,design,bench on 524470f's slot_arbiter.sv with the bench of c38c97d: hold fails with 12 errors (no release at ticks every 3, 1 and 5 cycles on any port), 15 of 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - checks16-probe
+     - shaper_top, release 1.5
+     - hold in a scratch copy with five bad inputs: each new check of the bench fails once (not kept)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - faults16a
+     - shaper_top, release 1.5
+     - --only lock,design,faults: 12 of 13, check_open_slot_only no longer applied to release 1.5's slot_arbiter.sv
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0b36e04
+     - Release 1.5 RTL, bench and faults
+   * - faults16
+     - shaper_top, release 1.5
+     - --only lock,design,faults: 13 of 13 planted faults fail the bench, 328 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - coverage16-top
+     - shaper_top, release 1.5
+     - make coverage: lines 100% (1,580), branches 100% (586)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - coverage16-port
+     - shaper_port, release 1.5
+     - --only lock,design,coverage: lines 100% (1,022), branches 100% (361)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - mutants16a
+     - shaper_top, release 1.5
+     - make mutants with the fast-aging case on port 0 alone: 30 of 30 and 16 of 20, survivors 90, 101, 108 and 109 (three in for_check of ports 1 to 3), 582 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0eff0be
+     - Release 1.5 RTL, bench and faults
+   * - mutants16-top
+     - shaper_top, release 1.5
+     - make mutants: 30 of 30 and 19 of 20, survivor 90 (release 1.1's), 476 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - mutants16-port
+     - shaper_port, release 1.5
+     - --only mutants: 29 of 30 and 18 of 20, survivors 16, 101 and 105 (release 1.1's), 220 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
+   * - pytest16
+     - model and scripts
+     - python3 -m pytest -q tests: 244 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c38c97d
+     - Release 1.5 RTL, bench and faults
