@@ -890,8 +890,9 @@ sequence to show.
        slot that no register access takes, and aging waits at most 19
        cycles once eight ticks are pending (Skikda-SHP specification,
        "Aging").
-     - the full-port case with an aging interval of 5 or less in the
-       testbench
+     - ``+test=hold`` (held leaves of every port under a full port with an
+       aging tick every 3, 1 and 5 cycles), which fails on release 1.4's
+       RTL (bench16-fail); the planted fault ``forced_check_to_aging``
    * - Z5
      - A partition's synchronizer of ``bist_mode`` may see the fall one
        cycle after the top's, since the pin is asynchronous. The top's root

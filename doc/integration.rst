@@ -997,11 +997,15 @@ The changes
   3,060 cycles of full port). Under a full port a sweep then lasts at most
   6,912 cycles, and a recovered leaf is released within 13,920 cycles at
   the reset interval of 256, which the testbench checks (run record
-  "Release 1.4 RTL, bench and faults"). Since release 1.5 both figures hold
-  at every aging interval, 5 or less included. A slot asked for a starved
-  check goes to that check, and the requests alternate between aging and
-  the check, so each starved check gets at least every other forced slot
-  apart from those of register accesses, which the top sends one at a time.
+  "Release 1.4 RTL, bench and faults").
+- Release 1.5 gives a slot asked for a starved check to that check, and
+  alternates the requests between aging and a starved check, so that a
+  starved check takes a slot within 15 cycles at every aging interval, 5 or
+  less included, with one slot for a register access and one for aging
+  before it. Under a full port a sweep then lasts at most 8,192 cycles, and
+  a recovered leaf is released within 16,480 cycles at the reset interval
+  of 256, which the testbench checks (run record "Release 1.5 RTL, bench
+  and faults").
 - The leaf word history of each partition is emptied in every cycle of the
   memory hold, and the early timestamp select at P1 predicts the empty
   history. The OAM strips' bypass covers only the two writes ahead of a
