@@ -1045,5 +1045,16 @@ layout"):
   which had sized a side load down on a long net.
 
 On the final layout the partition's sign-off passed, and the top read setup
-+0.821 ns and hold +0.109 ns, against goals of +0.463 ns and +0.058 ns. The
-release's whole sign-off has not run yet.
++0.821 ns and hold +0.109 ns, against goals of +0.463 ns and +0.058 ns.
+Release 1.4 was not signed off as a whole.
+
+Result of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes only the slot arbiter's choice of forced slots, and both
+levels are laid out again with release 1.4's settings but one. With the new
+partition tree the root buffer put the latest register 42 ps past the
+insertion window, so it comes out, and the copies' registers then lie at
+1.854 to 1.975 ns (run record "Release 1.5 layout"). The release run
+make-signoff-7 gave SIGNOFF PASS at both levels with every own check, with
+setup +0.646 ns and hold +0.090 ns at the top.
