@@ -101,3 +101,21 @@ dd4070f (run record "Release 1.4 RTL, bench and faults"):
 
 From 57d3126 on, the freeze rule of the requirements holds again for both
 levels.
+
+Release 1.5 changes frozen RTL for one fault of release 1.4, design review
+row Z4, shown by a failing bench case (run record "Release 1.5 RTL, bench
+and faults"). Commit 9e0836f holds the change to
+``rtl/port/slot_arbiter.sv``.
+
+The freeze is declared again at commit 9e0836f. These passed on its RTL
+with the bench of c38c97d:
+
+- the bench, 16 of 16, with the fast-aging case of ``+test=hold`` that fails
+  on release 1.4's RTL (bench16, bench16-fail);
+- the 13 planted faults of the top's configuration, 13 of 13 (faults16);
+- coverage and mutants of both levels (coverage16-top, coverage16-port,
+  mutants16-top, mutants16-port);
+- the whole sign-off of both levels from a clean checkout (make-signoff-7).
+
+From 9e0836f on, the freeze rule of the requirements holds again for both
+levels.
