@@ -1,10 +1,59 @@
 Skikda-SHP release notes
 ========================
 
-The main branch builds release 1.4 alone. Releases 1.1 and 1.2.1 are
+The main branch builds release 1.5 alone. Releases 1.1 and 1.2.1 are
 rebuilt from their own commits by ``make signoff`` there. Each figure below
 names the run that gave it, as the run table lists it, and the newest
 release comes first.
+
+Release 1.5
+-----------
+
+Release 1.5 mends design review row Z4 in the partition's slot arbiter
+(9e0836f). A slot asked for a starved check goes to that check unless a
+register access has waited 32 cycles, and while eight aging ticks are
+pending the forced requests alternate between aging and a starved check.
+With a full port and an aging tick every 5 cycles or less, aging had taken
+every forced slot and no held leaf was released. The hold run gains a case
+of three held leaves on every port at aging intervals of 3, 1 and 5, which
+fails on release 1.4's RTL (bench16-fail), and the planted fault
+``forced_check_to_aging``. Both levels are laid out again from synthesis,
+and the partition's clock root buffer of release 1.4 comes out, since the
+new tree sits inside the insertion window without it (run record "Release
+1.5 layout").
+
+Status: signed off, SIGNOFF PASS at both levels (29 and 31 checks) with
+every own check, from make-signoff-7 (``make signoff`` from a clean checkout
+of 024a7ff).
+
+========================================  ==================  =========================  =================
+figure                                    target              measured                   run
+========================================  ==================  =========================  =================
+bench, with the fast-aging case           every test passes   16 of 16                   make-signoff-7
+planted faults                            each fails a test   13 of 13                   make-signoff-7
+coverage, both levels                     90%                 100% and 100%              make-signoff-7
+throughput, saturated run                 1,000 a kcycle      1,000                      make-signoff-7
+setup, top, slow                          at least +0.463 ns  +0.646 ns                  make-signoff-7
+hold, top, fast                           at least +0.058 ns  +0.090 ns                  make-signoff-7
+partition insertion delay, slow           1.76 to 2.03 ns     1.854 to 1.975 ns          make-signoff-7
+clock skew, all registers, slow/typ/fast  at most 0.25 ns     0.153 / 0.163 / 0.155 ns   make-signoff-7
+global route overflow, one measure        at most 236 tracks  176 tracks                 make-signoff-7
+power at full load, top                   none                79.85 mW                   make-signoff-7
+extra DRC rules, partition GDS            PASS                PASS, 154 min              drc-extra-port-16
+extra DRC rules, top GDS                  PASS                not ended                  drc-extra-top-16
+========================================  ==================  =========================  =================
+
+Against release 1.4's final layout (record15e) the top's setup went from
++0.821 to +0.646 ns and its hold from +0.109 to +0.090 ns, and the
+partition's setup from +0.733 to +0.875 ns.
+
+Left open:
+
+- Design review row Z5, found by reading the RTL and not simulated.
+- Release 1.1's four mutant survivors (partition 16, 101 and 105, top 90),
+  and the SRAM access power ``tool:`` row.
+- Register accesses to a port whose checks are starved, and aging intervals
+  of 2 and 4 under a full port, are not simulated.
 
 Release 1.4
 -----------

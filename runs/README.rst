@@ -1703,3 +1703,146 @@ names the run record beside this table by its title.
      - 
      - c38c97d
      - Release 1.5 RTL, bench and faults
+   * - drc-extra-port-15
+     - shaper_port, release 1.4
+     - make drc-extra-port on layout15b's partition GDS, whose DEF (6ab94fe9...29a206fe7) is layout15e's: PASS, 18,627 s on a loaded machine
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 94a460e
+     - Release 1.4 layout
+   * - ci15
+     - all
+     - make ci with an empty HOME in a fresh clone of 74d5a8e: pass, 16 min on 12 cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - 74d5a8e
+     -
+   * - lay16
+     - shaper_port, shaper_top, release 1.5
+     - make layout in a clean clone, 8.2 min on 4 cores; the flow's final partition setup +1.03 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - 9e0836f
+     - Release 1.5 layout
+   * - pre16
+     - shaper_port, shaper_top, release 1.5
+     - make -o layout signoff on lay16: partition FAIL on record only (setup +0.979 ns, 15.75 mW), top 29 passed (levels from the partition, faults from a stale patch), own checks all PASS but clock tree: copies 1.941 to 2.072 ns against 1.76 to 2.03; overflow 198 tracks
+     - +0.979 (partition)
+     -
+     - +0.060 (partition)
+     - 198 tracks
+     - 0
+     -
+     - 9e0836f
+     - Release 1.5 layout
+   * - lay16b
+     - shaper_port, shaper_top, release 1.5
+     - no partition clock root buffer; make layout, 8.5 min on 4 cores; partition's own clock report 1.780 to 1.914 ns; the flow's top setup +0.957 ns, hold +0.104 ns
+     - +0.957
+     - 0
+     - +0.104
+     -
+     -
+     -
+     - 1fefc43
+     - Release 1.5 layout
+   * - record16b
+     - shaper_port, shaper_top, release 1.5
+     - both sign-offs with --record on lay16b: partition SIGNOFF PASS (28), top every check but faults (stale patch in that clone); make clock-tree PASS (clock16b, copies 1.854 to 1.975 ns)
+     - +0.646
+     - 0
+     - +0.090
+     -
+     - 0
+     - 378,126
+     - 1fefc43
+     - Release 1.5 layout
+   * - ci16
+     - all
+     - .ci/run on a fresh clone of e35e5f9 with an empty HOME: pass, 14 min 46 s, 247 tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e35e5f9
+     - 
+   * - make-signoff-7
+     - shaper_port, shaper_top, release 1.5
+     - make signoff from a clean clone of 024a7ff with build/ empty, 59.5 min on 11 cores: SIGNOFF PASS at both levels (29 and 31 checks, goals, faults 13 of 13 and record included), every own check passed; DEF files equal to lay16b's
+     - +0.646
+     - 0
+     - +0.090
+     - 176 tracks (one measure)
+     - 0
+     - 378,126
+     - 024a7ff
+     - Release 1.5 layout
+   * - gds-compare-16
+     - shaper_port, shaper_top, release 1.5
+     - scripts/gds_compare.py on lay16b's and make-signoff-7's GDS files: SAME at both levels (344 and 361 cells); lay16's partition against make-signoff-7's: DIFFERENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6fe4862
+     - Release 1.5 layout
+   * - drc-extra-port-16
+     - shaper_port, release 1.5
+     - make drc-extra-port in lay16b's build on its partition GDS, shape for shape make-signoff-7's (gds-compare-16), two threads: PASS, 9,227 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1fefc43
+     - Release 1.5 layout
+   * - drc-extra-top-16b
+     - shaper_top, release 1.5
+     - make drc-extra-top in lay16b's build on its top GDS, two threads: no result, the kernel's OOM killer stopped the rule deck (24 GB) after 107 min while make-signoff-7's flat timing ran
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1fefc43
+     - Release 1.5 layout
+   * - drc-extra-top-16
+     - shaper_top, release 1.5
+     - make drc-extra-top in make-signoff-7's build on its own top GDS, four threads: not ended, no result
+     -
+     -
+     -
+     -
+     -
+     -
+     - 024a7ff
+     - Release 1.5 layout
+   * - retry16-port-tool
+     - shaper_port, release 1.5
+     - sign-off 1.6d --only power on make-signoff-7's partition without the counted SRAM settings: SIGNOFF PARTIAL (power PASS), 12.13 mW with 0.153 mW of SRAM access power against 3.575 mW counted from the SRAMs' clock edges; the tool: row stands
+     -
+     -
+     -
+     -
+     -
+     -
+     - 024a7ff
+     - Release 1.5 layout
