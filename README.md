@@ -28,8 +28,8 @@ in turn. Both levels are laid out again from synthesis (run record "Release
 
 **Status: signed off.** `make signoff` from a clean checkout of 024a7ff
 (make-signoff-7) gave SIGNOFF PASS at both levels (29 and 31 checks), and
-every own check passed. The kit's extra DRC rules ran on the same layout's
-partition and top GDS (see the table). Later commits change only documents,
+every own check passed. The kit's extra DRC rules passed on the partition's
+GDS, and their run on the top's GDS has not ended (see the table). Later commits change only documents,
 run records and a GDS comparison script.
 
 Release 1.3 (5d98f32, make-signoff-6) and release 1.1 (ed2d8aa,
@@ -168,6 +168,9 @@ The notes are in `doc/`, and the run table and run records in `runs/`.
 
 Open items stand in `signoff/pending` with their figures and causes.
 
+- The kit's extra DRC rules have no result on release 1.5's top GDS yet
+  (drc-extra-top-16 had not ended, and drc-extra-top-16b was stopped by the
+  OOM killer).
 - Design review row Z5 is open: a partition that sees the fall of
   `bist_mode` a cycle after the top keeps its memory hold. It was found by
   reading the RTL and has not been simulated.
