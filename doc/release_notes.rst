@@ -40,7 +40,7 @@ clock skew, all registers, slow/typ/fast  at most 0.25 ns     0.153 / 0.163 / 0.
 global route overflow, one measure        at most 236 tracks  176 tracks                 make-signoff-7
 power at full load, top                   none                79.85 mW                   make-signoff-7
 extra DRC rules, partition GDS            PASS                PASS, 154 min              drc-extra-port-16
-extra DRC rules, top GDS                  PASS                not ended                  drc-extra-top-16
+extra DRC rules, top GDS                  PASS                PASS, 42 min               drc-extra-top-16
 ========================================  ==================  =========================  =================
 
 Against release 1.4's final layout (record15e) the top's setup went from

@@ -1826,7 +1826,7 @@ names the run record beside this table by its title.
      - Release 1.5 layout
    * - drc-extra-top-16
      - shaper_top, release 1.5
-     - make drc-extra-top in make-signoff-7's build on its own top GDS, four threads: not ended, no result
+     - make drc-extra-top in make-signoff-7's build on its own top GDS (sha256 987b2546...8c9bed), four threads: PASS, 2,491 s, the partitions read as black boxes on their own PASS
      -
      -
      -

@@ -112,5 +112,11 @@ The extra rules ran on their own, outside ``make signoff``:
   kernel's OOM killer stopped the rule deck at 24 GB after 107 min, while
   make-signoff-7's flat timing sessions ran beside it.
 - **drc-extra-top-16**: ``make drc-extra-top`` in make-signoff-7's own build,
-  with four threads and nothing else large running. It had not ended when this record was
-  written, so the top's extra rules have no result for release 1.5.
+  with four threads and nothing else large running. PASS in 2,491 s on the signed-off GDS
+  (sha256 987b2546...8c9bed). The partitions are read as black boxes there,
+  on their own PASS.
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 2491 s
+             note: black boxes, not checked inside: shaper_port (passed in build/signoff/shaper_port/report.json)

@@ -29,7 +29,7 @@ in turn. Both levels are laid out again from synthesis (run record "Release
 **Status: signed off.** `make signoff` from a clean checkout of 024a7ff
 (make-signoff-7) gave SIGNOFF PASS at both levels (29 and 31 checks), and
 every own check passed. The kit's extra DRC rules passed on the partition's
-GDS, and their run on the top's GDS has not ended (see the table). Later commits change only documents,
+and the top's GDS (see the table). Later commits change only documents,
 run records and a GDS comparison script.
 
 Release 1.3 (5d98f32, make-signoff-6) and release 1.1 (ed2d8aa,
@@ -74,7 +74,7 @@ otherwise.
 | coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | coverage16-top, coverage16-port |
 | planted faults | each fails the bench | 13 of 13 | make-signoff-7 |
 | kit's extra DRC rules, partition GDS | PASS | PASS, 154 min, on GDS equal shape by shape to make-signoff-7's | drc-extra-port-16 |
-| kit's extra DRC rules, top GDS | PASS | not ended: started after make-signoff-7, no result yet | drc-extra-top-16 |
+| kit's extra DRC rules, top GDS | PASS | PASS, 42 min, on make-signoff-7's own GDS (sha256 987b2546...8c9bed) | drc-extra-top-16 |
 
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, 0.24 ns setup
 uncertainty and 0.05 ns hold uncertainty, and hold also at fast. The setup
@@ -168,9 +168,6 @@ The notes are in `doc/`, and the run table and run records in `runs/`.
 
 Open items stand in `signoff/pending` with their figures and causes.
 
-- The kit's extra DRC rules have no result on release 1.5's top GDS yet
-  (drc-extra-top-16 had not ended, and drc-extra-top-16b was stopped by the
-  OOM killer).
 - Design review row Z5 is open: a partition that sees the fall of
   `bist_mode` a cycle after the top keeps its memory hold. It was found by
   reading the RTL and has not been simulated.
