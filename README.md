@@ -30,7 +30,8 @@ in turn. Both levels are laid out again from synthesis (run record "Release
 (make-signoff-7) gave SIGNOFF PASS at both levels (29 and 31 checks), and
 every own check passed. The kit's extra DRC rules passed on the partition's
 and the top's GDS (see the table). Later commits change only documents,
-run records and a GDS comparison script.
+run records, the wording of a pending row, the picture and a GDS comparison
+script with its tests.
 
 Release 1.3 (5d98f32, make-signoff-6) and release 1.1 (ed2d8aa,
 make-signoff-4) are also signed off. Release 1.4 (524470f) was not signed
