@@ -1780,6 +1780,17 @@ names the run record beside this table by its title.
      - 
      - e35e5f9
      - 
+   * - ci16b
+     - all
+     - .ci/run on a fresh clone of e7b1e77 with an empty HOME: pass, 14 min 46 s, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e7b1e77
+     - 
    * - make-signoff-7
      - shaper_port, shaper_top, release 1.5
      - make signoff from a clean clone of 024a7ff with build/ empty, 59.5 min on 11 cores: SIGNOFF PASS at both levels (29 and 31 checks, goals, faults 13 of 13 and record included), every own check passed; DEF files equal to lay16b's
