@@ -251,6 +251,12 @@ must meet these rules:
   4,095 cycles in all. In mbist, once one of them has waited that long,
   they come in one cycle of every five (Skikda-SHP interface note, "Slots
   and desc_ready").
+- Under a full port a starved check is sent at most 14 cycles after the
+  sweep reaches its leaf (Skikda-SHP specification, "Checks and the
+  scanner"). A sweep then lasts at most 8,192 cycles, and a recovered leaf
+  is released within 16,480 cycles at the default ``CHECK_INTERVAL`` of
+  256, which the testbench checks (run record "Release 1.5 RTL, bench and
+  faults").
 - Every descriptor taken in cycle ``a`` has its result at the east pins in
   cycle ``a + 10``, and results of one port come in the order in which the
   descriptors were taken. The queue manager therefore needs ``res_valid``,
@@ -993,19 +999,14 @@ The changes
   without a slot, in 12 bits that restart with each sweep. Once they have
   waited 4,095 cycles, every later check of the sweep asks for a forced
   slot, as a register access does after 32 cycles. The figure keeps the
-  saturated run's full throughput (1,000 descriptors a kcycle over about
-  3,060 cycles of full port). Under a full port a sweep then lasts at most
-  6,912 cycles, and a recovered leaf is released within 13,920 cycles at
-  the reset interval of 256, which the testbench checks (run record
-  "Release 1.4 RTL, bench and faults").
+  saturated run's full throughput: 1,000 descriptors a kcycle over about
+  3,060 cycles of full port (run record "Release 1.4 RTL, bench and
+  faults").
 - Release 1.5 gives a slot asked for a starved check to that check, and
-  alternates the requests between aging and a starved check, so that a
-  starved check takes a slot within 15 cycles at every aging interval, 5 or
-  less included, with one slot for a register access and one for aging
-  before it. Under a full port a sweep then lasts at most 8,192 cycles, and
-  a recovered leaf is released within 16,480 cycles at the reset interval
-  of 256, which the testbench checks (run record "Release 1.5 RTL, bench
-  and faults").
+  alternates the requests between aging and a starved check, so that at
+  every aging interval, 5 or less included, a starved check waits for at
+  most one slot for aging and one for a register access before its own.
+  The full-port bounds that follow are given under "Queue manager".
 - The leaf word history of each partition is emptied in every cycle of the
   memory hold, and the early timestamp select at P1 predicts the empty
   history. The OAM strips' bypass covers only the two writes ahead of a
