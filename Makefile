@@ -93,7 +93,7 @@ layout: route-port views-port synth-top route-top
 	$(MAKE) --no-print-directory eco-top ECO_FROM=base ECO_VARIANT=eco PORT_VARIANT=base \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_MOVES=$(TOP_ECO_SETUP_MOVES)
 
-SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat-timing clock-tree ir-map spare-check \
+SIGNOFF_CHECKS = views floorplan-check checks sram-power-check power-ratios flat-timing clock-slew clock-tree ir-map spare-check \
   overflow-check
 
 signoff: layout

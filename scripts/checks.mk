@@ -1,6 +1,6 @@
 # SIGN-OFF CHECKS
 .PHONY: checks sram-model-compare gated-flops scan-shift scan-shift-port scan-shift-top reset-x reset-x-netlist flat-timing \
-  clock-tree spare-check
+  clock-tree clock-slew spare-check
 
 include tools/checks.mk
 
@@ -118,6 +118,14 @@ clock-tree: $(call flat_reports,func)
 	  --max-skew $(CLOCK_SKEW_MAX) --insertion $(PORT_INSERTION) --insertion-corner $(PORT_INSERTION_CORNER) \
 	  --clocks clk mclk --partition-clock clk --copies u_port0 u_port1 u_port2 u_port3 \
 	  --out $(FLAT_BUILD)/clock_tree.txt
+
+# CLOCK SLEW
+# Every pin on a clock path against the SDC's clock slew limit, in each flat timing session's report,
+# which make flat-timing writes. Sign-off's electrical check holds the data limit of the SDC, not its
+# clock-path limit (set_max_transition -clock_path), so this check stands in for that part.
+clock-slew:
+	python3 scripts/clock_slew_check.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --out $(FLAT_BUILD)/clock_slew.txt
 
 FORCE:
 

@@ -171,6 +171,9 @@ puts $summary "unannotated $bare of [llength $names]"
 # CLOCK TREE
 source [file dirname [info script]]/clock_tree.tcl
 
+# CLOCK SLEW
+source [file dirname [info script]]/clock_slew.tcl
+
 puts $summary [format "seconds load %.1f total %.1f" $loaded [expr {([clock milliseconds] - $started) / 1000.0}]]
 puts $summary end
 close $summary
