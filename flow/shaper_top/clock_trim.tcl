@@ -4,7 +4,126 @@
 # root, as the floorplan note plans it ("Arrivals and trims").
 source [file join [file dirname [info script]] clock_groups.tcl]
 
-estimate_parasitics -placement
+# CLOCK SLEWS
+# The tree builder leaves clock nets close to the SDC's clock slew limit at
+# slow, and routing and sign-off's maximum RC add up to a fifth to a slew on
+# placement estimates. Every clock net is therefore held on placement
+# estimates to that limit less the flow's SLEW_MARGIN, before the trims and
+# again after them, since a delay cell's slow edge into a clock gate slows the
+# gate's output. A buffer or inverter of the tree over that target takes the
+# next size of its kind. A clock gate over it, sg13g2_slgcp_1 (the kit's only
+# size), drives its tree through a CLOCK_GATE_BUFFER beside it instead: the
+# builder may root a gate's tree in an inv_8, whose 21 fF input holds the
+# gate's output edge over the limit. Rounds repeat while a larger cell loads
+# its own driver over the target. Cells that are kept as placed and sized (the
+# structure and the trim chains) are only counted.
+proc clock_slew_limit {} {
+  set file [open $::env(DESIGN_SDC)]
+  set text [read $file]
+  close $file
+  if { ![regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text match limit] } {
+    utl::error FLW 600 "No clock slew limit (set_max_transition -clock_path) in $::env(DESIGN_SDC)."
+  }
+  return $limit
+}
+set clock_slew_target [expr {[clock_slew_limit] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+
+# Drivers of clock nets whose worst pin lies over the target: {inst slew pin}
+proc clock_slews_over { target } {
+  set gate_cell $::env(CLOCK_GATE_CELL)
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master != $gate_cell && ![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_[0-9]+$} $master] } {
+      continue
+    }
+    set output [output_of $inst]
+    if { $output == "" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    if { ![llength [get_property $pin clocks]] } {
+      continue
+    }
+    set worst [get_property $pin slew_max]
+    set worst_pin [get_full_name $pin]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [get_full_name $load]
+      }
+    }
+    if { $worst > $target } {
+      lappend found [list $inst $worst $worst_pin]
+    }
+  }
+  return $found
+}
+
+proc next_size { master } {
+  if { ![regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $master match stem size] || $size >= 16 } {
+    return {}
+  }
+  return [[ord::get_db] findMaster $stem[expr {$size * 2}]]
+}
+
+proc repair_clock_slews { label target } {
+  set block [ord::get_db_block]
+  set gate_cell $::env(CLOCK_GATE_CELL)
+  set upsized 0
+  set buffered 0
+  for { set round 1 } { $round <= 6 } { incr round } {
+    estimate_parasitics -placement
+    set over [clock_slews_over $target]
+    set changed 0
+    foreach entry $over {
+      lassign $entry inst slew
+      set master [[$inst getMaster] getName]
+      if { $master == $gate_cell } {
+        set loads {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend loads $iterm
+          }
+        }
+        set name clk_gate_buffer_[incr ::clock_gate_buffers]
+        insert_chain $name $loads [list $::env(CLOCK_GATE_BUFFER)]
+        [$block findInst ${name}_1] setLocation {*}[$inst getLocation]
+        utl::info FLW 601 [format "%s: output slew %.3f ns; %s drives its tree." [$inst getName] $slew ${name}_1]
+        incr buffered
+        incr changed
+      } elseif { ![$inst isDoNotTouch] && [next_size $master] != {} } {
+        $inst swapMaster [next_size $master]
+        incr upsized
+        incr changed
+      }
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set over [clock_slews_over $target]
+  set worst 0.0
+  set worst_pin {}
+  foreach entry $over {
+    if { [lindex $entry 1] > $worst } {
+      lassign $entry inst worst worst_pin
+    }
+  }
+  set text [format "Clock slews %s: %d cells upsized, %d gate buffers; %d drivers over %.3f ns" \
+    $label $upsized $buffered [llength $over] $target]
+  if { [llength $over] } {
+    append text [format ", worst %.3f ns at %s" $worst $worst_pin]
+  }
+  utl::info FLW 602 "$text."
+  expr {$upsized + $buffered}
+}
+
+set ::clock_gate_buffers 0
+repair_clock_slews "before the trims" $clock_slew_target
+
 set roots [group_roots]
 if { ![llength $roots] } {
   utl::error FLW 594 "No register group found below the clock taps."
@@ -112,6 +231,7 @@ foreach round {coarse fine fine} {
     }
   }
 }
+repair_clock_slews "after the trims" $clock_slew_target
 detailed_placement
 estimate_parasitics -placement
 

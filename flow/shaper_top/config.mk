@@ -125,6 +125,9 @@ export CLOCK_TAP_CELL         = sg13g2_buf_8
 export CLOCK_TRIM_CELLS       = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CLOCK_TRIM_DELAYS      = 0.72 0.34 0.14
 export CLOCK_TRIM_CORNER      = slow
+# A clock gate whose output slew at slow lies above the SDC's clock slew limit
+# less SLEW_MARGIN drives its tree through this buffer (3.5 fF in).
+export CLOCK_GATE_BUFFER      = sg13g2_buf_4
 export CLOCK_ROOT_DEPTH       = 30
 # The groups of SRAM read clocks come 0.3 ns ahead of the others, since the
 # memories' read paths bind: trial t6 left port 2's frame memory read at
