@@ -496,7 +496,12 @@ off, since they carry no timing.
 The ECO on the routed top measures every group of registers again on
 sign-off's extraction, against the partitions' mean register arrival on
 sign-off's extraction of the partition, and adds buffer stages in front of a
-group's root or takes them out of its trim chain, to the nearest step.
+group's root or takes them out of its trim chain, to the nearest step. It
+then repairs hold, slews and setup on that extraction and routes the nets of
+changed cells again. A net routed again goes round the wires in place and can
+come out longer than the wire its repair judged, so the ECO extracts the new
+routes, repairs slews once more with the flow's margin and routes again the
+nets of any cell that this changes.
 
 Before global routing one ``sg13g2_antennanp`` goes beside each partition
 input and beside each gate that a partition output drives (448 on the current
@@ -828,6 +833,23 @@ registers then has its own root (a tap driver, a register driver or a clock
 gate). The tree builder builds the tree of each such net alone
 (``-clk_nets``), with the settings of release 1.0: clusters of eight, 100 um
 between buffers, a skew bound of 0.25 ns.
+
+The builder leaves clock nets close to the clock slew limit of 0.15 ns at
+slow, and routing and sign-off's maximum RC add up to a fifth to a slew on
+the flow's placement estimates. After the tree every clock net of the top is
+therefore held on those estimates to 0.12 ns, the limit less the 20% at which
+repair works, once before the trims and once after them: a buffer or inverter
+of the tree over it takes the next size of its kind, and a clock gate over it
+drives its tree through an ``sg13g2_buf_4`` (3.5 fF) beside it. The gate,
+``sg13g2_slgcp_1``, comes in one size only, and a tree that the builder roots
+in an ``sg13g2_inv_8`` (21 fF) holds the gate's output edge at about 0.16 ns.
+The trims below take the new delays in. In release 1.5.1 (make-signoff-8)
+that is 24 tree cells one size larger and 8 gates behind a buffer: the four
+input stage gates, the time base's interval gate, the register port's read
+data gate on ``mclk`` and the ``u_tap_gate`` gates of OAM units 2 and 3. The project's own
+check, ``make clock-slew``, holds every clock pin of both levels to the limit
+in the flat timing sessions, since sign-off's ``electrical`` check holds the
+SDC's data slew limit and not its clock-path one.
 
 Arrivals and trims
 ^^^^^^^^^^^^^^^^^^

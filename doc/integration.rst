@@ -181,8 +181,8 @@ Figures of the current layout
 -----------------------------
 
 The figures in this section depend on the layout, and no other part of these
-notes repeats them. They come from make-signoff-3, the ``make signoff`` run
-from a clean checkout of release 1.1 (top variant ``eco``, partition variant
+notes repeats them. They come from make-signoff-8, the ``make signoff`` run
+from a clean checkout of release 1.5.1 (top variant ``eco``, partition variant
 ``base``), whose ``make clock-tree`` wrote ``build/flat/clock_tree.txt``.
 When the layouts are rebuilt, the table is taken again from that file.
 
@@ -199,26 +199,26 @@ sign-off counts it. The means of ``clk`` at the top's own registers and of
      - slow (1.08 V, 125 C)
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
-   * - ``clk``, top's 2,501 registers, mean
-     - 3.054 ns
-     - 1.949 ns
-     - 1.329 ns
+   * - ``clk``, top's 2,739 registers, mean
+     - 3.110 ns
+     - 1.982 ns
+     - 1.353 ns
    * - ``clk``, top's registers, earliest to latest
-     - 2.976 to 3.143 ns
-     - 1.876 to 2.023 ns
-     - 1.259 to 1.406 ns
-   * - ``clk``, all 26,049 registers, earliest to latest
-     - 2.949 to 3.143 ns
-     - 1.876 to 2.023 ns
-     - 1.259 to 1.406 ns
+     - 3.029 to 3.182 ns
+     - 1.900 to 2.039 ns
+     - 1.284 to 1.405 ns
+   * - ``clk``, all 26,343 registers, earliest to latest
+     - 3.029 to 3.182 ns
+     - 1.900 to 2.039 ns
+     - 1.284 to 1.405 ns
    * - ``mclk``, 89 registers, mean
-     - 0.585 ns
-     - 0.370 ns
-     - 0.246 ns
+     - 0.602 ns
+     - 0.379 ns
+     - 0.257 ns
    * - ``mclk``, earliest to latest
-     - 0.576 to 0.593 ns
-     - 0.358 to 0.377 ns
-     - 0.240 to 0.251 ns
+     - 0.585 to 0.609 ns
+     - 0.362 to 0.388 ns
+     - 0.242 to 0.265 ns
 
 Release 1.1 changed the clock distribution (Skikda-SHP floorplan note, "Clock
 distribution"). Against release 1.0 (make-signoff-2) the mean ``clk``

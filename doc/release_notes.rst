@@ -1,10 +1,60 @@
 Skikda-SHP release notes
 ========================
 
-The main branch builds release 1.5 alone. Releases 1.1 and 1.2.1 are
+The main branch builds release 1.5.1 alone. Releases 1.1 and 1.2.1 are
 rebuilt from their own commits by ``make signoff`` there. Each figure below
 names the run that gave it, as the run table lists it, and the newest
 release comes first.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 holds the top's clock nets to the SDC's clock slew limit of
+0.15 ns. Release 1.5's routed top had eight clock pins over it at slow, in
+every mode: the outputs of four clock gates (the time base's interval gate,
+the input gates of ports 1 and 2 and the register port's read data gate on
+``mclk``) and the inputs of the tree roots they drive, worst 0.1619 ns as
+sign-off times the top. Sign-off's ``electrical`` check holds the SDC's data
+slew limit and not its clock-path one, so no check of release 1.5 measured
+them. The RTL and the partition are release 1.5's, and the top is laid out
+again from its placement (run record "Release 1.5.1 clock slews"):
+
+- After the tree every clock net of the top is held to 0.12 ns on placement
+  estimates, before the trims and again after them: a tree cell over it
+  takes the next size, and a clock gate over it drives its tree through an
+  ``sg13g2_buf_4`` beside it.
+- The top's ECO repairs the slews of the nets that it routes again on the
+  router's extraction of the new routes, and routes again what that changes.
+- ``make clock-slew``, in ``make signoff``, holds every clock pin of both
+  levels to the limit in the nine flat timing sessions.
+
+Status: signed off, SIGNOFF PASS at both levels (29 and 31 checks) with
+every own check, from make-signoff-8 (``make signoff`` from a clean checkout
+of f66f354).
+
+============================================  ====================  ==============================  ==================
+figure                                        target                measured                        run
+============================================  ====================  ==============================  ==================
+clock slews, every clock pin, both levels     at most 0.15 ns       0.1462 ns worst, 9 sessions     make-signoff-8
+data slews (sign-off ``electrical``)          at most 0.75 ns       met                             make-signoff-8
+setup, top, slow                              at least +0.463 ns    +0.794 ns                       make-signoff-8
+hold, top, fast                               at least +0.058 ns    +0.084 ns                       make-signoff-8
+clock skew, all registers, slow/typ/fast      at most 0.25 ns       0.153 / 0.139 / 0.121 ns        make-signoff-8
+partition insertion delay, slow               1.76 to 2.03 ns       1.854 to 1.974 ns               make-signoff-8
+global route overflow, one measure            at most 236 tracks    229 tracks                      make-signoff-8
+power at full load, top                       none                  79.88 mW                        make-signoff-8
+planted faults                                each fails a test     13 of 13                        make-signoff-8
+extra DRC rules, top GDS                      PASS                  no result at landing            drc-extra-top-17
+============================================  ====================  ==============================  ==================
+
+Against release 1.5 (make-signoff-7) the top's setup went from +0.646 to
++0.794 ns, its hold from +0.090 to +0.084 ns and its overflow from 176 to
+229 tracks. The partition, its figures and its extra DRC result
+(drc-extra-port-16) are release 1.5's: make-signoff-8 rebuilt its DEF byte
+for byte.
+
+Left open: as release 1.5, the clock slew limit's 4 ps of margin at one leaf
+input, and the top's extra DRC rules, whose run had no result at landing.
 
 Release 1.5
 -----------

@@ -1857,3 +1857,146 @@ names the run record beside this table by its title.
      -
      - 024a7ff
      - Release 1.5 layout
+   * - lay17
+     - shaper_port, shaper_top, release 1.5
+     - make layout on 93cd10f from an empty build folder, 12 min: DEF files byte for byte make-signoff-7's (partition 679b9876...5ee5ed042, top 577dee23...bb1715648)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 93cd10f
+     - Release 1.5.1 clock slews
+   * - elec17
+     - shaper_top, release 1.5
+     - sign-off --only electrical on lay17's top: PASS; the check holds the SDC's data slew limit (worst rebuffer5710/A 0.6561 of 0.75 ns) and not its clock-path limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - 93cd10f
+     - Release 1.5.1 clock slews
+   * - flat-r15
+     - shaper_top, release 1.5
+     - make flat-timing clock-slew on elec17's extraction: FAIL, 8 clock pins over 0.15 ns at slow in each mode (4 clock gates and their tree roots), worst clkbuf_0__00725_/A 0.1625 ns flat
+     -
+     -
+     -
+     -
+     -
+     -
+     - 93cd10f with uncommitted changes
+     - Release 1.5.1 clock slews
+   * - t17a
+     - shaper_top
+     - gate buffer where a clock gate's output is over 0.12 ns on placement estimates (4 gates): sign-off electrical FAIL (tap_len[1] D 0.7744 of 0.75 ns after the ECO), clock-slew FAIL (3 leaf inputs 0.1501 to 0.1504 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 93cd10f with uncommitted changes
+     - Release 1.5.1 clock slews
+   * - t17b
+     - shaper_top
+     - t17a with the ECO's second slew round on the router's extraction: no change, since that extraction reached the timer without wires
+     -
+     -
+     -
+     -
+     -
+     -
+     - 93cd10f with uncommitted changes
+     - Release 1.5.1 clock slews
+   * - t17c
+     - shaper_top
+     - every clock net held to 0.12 ns on placement estimates (24 cells upsized, 8 gate buffers), ECO's second slew round through a SPEF (2 cells): slack and electrical PASS, clock-slew PASS worst 0.1462 ns, clock tree PASS
+     - +0.794
+     -
+     - +0.084
+     -
+     -
+     -
+     - 93cd10f with uncommitted changes
+     - Release 1.5.1 clock slews
+   * - t17d
+     - shaper_top
+     - clock nets held to 30% below the limit, last round after the port register buffers (49 cells upsized, 17 gate buffers): electrical FAIL, a net at 1.11 ns behind dozens of ECO buffers beside the clock root; dropped
+     - +0.840
+     -
+     - +0.112
+     -
+     -
+     -
+     - 93cd10f with uncommitted changes
+     - Release 1.5.1 clock slews
+   * - t17e
+     - shaper_top
+     - t17c's settings in the committed scripts: the router's reports as t17c's; overflow-check 229 tracks, spare-check PASS
+     -
+     -
+     -
+     - 229 tracks (one measure)
+     -
+     -
+     - f6a7c77
+     - Release 1.5.1 clock slews
+   * - record17
+     - shaper_port, shaper_top, release 1.5.1
+     - partition sign-off SIGNOFF PASS (30 checks, lock included); top sign-off with --record on t17e: SIGNOFF PASS (31 checks), 79.88 mW, 2.668 m of wire
+     - +0.794
+     - 0
+     - +0.084
+     -
+     -
+     - 378,480
+     - f6a7c77
+     - Release 1.5.1 clock slews
+   * - retry17-port-tool
+     - shaper_port, release 1.5.1
+     - sign-off 1.6d --only power on the partition without the counted SRAM settings: SIGNOFF PARTIAL (power PASS), 12.13 mW with 0.153 mW of SRAM access power against 3.575 mW counted; the tool: row stands
+     -
+     -
+     -
+     -
+     -
+     -
+     - f6a7c77
+     - Release 1.5.1 clock slews
+   * - make-signoff-8
+     - shaper_port, shaper_top, release 1.5.1
+     - make signoff from a clean clone of f66f354 with build/ empty, 104.6 min on 14 cores beside CI and the top's extra rules: SIGNOFF PASS at both levels (29 and 31 checks, goals, faults 13 of 13 and record included), every own check passed, clock-slew worst 0.1462 ns; top DEF equal to t17e's, partition DEF release 1.5's
+     - +0.794
+     - 0
+     - +0.084
+     - 229 tracks (one measure)
+     -
+     - 378,480
+     - f66f354
+     - Release 1.5.1 clock slews
+   * - ci17
+     - all
+     - .ci/run on a fresh clone of f66f354 with an empty HOME, beside make-signoff-8: pass, 256 tests, exit 0 after 1,273 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - f66f354
+     - Release 1.5.1 clock slews
+   * - drc-extra-top-17
+     - shaper_top, release 1.5.1
+     - make drc-extra-top in make-signoff-8's build on its own top GDS (sha256 e933ca4d...9d73e1), four threads: no result, still running after 65 min when the release landed
+     -
+     -
+     -
+     -
+     -
+     -
+     - f66f354
+     - Release 1.5.1 clock slews
